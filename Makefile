@@ -1,0 +1,42 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+PYTHON ?= python3
+PIPE_BUILD := build/pipe
+TOP_BUILD := build/top
+
+# rtl file lists come from the design descriptions, package first
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+PIPE_UNITS := failover_pipe pipe_liveness pipe_maint_buffer pipe_table ecc_decode sram_256x64 clock_gate
+PIPE_RTL := $(or $(call design_files,failover_pipe),rtl/failover_pkg.sv $(PIPE_UNITS:%=rtl/%.sv))
+TOP_RTL := $(or $(call design_files,failover_top),rtl/failover_pkg.sv $(filter-out rtl/failover_pkg.sv,$(wildcard rtl/*.sv)))
+
+CI_TARGETS :=
+
+# A signature file changes only when the content of its prerequisites or of
+# SIGNATURE_EXTRA changes, so the stages behind it ignore dates.
+define update-signature
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(SIGNATURE_EXTRA)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+-include tools/*.mk
+-include formal/model.mk
+
+.PHONY: help ci clean-pipe clean-top FORCE
+help:
+	@echo "targets: synth-pipe floorplan-pipe place-pipe cts-pipe route-pipe final-pipe views-pipe synth-top ci-flow ci"
+
+ci: ci-flow $(CI_TARGETS)
+
+clean-pipe:
+	rm -rf $(PIPE_BUILD)
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+FORCE:
