@@ -1,0 +1,289 @@
+==================================
+Failover engine integration notes
+==================================
+
+The failover engine is delivered as the hardened top ``failover_top``, which
+contains eight placed copies of the hardened pipe partition ``failover_pipe``
+(``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
+about 298 x 385 um under its own bump array. The partition's views are
+delivered as well, for flat timing and for the IR analysis. Ports, protocols
+and registers are given in *Failover engine interface*, and the design in
+*Failover engine specification*.
+
+The block is not signed off yet. Figures marked as estimates in these notes
+are replaced by the measured figures of the sign-off runs, which the README
+lists against the targets.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to provide
+   * - ``clk_core``
+     - 941 ps (1.0627 GHz) in use, 10 ns in scan shift, setup uncertainty
+       28 ps and hold uncertainty 8 ps
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk_core``, also 10 ns in scan shift
+   * - ``rst_core_n``
+     - active low, asserted and released at any time, held for at least four
+       ``clk_core`` cycles with the clock running
+   * - ``apb_rst_n``
+     - active low, asserted and released at any time, held for at least four
+       ``apb_clk`` cycles with the clock running
+   * - ``scan_mode``
+     - 0 in use, 1 in scan shift and capture
+   * - ``scan_en``
+     - 0 in use, 1 in scan shift
+
+The two resets need no order between them, and either can be asserted alone.
+Both clocks must run while their resets are low, because the resets are taken
+synchronously inside the block. No clock is divided or forwarded at the
+boundary.
+
+
+Port timing
+===========
+
+Budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers. Minimum delays are 0. In the constraints
+every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+   * - ``lookup_valid``, ``lookup_index``, ``lookup_tag``
+     - func
+     - 420 ps
+     -
+   * - ``lookup_ready``
+     - func
+     -
+     - 470 ps
+   * - ``result_valid``, ``result_adjacency``, ``result_tag``,
+       ``result_no_live``
+     - func
+     -
+     - 470 ps
+   * - ``event_valid``, ``event_last``, ``event_mask``
+     - func
+     - 510 ps
+     -
+   * - ``event_ready``
+     - func
+     -
+     - 510 ps
+   * - ``apb_p*``
+     - func
+     - 4.0 ns
+     - 4.0 ns
+   * - all ports
+     - shift
+     - 4.0 ns
+     - 4.0 ns
+
+The lookup budgets assume the parser beside the west edge, and the event
+budgets the fault monitor across the die. ``rst_core_n`` and ``apb_rst_n``
+are asynchronous. ``lookup_ready`` and ``event_ready`` also fall
+combinationally when ``rst_core_n`` is asserted.
+
+Results cannot be held back. The receiver takes one result for each pipe in
+any cycle. ``event_ready`` is high whenever the core is out of reset, so the
+fault monitor gets no back-pressure in use.
+
+
+Pins and layers
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``lookup_valid``, ``lookup_index``, ``lookup_tag``, ``lookup_ready``,
+       grouped by pipe in the order of the partition rows
+   * - east
+     - ``result_valid``, ``result_adjacency``, ``result_tag``,
+       ``result_no_live``, grouped by pipe in the order of the partition rows
+   * - south, under the spine
+     - ``event_*``, ``apb_*``, ``clk_core``, ``apb_clk``, ``rst_core_n``,
+       ``apb_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - north
+     - none
+
+Each partition has all its pins on its spine edge, which faces the central
+spine of the top. The exact pin positions are those of the LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - partition
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - top
+     - M1 to M7, and only M7 over a partition
+     - M7 straps down to the partitions' pins, M8 and M9
+
+M8 and M9 carry supply only, and the bumps sit on M9. No chip wiring crosses
+the block.
+
+
+Supply
+======
+
+The block is fed by a bump array at 48 um pitch over its whole area, with VDD
+and VSS alternating, laid out in *Failover engine specification*, section
+Power. The chip's bump map must match these positions, because the IR
+analysis feeds each bump as its own source points on the M9 straps under it.
+
+The static drop on each rail is at most 3% at 1.2 times the power-virus
+power, measured from the bumps and shared between the partition and the top
+as the specification derives. Drop in the package and the bumps is outside
+this budget.
+
+The top's IR analysis draws each of the eight partitions at the partition's
+own virus power, with its four SRAMs counted at 1.5 mW each. An abstract of a
+hardened partition carries no current of its own. A chip-level IR analysis
+must therefore load each ``failover_pipe`` instance with the power of the
+partition's virus run as well, or it measures the top's logic alone.
+
+
+Power
+=====
+
+The figures below are estimates for the power-virus workload at the typical
+corner. They are to be measured by the sign-off runs, whose figures replace
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate
+   * - one partition, of which 6 mW are its four SRAMs
+     - 15 mW
+   * - top, own logic and the broadcast buses
+     - 15 mW
+   * - block
+     - 135 mW
+   * - density
+     - 1.2 W/mm2
+   * - current for each VDD bump at 0.70 V
+     - 8 mA
+
+The virus workload looks up in every open slot of every pipe with toggling
+indices, writes in every maintenance slot, and commits events back to back.
+In use the power is lower. The current peaks over the liveness flip-flops and
+the SRAMs of each partition.
+
+
+Views
+=====
+
+``make views-pipe`` and ``make views-top`` build the views of each level from
+a clean checkout, running the flow of that level first where needed. The top
+needs the partition's views, so ``views-top`` builds them first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``failover_pipe``
+     - ``failover_top``
+   * - GDS
+     - ``build/pipe/final.gds``
+     - ``build/top/final.gds``, with the partitions merged
+   * - LEF
+     - ``build/pipe/views/failover_pipe.lef``
+     - ``build/top/views/failover_top.lef``
+   * - Liberty
+     - ``build/pipe/views/failover_pipe_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - ``build/top/views/failover_top_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+   * - netlist
+     - ``build/pipe/views/failover_pipe.v``
+     - ``build/top/views/failover_top.v``, with the partitions as instances
+   * - SPEF
+     - ``build/pipe/views/failover_pipe.spef``
+     - ``build/top/views/failover_top.spef``
+   * - SDC
+     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``
+     - ``constraints/failover_top.func.sdc``, ``.shift.sdc``
+
+The slow, typical and fast views are those of the SS, TT and FF corners.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. Each
+Liberty view is written in a session with its corner alone loaded, from
+constraints without the clock port's driving cell, so that the fast view
+keeps the fast clock-to-output. The partition's views carry its own port
+budgets, which are derived in *Failover engine specification*, section Timing
+budgets.
+
+
+Scan
+====
+
+The top has 36 scan inputs and 36 scan outputs. Each chain stays in one clock
+domain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - chain
+     - length (estimate)
+   * - 4\ *p* + *c*, *p* = 0 to 7, *c* = 0 to 3
+     - chain *c* of ``u_pipe``\ *p*
+     - about 700 flip-flops
+   * - 32, 33, 34
+     - top chains in ``clk_core``
+     - about 2,200 flip-flops
+   * - 35
+     - top chain in ``apb_clk``
+     - about 150 flip-flops
+
+Both clocks shift at 10 ns (100 MHz) with ``scan_mode`` and ``scan_en`` at 1.
+The longest chain then loads in about 22 us. Chains are stitched in the
+layout and exist only in the routed netlist. The scan flip-flop has an
+inverting output only, so the shifted data inverts at each flip-flop, and the
+pattern generator must read the stitched netlist. Clock gates pass the clock
+in shift through their test enable (``scan_en``), and ``scan_mode`` holds the
+internal resets inactive.
+
+
+Known limitations
+=================
+
+* The receiver of results cannot stall them.
+* Each pipe takes no lookup in one cycle of eight, so the block's ceiling is
+  7.0 lookups a cycle.
+* A core reset makes every path live and ends all commands. The table is
+  kept, and the fault monitor has to send again the state of every path that
+  is down.
+* The table holds no defined contents after power-up until it is filled.
+  Lookups before the fill can give any adjacency or an error, and are
+  counted as ECC errors.
+* While events come back to back, promotions are dropped until the events
+  pause. A restore waits for a cycle without a beat between two events, so a
+  fault monitor that never pauses holds restores back.
+* Each APB access crosses to ``clk_core`` and takes up to 8 ``apb_clk``
+  cycles. No access completes while ``apb_rst_n`` is low, and accesses are
+  refused with ``apb_pslverr`` during a core reset and for up to 16
+  ``apb_clk`` cycles after either reset ends.
+* Counters saturate at 0xFFFF.
+* ``PATHS`` is fixed for each hardened build. A path ID at or above it reads
+  as dead.
+* Power, IR and timing figures in these notes are estimates until the
+  sign-off runs have measured them.

@@ -1,0 +1,943 @@
+=============================
+Failover engine specification
+=============================
+
+The failover engine holds eight replicas of the router's next-hop table, one
+for each packet pipe, and keeps them equal while paths go down and come back.
+Each pipe answers lookups from its own replica and its own copy of the path
+liveness vector, so that a lookup stays inside its pipe. The fault monitor
+reports link-down events to the top, which broadcasts each event to all pipes
+and commits it in the same clock cycle everywhere. After each commit a walker
+in the top sweeps the table and promotes a live backup into the primary
+position of each entry whose primary path died, in all replicas alike.
+
+The design has two levels. The pipe partition ``failover_pipe`` is hardened
+once and placed eight times as ``u_pipe0`` to ``u_pipe7``. The top
+``failover_top`` holds the shared logic and the eight partitions. The sign-off
+configurations use these names, so they do not change. The design is built in
+ASAP7 for the slow corner (SS, 0.63 V, 100 C) with a 941 ps clock
+(1.0627 GHz).
+
+The ports, the registers and the outcome wherever requests meet are given in
+*Failover engine interface*. What chip integration must provide and receive is
+given in *Failover engine integration notes*.
+
+
+Sizing
+======
+
+``PATHS`` is the number of paths. It is a multiple of 256 from 768 to 1536,
+planned at 1024, and is a ``localparam`` of the package ``failover_pkg``, so
+the partition is instantiated without a parameter override. All sizes that
+depend on it are derived from it in the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``PATHS`` = 768
+     - 1024
+     - 1536
+   * - beats per event (``BEATS`` = ``PATHS``/256)
+     - 3
+     - 4
+     - 6
+   * - liveness flip-flops in each pipe (``live`` and ``shadow``)
+     - 1,536
+     - 2,048
+     - 3,072
+   * - master liveness words (``MASTER_LIVE``)
+     - 24
+     - 32
+     - 48
+   * - cycles between back-to-back commits
+     - 3
+     - 4
+     - 6
+
+A path ID is 11 bits wide at all sizes, and an ID at or above ``PATHS``
+reads as dead. The table always has 1,024 entries.
+
+After the first synthesis, ``PATHS`` is set within its range to bring the
+partition nearest 22,000 cells and the whole block nearest 192,000 (eight
+partitions and 16,000 cells of the top's own logic). If the count is still off
+with ``PATHS`` at the end of its range, the planned sizes in this document are
+corrected. Logic is not added or removed to reach a size. The sign-off limits
+give a planned size of 44,000 cells for the partition and 32,000 for the top,
+twice the estimates above, and the size check holds each synthesized netlist
+to at most 1.5 times that figure.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 941 ps
+     - pipes, event path, walker, registers, core half of the APB crossing
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk_core``
+     - APB slave and the APB half of the crossing
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks, in both
+modes.
+
+Resets
+------
+
+All flip-flops have a synchronous reset or none, apart from those of the reset
+synchronizers, because no ASAP7 scan flip-flop has an asynchronous reset. A
+data register whose valid bit is reset has no reset of its own.
+
+``rst_core_n`` is used in two ways.
+
+* A reset synchronizer (``reset_sync``) asserts its output ``core_gate_n``
+  asynchronously and releases it two ``clk_core`` edges after the reset is
+  released. ``core_gate_n`` gates ``lookup_ready`` and ``event_ready`` and
+  nothing else. The ready outputs therefore fall as soon as the reset is
+  asserted, and no transfer completes at the edge where the reset takes hold.
+* A two-stage synchronizer (``sync_2ff``) samples ``rst_core_n`` for assertion
+  and for release. Its output feeds the reset distribution registers, which
+  reach the reset register of each pipe and the top's own registers through
+  the same number of stages. All core registers of the eight pipes and the
+  top therefore enter reset in one cycle and leave it in one cycle.
+
+An asynchronously asserted reset must not be sampled by synchronous-reset
+registers directly. Rows that sampled it at different edges would enter reset
+in different cycles, and a maintenance write that was due in that window would
+land in some replicas only.
+
+``apb_rst_n`` is treated the same way in ``apb_clk``. Its asynchronously
+asserted copy holds ``apb_pready`` low, so that no access completes while the
+reset is asserted, and its synchronized copy resets the APB slave and the APB
+half of the crossing.
+
+Each reset also resets the crossing half of the other domain, through the
+handshake described under `APB crossing`_. A reset of one domain alone
+therefore leaves the other consistent, and no port accepts a transfer while
+the logic behind it is in reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - ``clk_core`` 941 ps, ``apb_clk`` 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - both 10 ns, each from its own port
+     - 1
+     - 1
+
+``scan_mode`` bypasses the reset synchronizers, holds both synchronized resets
+inactive and opens both reset gates, in shift and in capture. Scan is full.
+No chain mixes clock domains, so no lockup latch is needed.
+
+
+Lookup pipeline
+===============
+
+A lookup is accepted at a ``clk_core`` edge where ``lookup_valid`` and
+``lookup_ready`` of its pipe are both high. Each table entry is a 64-bit
+codeword of 56 payload bits and 8 check bits of the (64,56) code given under
+`SEC-DED code`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - check bits
+   * - 55:40
+     - primary adjacency
+   * - 39:24
+     - backup adjacency
+   * - 23:13
+     - primary path ID
+   * - 12:2
+     - backup path ID
+   * - 1
+     - backup valid
+   * - 0
+     - entry valid
+
+Each pipe stores its replica in four 256x64 SRAMs. Bank ``index[1:0]``
+selects the SRAM and ``index[9:2]`` the row. The stages below are numbered by
+the edge at which they capture, with edge 0 the edge that accepts the lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+     - work
+   * - 0
+     - L0
+     - top, west strip
+     - port register for index, tag and valid, with the slot mark from the
+       slot counter
+   * - 1
+     - P1
+     - pipe, spine edge
+     - input register, which drives the SRAM address (in the slot cycle the
+       SRAMs are driven from the maintenance buffer instead)
+   * - 2
+     - P2
+     - pipe, SRAM
+     - SRAM read, with the SRAM's own output as the stage register
+   * - 3
+     - P3
+     - pipe, pin channels
+     - 64-bit word after the bank multiplexer, or the buffered word on an
+       address match
+   * - 4
+     - P4
+     - pipe, pin channels
+     - corrected entry and error flags
+   * - 5
+     - P5
+     - pipe
+     - first level of the primary and backup liveness reads
+   * - 6
+     - P6
+     - pipe, spine edge
+     - chosen result
+   * - 7
+     - R0
+     - top, east strip
+     - output register, which drives the result ports
+
+A result therefore leaves the top in the cycle after edge 7, and the lookup
+latency is 7 cycles against a limit of 10. Results have no back-pressure,
+because the latency is fixed. P6 chooses the pointer from the corrected entry
+and the liveness by the rule in *Failover engine interface*, section Lookups.
+A path is live when its ID is below ``PATHS`` and its bit in ``live`` is 1.
+Each lookup result with a corrected or an uncorrectable error pulses
+``ecc_corrected`` or ``ecc_uncorrectable`` once, and the top counts them for
+each pipe.
+
+The lookup path could take two more register stages in the channels if
+placement ever needed them, in all pipes alike, which would give a latency
+of 9. They are not used. Adding them would move all lookup timings in this
+document and in the interface by two cycles.
+
+Throughput
+----------
+
+Each pipe accepts a lookup in 7 of every 8 cycles, and the eighth is the
+maintenance slot. That is 7/8 of 1.0627 GHz, or 0.930 G lookups/s for each
+pipe and 7.44 G/s for the eight pipes, or 7.0 lookups a cycle. The event path
+takes one beat a cycle, so that one event is committed every ``BEATS``
+cycles (four at 1024 paths, 266 M events/s).
+
+Maintenance slot
+----------------
+
+The slot counter in L0 counts from 0 to 7 and is 0 in the first cycle after
+reset, which is a ready cycle. Count 7 is the maintenance slot. In that cycle
+``lookup_ready`` is low for all eight pipes, and the slot mark enters L0 in
+place of a lookup and travels to P1 on ``lookup_slot``. The SRAMs of each pipe
+then carry out the buffered maintenance operation at the next edge, called the
+slot edge, which is the edge at which a lookup would have read them. A write
+writes the buffered codeword. A read passes through P3 and P4 like a lookup,
+and its payload and status leave the pipe from a register one edge after P4.
+The slot edge falls in the same cycle in all pipes, because each path from
+the top to a pipe has the same register depth for all eight pipes.
+
+
+Event path and liveness
+=======================
+
+Each pipe holds ``live`` and ``shadow``, ``PATHS`` flip-flops each, both all
+ones after reset. Lookups read ``live`` only. The master copy in the north
+block has the same form and is updated at the same edge, through registers of
+the same depth. A 4-bit epoch in each pipe and in the master counts commits
+and is 0 after reset.
+
+An event is ``BEATS`` beats of 256 bits, each beat clearing the paths of one
+segment of the vector. The port protocol is given in *Failover engine
+interface*, section Events. ``event_ready`` is 1 whenever the core is out of
+reset, so the event path takes one beat a cycle.
+
+The stages are numbered by the edge at which they capture, with edge 0 the
+edge that accepts the last beat of the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+     - work
+   * - 0
+     - E0
+     - top, south strip
+     - port register, beat counter, framing check
+   * - 1
+     - E1
+     - top, spine bank of each row and the north block
+     - broadcast register for valid, beat number, set, commit, abort and mask
+   * - 2
+     - E2
+     - pipe spine edge, and the north block for the master
+     - input register
+   * - 3
+     - update
+     - pipe and master
+     - the beat's ``shadow`` segment is cleared (or set), and at a commit
+       ``live`` and ``shadow`` both load the merged vector and the epoch
+       advances
+   * - 4
+     - P5
+     - pipe
+     - the first lookup P5 capture that uses the new liveness
+
+A lookup reads the new liveness at P5 four cycles after the last beat was
+accepted, so the event latency is 4 cycles against a limit of 5. Because P5
+captures five edges after a lookup is accepted, the lookups that see an event
+are those accepted one edge before its last beat and later. All pipes and the
+master commit at the same edge.
+
+``live`` is clocked through clock gates enabled by a commit or by reset. Each
+``shadow`` segment is clocked through a gate enabled by its beat, a commit, an
+abort or reset. Without reset in the enables the flip-flops would not take
+their reset value. Without abort, an aborted clear would survive in
+``shadow`` and take effect at the next commit.
+
+Framing
+-------
+
+The beat counter numbers the beats of an event from 0 and checks
+``event_last`` against the count. On a framing error the offending beat is
+discarded, the event is aborted and the error is counted in
+``FRAMING_ERRORS``. The abort travels through E1 and E2 like a beat, all
+``shadow`` segments reload from ``live`` at the update edge, and the beat
+counter returns to 0, so the next beat starts a new event. An aborted event
+leaves ``live`` and the epoch unchanged.
+
+Restore
+-------
+
+The APB can restore paths with a set event of one beat for one segment, which
+it posts with ``RESTORE_COMMAND``. The restore is inserted into E1 in the
+first cycle in which no fault-monitor event is in progress (the beat counter
+is 0) and E0 holds no beat. It then moves and commits exactly like the last
+beat of an event accepted at the edge before insertion. The restore's segment
+of ``shadow`` is set where its mask is 1, and ``live`` loads the result. Under
+back-to-back events the restore waits for the first gap. ``STATUS`` shows
+that it is pending.
+
+
+Maintenance and walker
+======================
+
+Maintenance in the pipe
+-----------------------
+
+The walker sends each operation to a pipe through the M1 bank of its row. The
+pipe's M2 input register captures it one edge later, and at the next edge the
+operation enters a one-entry buffer. The buffered operation is carried out at
+the next slot edge, and the buffer empties at that edge. The walker sends at
+most one operation per eight-cycle frame, timed so that it reaches the buffer
+before its slot.
+
+A lookup at P3 takes the buffered codeword in place of the SRAM's word when
+the buffer holds a write that is not a promotion and its index equals the
+lookup's. Such a write (an APB table write, a fill write or a repair write) is
+therefore seen by all lookups that reach P3 after the write entered the
+buffer, in all pipes alike. A promotion is not forwarded. It becomes visible
+only when it is written at the slot edge.
+
+Each pipe drops a promotion, and pulses ``maint_dropped``, in two cases.
+
+* On arrival in the buffer, if its epoch differs from the pipe's epoch or if a
+  commit reaches the pipe at that same edge.
+* While buffered, at the edge at which a commit reaches the pipe. A promotion
+  is not written at that edge.
+
+All pipes drop alike, because their epochs move together.
+
+Walker
+------
+
+The walker in the north block is the only maintenance master. APB table
+accesses are queued to it and run between walker entries, so that the read,
+the decision and the write on one entry are not interleaved with another
+write. At each entry boundary it takes work in this order:
+
+1. an APB table read or write,
+2. the next entry of a fill,
+3. the next entry of a sweep.
+
+A sweep entry is handled as follows.
+
+1. All eight replicas are read in one slot, and the walker collects the
+   corrected payload and the two-bit status of each (clean, corrected or
+   uncorrectable). A replica is readable when it is clean or corrected.
+2. The good copy is the payload held by the largest number of readable
+   replicas. On a tie it is the value of the lowest-numbered pipe among the
+   tied values. When no replica is readable, nothing is written and the entry
+   is not counted.
+3. If the good copy is valid, its primary path is dead in the master copy, and
+   its backup is valid and live, the walker writes a promotion. The promoted
+   entry takes the backup adjacency and backup path ID as its primary fields
+   and clears backup valid. Its other fields are unchanged. The promotion
+   carries the master epoch of the cycle in which the decision read the master
+   liveness, and it reaches the pipes' buffers and is written within 16
+   cycles of the decision.
+4. Otherwise, if any replica is not clean or differs from the good copy, the
+   walker writes the good copy to all pipes as a repair write.
+5. An entry that needed repair counts once in ``MISMATCHES``, whether it was
+   repaired or promoted. Each promotion counts in ``PROMOTIONS``.
+
+Each commit of the master copy starts a sweep when ``CONTROL.sweep_enable`` is
+1. The sweep runs on from its current position and ends only after every
+entry, the one in progress at the commit included, has been read after the
+commit, so a later commit extends the sweep. With ``CONTROL.scrub`` at 1 the
+sweep runs without end.
+
+An APB table read reads all eight replicas in one slot, applies the same vote,
+and returns the good copy and the eight statuses. It writes nothing. An APB
+table write writes the encoded payload to all pipes. A fill writes the
+programmed entry to a range of indices, one slot each. It initializes the
+table after power-up and is the write load of the power-virus run.
+
+The top encodes each write and sends each pipe its own codeword. An injection
+pattern can invert chosen codeword bits of the next APB table write in the
+pipes that a mask selects, so that the testbench can create single errors,
+double errors and a replica that differs. Repair writes, promotions and fill
+writes do not take the inversion.
+
+
+SEC-DED code
+============
+
+The code is a (64,56) Hsiao code. The codeword is
+``{check[7:0], payload[55:0]}``. Data bit *i* (0 to 55) has the column
+*H*\ [*i*], which is the *i*-th smallest 8-bit value with exactly three ones
+(0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on, up to 0xE0). There are 56 such
+values. Check bit *j* is the XOR of ``payload[i]`` over all *i* whose column
+has bit *j* set. The syndrome *s* is the stored check bits XOR the check bits
+computed from the stored payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - outcome
+     - status
+   * - 0
+     - payload used as stored
+     - clean
+   * - equal to *H*\ [*i*]
+     - payload bit *i* inverted
+     - corrected
+   * - weight 1
+     - a check bit was hit, payload used as stored
+     - corrected
+   * - any other value
+     - not correctable
+     - uncorrectable
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload
+     - codeword
+   * - 0x00000000000000
+     - 0x0000000000000000
+   * - 0xFFFFFFFFFFFFFF
+     - 0xFFFFFFFFFFFFFFFF
+   * - 0x1234567800A01B
+     - 0xE01234567800A01B
+   * - 0x5678567800C019
+     - 0x5D5678567800C019
+
+The third row is a valid entry with primary adjacency 0x1234 on path 5 and
+backup adjacency 0x5678 on path 6. The fourth row is the same entry after
+promotion.
+
+
+APB crossing
+============
+
+The APB slave lives in ``apb_clk`` and all registers are in ``clk_core``
+behind the crossing. A request crosses to ``clk_core`` through a toggle
+handshake with two-stage synchronizers while its address, data and direction
+are held, and the response crosses back the same way. The held buses are
+bounded in the constraints by a maximum delay instead of being cut. Commands
+are posted, so an APB access ends when the core has taken the command, not
+when the walker has carried it out.
+
+Reset handshake
+---------------
+
+A reset of one domain must reset both halves of the crossing, or the other
+half would keep its toggles and replay the last request. A short core reset
+could also end before the APB half had seen it. Each reset therefore sets a
+hold flag in its own domain, and the flag is cleared only by a four-phase
+request and acknowledge with the other half (``reset_handshake``).
+
+1. The reset sets the hold flag, which holds its own half of the crossing. The
+   flag is also sent to the other half through a synchronizer, and the other
+   half then refuses accesses.
+2. Once the reset has ended, the held half raises a request, but only after
+   any acknowledge from an earlier reset has fallen.
+3. The other half sees the request, resets its own crossing state, stays held
+   while the request is up, and acknowledges.
+4. The held half sees the acknowledge and drops its request.
+5. The other half sees the request fall, is released and drops its
+   acknowledge.
+6. The held half sees the acknowledge fall and clears its hold flag.
+
+While either half is held, an APB access ends after one wait cycle with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A request that
+had reached the core before the reset is carried out once or not at all, and
+its response is dropped.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline follows from its cell count, its four SRAMs, 56%
+starting utilization with the SRAMs counted, and a 1.6:1 aspect ratio, wider
+than tall. The cell area below is an estimate. It assumes about 2,900 scan
+flip-flops (SDFHx1, 0.365 um2), most of them the liveness, and about 19,000
+other cells of 0.08 um2 on average. The outline is derived again from the
+synthesized netlist and the first placed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, 22,000 at 0.12 um2 (estimate)
+     - 2,640 um2
+   * - SRAMs, 4 x 16.72 x 42.0 um
+     - 2,809 um2
+   * - total at 56% utilization
+     - 9,730 um2
+   * - width x height at 1.6:1
+     - 125 x 78 um
+
+Two SRAMs stacked are 84 um tall and do not fit the 78 um height, so the four
+SRAMs stand in one row along a long edge, at the end away from the spine.
+Their signal pins are all on one edge (M4), and they block M1 to M4. They are
+therefore placed in face-to-face pairs (one R0, one MY) with a pin channel of
+a few um between the two of each pair, and back to back between pairs. The
+row is 4 x 16.72 um plus two pin channels, about 75 um of the 125 um width.
+The bank multiplexers sit in the pin channels with P3 and P4 at their open
+ends. The liveness flip-flops and their read trees lie between them and the
+spine edge, where the beat bus enters.
+
+All partition pins are on the spine edge, which is 78 um long. The edge holds
+478 signal pins besides the clock, about a sixth of the 2,843 M4 and M6 tracks
+along the edge. Lookup pins are at the end nearest the channel that carries
+them.
+
+Top
+---
+
+The partitions stand in two columns of four along a central vertical spine.
+The west column is placed R0 and the east column mirrored (MY), so that the
+spine edge of each partition faces the spine. The outline is built up from the
+partition outline, the strips and channels of at most 12 um, and a 24 um
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - total
+   * - width
+     - west strip 12 + partition 125 + spine 24 + partition 125 + east strip
+       12
+     - 298 um
+   * - height
+     - south strip 12 + 4 partitions of 78 + 3 channels of 12
+     - 360 um
+   * - height with the north block
+     - 360 + north block 25
+     - 385 um
+
+Without the north block the outline is 1.21:1, and padding it to 1.3:1 would
+make a plain band wider than 12 um. A 1.3:1 outline on a 298 um width is
+387 um tall, so the north block takes the remaining 25 to 27 um. The top is
+298 x 385 um (1.29:1), about the planned 300 x 390 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - west strip
+     - 12 um wide
+     - L0 registers, slot counter and a ready gate synchronizer, lookup ports
+       in the order of the partition rows
+   * - east strip
+     - 12 um wide
+     - R0 registers, result ports in the order of the partition rows
+   * - south strip
+     - 12 um tall
+     - E0 registers, reset synchronizers, event, APB, clock, reset and scan
+       ports under the spine
+   * - spine
+     - 24 um wide
+     - E1 and M1 banks at each row, reset distribution, beat bus and
+       maintenance buses
+   * - north block
+     - 298 x 25 um
+     - walker, master liveness, registers and the core half of the APB
+       crossing
+   * - channels between rows
+     - 12 um tall
+     - lookup buses west of the spine and result buses east of it, with
+       repeaters
+
+The spine width is set by the beat bus. Its 263 wires (256 mask bits, three
+bits of beat number, valid, set, commit and abort) run up the spine on M5,
+whose 48 nm pitch gives 500 tracks in 24 um, so the bus takes about half of
+them and no clock or supply strap may use them. The read-back buses up to the
+walker (62 bits from each pipe, 496 in all) and the maintenance buses down to
+the M1 banks add 650 wires or more. They use M3 and M7 in the spine, and M7
+over the spine edge of the partitions where the spine is full.
+
+A 12 um channel carries the lookups of at most two rows west of the spine
+(112 wires) and their results east of it (136 wires). That is at most about a
+third of the 437 M4 and M6 tracks in the channel.
+
+The north block is sized by the outline, not by its contents. Its cells are
+estimated at about 2,000 um2, the master liveness being the largest part, or
+about 27% of its 7,450 um2. The space left over serves the dense wiring from
+the master copy and the walker to the spine.
+
+Layers
+------
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7 and over a partition only on M7. M8 and M9 carry supply
+only. The beat bus and the commit strobe run up the spine on M5 and turn into
+the partitions on M4 and M6.
+
+
+Timing budgets
+==============
+
+Budgets count from the mean clock arrival at the registers. The top's port
+budgets come from the requirements and are listed in *Failover engine
+integration notes*, section Port timing. Each top port has its register in
+the strip next to it, so the top keeps most of the cycle on each of them. The
+tightest is ``event_ready``, whose 510 ps output budget leaves 403 ps for the
+register, its reset gate and the output buffer.
+
+The ready gates need care. ``lookup_ready`` is gated by ``core_gate_n``, whose
+release is a clocked path. From a single synchronizer under the spine it would
+reach the farthest west-edge port through about 480 um of wire, an estimated
+540 ps against the 443 ps left by the 470 ps budget. A separate gate
+synchronizer is therefore placed in the west strip for ``lookup_ready``, next
+to the one in the south strip for ``event_ready``. Both are released by the
+same reset, and the ready registers stay low until the distributed reset ends,
+so the two gates need not release in the same cycle.
+
+Partition ports
+---------------
+
+Each pipe input is captured by a register at the spine edge, and each pipe
+output comes straight from a register there. The partition's budget on a port
+is the top's part of the path. For an input it is the clock-to-output of the
+top's register plus the wire to the partition's pin. For an output it is the
+wire from the pin to the top's register plus that register's setup time. The
+estimates below were computed with the static timer on the slow corner's LVT
+cells, with 5% derates, an SDFHx1 register at each end, BUFx4 repeaters every
+80 um and M5 wire of 19.3 ohm/um and 0.172 fF/um. The register's
+clock-to-output is 62 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - top register
+     - wire
+     - estimate
+     - margin in 565 ps
+   * - ``lookup_*`` inputs (with ``lookup_slot``)
+     - L0, west strip
+     - 160 um to the east column's pins
+     - 188 ps
+     - 377 ps
+   * - ``event_*``, ``maint_*`` inputs and ``rst_core_n``
+     - E1, M1 and reset registers of the row
+     - 40 um, two partitions
+     - 106 ps
+     - 459 ps
+   * - ``result_*`` outputs
+     - R0, east strip
+     - 160 um from the west column's pins
+     - 155 ps
+     - 410 ps
+   * - ``maint_r*``, ``ecc_*`` and ``maint_dropped`` outputs
+     - walker and counters, north block
+     - 330 um from the south row
+     - 300 ps
+     - 265 ps
+
+All partition ports get one budget, 60% of the period (565 ps), in and out.
+It covers the longest estimate with 265 ps to spare, which also holds the
+skew between the top's tree and the partition's (about 30 ps), detours around
+the SRAMs and coupling on the long buses. The partition keeps 913 ps less
+565 ps, or 348 ps, for each path between a pin and its edge register. An
+input needs about 60 ps there (an input buffer and the setup time) and an
+output about 90 ps (the clock-to-output and an output buffer), so both levels
+have margin, and most of it lies on the top's side, where the wires are. The
+minimum delays are 0 on all partition ports, so the partition closes hold at
+its edge registers against an arrival at the clock edge itself.
+
+In ``shift`` mode all partition ports have the top's scan budget of 4.0 ns,
+in and out. The top's own wiring and the ``scan_en`` buffer tree add up to
+about 0.5 ns (estimate), which the 6 ns left of the 10 ns period covers, and
+the flat timing checks the sum.
+
+The sign-off command times each level against its own budgets and does not
+check that the levels' budgets match. The project's flat timing script
+therefore times the routed top with the routed partitions in place at the
+slow and fast corners, and its slack is the figure that counts across the
+boundary.
+
+
+Clock structure
+===============
+
+``clk_core`` enters on the south edge under the spine. A trunk on M7 runs up
+the spine, with one tap for each partition row. The tap feeds both partitions
+of its row, the row's E1 and M1 banks, and branches along the channels to the
+west and east strips. Each partition builds its own tree, and the top
+balances its tree to the latency that the partition's timing views give. The
+trunk and its taps keep off the M5 tracks of the beat bus and the M4 and M6
+tracks where the bus turns into the partitions.
+
+``apb_clk`` enters beside it and reaches only the APB slave and the APB half
+of the crossing in the south strip. The held request and response buses run
+up the spine to the core half in the north block.
+
+Clock gates are instantiated through the wrapper ``clock_gate`` around
+``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``.
+
+
+Power
+=====
+
+A bump array at 48 um pitch covers the whole block, with VDD and VSS
+alternating. Over the 298 x 385 um outline that is 6 columns by 8 rows, 24
+bumps on each rail. The top grid uses M9 and M8 for supply only, with M7
+straps where it must reach the partitions' M6 pins. Each bump is given to the
+IR analysis as its own source points on the M9 straps under it, not as a whole
+strap. Each partition has M1 and M2 rails and M5 and M6 straps, denser over
+the SRAMs and the liveness flip-flops, where the virus current peaks. The
+grid straps stay off the beat-bus tracks on M4 to M6.
+
+IR-drop budget
+--------------
+
+The requirement is at most 3% static drop on each rail at 1.2 times the
+power-virus power. Static drop is proportional to the current, so the limit is
+3%/1.2 = 2.5% at the virus power, which sign-off measures. A partition's cells
+see the top's drop to the partition's M6 pins plus the partition's own drop,
+so the 2.5% is shared between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at virus power
+     - at 0.70 V
+   * - partition, from its M6 pins to its cells
+     - 1.0%
+     - 7.0 mV
+   * - top, from the bumps to the partitions' pins
+     - 1.5%
+     - 10.5 mV
+   * - total
+     - 2.5%
+     - 17.5 mV
+
+The top's IR analysis must draw each partition's virus current. The sign-off
+command loads a hardened block with the power of that block's own sign-off
+run. The partition is tested where it stands, by the top's testbench, and its
+power comes from the run ``+test=virus_workload``, with each of its four SRAMs
+counted at 1.5 mW. The top's run therefore sees each of the eight partitions
+at its virus power, SRAMs included. If the partition's run ever took its
+power from another workload, the top's configuration would have to name the
+partition's virus figure itself, because the top's drop would otherwise be
+measured on a fraction of the current.
+
+Power-virus workload
+--------------------
+
+All pipes look up in every open slot with toggling indices, each
+maintenance slot carries a fill write, and events commit back to back. The
+run ``+test=virus_workload`` drives this load and gives the activity for
+power.
+
+The power to expect is estimated in *Failover engine integration notes*,
+section Power, from the cell counts with typical switching activity, the
+clock gating of the liveness and 1.5 mW for each SRAM. The sign-off runs
+replace the estimate. Virus current peaks where the commit flip-flops and the
+SRAMs cluster, so the partition's grid is densest there.
+
+
+Test
+====
+
+Scan
+----
+
+Flip-flops are swapped for SDFHx1 after the floorplan and stitched by
+location after the first global placement. Each partition has four chains.
+The top has three chains in ``clk_core`` and one in ``apb_clk``, so the top
+has 36 scan inputs and 36 outputs, mapped as *Failover engine integration
+notes* gives under Scan. No chain ends on the first stage of a synchronizer.
+In the RTL ``scan_out`` is tied to 0, and the chains exist in the netlist
+after layout.
+
+Testbench
+---------
+
+The top testbench drives all eight pipes, compares the results of the eight
+pipes wherever they were given the same lookups, and ends each run with
+``BENCH PASS`` or ``BENCH FAIL``. Its sustained run ``+test=virus_workload``
+applies the power-virus workload and prints the lines below, which the top's
+limits hold to the targets. Rates are counted over whole eight-cycle frames
+aligned to the slot, from the first accepted lookup, because the throughput
+target equals the design's ceiling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - target
+     - design value
+   * - ``FIGURE lookups_per_cycle``
+     - at least 7.0 over all pipes
+     - 7.0
+   * - ``FIGURE cycles_per_beat``
+     - at most 1.0
+     - 1.0
+   * - ``FIGURE lookup_latency_cycles``
+     - at most 10
+     - 7
+   * - ``FIGURE event_latency_cycles``
+     - at most 5
+     - 4
+
+The other runs cover the special cases below and the faults listed in
+*Failover engine design review*.
+
+Own checks
+----------
+
+The sign-off command does not measure some of the targets, and the project's
+own scripts cover them: a scan shift simulation through each chain, a short
+four-state simulation in which no control output is unknown after reset, the
+flat timing across the hierarchy, and a check of the placed design against
+this floorplan (utilization, channel widths, keep-outs, pin sides, macro
+orientation, routing layers and chains). SLVT cells are at most 28% of each
+level.
+
+
+Special cases
+=============
+
+Promotion against commit
+------------------------
+
+A decision made before a commit must not land after it. A promotion decided
+at epoch *e* waits in the pipe buffer for its slot. If a commit reaches the
+pipes first, the promotion is dropped by the epoch rule in all pipes, and the
+sweep that the commit starts looks at the entry again.
+
+Promotions are not forwarded to lookups. A lookup that took a buffered
+promotion at P3 could meet a commit before its liveness read at P5. The
+commit drops the promotion, yet the lookup would combine the promoted entry
+with the new liveness and could return the old backup although the restored
+primary is live. The stored entry gives the right choice under any liveness
+until the promotion is written, so only the slot write makes a promotion
+visible.
+
+The epoch cannot wrap while a promotion waits. A promotion is written within
+16 cycles of its decision, and 16 commits would need a commit every cycle,
+while a fault-monitor event takes at least three cycles and a restore needs an
+APB command for each commit.
+
+Back-to-back events
+-------------------
+
+While events arrive back to back, a commit falls within the wait of nearly
+all promotions, so promotions are dropped until the events pause. Lookups
+stay right meanwhile, because each lookup checks both of its paths itself. A
+restore waits for the first gap between events, and is posted, so the APB is
+not stalled by it.
+
+Restore against newer link-down events
+--------------------------------------
+
+A restore that waits for a gap could otherwise revive a path that a newer
+link-down event had cleared. While a restore is pending, each fault-monitor
+beat of the restore's segment therefore removes its mask bits from the
+restore mask, whether or not its own event later commits, and sets the sticky
+status bit ``restore_trimmed``. The mask registers hold the restore's mask
+and read back the mask that is, or was, applied. Beats accepted before the
+restore was posted are older than the restore and stay overridden by it. The
+exact edges are given in *Failover engine interface*, section Where requests
+meet.
+
+Replicas that differ
+--------------------
+
+Error-free replicas can differ after a fault in a write path or after an
+injected difference, and the code cannot tell which is right. The vote of the
+walker settles it by majority. The tie rule makes the choice depend on the
+replicas alone, so that the walker, an APB read and a later sweep all pick the
+same value. With no readable replica the walker writes nothing, since no value
+can be trusted, and the lookups of that entry keep reporting it as
+uncorrectable.
+
+Short resets and resets of one domain
+-------------------------------------
+
+A core reset that is shorter than a ``clk_core`` cycle may be missed by the
+synchronizer. The whole core then stays out of reset, in all pipes alike,
+while the ready outputs are held low by the gate. Because all pipes enter
+reset in one cycle, a maintenance write that is buffered when the reset takes
+hold is lost in all pipes, and one already written stays in all of them. A
+short core reset that the APB half would have missed is held by the
+four-phase handshake until the APB half has confirmed it.
+
+A core reset sets all liveness to live and keeps the SRAM contents, and an
+APB reset alone leaves the core running. The effect of either on each part of
+the block is given in *Failover engine interface*, section Resets.
+
+Aborted event after a partial clear
+-----------------------------------
+
+A framing error after the first beat reloads all ``shadow`` segments from
+``live``, not only the segment of the aborting beat, so a clear from an
+earlier beat of the aborted event does not reach ``live`` at the next commit.
