@@ -3,7 +3,7 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -1)
 OPENROAD ?= openroad
 
 PIPE_SDC := constraints/failover_pipe.func.sdc
-PIPE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/pipe/settings.tcl
+PIPE_FLOW_COMMON := $(filter-out flow/common/write_netlist.tcl,$(wildcard flow/common/*.tcl)) flow/pipe/settings.tcl
 PIPE_ENV := DESIGN=failover_pipe BUILD=$(PIPE_BUILD) THREADS=$(THREADS) SDC=$(PIPE_SDC)
 
 # Each stage reads the database of the stage before it. Its signature holds
