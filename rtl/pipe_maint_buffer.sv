@@ -40,7 +40,11 @@ module pipe_maint_buffer
   assign accept = request_valid && !request_stale;
   assign held_stale = held_valid && held_promote && commit;
   assign execute = slot && held_valid && !held_stale;
-  assign forward = held_valid && held_write && !held_promote;
+  // A promotion is matched only at the edge at which it is written. Matched
+  // earlier, a commit could still drop it after the lookup took it; not
+  // matched then, the last lookup before the write would pair the old entry
+  // with liveness from after a commit that follows the write.
+  assign forward = held_valid && held_write && (!held_promote || execute);
 
   always_ff @(posedge clock) begin
     if (reset) begin
