@@ -42,6 +42,7 @@
       "rtl/spine_row.sv",
       "rtl/status_registers.sv",
       "rtl/sync_2ff.sv",
+      "rtl/walker.sv",
       "rtl/west_strip.sv",
       "tb/failover_tb_pkg.sv",
       "tb/failover_tb.sv"

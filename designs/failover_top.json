@@ -25,6 +25,7 @@
     "rtl/spine_row.sv",
     "rtl/status_registers.sv",
     "rtl/sync_2ff.sv",
+    "rtl/walker.sv",
     "rtl/west_strip.sv"
   ],
   "inc": [],
