@@ -31,7 +31,31 @@ endef
 help:
 	@echo "targets: synth-pipe floorplan-pipe place-pipe cts-pipe route-pipe final-pipe views-pipe synth-top ci-flow ci"
 
-ci: ci-flow $(CI_TARGETS)
+ci: ci-flow $(CI_TARGETS) ci-signoff
+
+# sign-off groups that need no layout, and the early checks of each level
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci-signoff function-pipe function-top early-pipe early-top model-selftest
+ci-signoff: function-pipe function-top early-pipe early-top model-selftest
+
+function-pipe:
+	$(SIGNOFF) run signoff/failover_pipe.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_function
+
+function-top:
+	$(SIGNOFF) run signoff/failover_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_function
+
+early-pipe: $(PIPE_BUILD)/place.def
+	$(SIGNOFF) run signoff/failover_pipe.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_early
+
+early-top: $(TOP_BUILD)/synth.v
+	$(SIGNOFF) run signoff/failover_top.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_early
+
+model-selftest:
+	$(PYTHON) -m pytest -q model
 
 clean-pipe:
 	rm -rf $(PIPE_BUILD)

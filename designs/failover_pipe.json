@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/pipe/settings.tcl",
     "sdc": [
-      "constraints/failover_pipe.func.sdc",
-      "constraints/failover_pipe.shift.sdc"
+      "constraints/failover_pipe.func.sdc"
     ]
   },
   "goal": {

@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/top/settings.tcl",
     "sdc": [
-      "constraints/failover_top.func.sdc",
-      "constraints/failover_top.shift.sdc"
+      "constraints/failover_top.func.sdc"
     ]
   },
   "goal": {

@@ -33,3 +33,11 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 
 [power]
 workload = "test=virus_workload"
+
+# Scan ports carry no traffic in functional mode; they are held to the
+# lookup port's budgets there so that no path through them goes untimed.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.470]
