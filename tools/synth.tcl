@@ -36,6 +36,8 @@ set blackbox {}
 if {[info exists env(BLACKBOX)] && $env(BLACKBOX) ne ""} {
     set blackbox [list -blackbox $env(BLACKBOX)]
 }
+# modules stay as groups of cells, so that layout scripts find them by path
+set_keep_hierarchy -all -across
 read_rtl -top $design {*}$blackbox {*}$env(SYNTH_FILES)
 
 set_register_policy keep
@@ -54,4 +56,4 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record -flat $out/registers.tsv
-write_netlist -flat $env(SYNTH_NETLIST)
+write_netlist -flat -paths $env(SYNTH_NETLIST)
