@@ -20,9 +20,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set apb [at_mean_arrival apb_clk]
 
-# Chain 35 and the apb interface are clocked by apb_clk, everything else by
+# Chain 37 and the apb interface are clocked by apb_clk, everything else by
 # clk_core.
-set apb_chain 35
+set apb_chain 37
 set apb_inputs [get_ports [list apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_rst_n "scan_in\[$apb_chain\]"]]
 set apb_outputs [get_ports [list apb_prdata* apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
 set core_inputs {}

@@ -32,7 +32,7 @@ package failover_pkg;
 
   // scan chains
   localparam int PIPE_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS = 3;
+  localparam int TOP_CORE_CHAINS = 5;
   localparam int TOP_APB_CHAINS = 1;
   localparam int TOP_CHAINS = PIPES * PIPE_CHAINS + TOP_CORE_CHAINS + TOP_APB_CHAINS;
 

@@ -34,10 +34,10 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 [power]
 workload = "test=virus_workload"
 
-# Scan ports carry no traffic in functional mode; they are held to the
-# lookup port's budgets there so that no path through them goes untimed.
+# Scan data do not move in functional mode; the scan ports' budgets are the
+# shift mode's, and in functional mode their paths are held to one cycle.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]

@@ -240,8 +240,8 @@ set_io_pin_constraint -region bottom:[um $spine_x0]-[um $spine_x1] -pin_names [c
 set_io_pin_constraint -group -order -pin_names $events
 set_io_pin_constraint -group -order -pin_names $apb
 
-set test_in [list rst_core_n apb_rst_n scan_en scan_mode {*}[bus_bits scan_in 0 35]]
-set test_out [bus_bits scan_out 0 35]
+set test_in [list rst_core_n apb_rst_n scan_en scan_mode {*}[bus_bits scan_in 0 37]]
+set test_out [bus_bits scan_out 0 37]
 set_io_pin_constraint -region bottom:[um [expr {$spine_x0 - 40 * $dbu}]]-[um $spine_x0] -pin_names $test_in
 set_io_pin_constraint -group -order -pin_names $test_in
 set_io_pin_constraint -region bottom:[um $spine_x1]-[um [expr {$spine_x1 + 40 * $dbu}]] -pin_names $test_out

@@ -10,13 +10,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The north block, which holds most of it, sets the density.
 global_placement -timing_driven -density 0.65
 
-# Three chains on clk_core and one on apb_clk; the partitions' own chains
+# Five chains on clk_core and one on apb_clk; the partitions' own chains
 # pass through the top on ports 0 to 31.
 set scan_chains {}
-for {set chain 32} {$chain < 35} {incr chain} {
+for {set chain 32} {$chain < 37} {incr chain} {
   lappend scan_chains [list clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
-lappend scan_chains [list apb_clk "scan_in\[35\]" "scan_out\[35\]"]
+lappend scan_chains [list apb_clk "scan_in\[37\]" "scan_out\[37\]"]
 set scan_row_pitch [expr {4 * $row_height}]
 set sync_first_stage *first_stage*
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
