@@ -1,0 +1,70 @@
+LAYPNR ?= laypnr
+CHECKS_BUILD ?= build/checks
+SIGNOFF_BUILD ?= build/signoff
+
+# The router's timer takes seconds for a flat corner of the top, where a
+# plain timer takes minutes. Its port paths read up to 25 ps worse than the
+# sign-off timer's, because it clocks the reference pin of a port delay by
+# its early arrival with reconvergence credit.
+FLAT_TIMER = $(LAYPNR) -threads $(THREADS) -exit
+FLAT_COMMON = --timer "$(FLAT_TIMER)" --signoff $(SIGNOFF_BUILD) --threads $(THREADS) --self-test
+
+# The partition's port budgets allow 30 ps between its tree and the top's.
+CLOCK_OFFSET_PS := 30
+
+# IR drop shares are counted of the slow corner's supply.
+IR_REFERENCE_VOLTS := 0.63
+
+.PHONY: checks checks-pipe checks-top
+checks: checks-pipe checks-top
+checks-pipe: flat-timing-pipe clock-report-pipe vt-share-pipe ir-map-pipe
+checks-top: flat-timing-top clock-report-top vt-share-top ir-map-top
+
+# flat timing
+.PHONY: flat-timing-pipe flat-timing-top
+flat-timing-pipe:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --top failover_pipe --level failover_pipe=$(PIPE_BUILD) \
+	    --sdc constraints/failover_pipe.func.sdc --port-skip 'scan_*' \
+	    --out $(CHECKS_BUILD)/flat_pipe 2>&1 | tee $(CHECKS_BUILD)/flat_timing_pipe.log
+
+flat-timing-top:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --top failover_top --block failover_pipe \
+	    --level failover_pipe=$(PIPE_BUILD) --level failover_top=$(TOP_BUILD) \
+	    --sdc constraints/failover_top.func.sdc --port-skip 'scan_* rst_core_n apb_rst_n' \
+	    --out $(CHECKS_BUILD)/flat_top 2>&1 | tee $(CHECKS_BUILD)/flat_timing_top.log
+
+# clock arrival, from the flat timing sessions
+.PHONY: clock-report-pipe clock-report-top
+clock-report-pipe: flat-timing-pipe
+	$(PYTHON) scripts/clock_report.py $(CHECKS_BUILD)/flat_pipe --offset-ps $(CLOCK_OFFSET_PS) --self-test \
+	    2>&1 | tee $(CHECKS_BUILD)/clock_report_pipe.log
+
+clock-report-top: flat-timing-top
+	$(PYTHON) scripts/clock_report.py $(CHECKS_BUILD)/flat_top --offset-ps $(CLOCK_OFFSET_PS) --self-test \
+	    2>&1 | tee $(CHECKS_BUILD)/clock_report_top.log
+
+# threshold voltage mix
+.PHONY: vt-share-pipe vt-share-top
+vt-share-pipe:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/vt_share.py failover_pipe=$(PIPE_BUILD)/final.v --self-test 2>&1 | tee $(CHECKS_BUILD)/vt_share_pipe.log
+
+vt-share-top:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/vt_share.py failover_top=$(TOP_BUILD)/final.v --self-test 2>&1 | tee $(CHECKS_BUILD)/vt_share_top.log
+
+# static IR drop maps, from the sign-off run of each level
+.PHONY: ir-map-pipe ir-map-top
+ir-map-pipe:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_BUILD)/failover_pipe/ir --name failover_pipe \
+	    --limits signoff/failover_pipe.limits.toml --reference-volts $(IR_REFERENCE_VOLTS) \
+	    --out $(CHECKS_BUILD)/ir_pipe --self-test 2>&1 | tee $(CHECKS_BUILD)/ir_map_pipe.log
+
+ir-map-top:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_BUILD)/failover_top/ir --name failover_top \
+	    --limits signoff/failover_top.limits.toml --reference-volts $(IR_REFERENCE_VOLTS) \
+	    --out $(CHECKS_BUILD)/ir_top --self-test 2>&1 | tee $(CHECKS_BUILD)/ir_map_top.log
