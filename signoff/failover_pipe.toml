@@ -26,6 +26,8 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into four 
 
 [power]
 workload = "test=virus_workload"
+# the targets are at the slow corner
+corner = "SS"
 
 # port budgets of the partition, derived from the top in the specification
 [[timing.port]]

@@ -33,6 +33,8 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 
 [power]
 workload = "test=virus_workload"
+# the targets are at the slow corner
+corner = "SS"
 
 # Scan data do not move in functional mode; the scan ports' budgets are the
 # shift mode's, and in functional mode their paths are held to one cycle.
