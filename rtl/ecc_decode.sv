@@ -11,7 +11,7 @@ module ecc_decode
     logic [CHECK_BITS-1:0] column;
     row_masks = '0;
     for (int position = 0; position < PAYLOAD_BITS; position++) begin
-      column = hsiao_column(position);
+      column = HSIAO_COLUMNS[position];
       for (int row = 0; row < CHECK_BITS; row++) begin
         row_masks[row][position] = column[row];
       end
@@ -34,7 +34,7 @@ module ecc_decode
 
   // single errors
   for (genvar position = 0; position < PAYLOAD_BITS; position++) begin : data_bit
-    assign data_error[position] = syndrome == hsiao_column(position);
+    assign data_error[position] = syndrome == HSIAO_COLUMNS[position];
   end
 
   for (genvar row = 0; row < CHECK_BITS; row++) begin : check_bit

@@ -10,7 +10,7 @@ module ecc_encode
     logic [CHECK_BITS-1:0] column;
     coverage = '0;
     for (int position = 0; position < PAYLOAD_BITS; position++) begin
-      column = hsiao_column(position);
+      column = HSIAO_COLUMNS[position];
       for (int row = 0; row < CHECK_BITS; row++) begin
         coverage[row][position] = column[row];
       end

@@ -51,4 +51,12 @@ package failover_pkg;
     end
   endfunction
 
+  function automatic logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] hsiao_columns();
+    for (int bit_index = 0; bit_index < PAYLOAD_BITS; bit_index++) begin
+      hsiao_columns[bit_index] = hsiao_column(bit_index);
+    end
+  endfunction
+
+  localparam logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] HSIAO_COLUMNS = hsiao_columns();
+
 endpackage
