@@ -48,11 +48,18 @@
       "tb/failover_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "instance": "dut.u_pipe0",
     "plusargs": [
-      "+test=virus_workload"
+      "+test=virus_workload",
+      "+test=model_table",
+      "+test=model_events",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=walker"
     ]
   },
   "spec": "doc/spec.rst",

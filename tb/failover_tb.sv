@@ -1,0 +1,1493 @@
+`timescale 1ns / 1ps
+
+module failover_tb;
+
+  import failover_pkg::*;
+  import failover_tb_pkg::*;
+
+  localparam int STREAM_LINES = 4096;
+  localparam int PROGRAM_LINES = 2048;
+
+  // clocks
+  real period_ns;
+  real half_high_ns;
+  real half_low_ns;
+  logic clk_core = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    half_low_ns = period_ns - half_high_ns;
+    #0.3;
+    forever begin
+      clk_core = 1'b1;
+      #(half_high_ns);
+      clk_core = 1'b0;
+      #(half_low_ns);
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      apb_clk = 1'b1;
+      #5.0;
+      apb_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // design
+  logic rst_core_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic [PIPES-1:0] lookup_valid = '0;
+  logic [PIPES*INDEX_BITS-1:0] lookup_index = '0;
+  logic [PIPES*TAG_BITS-1:0] lookup_tag = '0;
+  logic [PIPES-1:0] lookup_ready;
+  logic [PIPES-1:0] result_valid;
+  logic [PIPES*ADJ_BITS-1:0] result_adjacency;
+  logic [PIPES*TAG_BITS-1:0] result_tag;
+  logic [PIPES-1:0] result_no_live;
+  logic event_valid = 1'b0;
+  logic event_last = 1'b0;
+  logic [BEAT_BITS-1:0] event_mask = '0;
+  logic event_ready;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  failover_top dut (
+    .clk_core(clk_core),
+    .apb_clk(apb_clk),
+    .rst_core_n(rst_core_n),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .lookup_valid(lookup_valid),
+    .lookup_index(lookup_index),
+    .lookup_tag(lookup_tag),
+    .lookup_ready(lookup_ready),
+    .result_valid(result_valid),
+    .result_adjacency(result_adjacency),
+    .result_tag(result_tag),
+    .result_no_live(result_no_live),
+    .event_valid(event_valid),
+    .event_last(event_last),
+    .event_mask(event_mask),
+    .event_ready(event_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // run state
+  reference_model model = new();
+  string test_name;
+  longint cycle = 0;
+  int errors = 0;
+  int notes_printed = 0;
+  longint max_cycles = 400000;
+  bit trace = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  task automatic bench_error(input string message);
+    fail({"stimulus: ", message});
+  endtask
+
+  // lookups in flight and result checks
+
+  typedef struct {
+    longint accepted;
+    int index;
+    logic [15:0] tag;
+    bit optional;
+    bit expected;
+    bit care;
+    logic [16:0] expected_result;
+  } lookup_t;
+
+  lookup_t in_flight [PIPES][$];
+  longint lookups_accepted = 0;
+  longint results_checked = 0;
+  int latency_max = 0;
+
+  // resets
+  bit core_reset_active = 1;
+  bit core_out_of_reset = 0;
+  longint core_release_edge = 0;
+  longint first_ready_edge = -1;
+  bit apb_reset_active = 1;
+  longint crossing_settle_edge = 0;
+
+  // traffic
+
+  // lookup patterns
+  localparam int LOOKUP_OFF = 0;
+  localparam int LOOKUP_SPREAD = 1;
+  localparam int LOOKUP_TOGGLE = 2;
+  localparam int LOOKUP_FOCUS = 3;
+  localparam int LOOKUP_SCAN = 4;
+  localparam int LOOKUP_TARGET = 5;
+
+  // event patterns
+  localparam int EVENTS_OFF = 0;
+  localparam int EVENTS_BACK_TO_BACK = 1;
+  localparam int EVENTS_GAPS = 2;
+  localparam int EVENTS_PROBE = 3;
+
+  int lookup_mode = LOOKUP_OFF;
+  int lookup_list [$];
+  int focus_index = 0;
+  int event_mode = EVENTS_OFF;
+  int kill_list [$];
+  logic [PATHS-1:0] toggle_paths = '0;
+  int event_number = 0;
+  int generator_beat = 0;
+  int gap_left = 0;
+  logic [31:0] random_state = 32'h1234_5678;
+  logic [15:0] next_tag = 16'h0001;
+  longint probe_start = 0;
+  int probe_events = 0;
+  int probe_spacing = 12;
+  int probe_first_entry = 0;
+
+  function automatic logic [31:0] random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] traffic_mask(input int beat);
+    logic [BEAT_BITS-1:0] mask;
+    logic [BEAT_BITS-1:0] pattern;
+    mask = '0;
+    if (event_mode == EVENTS_BACK_TO_BACK && toggle_paths != '0) begin
+      pattern = {(BEAT_BITS / 2){event_number[0] ? 2'b10 : 2'b01}};
+      if (event_number == 0) begin
+        pattern = '1;
+      end
+      mask = pattern & toggle_paths[beat * BEAT_BITS +: BEAT_BITS];
+    end
+    if (kill_list.size() > 0 && kill_list[0] / BEAT_BITS == beat) begin
+      mask[kill_list[0] % BEAT_BITS] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // drives the inputs for the next edge
+  task automatic drive_traffic();
+    bit beat_now;
+    // lookups
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      int index;
+      bit valid;
+      valid = lookup_mode != LOOKUP_OFF && lookup_list.size() > 0;
+      index = 0;
+      if (valid) begin
+        case (lookup_mode)
+          LOOKUP_SPREAD: begin
+            if (cycle % 4 == 0) begin
+              index = lookup_list[(cycle / 4) % lookup_list.size()];
+            end else begin
+              index = lookup_list[random_next() % lookup_list.size()];
+            end
+          end
+          LOOKUP_TOGGLE: begin
+            index = lookup_list[(cycle / 2 + pipe) % lookup_list.size()];
+            if (cycle % 2 == 1) begin
+              index = ENTRIES - 1 - index;
+            end
+          end
+          LOOKUP_SCAN: begin
+            index = int'((cycle * PIPES + pipe) % ENTRIES);
+          end
+          LOOKUP_TARGET: begin
+            index = pipe == 0 ? focus_index : lookup_list[(cycle * (PIPES - 1) + pipe - 1) % lookup_list.size()];
+          end
+          LOOKUP_FOCUS: begin
+            index = pipe % 2 == 0 || cycle % 3 != 0 ? focus_index : lookup_list[random_next() % lookup_list.size()];
+          end
+          default: index = 0;
+        endcase
+      end
+      if (event_mode == EVENTS_PROBE && probe_events > 0) begin
+        longint offset;
+        int number;
+        offset = cycle - probe_start + probe_spacing / 2;
+        number = offset < 0 ? 0 : int'(offset / probe_spacing);
+        if (number >= probe_events) begin
+          number = probe_events - 1;
+        end
+        valid = 1;
+        index = probe_first_entry + number;
+      end
+      if (!valid) begin
+        lookup_valid[pipe] <= 1'b0;
+      end else if (valid) begin
+        lookup_valid[pipe] <= 1'b1;
+        lookup_index[pipe * INDEX_BITS +: INDEX_BITS] <= INDEX_BITS'(index);
+        lookup_tag[pipe * TAG_BITS +: TAG_BITS] <= next_tag;
+        next_tag = next_tag * 16'h9E37 + 16'h3C1D;
+      end
+    end
+
+    // beats
+    beat_now = 0;
+    case (event_mode)
+      EVENTS_BACK_TO_BACK: beat_now = 1;
+      EVENTS_GAPS: begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          beat_now = 1;
+          if (random_next() % 5 == 0) begin
+            gap_left = random_next() % 4;
+          end
+        end
+      end
+      EVENTS_PROBE: begin
+        longint offset;
+        offset = cycle + 1 - probe_start;
+        beat_now = offset >= 0 && offset / probe_spacing < probe_events && offset % probe_spacing < BEATS;
+      end
+      default: beat_now = 0;
+    endcase
+    if (generator_beat != 0 && event_mode == EVENTS_OFF) begin
+      beat_now = 1;
+    end
+    if (beat_now) begin
+      event_valid <= 1'b1;
+      event_mask <= traffic_mask(generator_beat);
+      event_last <= generator_beat == BEATS - 1;
+    end else if (!(event_valid && core_reset_active)) begin
+      event_valid <= 1'b0;
+    end
+  endtask
+
+  // generator bookkeeping after each accepted beat
+  task automatic traffic_beat_taken();
+    if (generator_beat == BEATS - 1) begin
+      generator_beat = 0;
+      event_number++;
+      if (kill_list.size() > 0) begin
+        void'(kill_list.pop_front());
+      end
+    end else begin
+      generator_beat++;
+    end
+  endtask
+
+  // program streams from the reference model
+
+  logic [127:0] program_memory [PROGRAM_LINES];
+  logic [639:0] stream_memory [STREAM_LINES];
+  int stream_next = 0;
+  int stream_end = 0;
+  bit stream_align = 0;
+  bit stream_running = 0;
+  bit background_busy = 0;
+
+  task automatic drive_stream_line(input logic [639:0] line);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [44:0] lookup;
+      lookup = line[45 * pipe +: 45];
+      lookup_valid[pipe] <= lookup[44];
+      lookup_index[pipe * INDEX_BITS +: INDEX_BITS] <= lookup[43:34];
+      lookup_tag[pipe * TAG_BITS +: TAG_BITS] <= lookup[33:18];
+    end
+    event_valid <= line[617];
+    event_last <= line[616];
+    event_mask <= line[615:360];
+    if (line[618] && background_busy) begin
+      fail($sformatf("stream line %0d: background write not done in time", stream_next));
+    end
+  endtask
+
+  // expected result of each lookup driven from the stream, by pipe, in order
+  logic [639:0] stream_driven [$];
+
+  // per-edge monitor and driver
+
+  longint clock_seen_live = -1;
+  bit clock_dead = 0;
+  int clock_entry = ENTRIES - 1;
+  bit traffic_request = 0;
+  int requested_lookup_mode;
+  int requested_event_mode;
+  longint traffic_started = -1;
+  int frame_position = -1;
+  int reset_edges = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_lookups = 0;
+  longint window_beats = 0;
+
+  always @(posedge clk_core) begin
+    logic [VERSIONS-1:0] cycle_versions;
+    bit beat_accepted;
+    logic [639:0] line;
+    bit line_driven;
+    cycle = cycle + 1;
+    model.now = cycle;
+
+    // outputs are judged once the first reset has acted
+    if (!rst_core_n && reset_edges < 16) begin
+      reset_edges++;
+    end
+
+    // no transfer while the core is in reset
+    if (!rst_core_n && reset_edges >= 16) begin
+      if (lookup_ready != '0 || event_ready) begin
+        fail($sformatf("ready while rst_core_n is low: lookup_ready %b event_ready %b",
+                       lookup_ready, event_ready));
+      end
+    end
+    if (core_reset_active && (lookup_ready != '0 || event_ready)) begin
+      if (rst_core_n && first_ready_edge < 0) begin
+        first_ready_edge = cycle;
+        if (lookup_ready != '1 || !event_ready) begin
+          fail($sformatf("ports leave reset apart: lookup_ready %b event_ready %b", lookup_ready, event_ready));
+        end
+        if (cycle - core_release_edge > 12) begin
+          fail($sformatf("ready %0d cycles after the reset ends", cycle - core_release_edge));
+        end
+        core_reset_active = 0;
+        core_out_of_reset = 1;
+        if (lookup_valid != '0 || event_valid) begin
+          $display("cycle %0d: first cycle after the reset takes lookups %b and beat %b", cycle,
+                   lookup_valid & lookup_ready, event_valid & event_ready);
+        end
+        frame_position = 0;
+        model.slot_phase = int'((cycle + 1) % 8);
+      end
+    end
+
+    // slot: one cycle in eight, the same in every pipe
+    if (core_out_of_reset && rst_core_n) begin
+      if (lookup_ready != '0 && lookup_ready != '1) begin
+        fail($sformatf("pipes differ in lookup_ready: %b", lookup_ready));
+      end
+      if ((frame_position == 7) != (lookup_ready == '0)) begin
+        fail($sformatf("slot out of step: lookup_ready %b at frame position %0d", lookup_ready, frame_position));
+      end
+      if (!event_ready) begin
+        fail("event_ready low out of reset");
+      end
+      frame_position = (frame_position + 1) % 8;
+    end
+
+    // accepted lookups
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (lookup_valid[pipe] && lookup_ready[pipe]) begin
+        lookup_t lookup;
+        lookup.accepted = cycle;
+        lookup.index = lookup_index[pipe * INDEX_BITS +: INDEX_BITS];
+        lookup.tag = lookup_tag[pipe * TAG_BITS +: TAG_BITS];
+        lookup.optional = 0;
+        lookup.expected = 0;
+        lookup.care = 0;
+        lookup.expected_result = '0;
+        if (stream_driven.size() > 0) begin
+          logic [44:0] field;
+          field = stream_driven[0][45 * pipe +: 45];
+          lookup.expected = 1;
+          lookup.care = field[17];
+          lookup.expected_result = field[16:0];
+        end
+        in_flight[pipe].push_back(lookup);
+        lookups_accepted++;
+        if (cycle >= window_start && cycle < window_end) begin
+          window_lookups++;
+        end
+      end else if (stream_driven.size() > 0 && stream_driven[0][45 * pipe + 44]) begin
+        fail($sformatf("pipe %0d: stream lookup refused", pipe));
+      end
+    end
+
+    // accepted beats
+    beat_accepted = event_valid && event_ready;
+    if (beat_accepted && trace) begin
+      $display("trace %0d beat %0d last %b mask %h", cycle, model.beat_count, event_last, event_mask[63:0]);
+    end
+    if (beat_accepted) begin
+      model.model_beat(event_mask, event_last);
+      if (stream_driven.size() == 0) begin
+        traffic_beat_taken();
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        window_beats++;
+      end
+    end else if (stream_driven.size() > 0 && stream_driven[0][617]) begin
+      fail("stream beat refused");
+    end
+    model.model_restore_cycle(beat_accepted);
+    if (stream_driven.size() > 0) begin
+      void'(stream_driven.pop_front());
+    end
+
+    // results: exactly seven cycles after acceptance
+    cycle_versions = '1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      while (in_flight[pipe].size() > 0 && in_flight[pipe][0].accepted + 8 < cycle) begin
+        if (!in_flight[pipe][0].optional) begin
+          fail($sformatf("pipe %0d: no result for the lookup accepted at %0d", pipe, in_flight[pipe][0].accepted));
+        end
+        void'(in_flight[pipe].pop_front());
+      end
+      if (reset_edges < 16) begin
+        continue;
+      end
+      if (result_valid[pipe] === 1'b1) begin
+        logic [16:0] got;
+        got = {result_no_live[pipe], result_adjacency[pipe * ADJ_BITS +: ADJ_BITS]};
+        if (in_flight[pipe].size() == 0 || in_flight[pipe][0].accepted + 8 != cycle) begin
+          fail($sformatf("pipe %0d: result with no lookup accepted seven cycles before", pipe));
+        end else begin
+          lookup_t lookup;
+          lookup = in_flight[pipe].pop_front();
+          if (cycle - 1 - lookup.accepted > latency_max) begin
+            latency_max = cycle - 1 - lookup.accepted;
+          end
+          if (result_tag[pipe * TAG_BITS +: TAG_BITS] !== lookup.tag) begin
+            fail($sformatf("pipe %0d: tag %04h, expected %04h", pipe, result_tag[pipe * TAG_BITS +: TAG_BITS], lookup.tag));
+          end
+          if (lookup.expected && lookup.care && got !== lookup.expected_result) begin
+            fail($sformatf("pipe %0d lookup of entry %0d accepted at %0d: got %s, the reference model gives %s",
+                           pipe, lookup.index, lookup.accepted, model.show_result(got), model.show_result(lookup.expected_result)));
+          end
+          if (!lookup.optional) begin
+            model.check_lookup(pipe, lookup.accepted, lookup.index, got, cycle_versions);
+          end
+          if (lookup.index == clock_entry) begin
+            if (got[16] == 1'b0 && clock_dead) begin
+              clock_seen_live = lookup.accepted;
+            end
+            clock_dead = got[16];
+          end
+          results_checked++;
+        end
+      end else if (result_valid[pipe] !== 1'b0 && core_out_of_reset) begin
+        fail($sformatf("pipe %0d: result_valid is %b", pipe, result_valid[pipe]));
+      end else if (in_flight[pipe].size() > 0 && in_flight[pipe][0].accepted + 8 == cycle
+                   && !in_flight[pipe][0].optional) begin
+        fail($sformatf("pipe %0d: result missing for the lookup accepted at %0d", pipe, in_flight[pipe][0].accepted));
+        void'(in_flight[pipe].pop_front());
+      end
+    end
+
+    // next inputs
+    line_driven = 0;
+    if (stream_running) begin
+      if (stream_align && !(core_out_of_reset && rst_core_n && lookup_ready == '0)) begin
+        line_driven = 0;
+      end else if (stream_next < stream_end) begin
+        stream_align = 0;
+        line = stream_memory[stream_next];
+        drive_stream_line(line);
+        stream_driven.push_back(line);
+        stream_next++;
+        line_driven = 1;
+        if (stream_next == stream_end) begin
+          stream_running = 0;
+        end
+      end
+    end
+    if (!line_driven) begin
+      if (traffic_request && core_out_of_reset && rst_core_n && lookup_ready == '0) begin
+        lookup_mode = requested_lookup_mode;
+        event_mode = requested_event_mode;
+        traffic_request = 0;
+        traffic_started = cycle + 1;
+      end
+      if (stream_driven.size() == 0 && !stream_running && lookup_mode == LOOKUP_OFF && event_mode == EVENTS_OFF
+          && generator_beat == 0) begin
+        lookup_valid <= '0;
+        if (!(event_valid && core_reset_active)) begin
+          event_valid <= 1'b0;
+        end
+      end else if (!stream_running) begin
+        drive_traffic();
+      end else begin
+        lookup_valid <= '0;
+        event_valid <= 1'b0;
+      end
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $error("watchdog in run %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // APB master and register model
+
+  longint apb_start_edge;
+  longint apb_end_edge;
+  int apb_wait_max = 0;
+  bit read_answered = 0;
+  int last_waits = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit slverr, output bit completed);
+    int waits;
+    completed = 0;
+    read_data = '0;
+    slverr = 0;
+    @(posedge apb_clk);
+    apb_start_edge = cycle;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        if (apb_pready === 1'b1) begin
+          fail("APB transfer completed while apb_rst_n is low");
+        end
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        completed = 1;
+        read_data = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready is %b", apb_pready));
+      end
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %03h never completes", address));
+        break;
+      end
+    end
+    last_waits = waits;
+    if (waits > apb_wait_max && !crossing_unsure()) begin
+      apb_wait_max = waits;
+    end
+    apb_end_edge = cycle;
+    if (trace) begin
+      $display("trace %0d apb %s %03h %08h slverr %b waits %0d", cycle, write ? "write" : "read", address,
+               write ? data : read_data, slverr, waits);
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (completed && slverr && read_data !== 32'h0 && !write) begin
+      fail($sformatf("APB error response to %03h with prdata %08h", address, read_data));
+    end
+    if (completed && (^read_data === 1'bx || ^slverr === 1'bx)) begin
+      fail($sformatf("APB response to %03h is unknown", address));
+    end
+  endtask
+
+  function automatic bit crossing_unsure();
+    return cycle < crossing_settle_edge || core_reset_active || apb_reset_active;
+  endfunction
+
+  // expect_error: -1 takes the register map's answer, 0 or 1 forces it
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input int expect_error = -1);
+    logic [31:0] read_data;
+    bit slverr;
+    bit completed;
+    bit unsure;
+    bit early;
+    longint start_edge;
+    if (address == RESTORE_COMMAND && data[0] && model.restore_state == RESTORE_IDLE) begin
+      model.restore_state = RESTORE_FLIGHT;
+      model.restore_segment = model.register_value.exists(RESTORE_SEGMENT) ? model.register_value[RESTORE_SEGMENT] : 0;
+      for (int word = 0; word < 8; word++) begin
+        model.restore_mask[32 * word +: 32] = model.register_value.exists(RESTORE_MASK + 4 * word)
+                                        ? model.register_value[RESTORE_MASK + 4 * word] : 32'h0;
+      end
+      model.restore_applied = model.restore_mask;
+      model.restore_start = cycle;
+      model.restore_eligible = NEVER;
+    end
+    unsure = crossing_unsure();
+    // a table or fill command can land before its answer returns, so it is announced first
+    early = (address == TABLE_COMMAND && data[1:0] != 0) || (address == FILL_COMMAND && data[0]);
+    if (early) begin
+      model.remember_command();
+      model.model_write(address, data, cycle);
+    end
+    apb_access(1, address, data, read_data, slverr, completed);
+    start_edge = apb_start_edge;
+    if (!completed) begin
+      if (address == RESTORE_COMMAND && model.restore_state == RESTORE_FLIGHT) begin
+        model.bench_error("a restore command was cut off by a reset");
+        model.cancel_restore();
+      end
+      return;
+    end
+    if (expect_error < 0) begin
+      expect_error = !model.is_mapped(address);
+    end
+    if (slverr && !unsure && !crossing_unsure() && expect_error == 0) begin
+      fail($sformatf("APB write %03h <= %08h: unexpected error response", address, data));
+    end
+    if (!slverr && expect_error == 1) begin
+      fail($sformatf("APB write %03h <= %08h: expected an error response", address, data));
+    end
+    if (early) begin
+      if (slverr) begin
+        model.cancel_announced();
+      end else if (address == TABLE_COMMAND) begin
+        model.table_command_end = cycle;
+      end else begin
+        model.fill_command_end = cycle;
+      end
+    end else if (!slverr) begin
+      model.model_write(address, data, start_edge);
+    end else if (address == RESTORE_COMMAND && model.restore_state == RESTORE_FLIGHT) begin
+      model.cancel_restore();
+    end
+  endtask
+
+  // checks a read against the model; returns the data
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, input bit check = 1);
+    bit slverr;
+    bit completed;
+    bit unsure;
+    longint start_edge;
+    longint end_edge;
+    unsure = crossing_unsure();
+    read_answered = 0;
+    apb_access(0, address, 0, read_data, slverr, completed);
+    start_edge = apb_start_edge;
+    end_edge = apb_end_edge;
+    if (!completed) begin
+      return;
+    end
+    if (slverr && (unsure || crossing_unsure())) begin
+      return;
+    end
+    read_answered = 1;
+    if (!model.is_mapped(address)) begin
+      if (!slverr) begin
+        fail($sformatf("APB read of unmapped %03h: no error response", address));
+      end
+      return;
+    end
+    if (slverr) begin
+      fail($sformatf("APB read %03h: unexpected error response", address));
+      return;
+    end
+    if (address == STATUS) begin
+      model.status_seen(read_data, start_edge, end_edge);
+    end
+    if (check) begin
+      model.check_read(address, read_data, start_edge, end_edge);
+    end
+  endtask
+
+  task automatic apb_read_expect(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (!read_answered) begin
+      fail($sformatf("APB read %03h: no answer", address));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("APB read %03h: %08h, expected %08h under mask %08h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic apb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input int tries = 400);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      apb_read(address, data);
+      if (read_answered && (data & mask) == value) begin
+        return;
+      end
+    end
+    fail($sformatf("poll of %03h for %08h under %08h gave up", address, value, mask));
+  endtask
+
+  // retries until the crossing answers, for accesses just after a reset
+  task automatic apb_read_retry(input logic [11:0] address, output logic [31:0] data);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_read(address, data);
+      if (read_answered) begin
+        return;
+      end
+    end
+    fail($sformatf("read of %03h never answered after a reset", address));
+  endtask
+
+  // table helpers
+  task automatic table_write(input int index, input payload_t payload, input logic [7:0] inject = 0,
+                             input logic [63:0] pattern = 0, input bit wait_idle = 1);
+    apb_write(TABLE_INDEX, index);
+    apb_write(TABLE_DATA_LO, payload[31:0]);
+    apb_write(TABLE_DATA_HI, {8'h00, payload[55:32]});
+    if (inject != 0) begin
+      apb_write(INJECT_PATTERN_LO, pattern[31:0]);
+      apb_write(INJECT_PATTERN_HI, pattern[63:32]);
+      apb_write(INJECT_MASK, inject);
+    end
+    apb_write(TABLE_COMMAND, 1);
+    if (wait_idle) begin
+      apb_poll(STATUS, 32'h1, 32'h0);
+    end
+  endtask
+
+  task automatic table_fill(input int first, input int last, input payload_t payload, input bit wait_idle = 1);
+    apb_write(TABLE_DATA_LO, payload[31:0]);
+    apb_write(TABLE_DATA_HI, {8'h00, payload[55:32]});
+    apb_write(FILL_FIRST, first);
+    apb_write(FILL_LAST, last);
+    apb_write(FILL_COMMAND, 1);
+    if (wait_idle) begin
+      apb_poll(STATUS, 32'h2, 32'h0, 2000);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // resets
+
+  // assert just before an edge, so that a registered ready would still let a transfer through
+  task automatic mark_in_flight_optional();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int index = 0; index < in_flight[pipe].size(); index++) begin
+        in_flight[pipe][index].optional = 1;
+      end
+    end
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge clk_core);
+    #(period_ns - 0.15);
+    rst_core_n = 1'b0;
+    mark_in_flight_optional();
+    core_reset_active = 1;
+    core_out_of_reset = 0;
+    first_ready_edge = -1;
+    generator_beat = 0;
+    model.model_core_reset();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk_core);
+    #(period_ns / 3.0);
+    rst_core_n = 1'b1;
+    core_release_edge = cycle;
+    crossing_settle_edge = cycle + 400;
+  endtask
+
+  task automatic core_reset_pulse(input real width_ns);
+    #(0.2);
+    rst_core_n = 1'b0;
+    mark_in_flight_optional();
+    core_reset_active = 1;
+    core_out_of_reset = 0;
+    first_ready_edge = -1;
+    generator_beat = 0;
+    model.model_core_reset();
+    #(width_ns);
+    rst_core_n = 1'b1;
+    core_release_edge = cycle;
+    crossing_settle_edge = cycle + 400;
+  endtask
+
+  task automatic wait_core_ready();
+    for (int count = 0; count < 200 && core_reset_active; count++) begin
+      @(posedge clk_core);
+    end
+    if (core_reset_active) begin
+      fail("the core never leaves reset");
+    end
+  endtask
+
+  task automatic start_run();
+    logic [31:0] value;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      model.state_count[entry] = 1;
+      model.states[entry][0] = '0;
+      model.states[entry][0].unknown = 1;
+      model.observed_at[entry] = 0;
+      model.pending_count[entry] = 0;
+      model.read_repair_from[entry] = NEVER;
+    end
+    model.model_live = '1;
+    model.model_shadow = '1;
+    for (int slot = 0; slot < VERSIONS; slot++) begin
+      model.version_live[slot] = '1;
+      model.version_from[slot] = 0;
+      model.version_sure[slot] = 0;
+      model.version_epoch[slot] = 0;
+    end
+    model.reset_registers();
+    rst_core_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(40);
+    apb_rst_n = 1'b1;
+    apb_reset_active = 0;
+    model.model_core_reset();
+    #(0.4);
+    rst_core_n = 1'b1;
+    core_release_edge = cycle;
+    crossing_settle_edge = cycle + 400;
+    wait_core_ready();
+    apb_read_retry(ID, value);
+  endtask
+
+  // end of run
+
+  task automatic finish_run();
+    wait_cycles(12);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int index = 0; index < in_flight[pipe].size(); index++) begin
+        if (!in_flight[pipe][index].optional) begin
+          fail($sformatf("pipe %0d: lookup accepted at %0d never answered", pipe, in_flight[pipe][index].accepted));
+        end
+      end
+    end
+    model.event_latency_summary();
+    if (window_end > window_start && window_start >= 0) begin
+      $display("FIGURE lookups_per_cycle %0.3f", real'(window_lookups) / real'(window_end - window_start));
+      $display("FIGURE cycles_per_beat %0.3f", real'(window_end - window_start) / real'(window_beats));
+      $display("FIGURE lookup_latency_cycles %0d", latency_max);
+      $display("FIGURE event_latency_cycles %0d", model.event_latency_max);
+      if (model.event_latency_measured < 8) begin
+        fail($sformatf("event latency measured on %0d commits only", model.event_latency_measured));
+      end
+    end
+    $display("run %s: %0d cycles, %0d lookups accepted, %0d results checked, %0d commits, longest APB wait %0d",
+             test_name, cycle, lookups_accepted, results_checked, model.commits_seen, apb_wait_max);
+    errors += model.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches in run %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  bit slverr_seen;
+  bit completed_seen;
+
+  task automatic start_traffic(input int lookups, input int events);
+    requested_lookup_mode = lookups;
+    requested_event_mode = events;
+    traffic_request = 1;
+    wait (!traffic_request);
+  endtask
+
+  task automatic stop_traffic();
+    lookup_mode = LOOKUP_OFF;
+    event_mode = EVENTS_OFF;
+    wait (generator_beat == 0);
+    wait_cycles(12);
+  endtask
+
+  task automatic probe_events_run(input int first_entry, input int count, input int kill_paths [$]);
+    stop_traffic();
+    kill_list = kill_paths;
+    probe_first_entry = first_entry;
+    probe_events = count;
+    probe_start = cycle + 16;
+    event_mode = EVENTS_PROBE;
+    wait (cycle > probe_start + probe_spacing * count + 4);
+    event_mode = EVENTS_OFF;
+    probe_events = 0;
+    wait_cycles(12);
+  endtask
+
+  task automatic restore_paths(input int paths [$]);
+    logic [BEAT_BITS-1:0] mask;
+    int segment;
+    mask = '0;
+    segment = paths[0] / BEAT_BITS;
+    foreach (paths[index]) begin
+      mask[paths[index] % BEAT_BITS] = 1'b1;
+    end
+    apb_write(RESTORE_SEGMENT, segment);
+    for (int word = 0; word < 8; word++) begin
+      apb_write(RESTORE_MASK + 4 * word, mask[32 * word +: 32]);
+    end
+    apb_write(RESTORE_COMMAND, 1);
+  endtask
+
+  // reference model program: APB operations and streams with expected results
+  task automatic run_program(input string name);
+    string program_file;
+    string stream_file;
+    int pc;
+    int line;
+    logic [127:0] word;
+    logic [7:0] operation;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] count;
+    logic [31:0] value;
+    bit slverr;
+    program_file = {"tests/cases/", name, "_program.hex"};
+    stream_file = {"tests/cases/", name, "_stream.hex"};
+    for (int index = 0; index < PROGRAM_LINES; index++) begin
+      program_memory[index] = '0;
+    end
+    $readmemh(program_file, program_memory);
+    $readmemh(stream_file, stream_memory);
+    if (program_memory[0] == '0) begin
+      fail($sformatf("no program in %s", program_file));
+    end
+    pc = 0;
+    line = 0;
+    forever begin
+      word = program_memory[pc];
+      pc++;
+      operation = word[127:120];
+      address = word[119:108];
+      data = word[107:76];
+      mask = word[75:44];
+      slverr = word[43];
+      count = word[31:0];
+      if (operation != 4 && operation != 6 && operation != 7) begin
+        wait (!background_busy);
+      end
+      case (operation)
+        0: break;
+        1: apb_write(address, data, slverr);
+        2: begin
+          if (slverr) begin
+            apb_read(address, value);
+          end else begin
+            apb_read_expect(address, data, mask);
+          end
+        end
+        3: apb_poll(address, mask, data, count);
+        4: begin
+          stream_next = line;
+          stream_end = line + count;
+          stream_align = word[42];
+          stream_running = 1;
+          line += count;
+          wait (!stream_running);
+        end
+        5: wait_cycles(count);
+        6: begin
+          background_busy = 1;
+          fork
+            automatic logic [11:0] background_address = address;
+            automatic logic [31:0] background_data = data;
+            automatic int background_error = slverr;
+            begin
+              apb_write(background_address, background_data, background_error);
+              background_busy = 0;
+            end
+          join_none
+        end
+        7: $display("model case %0d at cycle %0d", count, cycle);
+        9: begin
+          for (int attempt = 0; attempt < count; attempt++) begin
+            apb_read(address, value, 0);
+            if (read_answered && value >= data) begin
+              break;
+            end
+            if (attempt == count - 1) begin
+              fail($sformatf("poll of %03h for at least %0d gave up at %0d", address, data, value));
+            end
+          end
+        end
+        8: begin
+          apb_read(address, value, 0);
+          if (value < data || value > mask) begin
+            fail($sformatf("APB read %03h: %0d, expected %0d..%0d", address, value, data, mask));
+          end
+        end
+        default: begin
+          bench_error($sformatf("program %s: unknown operation %0d", name, operation));
+          break;
+        end
+      endcase
+      if (pc >= PROGRAM_LINES) begin
+        break;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // sustained workload: every open slot looked up, a fill write in every slot, events back to back
+  task automatic run_virus_workload();
+    int frames;
+    int fill_first;
+    int fill_last;
+    longint fill_start;
+    longint fill_end;
+    logic [31:0] value;
+    int kills [$];
+    frames = 128;
+    max_cycles = 40000;
+    apb_write(CONTROL, 0);
+
+    // paths id%16==0 stay up, id%16==8 are taken down one event at a time, the rest toggle
+    for (int path = 0; path < PATHS; path++) begin
+      toggle_paths[path] = path % 16 != 0 && path % 16 != 8;
+    end
+    table_fill(0, 31, make_entry(16'hA5A5, 16'h5A5A, 0, 16, 1, 1));
+    table_fill(ENTRIES - 32, ENTRIES - 1, make_entry(16'h3C3C, 16'hC3C3, 1, 32, 1, 1));
+    for (int probe = 0; probe < 8; probe++) begin
+      table_write(64 + probe, make_entry(16'h6000 + probe, 16'h7000 + probe, (PATHS / 8 * probe + 8) % PATHS,
+                                         (PATHS / 8 * probe + 16) % PATHS, 1, 1), 0, 0, probe == 7);
+      kills.push_back((PATHS / 8 * probe + 8) % PATHS);
+    end
+    for (int index = 0; index < 32; index++) begin
+      lookup_list.push_back(index);
+    end
+
+    // window
+    fill_first = 128;
+    fill_last = fill_first + frames + 48;
+    table_fill(fill_first, fill_last, make_entry(16'h0F0F, 16'hF0F0, 48, 64, 1, 1), 0);
+    fill_start = apb_start_edge;
+    start_traffic(LOOKUP_TOGGLE, EVENTS_BACK_TO_BACK);
+    window_start = traffic_started;
+    window_end = window_start + 8 * frames;
+    wait (cycle >= window_end);
+    apb_read(STATUS, value);
+    if (!value[FILL_BUSY]) begin
+      fail("the fill ended inside the measured window, so not every slot carried a write");
+    end
+    stop_traffic();
+    apb_poll(STATUS, 32'h2, 32'h0, 400);
+    fill_end = apb_end_edge;
+    if (fill_end - fill_start > 8 * (fill_last - fill_first + 1) + 300) begin
+      fail($sformatf("fill of %0d entries took %0d cycles", fill_last - fill_first + 1, fill_end - fill_start));
+    end
+
+    // event latency probes
+    probe_events_run(64, 8, kills);
+    apb_read(STATUS, value);
+    for (int word = 0; word < PATHS / 32; word += 5) begin
+      apb_read(MASTER_LIVE + 4 * word, value);
+    end
+  endtask
+
+  // core reset alone, in mid traffic, long and short
+  task automatic run_core_reset();
+    logic [31:0] value;
+    int kills [$];
+    max_cycles = 40000;
+    apb_write(CONTROL, 0);
+    table_fill(0, 63, make_entry(16'h0707, 16'h0708, 7, 8, 0, 1));
+    for (int index = 0; index < 6; index++) begin
+      int segment;
+      segment = index % BEATS;
+      table_write(index, make_entry(16'h1000 + index, 16'h2000 + index, segment * BEAT_BITS + 20 + index,
+                                    ((segment + 1) % BEATS) * BEAT_BITS + 40 + index, index % 3 != 2, 1),
+                  0, 0, index == 5);
+      kills.push_back(segment * BEAT_BITS + 20 + index);
+    end
+    for (int index = 0; index < 64; index++) begin
+      lookup_list.push_back(index);
+    end
+
+    // writes under lookups in every pipe: every pipe sees each write at the same lookup
+    $display("phase: writes and fills under lookups at cycle %0d", cycle);
+    start_traffic(LOOKUP_FOCUS, EVENTS_OFF);
+    for (int round = 0; round < 3; round++) begin
+      focus_index = 12 + round;
+      table_write(focus_index, make_entry(16'h3000 + round, 16'h3100 + round, 5, 6, 1, 1));
+      wait_cycles(10);
+    end
+    focus_index = 40;
+    table_fill(36, 44, make_entry(16'h4444, 16'h4545, 9, 10, 1, 1));
+
+    // traffic with link-down events
+    $display("phase: long core reset at cycle %0d", cycle);
+    kill_list = kills;
+    lookup_mode = LOOKUP_SPREAD;
+    event_mode = EVENTS_GAPS;
+    wait_cycles(150);
+    fork
+      begin
+        apb_read(STATUS, value);
+      end
+      begin
+        wait_cycles(20);
+        core_reset_assert();
+      end
+    join
+    wait_cycles(40);
+    apb_access(0, CONTROL, 0, value, slverr_seen, completed_seen);
+    if (!completed_seen || !slverr_seen || value !== 0 || last_waits > 4) begin
+      fail($sformatf("APB access during a core reset: completed %b slverr %b prdata %08h after %0d waits",
+                     completed_seen, slverr_seen, value, last_waits));
+    end
+    wait_cycles(60);
+    fork
+      core_reset_release();
+      begin
+        @(posedge apb_clk);
+        wait (rst_core_n);
+        apb_read_retry(CONTROL, value);
+      end
+    join
+    wait_core_ready();
+    wait_cycles(100);
+    apb_read_retry(FRAMING_ERRORS, value);
+    apb_write(CONTROL, 0);
+    for (int word = 0; word < PATHS / 32; word += 3) begin
+      apb_read(MASTER_LIVE + 4 * word, value);
+    end
+
+    // short reset, shorter than one APB clock, during a fill and an APB write
+    $display("phase: short core reset at cycle %0d", cycle);
+    table_fill(100, 163, make_entry(16'h5555, 16'h5656, 11, 12, 1, 1), 0);
+    fork
+      begin
+        apb_write(TABLE_DATA_LO, 32'h1357_9BDF);
+      end
+      begin
+        wait_cycles(12);
+        core_reset_pulse(3.0);
+        @(posedge apb_clk);
+        apb_write_retry(TABLE_INDEX, 32'h2A5);
+      end
+    join
+    wait_core_ready();
+    apb_read_expect(TABLE_INDEX, 32'h2A5);
+    apb_read(STATUS, value);
+    apb_write(CONTROL, 0);
+    wait_cycles(150);
+    apb_read(STATUS, value);
+    apb_read(FRAMING_ERRORS, value);
+    stop_traffic();
+  endtask
+
+  task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit slverr;
+    bit completed;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_access(1, address, data, read_data, slverr, completed);
+      if (completed && !slverr) begin
+        model.model_write(address, data, apb_start_edge);
+        return;
+      end
+    end
+    fail($sformatf("write of %03h never taken after a reset", address));
+  endtask
+
+  // APB reset alone, in mid traffic: no replayed and no lost request
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    int kills [$];
+    int target;
+    max_cycles = 40000;
+    apb_write(CONTROL, 0);
+    table_fill(0, 63, make_entry(16'h0707, 16'h0708, 7, 8, 0, 1));
+    for (int index = 0; index < 8; index++) begin
+      table_write(index, make_entry(16'h1100 + index, 16'h2200 + index, 60 + index, 70 + index, 1, 1),
+                  0, 0, index == 7);
+      kills.push_back(60 + index);
+    end
+    for (int index = 0; index < 64; index++) begin
+      lookup_list.push_back(index);
+    end
+    kill_list = kills;
+    start_traffic(LOOKUP_SPREAD, EVENTS_GAPS);
+    wait (kill_list.size() == 0);
+    stop_traffic();
+    target = 60;
+
+    // round one: the last request before the reset is a restore
+    $display("phase: APB reset after a restore at cycle %0d", cycle);
+    restore_paths('{target});
+    wait_cycles(150);
+    probe_events_run(0, 1, '{target});
+    lookup_mode = LOOKUP_SPREAD;
+    event_mode = EVENTS_GAPS;
+    apb_reset_during_access();
+    apb_read_retry(STATUS, value);
+    apb_read(MASTER_LIVE + 4 * (target / 32), value);
+    wait_cycles(200);
+    apb_read(STATUS, value);
+
+    // round two: the last request before the reset is a fill
+    $display("phase: APB reset after a fill at cycle %0d", cycle);
+    table_fill(200, 207, make_entry(16'h5A5A, 16'h5B5B, 3, 4, 1, 1), 0);
+    wait_cycles(200);
+    model.fill_outstanding = 0;
+    model.settle_pending(1, cycle);
+    apb_reset_during_access();
+    apb_read_retry(STATUS, value);
+    apb_read(STATUS, value);
+
+    // round three: a short reset, and the first write after it is kept
+    $display("phase: short APB reset at cycle %0d", cycle);
+    fork
+      apb_write(TABLE_DATA_HI, 32'h00AB_CDEF);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #(1.0);
+        apb_rst_n = 1'b0;
+        apb_reset_active = 1;
+        #(4.0);
+        apb_rst_n = 1'b1;
+        apb_reset_active = 0;
+        crossing_settle_edge = cycle + 400;
+      end
+    join
+    @(posedge apb_clk);
+    apb_write_retry(TABLE_INDEX, 32'h155);
+    apb_read_retry(TABLE_INDEX, value);
+    if (value !== 32'h155) begin
+      fail($sformatf("TABLE_INDEX reads %08h after the write that followed the reset", value));
+    end
+    apb_write(FRAMING_ERRORS, 0);
+    apb_read(FRAMING_ERRORS, value);
+    stop_traffic();
+  endtask
+
+  // holds an access through an APB reset: pready must stay low, and the next access works
+  task automatic apb_reset_during_access();
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= ID;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    #(2.0);
+    apb_rst_n = 1'b0;
+    apb_reset_active = 1;
+    repeat (4) begin
+      @(posedge apb_clk);
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready %b while apb_rst_n is low", apb_pready));
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #(2.0);
+    apb_rst_n = 1'b1;
+    apb_reset_active = 0;
+    crossing_settle_edge = cycle + 400;
+    @(posedge apb_clk);
+  endtask
+
+  // walker position, measured from the run of entries that each restore found promoted
+  int reference_entry;
+  longint reference_edge;
+  real passing_cycles = 16.0;
+  real promoting_cycles = 24.0;
+
+  function automatic int promoted_state(input int index);
+    entry_t entry;
+    index = (index + ENTRIES) % ENTRIES;
+    if (model.state_count[index] != 1 || model.states[index][0].unknown) begin
+      return -1;
+    end
+    entry = entry_t'(model.states[index][0].payload[1]);
+    return entry.backup_valid ? 0 : 1;
+  endfunction
+
+  // the newest promoted run in a window: its first entry and the first unpromoted one after it
+  task automatic promoted_run(input int first, input int count, output int run_start, output int run_end);
+    run_start = -1;
+    run_end = -1;
+    for (int offset = count - 1; offset > 0; offset--) begin
+      if (run_end < 0 && promoted_state(first + offset) == 0 && promoted_state(first + offset - 1) == 1) begin
+        run_end = first + offset;
+        run_start = run_end - 1;
+        while (run_start > first && promoted_state(run_start - 1) == 1) begin
+          run_start--;
+        end
+      end
+    end
+  endtask
+
+  task automatic look_at(input int first, input int count, input int cycles);
+    lookup_list.delete();
+    for (int offset = 0; offset < count; offset++) begin
+      lookup_list.push_back((first + offset + ENTRIES) % ENTRIES);
+    end
+    lookup_mode = LOOKUP_TARGET;
+    wait_cycles(cycles);
+  endtask
+
+  // walker: restores landing at every phase of the promotions, and promotions under events back to back
+  task automatic run_walker();
+    logic [31:0] promotions_before;
+    logic [31:0] dropped_before;
+    logic [31:0] promotions_after;
+    logic [31:0] dropped_after;
+    int primary;
+    int backup;
+    int run_start;
+    int run_end;
+    int kill_entry;
+    int target_entry;
+    longint kill_edge;
+    longint target_edge;
+    longint start_edge;
+    longint update_edge;
+    int delay;
+    int aimed;
+    primary = 20;
+    backup = 30;
+    max_cycles = 60000;
+    apb_write(CONTROL, 0);
+    table_fill(0, ENTRIES * 3 / 8 - 1, make_entry(16'hC0DE, 16'hBACC, primary, backup, 1, 1));
+    table_write(clock_entry, make_entry(16'hC10C, 16'h0000, primary, backup, 0, 1));
+    apb_write(RESTORE_SEGMENT, primary / BEAT_BITS);
+    apb_write(RESTORE_MASK + 4 * ((primary % BEAT_BITS) / 32), 32'h1 << (primary % 32));
+    apb_write(CONTROL, 1);
+    focus_index = clock_entry;
+    look_at(5, 64, 0);
+
+    // calibration: promotions for a while, a restore, then every entry looked up once
+    $display("phase: calibration at cycle %0d", cycle);
+    probe_events_run(0, 1, '{primary});
+    kill_edge = model.version_from[model.slot_of(model.newest)];
+    lookup_mode = LOOKUP_TARGET;
+    wait_cycles(800);
+    start_edge = cycle;
+    apb_write(RESTORE_COMMAND, 1);
+    apb_poll(STATUS, 32'h4, 32'h0);
+    update_edge = clock_seen_live + 4;
+    delay = int'(update_edge - start_edge);
+    lookup_mode = LOOKUP_SCAN;
+    wait_cycles(ENTRIES / PIPES * 8 / 7 + 16);
+    promoted_run(0, ENTRIES - 1, run_start, run_end);
+    if (run_start < 0 || run_end <= run_start || clock_seen_live < start_edge) begin
+      fail($sformatf("no promoted run found after the restore: %0d..%0d", run_start, run_end));
+      run_start = 0;
+      run_end = 1;
+    end
+    promoting_cycles = real'(update_edge - kill_edge) / real'(run_end - run_start);
+    reference_entry = run_end;
+    reference_edge = update_edge;
+    $display("calibration: entries %0d..%0d promoted between %0d and %0d, %0.1f cycles an entry; restore takes %0d cycles",
+             run_start, run_end - 1, kill_edge, update_edge, promoting_cycles, delay);
+
+    // restores updating the pipes at every edge of the frame, next to the entry being promoted
+    aimed = 0;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int previous_entry;
+      longint previous_edge;
+      look_at(reference_entry, 8, 0);
+      probe_events_run(0, 1, '{primary});
+      kill_edge = model.version_from[model.slot_of(model.newest)];
+      kill_entry = reference_entry + int'(real'(kill_edge - reference_edge) / passing_cycles);
+      look_at(kill_entry - 2, 8, 24);
+      // the first APB edge whose restore would update at this attempt's edge of the frame
+      forever begin
+        @(posedge apb_clk);
+        target_edge = cycle + delay;
+        if ((target_edge - model.slot_phase + 64) % 8 == attempt % 8) begin
+          break;
+        end
+      end
+      target_entry = kill_entry + int'(real'(target_edge - kill_edge) / promoting_cycles);
+      start_edge = cycle;
+      fork
+        apb_write(RESTORE_COMMAND, 1);
+        look_at(target_entry - 5, 11, delay + 30);
+      join
+      update_edge = clock_seen_live > start_edge ? clock_seen_live + 4 : -1;
+      look_at(kill_entry - 12, target_entry - kill_entry + 36, 40);
+      promoted_run(kill_entry - 12, target_entry - kill_entry + 36, run_start, run_end);
+      $display("restore %0d: updated at %0d (aimed at %0d), promoted run %0d..%0d, aimed at entry %0d",
+               attempt, update_edge, target_edge, run_start, run_end - 1, target_entry);
+      if (update_edge < 0 || run_start < 0 || run_end <= run_start) begin
+        $display("restore %0d: the walker was not found near entry %0d", attempt, target_entry);
+        continue;
+      end
+      if (run_end >= target_entry - 2 && run_end <= target_entry + 2) begin
+        aimed++;
+      end
+      delay = int'(update_edge - start_edge);
+      previous_entry = reference_entry;
+      previous_edge = reference_edge;
+      promoting_cycles = real'(update_edge - kill_edge) / real'(run_end - run_start);
+      reference_entry = run_end;
+      reference_edge = update_edge;
+    end
+    $display("walker: %0.1f cycles an entry while promoting; %0d of 12 restores within two entries of the walker",
+             promoting_cycles, aimed);
+
+    // events back to back: every promotion decided meanwhile is dropped
+    $display("phase: promotions under events back to back at cycle %0d", cycle);
+    look_at(reference_entry + int'(real'(cycle - reference_edge) / passing_cycles), 40, 0);
+    kill_list = '{primary};
+    event_mode = EVENTS_BACK_TO_BACK;
+    wait_cycles(200);
+    apb_read(PROMOTIONS, promotions_before, 0);
+    apb_read(PROMOTIONS_DROPPED, dropped_before, 0);
+    wait_cycles(600);
+    apb_read(PROMOTIONS, promotions_after, 0);
+    apb_read(PROMOTIONS_DROPPED, dropped_after, 0);
+    if (promotions_after == promotions_before) begin
+      fail("no promotion was decided under events back to back");
+    end
+    if (promotions_after - promotions_before > dropped_after - dropped_before + 1) begin
+      fail($sformatf("under events back to back %0d promotions were decided and only %0d dropped",
+                     promotions_after - promotions_before, dropped_after - dropped_before));
+    end
+    stop_traffic();
+    lookup_mode = LOOKUP_TARGET;
+    apb_write(RESTORE_COMMAND, 1);
+    apb_poll(STATUS, 32'h4, 32'h0);
+    wait_cycles(100);
+    stop_traffic();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "virus_workload";
+    end
+    trace = $test$plusargs("trace");
+    start_run();
+    case (test_name)
+      "virus_workload": run_virus_workload();
+      "model_table", "model_events": run_program(test_name);
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "walker": run_walker();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
