@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/settings.tcl",
+    "config": "flow/top/floorplan.tcl",
     "sdc": [
       "constraints/failover_top.func.sdc"
     ]

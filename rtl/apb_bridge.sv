@@ -29,6 +29,8 @@ module apb_bridge (
   logic held_by_apb;
   logic request_seen;
   logic half_reset_n;
+  logic core_clear;
+  logic toggle_reset_n;
   logic settling;
   logic reading;
   logic start;
@@ -44,6 +46,7 @@ module apb_bridge (
     .local_request  (core_reset_request),
     .local_ack      (apb_reset_ack),
     .local_hold     (core_hold),
+    .local_clear    (core_clear),
     .remote_hold    (held_by_apb)
   );
 
@@ -54,6 +57,7 @@ module apb_bridge (
   );
 
   assign half_reset_n = reset_n & ~core_hold & ~held_by_apb;
+  assign toggle_reset_n = ~core_clear & ~held_by_apb;
 
   // One access at a time. Both register blocks register the bus on arrival
   // and hold their answers, which are taken two cycles after the bus cycle.
@@ -64,14 +68,21 @@ module apb_bridge (
       register_valid <= 1'b0;
       settling <= 1'b0;
       reading <= 1'b0;
-      response_toggle <= 1'b0;
     end else begin
       register_valid <= start;
       settling <= register_valid;
       reading <= settling;
-      if (reading) begin
-        response_toggle <= ~response_toggle;
-      end
+    end
+  end
+
+  // The response toggle is cleared only once the APB half has been told to
+  // hold, so that a waiting access is answered with an error and never by
+  // the clear.
+  always_ff @(posedge clk) begin
+    if (!toggle_reset_n) begin
+      response_toggle <= 1'b0;
+    end else if (reading && half_reset_n) begin
+      response_toggle <= ~response_toggle;
     end
   end
 

@@ -29,6 +29,8 @@ module apb_slave (
   logic synchronized_n;
   logic reset_n;
   logic own_hold;
+  logic own_clear;
+  logic toggle_reset_n;
   logic held_by_core;
   logic core_hold_seen;
   logic response_seen;
@@ -69,6 +71,7 @@ module apb_slave (
     .local_request  (apb_reset_request),
     .local_ack      (core_reset_ack),
     .local_hold     (own_hold),
+    .local_clear    (own_clear),
     .remote_hold    (held_by_core)
   );
 
@@ -85,7 +88,8 @@ module apb_slave (
   );
 
   assign half_reset_n = reset_n & ~own_hold & ~held_by_core;
-  assign blocked = own_hold | held_by_core | core_hold_seen;
+  assign toggle_reset_n = ~own_clear & ~held_by_core;
+  assign blocked = ~reset_n | own_hold | held_by_core | core_hold_seen;
 
   // transfer control
   assign access = apb_psel & apb_penable & ~pready;
@@ -95,13 +99,21 @@ module apb_slave (
 
   always_ff @(posedge apb_clk) begin
     if (!half_reset_n) begin
-      request_toggle <= 1'b0;
       waiting <= 1'b0;
     end else if (start) begin
-      request_toggle <= ~request_toggle;
       waiting <= 1'b1;
     end else if (finish) begin
       waiting <= 1'b0;
+    end
+  end
+
+  // The request toggle is cleared only once the core half has been told
+  // to hold, so that the core never takes the clear for a new request.
+  always_ff @(posedge apb_clk) begin
+    if (!toggle_reset_n) begin
+      request_toggle <= 1'b0;
+    end else if (start) begin
+      request_toggle <= ~request_toggle;
     end
   end
 
