@@ -40,7 +40,9 @@ CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-signoff function-pipe function-top early-pipe early-top model-selftest
-ci-signoff: function-pipe function-top early-pipe early-top model-selftest
+ci-signoff: model-selftest
+	$(MAKE) --no-print-directory -j 2 function-pipe function-top SIGNOFF_JOBS=7
+	$(MAKE) --no-print-directory early-pipe early-top
 
 function-pipe:
 	$(SIGNOFF) run signoff/failover_pipe.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_function
@@ -54,8 +56,7 @@ early-pipe: $(PIPE_BUILD)/place.def
 early-top: $(TOP_BUILD)/synth.v
 	$(SIGNOFF) run signoff/failover_top.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_early
 
-model-selftest:
-	$(PYTHON) -m pytest -q model
+model-selftest: model-check reset-x-check reset-x-self-test
 
 clean-pipe:
 	rm -rf $(PIPE_BUILD)

@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something. Setup slack is at the slow
+corner and hold slack at the fast corner, both with 5% derates and the
+specification's uncertainty; before the clock tree the clocks are ideal.
+Overflow is the global router's, DRC the detailed router's count. Area is
+the standard-cell area without fill, the SRAMs and the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - partition, ``PATHS`` 1024
+     - 831874f
+     - synthesis
+     - met
+     - 0
+     -
+     -
+     -
+     - not recorded
+     - *First synthesis and the choice of PATHS*
+   * - S2
+     - partition
+     - 831874f
+     - synthesis
+     - -2 (estimate)
+     -
+     -
+     -
+     -
+     - 2,098
+     - *First synthesis and the choice of PATHS*
+   * - S3
+     - top
+     - b59bd1c
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 4,810
+     - *First synthesis and the choice of PATHS*
+   * - L1
+     - partition
+     - b691789
+     - route
+     - +63.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not recorded
+     - none
+   * - P1
+     - top
+     - c02609e
+     - place
+     - -70.9
+     - -102.3
+     - -10.2
+     -
+     -
+     -
+     - *First placements of the top*
+   * - P2
+     - top
+     - ede4af0
+     - place
+     - -146.1
+     - -2,370.6
+     - -11.2
+     -
+     -
+     -
+     - *First placements of the top*
+   * - L2
+     - partition
+     - cc2effc
+     - route, sign-off layout, timing and decks
+     - +98 (sign-off)
+     - 0
+     - +9 (sign-off)
+     - 0
+     - 0
+     - 2,698
+     - *Partition sign-off of the layout*
+   * - P3
+     - top
+     - cc2effc
+     - place
+     - +108.5
+     - 0
+     - -10.9
+     -
+     -
+     -
+     - *First placements of the top*
