@@ -7,12 +7,17 @@ it. They worked concrete cases through it and recomputed its budgets, and
 reported only faults they could show with a failing case. The detailed
 design that followed (the reset scheme, the crossing, the walker's choice of
 a good copy, the maintenance buffer and the power analysis) was reviewed in
-the same way. Every fault below has its fix in the design, and no requirement
-was eased. The design and the fixes are described in
-*Failover engine specification* and *Failover engine interface*.
+the same way, and the maintenance ordering was then model-checked. Every
+fault below has its fix in the design, and no requirement was eased. The
+design and the fixes are described in *Failover engine specification* and
+*Failover engine interface*, and the models in *Failover engine protocol
+models*.
 
-Tests are named by their testbench run (``+test=NAME``) or by the check or
-run that covers them.
+Each case is covered by a testbench run (``+test=NAME``, run by
+``make bench``), a check script, the models (``make model``) or a layout or
+sign-off run. The testbench has the runs ``virus_workload``, ``model_table``,
+``model_events``, ``core_reset``, ``apb_reset`` and ``walker``, and every run
+checks each result of every pipe. A case that nothing covers yet says so.
 
 
 Review of the plan
@@ -38,19 +43,23 @@ Review of the plan
      - The ``live`` gates also open on reset. Each ``shadow`` gate opens on
        its beat, a commit, an abort or reset, and an abort reloads every
        segment.
-     - Four-state reset simulation (no unknown control output or result after
-       reset), ``+test=event_abort``, ``+test=core_reset`` (liveness equal in
-       all pipes after reset)
+     - ``scripts/reset_x_check`` (four-state simulation, no unknown control
+       output after reset), ``+test=model_events`` (framing errors after a
+       partial clear and with a missing last beat), ``+test=core_reset``
+       (``MASTER_LIVE`` and results after reset), ``make model``
+       (``ABORT_ONE_SEGMENT``)
    * - R2
      - A promotion decided at epoch *e* waited in the pipe buffer while a
        restore committed (epoch *e* + 1). Lookups that matched the buffer at
        P3 returned the promoted backup although the restored primary was
        live, and flipped back when the stale write was dropped at its slot.
      - serious
-     - A pipe drops a promotion whose epoch differs on arrival, and drops a
-       buffered one at the edge a commit reaches it. Promotions are no longer
-       forwarded at all (D6).
-     - ``+test=promotion_commit``
+     - A pipe drops a promotion whose epoch differs on arrival, or that
+       arrives at a commit edge, and drops a buffered one at the edge a
+       commit reaches it. The P3 match was changed later (D6, M1).
+     - ``+test=walker`` (restores landing at every edge of the frame beside
+       the entry being promoted), ``make model`` (``NO_EPOCH_CHECK``,
+       ``NO_ARRIVAL_COMMIT_CHECK``)
    * - R3
      - The SRAM macro has all its signal pins on one edge and blocks M1 to
        M4. Four macros in a row in one orientation put one macro's pins on
@@ -58,10 +67,10 @@ Review of the plan
        blocked back.
      - serious
      - The macros stand in one row along a long edge in face-to-face pairs
-       (R0 and MY) with a pin channel in each pair, back to back between
+       (MY and R0) with a pin channel in each pair, back to back between
        pairs.
-     - Floorplan check script (orientation, pin channels, keep-outs), clean
-       global route of the partition
+     - ``scripts/check_floorplan.py pipe`` (``make check-floorplan-pipe``,
+       in CI), the routed run of the partition at commit cc2effc
    * - R4
      - A reset of one domain cleared its own toggles of the crossing while
        the other side kept its own. The core then replayed the last request
@@ -72,7 +81,8 @@ Review of the plan
        into each domain. An access while either side is in reset completes
        with ``apb_pslverr``. The handshake was made four-phase later (D3).
      - ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in mid
-       transfer, with an access in the first cycle after it ends)
+       traffic and in mid access, with an access in the first cycle after it
+       ends, retried until the crossing answers)
    * - R5
      - The ready outputs came from registers. At the edge where an
        asynchronous reset took hold, eight lookups and one beat were accepted
@@ -80,16 +90,18 @@ Review of the plan
      - minor
      - The asynchronously asserted reset gates ``lookup_ready`` and
        ``event_ready`` directly.
-     - ``+test=core_reset`` (no transfer completes while the core is in
-       reset)
+     - ``+test=core_reset`` (reset asserted just before an edge in mid
+       traffic, no transfer may complete while the core is in reset)
    * - R6
      - The outline as planned summed to about 298 x 360 um (1.21:1), and
        padding it to 1.3:1 would have made a plain band wider than 12 um.
      - minor
      - A north block about 25 um tall holds the walker, the master liveness,
-       the registers and the core half of the crossing, for 298 x 385 um.
-     - Floorplan check script on the placed top (aspect ratio, channel
-       widths)
+       the registers and the core half of the crossing. The top is
+       297.4 x 388.5 um (1.306:1) with channels of 11.98 um.
+     - Placement run P3 (commit cc2effc). ``scripts/check_floorplan.py top``
+       checks the aspect ratio and channel widths, but has no make target and
+       was not run on P3.
    * - R7
      - The throughput target equals the design's ceiling of 7.0 lookups a
        cycle, so a window that is not made of whole eight-cycle frames
@@ -106,8 +118,8 @@ Review of the plan
      - minor
      - Every path from the top to a pipe has the same register depth for all
        eight pipes.
-     - The testbench compares the eight pipes' results for equal lookups in
-       every run, and ``MISMATCHES`` stays 0 in runs without injection
+     - Every run (each pipe's results checked), ``+test=core_reset`` (each
+       write seen by the same lookup in every pipe)
    * - R9
      - The error-injection register applied to whichever write came next,
        which could be a promotion of another entry, and to all replicas, so
@@ -115,23 +127,27 @@ Review of the plan
      - minor
      - Injection applies only to the next APB table write, in the pipes that
        a mask selects.
-     - ``+test=ecc_repair`` (single error, double error, one differing
-       replica, each repaired by the walker)
+     - ``+test=model_table`` (single error in every pipe, a check bit, a
+       double error in one pipe, one replica that differs, each repaired by
+       the walker)
    * - R10
      - The top's port registers could leave reset before the pipes, whose
        reset passed more stages, so a lookup accepted in the first cycle
        after reset was lost.
      - minor
      - The top's port registers and the pipes leave reset in the same cycle.
-     - ``+test=core_reset`` (a lookup in the first ready cycle after reset)
+     - ``+test=core_reset`` (lookups offered in every cycle through each
+       release)
 
 The plan's review also noted points without a fault shown. Under back-to-back
 events every promotion is dropped until the events pause, which is accepted
-because each lookup checks both of its paths. A restore waits for the first
-gap between events and is posted, so the APB does not stall on it. The
-partition's 1.0% IR share, the wire load of the spine and the hold buffers on
-the SRAM inputs were suspected but not shown, and are checked at the first
-full run.
+because each lookup checks both of its paths, and ``+test=walker`` shows it.
+A restore waits for the first gap between events and is posted, so the APB
+does not stall on it. The partition's 1.0% IR share was suspected and has
+since been met with 0.60% on VDD in the partition's sign-off run at commit
+cc2effc (typical corner, estimate). The wire load of the spine and the hold
+buffers on the SRAM inputs are checked by the first sign-off run of both
+levels together, which has not been made yet.
 
 
 Review of the detailed design
@@ -151,9 +167,12 @@ Review of the detailed design
        link-down event of its segment, and marked a dead path live.
      - serious
      - Every fault-monitor beat of the segment accepted while the restore is
-       pending removes its bits from the restore mask. The sticky status bit
-       ``restore_trimmed`` shows that bits were removed.
-     - ``+test=restore_trim``
+       pending removes its bits from the restore mask, even a beat whose
+       event later fails framing. The sticky status bit ``restore_trimmed``
+       shows that bits were removed.
+     - ``+test=model_events`` (restore waiting for a gap and trimmed by a
+       newer link-down), ``make model`` (``NO_TRIM``). A trim by a beat of an
+       aborted event is checked by the message model only.
    * - D2
      - Synchronous-reset registers that sampled the asynchronously asserted
        reset could enter reset in different cycles in different partition
@@ -162,15 +181,17 @@ Review of the detailed design
      - The asynchronously asserted reset gates the ready outputs and nothing
        else. The distributed reset comes from a two-stage synchronizer that
        is synchronous for assertion and release alike.
-     - ``+test=core_reset`` (reset asserted while a write is buffered,
-       replicas compared afterwards), the crossing check of the sign-off runs
+     - ``+test=core_reset`` (reset asserted during table writes and fills
+       under lookups), the crossing check of the sign-off runs
    * - D3
      - A core reset shorter than the APB half's synchronizer could see was
        missed there, and the APB half replayed an old request after it.
      - serious
      - A four-phase reset handshake holds each half of the crossing until the
        other half has confirmed the reset.
-     - ``+test=core_reset`` (a four-cycle core reset during an APB command)
+     - ``+test=core_reset`` (a core reset shorter than one ``apb_clk`` cycle
+       during a fill and an APB write), ``+test=apb_reset`` (a short APB
+       reset during a write)
    * - D4
      - The top's IR analysis had no stated load for the eight partitions,
        so it could pass on the top's own current alone.
@@ -178,8 +199,8 @@ Review of the detailed design
      - The top's analysis loads each partition at the partition's virus
        power, SRAMs included, and the specification's power section and the
        integration notes state it.
-     - Sign-off run of the top (power and IR), with the partition's run
-       passing on the same layout
+     - Not covered yet. The partition's sign-off run at commit cc2effc
+       measured its virus power, but the top has not reached a sign-off run.
    * - D5
      - The walker had no rule for choosing the good copy when error-free
        replicas differed, so a repair could spread a wrong value.
@@ -187,13 +208,48 @@ Review of the detailed design
      - The good copy is the value of most readable replicas, a tie goes to
        the lowest-numbered pipe's value, and nothing is written when no
        replica is readable.
-     - ``+test=ecc_repair`` (majority, tie and no readable replica)
+     - ``+test=model_table`` (one replica against seven, four against four,
+       no readable replica, three unreadable)
    * - D6
      - A lookup took a buffered promotion at P3, and a commit that cancelled
        the promotion reached the pipe before the lookup's liveness read. The
        lookup combined the promoted entry with the new liveness and returned
        the old backup although the restored primary was live.
      - serious
-     - Promotions are never forwarded to lookups. APB, fill and repair writes
-       still are.
-     - ``+test=promotion_commit``
+     - A buffered promotion is not matched at P3 before the edge that writes
+       it (M1 gives the rule as built). APB, fill and repair writes are
+       matched while buffered.
+     - ``+test=walker``, ``make model`` (``FORWARD_PROMOTIONS``)
+
+
+Model checking
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Found by the pipeline model with promotions never matched at P3. The
+       lookup whose P3 edge is the slot edge read the SRAM before the
+       promotion was written and kept the old entry. A restore of the dead
+       primary updated ``live`` one edge later, so that lookup returned the
+       primary between results that returned the backup.
+     - serious
+     - The P3 match takes a buffered promotion exactly at the edge at which
+       it is written, and at no earlier edge. Writes that are not promotions
+       are matched while buffered.
+     - ``make model`` (``NO_WRITE_THROUGH``), ``+test=walker`` (restores
+       updating the pipes at each of the eight edges of the frame beside the
+       entry being promoted)
+
+The models found further rules, given in *Failover engine protocol models*.
+Two of their cases are checked by the models alone. An APB table write to the
+entry that a sweep is reading (``APB_DIRECT``) is run by no testbench run, and
+neither is a trim of a waiting restore by a beat of an event that later fails
+framing.

@@ -5,14 +5,16 @@ Failover engine integration notes
 The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
-about 298 x 385 um under its own bump array. The partition's views are
-delivered as well, for flat timing and for the IR analysis. Ports, protocols
-and registers are given in *Failover engine interface*, and the design in
-*Failover engine specification*.
+297.4 x 388.5 um under its own bump array, the outline of the placement run
+P3 (commit cc2effc) in *First placements of the top*. The
+partition's views are delivered as well, for flat timing and for the IR
+analysis. Ports, protocols and registers are given in *Failover engine
+interface*, and the design in *Failover engine specification*.
 
-The block is not signed off yet. Figures marked as estimates in these notes
-are replaced by the measured figures of the sign-off runs, which the README
-lists against the targets.
+The block is not signed off yet. The partition has been routed, and its
+sign-off run at commit cc2effc gave the figures below. The top has been
+placed, and no routed run of it is on record yet, so its figures below are
+marked as not measured yet.
 
 
 Clocks and resets
@@ -29,10 +31,10 @@ Clocks and resets
    * - ``apb_clk``
      - 10 ns, asynchronous to ``clk_core``, also 10 ns in scan shift
    * - ``rst_core_n``
-     - active low, asserted and released at any time, held for at least four
+     - active low, asserted and released at any time, held for at least two
        ``clk_core`` cycles with the clock running
    * - ``apb_rst_n``
-     - active low, asserted and released at any time, held for at least four
+     - active low, asserted and released at any time, held for at least two
        ``apb_clk`` cycles with the clock running
    * - ``scan_mode``
      - 0 in use, 1 in scan shift and capture
@@ -41,8 +43,9 @@ Clocks and resets
 
 The two resets need no order between them, and either can be asserted alone.
 Both clocks must run while their resets are low, because the resets are taken
-synchronously inside the block. No clock is divided or forwarded at the
-boundary.
+synchronously inside the block. The core takes five ``clk_core`` edges to
+enter or leave reset, as *Failover engine interface* gives under Resets. No
+clock is divided or forwarded at the boundary.
 
 
 Port timing
@@ -85,14 +88,20 @@ every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
      - func
      - 4.0 ns
      - 4.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - func
+     - 0
+     - 0
    * - all ports
      - shift
      - 4.0 ns
      - 4.0 ns
 
 The lookup budgets assume the parser beside the west edge, and the event
-budgets the fault monitor across the die. ``rst_core_n`` and ``apb_rst_n``
-are asynchronous. ``lookup_ready`` and ``event_ready`` also fall
+budgets the fault monitor across the die. Scan data do not move in ``func``
+mode, so the scan ports get no outside budget there and their paths are held
+to one cycle, and their budgets are those of ``shift``. ``rst_core_n`` and
+``apb_rst_n`` are asynchronous. ``lookup_ready`` and ``event_ready`` also fall
 combinationally when ``rst_core_n`` is asserted.
 
 Results cannot be held back. The receiver takes one result for each pipe in
@@ -147,6 +156,7 @@ The block is fed by a bump array at 48 um pitch over its whole area, with VDD
 and VSS alternating, laid out in *Failover engine specification*, section
 Power. The chip's bump map must match these positions, because the IR
 analysis feeds each bump as its own source points on the M9 straps under it.
+``make bump-sources-top`` writes those points from the top's floorplan.
 
 The static drop on each rail is at most 3% at 1.2 times the power-virus
 power, measured from the bumps and shared between the partition and the top
@@ -154,88 +164,105 @@ as the specification derives. Drop in the package and the bumps is outside
 this budget.
 
 The top's IR analysis draws each of the eight partitions at the partition's
-own virus power, with its four SRAMs counted at 1.5 mW each. An abstract of a
-hardened partition carries no current of its own. A chip-level IR analysis
-must therefore load each ``failover_pipe`` instance with the power of the
-partition's virus run as well, or it measures the top's logic alone.
+own virus power, with 1.5 mW added to the SRAM model's own power for each of
+its four SRAMs. An abstract of a hardened partition carries no current of its
+own. A chip-level IR analysis must therefore load each ``failover_pipe``
+instance with the power of the partition's virus run as well, or it measures
+the top's logic alone.
 
 
 Power
 =====
 
-The figures below are estimates for the power-virus workload at the typical
-corner. They are to be measured by the sign-off runs, whose figures replace
-them.
+The power-virus workload looks up in every open slot of every pipe with
+toggling indices, writes in every maintenance slot, and commits events back
+to back. In use the power is lower. The current peaks over the liveness
+flip-flops and the SRAMs of each partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - estimate
-   * - one partition, of which 6 mW are its four SRAMs
-     - 15 mW
-   * - top, own logic and the broadcast buses
-     - 15 mW
-   * - block
-     - 135 mW
-   * - density
-     - 1.2 W/mm2
-   * - current for each VDD bump at 0.70 V
-     - 8 mA
+   * - figure
+     - ``failover_pipe``
+     - ``failover_top``
+   * - power on the virus workload
+     - 20.5 mW, of which 18.0 mW in the four SRAMs (estimate)
+     - not measured yet
+   * - static drop on VDD at that power
+     - 0.60% against the partition's 1.0% share (estimate)
+     - not measured yet
+   * - static drop on VSS at that power
+     - 0.43% against the partition's 1.0% share (estimate)
+     - not measured yet
 
-The virus workload looks up in every open slot of every pipe with toggling
-indices, writes in every maintenance slot, and commits events back to back.
-In use the power is lower. The current peaks over the liveness flip-flops and
-the SRAMs of each partition.
+The partition's figures come from its sign-off run on the routed layout at
+commit cc2effc, at the typical corner. They are estimates, because the SRAM
+power, most of the total, rests on the SRAM model and the 1.5 mW estimate for
+each macro. The sign-off configurations now take power and drop at the slow
+corner, where the targets stand, so the next runs will replace these figures.
+The eight partitions alone draw about 164 mW on this workload (estimate).
 
 
 Views
 =====
 
-``make views-pipe`` and ``make views-top`` build the views of each level from
-a clean checkout, running the flow of that level first where needed. The top
-needs the partition's views, so ``views-top`` builds them first.
+Each level is built under ``build/`` from a clean checkout by make, with the
+rules and targets given in *Tools*, sections Build layout and Make targets.
+The partition's hand-off views are
+built by ``make final-pipe`` and ``make views-pipe``, each running the stages
+before it where needed. The top's flow has make targets through placement
+only (``synth-top``, ``floorplan-top``, ``place-top``), so none of its
+hand-off views is built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - ``failover_pipe``
+     - make target
      - ``failover_top``
    * - GDS
      - ``build/pipe/final.gds``
-     - ``build/top/final.gds``, with the partitions merged
+     - ``final-pipe``
+     - not built yet
    * - LEF
      - ``build/pipe/views/failover_pipe.lef``
-     - ``build/top/views/failover_top.lef``
+     - ``views-pipe``
+     - not built yet
    * - Liberty
      - ``build/pipe/views/failover_pipe_slow.lib``, ``_typical.lib``,
        ``_fast.lib``
-     - ``build/top/views/failover_top_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
+     - ``views-pipe``
+     - not built yet
    * - netlist
-     - ``build/pipe/views/failover_pipe.v``
-     - ``build/top/views/failover_top.v``, with the partitions as instances
+     - ``build/pipe/final.v``
+     - ``final-pipe``
+     - ``build/top/synth.v`` after synthesis only, with the partitions as
+       black boxes
    * - SPEF
-     - ``build/pipe/views/failover_pipe.spef``
-     - ``build/top/views/failover_top.spef``
+     - ``build/pipe/final.spef``
+     - ``final-pipe``
+     - not built yet
    * - SDC
-     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``
+     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``, and
+       ``build/pipe/final.sdc`` as written by the layout
+     - ``final-pipe`` for the written one
      - ``constraints/failover_top.func.sdc``, ``.shift.sdc``
 
 The slow, typical and fast views are those of the SS, TT and FF corners.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. Each
-Liberty view is written in a session with its corner alone loaded, from
-constraints without the clock port's driving cell, so that the fast view
+Liberty view is written in a session with its corner alone loaded, from the
+functional constraints without their driving cells, so that the fast view
 keeps the fast clock-to-output. The partition's views carry its own port
 budgets, which are derived in *Failover engine specification*, section Timing
-budgets.
+budgets. The top's stages read the partition's LEF and Liberty views, so the
+partition is built first.
 
 
 Scan
 ====
 
-The top has 36 scan inputs and 36 scan outputs. Each chain stays in one clock
+The top has 38 scan inputs and 38 scan outputs. Each chain stays in one clock
 domain, so no lockup latch is needed.
 
 .. list-table::
@@ -243,24 +270,26 @@ domain, so no lockup latch is needed.
 
    * - ``scan_in`` and ``scan_out`` bit
      - chain
-     - length (estimate)
+     - length
    * - 4\ *p* + *c*, *p* = 0 to 7, *c* = 0 to 3
      - chain *c* of ``u_pipe``\ *p*
-     - about 700 flip-flops
-   * - 32, 33, 34
+     - 980 or 981 flip-flops
+   * - 32 to 36
      - top chains in ``clk_core``
-     - about 2,200 flip-flops
-   * - 35
+     - about 1,650 flip-flops
+   * - 37
      - top chain in ``apb_clk``
-     - about 150 flip-flops
+     - 95 flip-flops
 
-Both clocks shift at 10 ns (100 MHz) with ``scan_mode`` and ``scan_en`` at 1.
-The longest chain then loads in about 22 us. Chains are stitched in the
-layout and exist only in the routed netlist. The scan flip-flop has an
-inverting output only, so the shifted data inverts at each flip-flop, and the
-pattern generator must read the stitched netlist. Clock gates pass the clock
-in shift through their test enable (``scan_en``), and ``scan_mode`` holds the
-internal resets inactive.
+The partition's chain lengths are those of its routed run at commit cc2effc,
+and the top's those of the placement run P3. Both clocks shift at 10 ns
+(100 MHz) with ``scan_mode`` and ``scan_en`` at 1. The longest chain then
+loads in about 17 us. Chains are stitched in the layout and exist only in the
+routed netlist. The scan flip-flop has an inverting output only, so the
+shifted data inverts at each flip-flop, and the pattern generator must read
+the stitched netlist. Clock gates pass the clock in shift through their test
+enable (``scan_en``), and ``scan_mode`` holds the internal resets inactive.
+The flip-flops of the asynchronous reset synchronizers are on no chain.
 
 
 Known limitations
@@ -271,19 +300,20 @@ Known limitations
   7.0 lookups a cycle.
 * A core reset makes every path live and ends all commands. The table is
   kept, and the fault monitor has to send again the state of every path that
-  is down.
+  is down. Lookups accepted in the two cycles before the reset is asserted
+  give no result.
 * The table holds no defined contents after power-up until it is filled.
   Lookups before the fill can give any adjacency or an error, and are
   counted as ECC errors.
 * While events come back to back, promotions are dropped until the events
   pause. A restore waits for a cycle without a beat between two events, so a
   fault monitor that never pauses holds restores back.
-* Each APB access crosses to ``clk_core`` and takes up to 8 ``apb_clk``
-  cycles. No access completes while ``apb_rst_n`` is low, and accesses are
-  refused with ``apb_pslverr`` during a core reset and for up to 16
-  ``apb_clk`` cycles after either reset ends.
+* Each APB access crosses to ``clk_core`` and takes at least one and up to 8
+  ``apb_clk`` wait cycles. No access completes while ``apb_rst_n`` is low,
+  and accesses are refused with ``apb_pslverr`` during a core reset and for
+  about 10 ``apb_clk`` cycles after either reset ends.
 * Counters saturate at 0xFFFF.
-* ``PATHS`` is fixed for each hardened build. A path ID at or above it reads
-  as dead.
-* Power, IR and timing figures in these notes are estimates until the
-  sign-off runs have measured them.
+* ``PATHS`` is fixed at 1536 for the hardened build. A path ID at or above it
+  reads as dead.
+* The top's power, IR drop and timing are not measured yet, and the
+  partition's power and IR figures are estimates.

@@ -7,7 +7,8 @@ ports, one event port, an APB slave and the test ports. A bus that carries
 *W* bits for each pipe is packed, with pipe *p* in bits
 ``[W*p+W-1:W*p]``. The design behind these ports is described in *Failover
 engine specification*, and port budgets, pins and views in *Failover engine
-integration notes*.
+integration notes*. The block is built with ``PATHS`` = 1536, and the values
+below that depend on it are given for that size.
 
 
 Ports
@@ -143,12 +144,12 @@ Ports
      - test mode, 0 in use
    * - ``scan_in``
      - in
-     - 36
+     - 38
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 36
+     - 38
      -
      - scan chain outputs, 0 in the RTL
 
@@ -167,8 +168,10 @@ most one lookup at each edge.
 
 ``lookup_ready`` is low in one cycle of every eight, the maintenance slot,
 which falls in the same cycle for all eight pipes. After reset it is high for
-seven cycles and low in the eighth, and the pattern then repeats. It is also
-low from the moment ``rst_core_n`` is asserted until the core has left reset.
+seven cycles and low in the eighth, and the pattern then repeats. The cycles
+of a frame are numbered by the slot count, 0 to 7, with count 7 the
+maintenance slot. ``lookup_ready`` is also low from the moment ``rst_core_n``
+is asserted until the core has left reset.
 
 A lookup accepted at edge *n* gives exactly one result. ``result_valid`` of
 its pipe is high in the cycle after edge *n* + 7, and the result is taken at
@@ -216,18 +219,19 @@ both high. ``event_ready`` is 1 whenever the core is out of reset, so the
 port takes one beat at every such edge. It is low from the moment
 ``rst_core_n`` is asserted until the core has left reset.
 
-An event is exactly ``PATHS``/256 beats (four at 1,024 paths), and
-``event_last`` is 1 with the last beat only. The beats of an event need not
-be in consecutive cycles. Beat *k* of an event carries paths 256\ *k* to
-256\ *k* + 255, with path 256\ *k* + *i* in ``event_mask[i]``. A 1 marks the
-path as down, and a 0 leaves it as it is.
+An event is exactly ``PATHS``/256 beats (six), and ``event_last`` is 1 with
+the last beat only. The beats of an event need not be in consecutive cycles.
+Beat *k* of an event carries paths 256\ *k* to 256\ *k* + 255, with path
+256\ *k* + *i* in ``event_mask[i]``. A 1 marks the path as down, and a 0
+leaves it as it is.
 
 The event takes effect in the same cycle in all pipes. If its last beat is
 accepted at edge *e*, lookups accepted at edge *e* - 1 and later use the new
 liveness, and lookups accepted at edge *e* - 2 and earlier use the old one.
 The event latency, counted from edge *e* to the liveness read of the first
 lookup that uses it (five edges after that lookup was accepted), is therefore
-4 cycles. ``MASTER_LIVE`` and the epoch in ``STATUS`` change at edge *e* + 3.
+4 cycles. The liveness is updated, and ``MASTER_LIVE`` and the epoch in
+``STATUS`` change, at edge *e* + 3, which is called the event's update edge.
 
 A beat with ``event_last`` before the last beat's place, or a last beat
 without ``event_last``, is a framing error. The event is then discarded with
@@ -245,21 +249,20 @@ access phase (``apb_penable`` 1) that lasts until ``apb_pready`` is 1.
 ``apb_pready`` is 1, and ``apb_prdata`` is 0 for a write or a refused access.
 All accesses are 32 bits wide.
 
-Every register is in ``clk_core``, so every access crosses. In normal
-operation ``apb_pready`` rises at most 8 ``apb_clk`` cycles after the access
-phase begins. The number of wait cycles depends on the phase of the two
-clocks, and the testbench accepts any number up to that bound.
+Every register is in ``clk_core``, so every access crosses. ``apb_pready`` is
+registered, so every access has at least one wait cycle. In normal operation
+``apb_pready`` rises at most 8 ``apb_clk`` cycles after the access phase
+begins. The number of wait cycles depends on the phase of the two clocks, and
+the testbench accepts any number up to that bound.
 
 An access completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no
 effect in these cases:
 
 * an address that is not mapped, including any address with
   ``apb_paddr[1:0]`` other than 0 and ``MASTER_LIVE`` words at or above
-  ``PATHS``/32,
+  ``PATHS``/32 (48),
 * a command written while the previous command of the same kind is pending,
 * a ``TABLE_COMMAND`` write with both bits 1 and 0 set,
-* a write to an operand register of a command that is pending (see Operand
-  registers),
 * any access while either half of the crossing is held by a reset (see
   Resets). Such an access ends after one wait cycle.
 
@@ -269,9 +272,9 @@ Registers
 
 Addresses are byte addresses of 32-bit words. Bits that the table does not
 name read 0 and ignore writes. A write to a read-only register has no effect
-and no error. A write-only register reads 0. A counter (access RC) counts up to
-0xFFFF and stays there, and any write clears it. All registers are reset by
-the core reset and keep their values through an APB reset.
+and no error. A write-only register reads 0. A counter (access RC) counts up
+to 0xFFFF and stays there, and any write clears it. All registers are reset
+by the core reset and keep their values through an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +287,8 @@ the core reset and keep their values through an APB reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x464F0400
-     - [31:16] 0x464F, [15:0] ``PATHS`` (0x0400 at 1,024 paths)
+     - 0x464F0600
+     - [31:16] 0x464F, [15:0] ``PATHS``
    * - 0x004
      - ``CONTROL``
      - RW
@@ -391,8 +394,8 @@ the core reset and keep their values through an APB reset.
      - ``MISMATCHES``
      - RC
      - 0
-     - [15:0] entries repaired or promoted because a replica was not clean or
-       differed
+     - [15:0] sweep entries with a readable replica that needed repair,
+       promoted ones included
    * - 0x144
      - ``FRAMING_ERRORS``
      - RC
@@ -407,7 +410,7 @@ the core reset and keep their values through an APB reset.
      - ``PROMOTIONS``
      - RC
      - 0
-     - [15:0] promotions issued by the walker
+     - [15:0] promotions sent by the walker
    * - 0x400 + 4\ *w*, *w* < ``PATHS``/32
      - ``MASTER_LIVE[w]``
      - RO
@@ -415,12 +418,16 @@ the core reset and keep their values through an APB reset.
      - master liveness bits [32\ *w* + 31:32\ *w*], 1 for a live path
 
 ``CONTROL.sweep_enable`` lets each commit start a sweep of the table, and
-``CONTROL.scrub`` makes the sweep run without end. ``STATUS.sweep_active`` is
-1 while a sweep has entries left. ``STATUS.restore_trimmed`` is set when a
-pending restore loses a mask bit to a newer link-down beat, and is cleared by
-writing 1 to bit 4 of ``STATUS``. Each status in ``TABLE_RSTATUS`` is 0 for
-clean, 1 for corrected and 2 for uncorrectable. ``PROMOTIONS_DROPPED`` counts
-each dropped promotion once, although all eight pipes drop it.
+clearing it ends the sweep in progress. ``CONTROL.scrub`` makes the sweep run
+without end while ``sweep_enable`` is 1. ``STATUS.sweep_active`` is 1 while
+the sweep has decisions left to make, a sweep entry is in hand or its decided
+write waits to be sent. ``STATUS.restore_trimmed`` is set when a pending
+restore loses a mask bit to a newer link-down beat, and is cleared by writing
+1 to bit 4 of ``STATUS``. Each status in ``TABLE_RSTATUS`` is 0 for clean, 1
+for corrected and 2 for uncorrectable. An entry counts in ``MISMATCHES`` when
+one of its replicas was not clean or differed from the good copy, whether the
+walker then repaired or promoted it. ``PROMOTIONS_DROPPED`` counts each
+dropped promotion once, although all eight pipes drop it.
 
 Commands
 --------
@@ -435,7 +442,7 @@ Commands
    * - ``TABLE_COMMAND`` bit 0
      - table write of ``TABLE_DATA`` at ``TABLE_INDEX`` to all pipes
      - table_busy is 1
-     - the entry is stored in every pipe
+     - the write leaves the walker for the pipes
    * - ``TABLE_COMMAND`` bit 1
      - table read of ``TABLE_INDEX`` from all pipes
      - table_busy is 1
@@ -443,7 +450,7 @@ Commands
    * - ``FILL_COMMAND`` bit 0
      - fill of ``FILL_FIRST`` to ``FILL_LAST`` with ``TABLE_DATA``
      - fill_busy is 1
-     - the entry at ``FILL_LAST`` is stored in every pipe
+     - the write of ``FILL_LAST`` leaves the walker
    * - ``RESTORE_COMMAND`` bit 0
      - restore of the paths in ``RESTORE_MASK`` in segment
        ``RESTORE_SEGMENT``
@@ -452,31 +459,35 @@ Commands
 
 A command is posted. Its APB write ends once the core has taken it, and its
 progress shows in ``STATUS``. A write of 0 to a command register does
-nothing.
+nothing. When table_busy or fill_busy falls, the write has left the walker,
+and every lookup accepted after that uses the new entry (see Where requests
+meet).
 
 A table write stores the payload with its check bits. A table read reads all
 eight replicas and returns the good copy, the payload that most readable
 (clean or corrected) replicas hold, with a tie going to the value of the
-lowest-numbered pipe among the tied values. With no readable replica it
-returns 0. A table read writes nothing.
+lowest-numbered pipe among the tied values. With no readable replica
+``TABLE_RDATA`` keeps its previous value, and ``TABLE_RSTATUS`` shows why. A
+table read writes nothing, counts nothing and starts no repair.
 
 After power-up the SRAMs hold no defined contents, so the table is filled
-before use. A fill writes one index in each maintenance slot, in rising
-order. With
-``FILL_FIRST`` above ``FILL_LAST`` it writes nothing and fill_busy stays 0.
-A fill of the whole table takes 1,024 slots, or 8,192 cycles.
+before use. A fill writes one index in each frame in which the walker has no
+earlier work, in rising order. With ``FILL_FIRST`` above ``FILL_LAST`` it
+writes nothing and fill_busy stays 0. A fill of the whole table takes 1,024
+frames, or 8,192 cycles.
 
 A restore sets the paths of its mask in one segment and commits, as described
-under Events. A segment at or above ``PATHS``/256 holds no path, so such a
-restore changes no liveness but still commits and advances the epoch.
+under Events. A segment at or above ``PATHS``/256 (6 and 7) holds no path, so
+such a restore changes no liveness but still commits and advances the epoch.
 
 Error injection
 ---------------
 
 The next table write, and only a write started by ``TABLE_COMMAND``, stores
 its codeword with the bits of ``INJECT_PATTERN`` inverted in the pipes that
-``INJECT_MASK`` selects. ``INJECT_MASK`` reads 0 once that write is stored.
-Writes of the walker (repairs, promotions and fills) are not inverted.
+``INJECT_MASK`` selects. The write takes the mask and the pattern when the
+core accepts it, and ``INJECT_MASK`` reads 0 from then on. Writes of the
+walker (repairs, promotions and fills) are not inverted.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +511,7 @@ Resets
 ======
 
 Each reset is asserted asynchronously and may be released at any time. It
-must stay low for at least four cycles of its own clock, with that clock
+must stay low for at least two cycles of its own clock, with that clock
 running, to take effect. A shorter pulse either resets its domain as
 described below or leaves it running, and never part of it. No port of that
 domain takes a transfer while the pulse lasts in either case.
@@ -509,11 +520,24 @@ Core reset alone
 ----------------
 
 When ``rst_core_n`` is asserted, ``lookup_ready`` and ``event_ready`` fall at
-once, without waiting for an edge. The core takes reset a few cycles later,
-in all pipes and the top in the same cycle. Results of lookups already in
-flight may still appear until then. Each lookup accepted before the reset
-gives its correct result or none, and no result appears after the core has
-taken reset until new lookups are accepted.
+once, without waiting for an edge. The core samples the reset at each edge
+and passes it through five register stages, the same for every register of
+the pipes and the top. Counting the first edge that samples ``rst_core_n``
+low as edge 1, the reset reaches every register at edge 5, and every
+register holds its reset value from edge 6 on. A reset that changes close to
+an edge can be sampled one edge later.
+
+* Lookups accepted at the last two edges before edge 1, in the two cycles
+  before the reset was asserted, lose their results.
+* Lookups accepted earlier give their correct results, the last of them in
+  the cycle after edge 5. No result appears after that until new lookups are
+  accepted.
+
+Release works the same way. Counting the first edge that samples
+``rst_core_n`` high as edge 1, the release reaches every register at edge 5.
+``lookup_ready`` and ``event_ready`` rise together after edge 5, and a lookup
+and a beat can be accepted at edge 6 and later. The cycle that ends at edge 6
+has slot count 0, so the first maintenance slot is the eighth cycle.
 
 .. list-table::
    :header-rows: 1
@@ -528,22 +552,18 @@ taken reset until new lookups are accepted.
    * - event in progress
      - discarded without counting
    * - registers
-     - reset values, counters 0, ``INJECT_MASK`` 0
+     - reset values, counters 0, ``INJECT_MASK`` 0, ``TABLE_RDATA`` 0
    * - table command, fill, restore, sweep
      - ended, and the STATUS bits are 0
    * - APB
      - accesses refused (see below) until the crossing's reset handshake ends
 
-Both ready outputs rise in the same cycle when the core leaves reset, and a
-lookup and a beat can be accepted at the first edge after that. That cycle has
-slot count 0, so the first maintenance slot is the eighth cycle.
-
 The APB half of the crossing sees the core reset at most 4 ``apb_clk``
 cycles after ``rst_core_n`` is asserted. From then until the crossing's reset
 handshake ends, every APB access completes with ``apb_pslverr`` = 1 after one
 wait cycle. An access that was waiting for its response ends the same way,
-and its request was carried out once or not at all. The handshake ends at
-most 16 ``apb_clk`` cycles after ``rst_core_n`` is released.
+and its request was carried out once or not at all. The handshake ends about
+10 ``apb_clk`` cycles after ``rst_core_n`` is released, and at most 16.
 
 The fault monitor has to send again the state of any path that is down,
 because the reset makes every path live.
@@ -556,9 +576,9 @@ APB reset leaves the core running. Lookups, events, the table, the liveness,
 the registers and every command already taken by the core carry on. A request
 that was in the crossing is carried out once or not at all, and its response
 is dropped. After the release, accesses complete with ``apb_pslverr`` = 1
-after one wait cycle until the crossing's reset handshake ends, at most 16
-``apb_clk`` cycles after ``apb_rst_n`` is released. The first access after
-that is answered normally.
+after one wait cycle until the crossing's reset handshake ends, about 10
+``apb_clk`` cycles after ``apb_rst_n`` is released and at most 16. The first
+access after that is answered normally.
 
 Both resets
 -----------
@@ -573,28 +593,35 @@ Where requests meet
 Lookup and table write
 ----------------------
 
-For each table write, fill write and repair write there is one edge *W*, the
-same in all pipes, such that lookups of that index accepted at *W* or later
-use the new entry and lookups accepted before *W* use the old one. *W* comes
-after the core has taken the APB command (or after the walker's decision) and
-before the write is
-stored, so a lookup accepted after ``STATUS`` has shown table_busy (or
-fill_busy) at 0 uses the new entry. A written entry with injected errors is
-seen with those errors by every lookup from *W* on.
+Every maintenance operation leaves the walker at the edge that ends slot
+count 4, enters the pipes' buffers at the edge *M* that ends the maintenance
+slot (count 7), and is carried out at *M* + 2, the edge that ends count 1 of
+the next frame. For a table write, a fill write or a repair write, lookups of
+that index accepted at *M* - 2 and later use the new entry, and lookups
+accepted before *M* - 2 use the old one, in all pipes. table_busy (or
+fill_busy, for the last write of a fill) falls when the write leaves the
+walker at *M* - 3, so a lookup accepted after ``STATUS`` has shown it at 0
+uses the new entry. A written entry with injected errors is seen with those
+errors by every lookup from *M* - 2 on.
 
-A promotion also has one such edge in all pipes, at which it is stored. The
+A promotion that is not dropped is used by lookups of its index accepted at
+*M* - 1 and later. The first of them takes it at the edge that writes it. The
 promoted entry gives the same result as the old one as long as the liveness
 it was decided on holds, so a promotion alone changes no result.
 
 Commit and promotion
 --------------------
 
-A promotion is stored only if no commit reaches the pipes between the
-walker's decision and the promotion's maintenance slot. Otherwise it is
-dropped in all pipes and counted once in ``PROMOTIONS_DROPPED``. A promotion
-decided before a commit is therefore not stored after that commit, and no
-result that follows the commit is made from it. If sweeps are enabled, the
-sweep that the commit starts looks at the entry again.
+The walker decides a promotion on the master liveness sampled at the edge that
+ends slot count 1, and the promotion is written at the edge that ends count 1
+of the next frame, eight edges later. It is stored only if no commit of an
+event or a restore updates the liveness at any of these nine edges, the first
+and the last included. Otherwise it is dropped in all pipes and counted once
+in ``PROMOTIONS_DROPPED``. A promotion decided before a commit is therefore
+never stored after that commit, and no result whose liveness read follows the
+commit is made from it. A promotion stored before a commit stays and is used
+by later lookups, even when the commit restored the old primary. If sweeps are
+enabled, the sweep that the commit starts decides the entry again.
 
 Lookup and event
 ----------------
@@ -615,11 +642,11 @@ two events.
 
 Each beat of the restore's segment (beat *k* of an event is segment *k*) that
 is accepted while the restore is pending removes its 1 bits from the restore
-mask, whether or not its own event commits later. ``STATUS.restore_trimmed``
-is set when a bit is removed, and ``RESTORE_MASK`` reads back the trimmed
-mask. A beat accepted after edge *t* comes after the restore and clears its
-paths again. A beat accepted before the restore was posted is older, and the
-restore overrides it.
+mask, whether or not its own event commits later or fails framing.
+``STATUS.restore_trimmed`` is set when a bit is removed, and ``RESTORE_MASK``
+reads back the trimmed mask. A beat accepted after edge *t* comes after the
+restore and clears its paths again. A beat accepted before the restore was
+posted is older, and the restore overrides it.
 
 APB table command and walker
 ----------------------------
@@ -635,9 +662,10 @@ Fill and sweep
 
 At each entry boundary a fill entry goes before a sweep entry, so a sweep
 waits while a fill runs and resumes when it ends. Commits during the fill
-still extend the sweep, which reads every entry after the last commit once it
-resumes. APB table commands run between fill entries. Where two writes meet
-on one index, the one that the walker carries out later stands.
+still start or extend the sweep, which decides every entry after the last
+commit once it resumes. APB table commands run between fill entries. Where
+two writes meet on one index, the one that the walker carries out later
+stands.
 
 Two commands of a kind
 ----------------------
@@ -649,27 +677,31 @@ can be pending together.
 Operand registers
 -----------------
 
-A command reads its operand registers while it runs, so they do not change
-under it. A write to an operand register while its command is pending is
-refused with ``apb_pslverr`` = 1 and ignored.
+A command copies its operands at the edge at which the core accepts it. Writes
+to the operand registers are never refused and never change a command that is
+pending, and the next command uses the values written last.
 
 .. list-table::
    :header-rows: 1
 
-   * - registers
-     - refused while
-   * - ``TABLE_INDEX``, ``INJECT_MASK``, ``INJECT_PATTERN_LO``,
-       ``INJECT_PATTERN_HI``
-     - table_busy is 1
-   * - ``TABLE_DATA_LO``, ``TABLE_DATA_HI``
-     - table_busy or fill_busy is 1
-   * - ``FILL_FIRST``, ``FILL_LAST``
-     - fill_busy is 1
-   * - ``RESTORE_SEGMENT``, ``RESTORE_MASK0`` to ``RESTORE_MASK7``
-     - restore_pending is 1
+   * - command
+     - operands copied when it is accepted
+   * - table write
+     - ``TABLE_INDEX``, ``TABLE_DATA_LO``, ``TABLE_DATA_HI``,
+       ``INJECT_MASK``, ``INJECT_PATTERN_LO``, ``INJECT_PATTERN_HI``
+   * - table read
+     - ``TABLE_INDEX``
+   * - fill
+     - ``FILL_FIRST``, ``FILL_LAST``, ``TABLE_DATA_LO``, ``TABLE_DATA_HI``
+   * - restore
+     - ``RESTORE_SEGMENT``, ``RESTORE_MASK0`` to ``RESTORE_MASK7``
 
-The trimming of a pending restore's mask by newer beats is not such a write
-and goes on.
+``INJECT_MASK`` clears at the edge that accepts a table write. A posted
+restore is a copy of the mask as written, and the copy is trimmed by newer
+beats and read back in ``RESTORE_MASK``. A mask word written while no restore
+is pending reads back at once. A word written while a restore is pending is
+kept for the next post and reads back from then on. ``RESTORE_SEGMENT`` reads
+back the value written.
 
 Counters and clears
 -------------------

@@ -1,5 +1,6 @@
-Protocol models
-===============
+===============================
+Failover engine protocol models
+===============================
 
 The ordering of commits, promotions, maintenance writes and the lookup address match is checked
 in two explicit-state models written in Murphi. The message model (``formal/messages.m``) follows
@@ -131,7 +132,8 @@ the edge.
    * - register
      - contents
    * - frame phase
-     - cycle in the frame of 8; P1 holds the slot mark in phase 7 and the slot edge ends phase 7
+     - cycle in the frame of 8. P1 holds the slot mark in phase 7, and the slot edge ends phase 7
+       (slot count 1 of the design).
    * - lookup
      - stage (P1 to P4), index, the word read or forwarded, and the reference entry
    * - SRAM
@@ -231,12 +233,14 @@ The models needed the following rules. Each is written as the RTL must implement
 Epoch width
 ~~~~~~~~~~~
 
-A stale promotion is accepted when the epoch wraps back to the value it carries. In the design a
-promotion is written or dropped within 16 cycles of its decision. A fault-monitor event has at
-least 3 beats, and a restore needs its own APB command, so at most 6 commits fit in that time
-against 16 values of the 4-bit epoch. The walker must discard a decided promotion that it cannot
-send within that time, and read the entry again. The models use a 2-bit epoch and allow 3
-commits in flight, which exercises the wrap without reaching it.
+A stale promotion is accepted when the epoch wraps back to the value it carries. The models let
+the walker hold a decision for any time, so the bound is the walker's to keep. In the design the
+walker sends a decided write at the next issue edge, before any other work, so a promotion is
+always written or dropped eight cycles after its liveness sample and the walker never has to
+discard one. A fault-monitor event has six beats at 1,536 paths, and a restore needs its own APB
+command, so at most three commits fit in that time against 16 values of the 4-bit epoch. The
+models use a 2-bit epoch and allow 3 commits in flight, which exercises the wrap without reaching
+it.
 
 Results
 -------
@@ -281,55 +285,50 @@ The trace found can differ from run to run, because the two threads share the se
      - a waiting restore is not trimmed by newer link-down beats
      - a restore of path 1 is posted during an event whose last beat clears path 1, and the
        restore then sets path 1 again
-     - post a restore of a path while an event is in progress, and clear that path in a later
-       beat of the event; the path must stay dead and ``restore_trimmed`` must be set
+     - ``+test=model_events``, whose restore waits through events and is trimmed by a newer
+       link-down
    * - ``NO_EPOCH_CHECK`` (messages)
      - pipes never drop promotions
      - a commit lands between a decision and the slot, and the promotion is written
-     - covered by the run for ``NO_ARRIVAL_COMMIT_CHECK`` below and by the buffered case of
-       design review case R2
+     - ``+test=walker``, whose restores land at every edge of the frame beside the entry being
+       promoted
    * - ``EPOCH_AT_ISSUE`` (messages)
      - the walker takes the epoch when it sends the promotion, not when it decides it
      - a commit lands between the decision and the send, and the promotion carries the new
        epoch and is written
-     - commit a restore of the dead primary in the cycles between the walker's decision and its
-       write; no promotion of that entry may be written
+     - ``+test=walker``, as above, where some restores commit between a decision and its write
    * - ``APB_DIRECT`` (messages)
      - APB table writes go to the pipes without the walker
      - an APB write lands between the walker's read and write of the same entry
-     - issue an APB table write to the entry that the sweep is reading; the APB value must be
-       the final value of the entry
+     - none yet
    * - ``ABORT_ONE_SEGMENT`` (messages)
      - an abort reloads only the segment of the aborting beat (design review case R1)
      - beat 0 clears path 0, beat 1 lacks ``event_last``, and ``shadow`` keeps the clear
-     - the framing-error run of design review case R1
+     - ``+test=model_events``, whose framing errors follow a partial clear
    * - ``NO_WAIT_BOUND`` (messages)
      - commits may land without limit while a promotion is in flight
      - four commits wrap the 2-bit epoch and a stale promotion is written
-     - none, because the event framing bounds the commit rate
+     - none, because the walker's fixed wait and the event framing bound the commits
    * - ``FORWARD_PROMOTIONS`` (pipeline)
      - the P3 address match forwards buffered promotions
      - a lookup takes the buffered promotion at P3, a commit drops it before P5, and the result
        reflects it
-     - with a promotion buffered for entry X, commit a restore of X's dead primary one or two
-       edges after a lookup of X reaches P3; the result must be the restored primary
+     - ``+test=walker``, as for ``NO_EPOCH_CHECK``
    * - ``NO_WRITE_THROUGH`` (pipeline)
      - promotions are never forwarded, even at the edge at which they are written
      - the lookup whose P3 edge is the slot edge takes the old word, a restore of the primary
        updates ``live`` one edge later, and the result is the primary between two results that
        give the backup
-     - time a restore of the dead primary so that it updates ``live`` one edge after the slot
-       that writes the promotion, with a lookup of the entry in every open cycle; no result may
-       return the primary between results that return the backup
+     - ``+test=walker``, as for ``NO_EPOCH_CHECK``, with lookups of the entry in every open
+       cycle
    * - ``NO_ARRIVAL_COMMIT_CHECK`` (pipeline)
      - a promotion entering the buffer at a commit edge is kept
      - the promotion is compared with the epoch from before the commit and is written after it
-     - commit a restore at the edge at which a promotion enters the buffer; the promotion must
-       be dropped (``maint_dropped``) and never written
+     - ``+test=walker``, as for ``NO_EPOCH_CHECK``
    * - ``NO_COMMIT_BOUND`` (pipeline)
      - commits may land without limit while a promotion is in flight
      - four commits while the walker holds a promotion wrap the epoch
-     - none, because the event framing bounds the commit rate
+     - none, because the walker's fixed wait and the event framing bound the commits
 
 The counterexample of ``FORWARD_PROMOTIONS`` that the checker reports first uses a commit that
 leaves the entry's paths unchanged, so its result does not differ at the port. The same trace with

@@ -20,52 +20,82 @@ ASAP7 for the slow corner (SS, 0.63 V, 100 C) with a 941 ps clock
 
 The ports, the registers and the outcome wherever requests meet are given in
 *Failover engine interface*. What chip integration must provide and receive is
-given in *Failover engine integration notes*.
+given in *Failover engine integration notes*. The ordering rules that model
+checking fixed are derived in *Failover engine protocol models*.
 
 
 Sizing
 ======
 
-``PATHS`` is the number of paths. It is a multiple of 256 from 768 to 1536,
-planned at 1024, and is a ``localparam`` of the package ``failover_pkg``, so
-the partition is instantiated without a parameter override. All sizes that
-depend on it are derived from it in the package.
+``PATHS`` is the number of paths. The requirements allow a multiple of 256
+from 768 to 1536, planned at 1024, to be chosen once the first synthesis gives
+the area. It is a ``localparam`` of the package ``failover_pkg``, so the
+partition is instantiated without a parameter override, and every size that
+depends on it is derived from it in the package. ``PATHS`` is 1536.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - ``PATHS`` = 768
-     - 1024
-     - 1536
-   * - beats per event (``BEATS`` = ``PATHS``/256)
-     - 3
-     - 4
+     - rule
+     - at 1,536 paths
+   * - beats per event (``BEATS``)
+     - ``PATHS``/256
      - 6
    * - liveness flip-flops in each pipe (``live`` and ``shadow``)
-     - 1,536
-     - 2,048
+     - 2 x ``PATHS``
      - 3,072
    * - master liveness words (``MASTER_LIVE``)
-     - 24
-     - 32
+     - ``PATHS``/32
      - 48
    * - cycles between back-to-back commits
-     - 3
-     - 4
+     - ``BEATS``
      - 6
 
-A path ID is 11 bits wide at all sizes, and an ID at or above ``PATHS``
-reads as dead. The table always has 1,024 entries.
+A path ID is 11 bits wide, and an ID at or above ``PATHS`` reads as dead. The
+table always has 1,024 entries.
 
-After the first synthesis, ``PATHS`` is set within its range to bring the
-partition nearest 22,000 cells and the whole block nearest 192,000 (eight
-partitions and 16,000 cells of the top's own logic). If the count is still off
-with ``PATHS`` at the end of its range, the planned sizes in this document are
-corrected. Logic is not added or removed to reach a size. The sign-off limits
-give a planned size of 44,000 cells for the partition and 32,000 for the top,
-twice the estimates above, and the size check holds each synthesized netlist
-to at most 1.5 times that figure.
+The value was chosen from the first synthesis, recorded in *First synthesis
+and the choice of PATHS*. The partition was synthesized at the slow corner
+with every register kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirement's estimate
+     - cells at synthesis
+     - run
+   * - partition, ``PATHS`` = 1024
+     - 22,000
+     - 9,785
+     - S1, commit 831874f
+   * - partition, ``PATHS`` = 1536
+     - 22,000
+     - 13,869
+     - S2, commit 831874f
+   * - top's own logic
+     - 16,000
+     - 32,312
+     - S3, commit b59bd1c
+   * - block, 8 partitions and the top
+     - 192,000
+     - 143,264
+     -
+
+Even at the end of its range the partition stays far below its planned
+22,000 cells, so ``PATHS`` was set to 1536, the value nearest the plan. The
+block is therefore about 143,000 cells at synthesis, not 192,000, and this
+document gives the measured sizes in place of the estimates. The liveness
+state and its two read trees are most of the partition. The top's own logic is
+twice its estimate, because the master liveness copy has the same 3,072
+flip-flops, each with its own update logic (about 18,900 cells together).
+Logic is not added or removed to reach a size. With module groups kept in the
+netlists (commit ede4af0) the partition has 14,089 cells and the top 31,618.
+
+The sign-off limits lock a planned size of 44,000 cells for the partition and
+32,000 for the top's own logic, twice the requirement's estimates. The size
+check holds each synthesized netlist to at most 1.5 times that figure.
 
 
 Clocks, resets and modes
@@ -91,31 +121,38 @@ Resets
 ------
 
 All flip-flops have a synchronous reset or none, apart from those of the reset
-synchronizers, because no ASAP7 scan flip-flop has an asynchronous reset. A
-data register whose valid bit is reset has no reset of its own.
+synchronizers (``reset_sync``), because no ASAP7 scan flip-flop has an
+asynchronous reset. A data register whose valid bit is reset has no reset of
+its own.
 
 ``rst_core_n`` is used in two ways.
 
-* A reset synchronizer (``reset_sync``) asserts its output ``core_gate_n``
-  asynchronously and releases it two ``clk_core`` edges after the reset is
-  released. ``core_gate_n`` gates ``lookup_ready`` and ``event_ready`` and
-  nothing else. The ready outputs therefore fall as soon as the reset is
-  asserted, and no transfer completes at the edge where the reset takes hold.
+* Two reset synchronizers, one in the west strip beside the lookup ports and
+  one in the south strip beside the event port, assert their output
+  ``core_gate_n`` asynchronously and release it two ``clk_core`` edges after
+  the reset is released. ``core_gate_n`` gates ``lookup_ready`` and
+  ``event_ready`` and nothing else. The ready outputs therefore fall as soon
+  as the reset is asserted, and no transfer completes at the edge where the
+  reset takes hold.
 * A two-stage synchronizer (``sync_2ff``) samples ``rst_core_n`` for assertion
-  and for release. Its output feeds the reset distribution registers, which
-  reach the reset register of each pipe and the top's own registers through
-  the same number of stages. All core registers of the eight pipes and the
-  top therefore enter reset in one cycle and leave it in one cycle.
+  and for release. A root register follows it, then one distribution register
+  for each partition row and each region of the top, then one reset register
+  in each pipe, each strip, each spine bank and each unit of the north block.
+  Every core register sees the reset through these five stages, so all core
+  registers of the eight pipes and the top enter reset in one cycle and leave
+  it in one cycle. The edges at the ports are given in *Failover engine
+  interface*, section Resets.
 
 An asynchronously asserted reset must not be sampled by synchronous-reset
 registers directly. Rows that sampled it at different edges would enter reset
 in different cycles, and a maintenance write that was due in that window would
 land in some replicas only.
 
-``apb_rst_n`` is treated the same way in ``apb_clk``. Its asynchronously
-asserted copy holds ``apb_pready`` low, so that no access completes while the
-reset is asserted, and its synchronized copy resets the APB slave and the APB
-half of the crossing.
+``apb_rst_n`` is treated the same way in ``apb_clk``, with its two-stage
+synchronizer feeding the APB slave directly. Its asynchronously asserted copy
+holds ``apb_pready`` low, so that no access completes while the reset is
+asserted, and its synchronized copy resets the APB slave and the APB half of
+the crossing.
 
 Each reset also resets the crossing half of the other domain, through the
 handshake described under `APB crossing`_. A reset of one domain alone
@@ -211,11 +248,12 @@ the edge at which they capture, with edge 0 the edge that accepts the lookup.
    * - 5
      - P5
      - pipe
-     - first level of the primary and backup liveness reads
+     - first level of the primary and backup liveness reads, one bit of each
+       group of 32 paths
    * - 6
      - P6
      - pipe, spine edge
-     - chosen result
+     - second level of the liveness reads and the chosen result
    * - 7
      - R0
      - top, east strip
@@ -242,21 +280,22 @@ Each pipe accepts a lookup in 7 of every 8 cycles, and the eighth is the
 maintenance slot. That is 7/8 of 1.0627 GHz, or 0.930 G lookups/s for each
 pipe and 7.44 G/s for the eight pipes, or 7.0 lookups a cycle. The event path
 takes one beat a cycle, so that one event is committed every ``BEATS``
-cycles (four at 1024 paths, 266 M events/s).
+cycles (six at 1,536 paths, 177 M events/s).
 
 Maintenance slot
 ----------------
 
 The slot counter in L0 counts from 0 to 7 and is 0 in the first cycle after
 reset, which is a ready cycle. Count 7 is the maintenance slot. In that cycle
-``lookup_ready`` is low for all eight pipes, and the slot mark enters L0 in
-place of a lookup and travels to P1 on ``lookup_slot``. The SRAMs of each pipe
-then carry out the buffered maintenance operation at the next edge, called the
-slot edge, which is the edge at which a lookup would have read them. A write
-writes the buffered codeword. A read passes through P3 and P4 like a lookup,
-and its payload and status leave the pipe from a register one edge after P4.
-The slot edge falls in the same cycle in all pipes, because each path from
-the top to a pipe has the same register depth for all eight pipes.
+``lookup_ready`` is low for all eight pipes, and the edge that ends it
+captures the slot mark into L0 in place of a lookup. The mark reaches P1 on
+``lookup_slot`` one edge later, and at the next edge, called the slot edge,
+the SRAMs of each pipe carry out the buffered maintenance operation instead
+of a lookup read. The slot edge is the edge that ends count 1 of the next
+frame. A write writes the buffered codeword. A read passes through P3 and P4
+like a lookup, and its payload and status leave the pipe from the P5
+register. The slot edge falls in the same cycle in all pipes, because each
+path from the top to a pipe has the same register depth for all eight pipes.
 
 
 Event path and liveness
@@ -265,8 +304,8 @@ Event path and liveness
 Each pipe holds ``live`` and ``shadow``, ``PATHS`` flip-flops each, both all
 ones after reset. Lookups read ``live`` only. The master copy in the north
 block has the same form and is updated at the same edge, through registers of
-the same depth. A 4-bit epoch in each pipe and in the master counts commits
-and is 0 after reset.
+the same depth, from the E1 bank of the northmost row. A 4-bit epoch in each
+pipe and in the master counts commits and is 0 after reset.
 
 An event is ``BEATS`` beats of 256 bits, each beat clearing the paths of one
 segment of the vector. The port protocol is given in *Failover engine
@@ -289,7 +328,7 @@ edge that accepts the last beat of the event.
      - port register, beat counter, framing check
    * - 1
      - E1
-     - top, spine bank of each row and the north block
+     - top, spine bank of each row
      - broadcast register for valid, beat number, set, commit, abort and mask
    * - 2
      - E2
@@ -339,7 +378,8 @@ is 0) and E0 holds no beat. It then moves and commits exactly like the last
 beat of an event accepted at the edge before insertion. The restore's segment
 of ``shadow`` is set where its mask is 1, and ``live`` loads the result. Under
 back-to-back events the restore waits for the first gap. ``STATUS`` shows
-that it is pending.
+that it is pending. A restore of a segment at or above ``BEATS`` sets no path
+but still commits.
 
 
 Maintenance and walker
@@ -348,19 +388,32 @@ Maintenance and walker
 Maintenance in the pipe
 -----------------------
 
-The walker sends each operation to a pipe through the M1 bank of its row. The
-pipe's M2 input register captures it one edge later, and at the next edge the
-operation enters a one-entry buffer. The buffered operation is carried out at
-the next slot edge, and the buffer empties at that edge. The walker sends at
-most one operation per eight-cycle frame, timed so that it reaches the buffer
-before its slot.
+The walker sends each operation to all pipes through the M1 bank of each row.
+The pipe's M2 input register captures it one edge later, and at the next edge
+the operation enters a one-entry buffer. The buffered operation is carried out
+at the next slot edge, and the buffer empties at that edge. The walker sends
+at most one operation per eight-cycle frame, at the edge that ends slot count
+4, so that the operation enters the buffers at the edge that ends count 7 and
+is carried out at the slot edge two edges later.
 
 A lookup at P3 takes the buffered codeword in place of the SRAM's word when
-the buffer holds a write that is not a promotion and its index equals the
-lookup's. Such a write (an APB table write, a fill write or a repair write) is
-therefore seen by all lookups that reach P3 after the write entered the
-buffer, in all pipes alike. A promotion is not forwarded. It becomes visible
-only when it is written at the slot edge.
+the buffer holds a write to the lookup's index, under two rules.
+
+* A write that is not a promotion (an APB table write, a fill write or a
+  repair write) is matched for as long as it is buffered. It is therefore
+  seen by all lookups that reach P3 after the write entered the buffer, in
+  all pipes alike.
+* A promotion is matched only at the slot edge that writes it, and only when
+  it is not dropped at that edge. It is seen by all lookups that reach P3 at
+  or after that edge.
+
+The promotion's rule was found by the pipeline model. Matched earlier, a
+buffered promotion could still be dropped by a commit after a lookup had
+taken it, and that lookup would pair the promoted entry with the liveness of
+the commit. Not matched at its write edge, the lookup that read the SRAM just
+before the write would keep the old entry, and a commit right after the write
+would pair that entry with the new liveness, so its result would differ from
+the results on either side of it.
 
 Each pipe drops a promotion, and pulses ``maint_dropped``, in two cases.
 
@@ -374,16 +427,61 @@ All pipes drop alike, because their epochs move together.
 Walker
 ------
 
-The walker in the north block is the only maintenance master. APB table
-accesses are queued to it and run between walker entries, so that the read,
-the decision and the write on one entry are not interleaved with another
-write. At each entry boundary it takes work in this order:
+The walker in the north block is the only maintenance master. At each issue
+edge (the edge that ends slot count 4) it sends at most one operation, taking
+work in this order:
 
-1. an APB table read or write,
-2. the next entry of a fill,
-3. the next entry of a sweep.
+1. the write it decided for the entry in hand,
+2. a pending APB table write, then a pending APB table read,
+3. the next entry of a fill,
+4. the next entry of a sweep.
 
-A sweep entry is handled as follows.
+A table command, a fill write or a new read is sent only when no entry is in
+hand and no decided write waits, so that the read, the decision and the write
+on one entry are not interleaved with another write. A sweep entry or an APB
+table read runs as below, counted in edges from the edge *t* at which its read
+leaves the walker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slot count it ends
+     - step
+   * - *t*
+     - 4
+     - read leaves the walker
+   * - *t* + 3
+     - 7
+     - read enters the pipes' buffers
+   * - *t* + 5
+     - 1
+     - slot edge, all replicas read
+   * - *t* + 8
+     - 4
+     - payload and status of every pipe leave the P5 registers
+   * - *t* + 9 to *t* + 12
+     -
+     - replicas captured, compared, voted, good copy registered
+   * - *t* + 13
+     - 1
+     - master liveness and epoch sampled for the decision (a table read
+       ends here)
+   * - *t* + 16
+     - 4
+     - decided write leaves the walker, or the next read if there is none
+   * - *t* + 19
+     - 7
+     - write enters the buffers
+   * - *t* + 21
+     - 1
+     - write carried out at the slot edge
+   * - *t* + 24
+     - 4
+     - next read leaves the walker
+
+An entry without a write therefore takes 16 cycles and an entry with a write
+24. A sweep entry is handled as follows.
 
 1. All eight replicas are read in one slot, and the walker collects the
    corrected payload and the two-bit status of each (clean, corrected or
@@ -396,31 +494,47 @@ A sweep entry is handled as follows.
    its backup is valid and live, the walker writes a promotion. The promoted
    entry takes the backup adjacency and backup path ID as its primary fields
    and clears backup valid. Its other fields are unchanged. The promotion
-   carries the master epoch of the cycle in which the decision read the master
-   liveness, and it reaches the pipes' buffers and is written within 16
-   cycles of the decision.
+   carries the master epoch sampled with the liveness at *t* + 13, enters the
+   buffers six edges later and is written eight edges after the sample.
 4. Otherwise, if any replica is not clean or differs from the good copy, the
    walker writes the good copy to all pipes as a repair write.
-5. An entry that needed repair counts once in ``MISMATCHES``, whether it was
-   repaired or promoted. Each promotion counts in ``PROMOTIONS``.
+5. An entry with a readable replica that needed repair counts once in
+   ``MISMATCHES``, whether it was repaired or promoted, and whether or not a
+   commit later drops its write. Each promotion sent counts in
+   ``PROMOTIONS``.
 
-Each commit of the master copy starts a sweep when ``CONTROL.sweep_enable`` is
-1. The sweep runs on from its current position and ends only after every
-entry, the one in progress at the commit included, has been read after the
-commit, so a later commit extends the sweep. With ``CONTROL.scrub`` at 1 the
-sweep runs without end.
+Each commit of the master copy sets the sweep count to 1,024 while
+``CONTROL.sweep_enable`` is 1. Every decision on a sweep entry counts one,
+and the sweep runs from its current position until the count is 0. The
+position advances with each decision, so the 1,024 decisions after the last
+commit cover every entry once. A decision whose liveness was sampled at the
+commit's own update edge used the old liveness, so the commit wins and that
+decision does not count. With ``CONTROL.scrub`` at 1 the sweep runs without
+end. Clearing ``sweep_enable`` clears the count at once and stops further
+sweep reads, and scrub acts only while ``sweep_enable`` is 1. An entry in hand
+still gets its decision and its write. ``STATUS.sweep_active`` is 1 while the
+count is not 0, a sweep entry is in hand or its decided write waits.
 
-An APB table read reads all eight replicas in one slot, applies the same vote,
-and returns the good copy and the eight statuses. It writes nothing. An APB
-table write writes the encoded payload to all pipes. A fill writes the
-programmed entry to a range of indices, one slot each. It initializes the
-table after power-up and is the write load of the power-virus run.
+An APB table read reads all eight replicas in one slot and applies the same
+vote. It writes nothing, counts nothing and samples no liveness. It loads
+``TABLE_RSTATUS`` with the eight statuses and ``TABLE_RDATA`` with the good
+copy, which keeps its old value when no replica is readable. An APB table
+write writes the encoded payload to all pipes. A fill writes the programmed
+entry to a range of indices, one issue edge each, and writes nothing when its
+first index is above its last. It initializes the table after power-up and is
+the write load of the power-virus run.
 
-The top encodes each write and sends each pipe its own codeword. An injection
-pattern can invert chosen codeword bits of the next APB table write in the
-pipes that a mask selects, so that the testbench can create single errors,
-double errors and a replica that differs. Repair writes, promotions and fill
-writes do not take the inversion.
+A command takes its operands when the core accepts it: the index, data,
+injection pattern and injection mask for a table command, and the first
+index, last index and data for a fill. The operand registers can therefore be
+written for the next command at once.
+
+The top encodes each write once. The M1 bank of each row inverts the bits of
+the injection pattern in the codeword of each of its two pipes that the
+injection mask selects, so that the testbench can create single errors,
+double errors and a replica that differs. The mask applies to the APB table
+write that took it, and ``INJECT_MASK`` clears when that write is accepted.
+Repair writes, promotions and fill writes never take the inversion.
 
 
 SEC-DED code
@@ -475,13 +589,18 @@ promotion.
 APB crossing
 ============
 
-The APB slave lives in ``apb_clk`` and all registers are in ``clk_core``
-behind the crossing. A request crosses to ``clk_core`` through a toggle
-handshake with two-stage synchronizers while its address, data and direction
-are held, and the response crosses back the same way. The held buses are
-bounded in the constraints by a maximum delay instead of being cut. Commands
-are posted, so an APB access ends when the core has taken the command, not
-when the walker has carried it out.
+The APB slave and the APB half of the crossing live in ``apb_clk`` in the
+south strip, beside the APB ports. All registers are in ``clk_core`` behind
+the crossing, in the north block and, for the restore, in the south strip. A
+request crosses to ``clk_core`` through a toggle handshake with two-stage
+synchronizers while its address, data and direction are held, and the
+response crosses back the same way. The held buses are bounded in the
+constraints by a maximum delay of one ``clk_core`` period instead of being
+cut. The core half takes one request at a time, puts it on the register bus to
+both register blocks, and returns the answer of the block that decodes it.
+``apb_pready`` is registered, so every access has at least one wait state.
+Commands are posted, so an APB access ends when the core has taken the
+command, not when the walker has carried it out.
 
 Reset handshake
 ---------------
@@ -516,50 +635,65 @@ Floorplan
 Partition
 ---------
 
-The partition outline follows from its cell count, its four SRAMs, 56%
-starting utilization with the SRAMs counted, and a 1.6:1 aspect ratio, wider
-than tall. The cell area below is an estimate. It assumes about 2,900 scan
-flip-flops (SDFHx1, 0.365 um2), most of them the liveness, and about 19,000
-other cells of 0.08 um2 on average. The outline is derived again from the
-synthesized netlist and the first placed run.
+The floorplan script derives the partition outline from the synthesized
+netlist: the standard-cell area with every flip-flop counted as its scan
+twin, plus the four SRAMs, at 56% starting utilization and a 1.6:1 aspect
+ratio, wider than tall. The figures below are from the routed run of the
+partition at commit cc2effc.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells, 22,000 at 0.12 um2 (estimate)
-     - 2,640 um2
+   * - standard cells, flip-flops counted as scan flip-flops
+     - 2,450 um2
    * - SRAMs, 4 x 16.72 x 42.0 um
      - 2,809 um2
-   * - total at 56% utilization
-     - 9,730 um2
-   * - width x height at 1.6:1
-     - 125 x 78 um
+   * - core at 56% and 1.6:1
+     - 122.58 x 76.68 um (9,399 um2)
+   * - die, with a 1.08 um margin
+     - 124.74 x 78.84 um (1.58:1)
+   * - cells placed
+     - 16,595
+   * - utilization after routing
+     - 59.1%
 
-Two SRAMs stacked are 84 um tall and do not fit the 78 um height, so the four
-SRAMs stand in one row along a long edge, at the end away from the spine.
-Their signal pins are all on one edge (M4), and they block M1 to M4. They are
-therefore placed in face-to-face pairs (one R0, one MY) with a pin channel of
-a few um between the two of each pair, and back to back between pairs. The
-row is 4 x 16.72 um plus two pin channels, about 75 um of the 125 um width.
-The bank multiplexers sit in the pin channels with P3 and P4 at their open
-ends. The liveness flip-flops and their read trees lie between them and the
-spine edge, where the beat bus enters.
+The outline is close to the planned 125 x 78 um although the cell count is
+well below the plan's 22,000, because the cell area (2,450 um2 against the
+planned 2,640 um2) fell much less than the count. The partition has 3,921
+flip-flops, which are large cells, against the 2,900 that the plan assumed.
 
-All partition pins are on the spine edge, which is 78 um long. The edge holds
-478 signal pins besides the clock, about a sixth of the 2,843 M4 and M6 tracks
-along the edge. Lookup pins are at the end nearest the channel that carries
-them.
+Two SRAMs stacked are 84 um tall and do not fit the 76.68 um core height, so
+the four SRAMs stand in one row along the south edge, at the end away from the
+spine. Their signal pins are all on one edge (M4), and they block M1 to M4.
+They are therefore placed in face-to-face pairs (one MY, one R0) with a pin
+channel of 7.02 um between the two of each pair, and back to back between
+pairs. The row is 4 x 16.72 um plus the two pin channels, 80.9 um of the
+122.58 um core width. It stands at the first height above the core edge at
+which the SRAM pins fall on M4 tracks, because the router finds no access to
+them otherwise. The bank multiplexers sit in the pin channels with P3 and P4
+at their open ends. The liveness flip-flops and their read trees lie between
+them and the spine edge, where the beat bus enters.
+
+All partition pins are on the spine edge, which is 78.84 um long. The edge
+holds 478 signal pins besides the clock, on M4 and M6, about a sixth of the
+2,870 tracks of those layers along the edge. From the south end, the lookup
+and result pins take the first 30% of the edge, next to the channel that
+carries them, the event pins with the clock, reset and scan enable the middle
+36%, and the maintenance, error and scan chain pins the rest.
 
 Top
 ---
 
 The partitions stand in two columns of four along a central vertical spine.
 The west column is placed R0 and the east column mirrored (MY), so that the
-spine edge of each partition faces the spine. The outline is built up from the
-partition outline, the strips and channels of at most 12 um, and a 24 um
-spine.
+spine edge of each partition faces the spine. The floorplan script builds the
+outline up from the partition's size, with strips and channels of at most 12
+um, a 24 um spine and a north block of about 25 um, each snapped to the
+placement grid, so that they keep their widths when the partition changes. The
+figures below are from the placement run P3 (commit cc2effc) in *First
+placements of the top*.
 
 .. list-table::
    :header-rows: 1
@@ -568,20 +702,18 @@ spine.
      - parts
      - total
    * - width
-     - west strip 12 + partition 125 + spine 24 + partition 125 + east strip
-       12
-     - 298 um
+     - west strip 11.99 + partition 124.74 + spine 23.98 + partition 124.74 +
+       east strip 11.99
+     - 297.4 um
    * - height
-     - south strip 12 + 4 partitions of 78 + 3 channels of 12
-     - 360 um
-   * - height with the north block
-     - 360 + north block 25
-     - 385 um
+     - south strip 11.90 + 4 partitions of 78.84 + 3 channels of 11.98 +
+       north block 25.34
+     - 388.5 um
 
-Without the north block the outline is 1.21:1, and padding it to 1.3:1 would
-make a plain band wider than 12 um. A 1.3:1 outline on a 298 um width is
-387 um tall, so the north block takes the remaining 25 to 27 um. The top is
-298 x 385 um (1.29:1), about the planned 300 x 390 um.
+The top is 297.4 x 388.5 um, or 1.306:1. Without the north block the outline
+would be 297.4 x 363.2 um (1.22:1), and padding it to 1.3:1 would make a plain
+band wider than 12 um. The north block takes that height and holds the shared
+logic of the north end.
 
 .. list-table::
    :header-rows: 1
@@ -590,45 +722,47 @@ make a plain band wider than 12 um. A 1.3:1 outline on a 298 um width is
      - size
      - contents
    * - west strip
-     - 12 um wide
+     - 11.99 um wide
      - L0 registers, slot counter and a ready gate synchronizer, lookup ports
        in the order of the partition rows
    * - east strip
-     - 12 um wide
+     - 11.99 um wide
      - R0 registers, result ports in the order of the partition rows
    * - south strip
-     - 12 um tall
-     - E0 registers, reset synchronizers, event, APB, clock, reset and scan
-       ports under the spine
+     - 11.90 um tall
+     - E0 registers, a ready gate synchronizer, the restore registers, the
+       APB slave and the APB half of the crossing, event, APB, clock, reset
+       and scan ports under the spine
    * - spine
-     - 24 um wide
+     - 23.98 um wide
      - E1 and M1 banks at each row, reset distribution, beat bus and
        maintenance buses
    * - north block
-     - 298 x 25 um
+     - 297.4 x 25.34 um
      - walker, master liveness, registers and the core half of the APB
        crossing
    * - channels between rows
-     - 12 um tall
+     - 11.98 um tall
      - lookup buses west of the spine and result buses east of it, with
        repeaters
 
 The spine width is set by the beat bus. Its 263 wires (256 mask bits, three
 bits of beat number, valid, set, commit and abort) run up the spine on M5,
-whose 48 nm pitch gives 500 tracks in 24 um, so the bus takes about half of
-them and no clock or supply strap may use them. The read-back buses up to the
-walker (62 bits from each pipe, 496 in all) and the maintenance buses down to
-the M1 banks add 650 wires or more. They use M3 and M7 in the spine, and M7
+whose 48 nm pitch gives about 500 tracks in 24 um, so the bus takes about half
+of them and no clock or supply strap may use them. The read-back buses up to
+the walker (62 bits from each pipe, 496 in all) and the maintenance buses down
+to the M1 banks add 650 wires or more. They use M3 and M7 in the spine, and M7
 over the spine edge of the partitions where the spine is full.
 
 A 12 um channel carries the lookups of at most two rows west of the spine
 (112 wires) and their results east of it (136 wires). That is at most about a
 third of the 437 M4 and M6 tracks in the channel.
 
-The north block is sized by the outline, not by its contents. Its cells are
-estimated at about 2,000 um2, the master liveness being the largest part, or
-about 27% of its 7,450 um2. The space left over serves the dense wiring from
-the master copy and the walker to the spine.
+The north block holds most of the top's own logic. The master liveness copy
+with its update logic is about 18,900 of the top's 32,312 cells at synthesis,
+and the top's own cells take 4,810 um2 (run S3) against the north block's
+7,536 um2. The rest of the block serves the dense wiring from the master copy
+and the walker to the spine.
 
 Layers
 ------
@@ -714,7 +848,9 @@ its edge registers against an arrival at the clock edge itself.
 In ``shift`` mode all partition ports have the top's scan budget of 4.0 ns,
 in and out. The top's own wiring and the ``scan_en`` buffer tree add up to
 about 0.5 ns (estimate), which the 6 ns left of the 10 ns period covers, and
-the flat timing checks the sum.
+the flat timing checks the sum. In ``func`` mode the top's scan ports get no
+outside budget and their paths are held to one cycle, because scan data do
+not move in that mode.
 
 The sign-off command times each level against its own budgets and does not
 check that the levels' budgets match. The project's flat timing script
@@ -746,8 +882,8 @@ Power
 =====
 
 A bump array at 48 um pitch covers the whole block, with VDD and VSS
-alternating. Over the 298 x 385 um outline that is 6 columns by 8 rows, 24
-bumps on each rail. The top grid uses M9 and M8 for supply only, with M7
+alternating. Over the 297.4 x 388.5 um outline that is 6 columns by 8 rows,
+24 bumps on each rail. The top grid uses M9 and M8 for supply only, with M7
 straps where it must reach the partitions' M6 pins. Each bump is given to the
 IR analysis as its own source points on the M9 straps under it, not as a whole
 strap. Each partition has M1 and M2 rails and M5 and M6 straps, denser over
@@ -761,33 +897,42 @@ The requirement is at most 3% static drop on each rail at 1.2 times the
 power-virus power. Static drop is proportional to the current, so the limit is
 3%/1.2 = 2.5% at the virus power, which sign-off measures. A partition's cells
 see the top's drop to the partition's M6 pins plus the partition's own drop,
-so the 2.5% is shared between the levels.
+so the 2.5% is shared between the levels. The targets stand at the slow
+corner, so the shares are counted of its 0.63 V supply, and the sign-off
+configurations take power and IR drop at that corner.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share at virus power
-     - at 0.70 V
+     - at 0.63 V
    * - partition, from its M6 pins to its cells
      - 1.0%
-     - 7.0 mV
+     - 6.3 mV
    * - top, from the bumps to the partitions' pins
      - 1.5%
-     - 10.5 mV
+     - 9.5 mV
    * - total
      - 2.5%
-     - 17.5 mV
+     - 15.8 mV
 
 The top's IR analysis must draw each partition's virus current. The sign-off
 command loads a hardened block with the power of that block's own sign-off
 run. The partition is tested where it stands, by the top's testbench, and its
-power comes from the run ``+test=virus_workload``, with each of its four SRAMs
-counted at 1.5 mW. The top's run therefore sees each of the eight partitions
-at its virus power, SRAMs included. If the partition's run ever took its
-power from another workload, the top's configuration would have to name the
-partition's virus figure itself, because the top's drop would otherwise be
-measured on a fraction of the current.
+power comes from the run ``+test=virus_workload``, with 1.5 mW added to the
+SRAM model's own power for each of its four SRAMs. The top's run therefore
+sees each of the eight partitions at its virus power, SRAMs included. If the
+partition's run ever took its power from another workload, the top's
+configuration would have to name the partition's virus figure itself, because
+the top's drop would otherwise be measured on a fraction of the current.
+
+The partition's sign-off run at commit cc2effc, made at the typical corner
+before the configurations moved to the slow one, measured 20.5 mW on the
+virus workload, 18.0 mW of it in the SRAMs, and a static drop of 0.60% on VDD
+and 0.43% on VSS against the partition's 1.0% share. These figures are
+estimates, because the SRAM power rests on the SRAM model and the 1.5 mW
+estimate. The top's power and drop are not measured yet.
 
 Power-virus workload
 --------------------
@@ -795,13 +940,8 @@ Power-virus workload
 All pipes look up in every open slot with toggling indices, each
 maintenance slot carries a fill write, and events commit back to back. The
 run ``+test=virus_workload`` drives this load and gives the activity for
-power.
-
-The power to expect is estimated in *Failover engine integration notes*,
-section Power, from the cell counts with typical switching activity, the
-clock gating of the liveness and 1.5 mW for each SRAM. The sign-off runs
-replace the estimate. Virus current peaks where the commit flip-flops and the
-SRAMs cluster, so the partition's grid is densest there.
+power. Virus current peaks where the commit flip-flops and the SRAMs cluster,
+so the partition's grid is densest there.
 
 
 Test
@@ -811,23 +951,27 @@ Scan
 ----
 
 Flip-flops are swapped for SDFHx1 after the floorplan and stitched by
-location after the first global placement. Each partition has four chains.
-The top has three chains in ``clk_core`` and one in ``apb_clk``, so the top
-has 36 scan inputs and 36 outputs, mapped as *Failover engine integration
-notes* gives under Scan. No chain ends on the first stage of a synchronizer.
-In the RTL ``scan_out`` is tied to 0, and the chains exist in the netlist
-after layout.
+location after the first global placement, in bands of equal count from south
+to north for each clock. Each partition has four chains of 980 or 981
+flip-flops (3,921 in all). The top has five chains in ``clk_core`` of about
+1,650 flip-flops each and one in ``apb_clk`` of 95, so the top has 38 scan
+inputs and 38 outputs, mapped as *Failover engine integration notes* gives
+under Scan. The flip-flops of the asynchronous reset synchronizers are not
+on a chain, and no chain ends on the first stage of a synchronizer. In the RTL
+``scan_out`` is tied to 0, and the chains exist in the netlist after layout.
 
 Testbench
 ---------
 
-The top testbench drives all eight pipes, compares the results of the eight
-pipes wherever they were given the same lookups, and ends each run with
-``BENCH PASS`` or ``BENCH FAIL``. Its sustained run ``+test=virus_workload``
-applies the power-virus workload and prints the lines below, which the top's
-limits hold to the targets. Rates are counted over whole eight-cycle frames
-aligned to the slot, from the first accepted lookup, because the throughput
-target equals the design's ceiling.
+The top testbench drives all eight pipes, checks every result of every pipe,
+and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are
+``virus_workload``, ``model_table``, ``model_events``, ``core_reset``,
+``apb_reset`` and ``walker``, and *Failover engine design review* names the
+cases that each covers. The sustained run ``+test=virus_workload`` applies the
+power-virus workload and prints the lines below, which the top's limits hold
+to the targets. Rates are counted over whole eight-cycle frames aligned to the
+slot, from the first accepted lookup, because the throughput target equals
+the design's ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -848,17 +992,15 @@ target equals the design's ceiling.
      - at most 5
      - 4
 
-The other runs cover the special cases below and the faults listed in
-*Failover engine design review*.
-
 Own checks
 ----------
 
 The sign-off command does not measure some of the targets, and the project's
 own scripts cover them: a scan shift simulation through each chain, a short
 four-state simulation in which no control output is unknown after reset, the
-flat timing across the hierarchy, and a check of the placed design against
-this floorplan (utilization, channel widths, keep-outs, pin sides, macro
+flat timing across the hierarchy, the clock arrival at the port registers,
+the SLVT share, the IR maps, and a check of the placed design against this
+floorplan (utilization, channel widths, keep-outs, pin sides, macro
 orientation, routing layers and chains). SLVT cells are at most 28% of each
 level.
 
@@ -869,30 +1011,26 @@ Special cases
 Promotion against commit
 ------------------------
 
-A decision made before a commit must not land after it. A promotion decided
-at epoch *e* waits in the pipe buffer for its slot. If a commit reaches the
-pipes first, the promotion is dropped by the epoch rule in all pipes, and the
-sweep that the commit starts looks at the entry again.
+A decision made before a commit must not land after it. The walker decides a
+promotion on the liveness it samples at one edge, and the promotion is written
+eight edges later. If a commit updates the liveness at any of these nine
+edges, the first and the last included, the promotion is dropped by the epoch
+rules in all pipes, and the sweep that the commit starts decides the entry
+again. A lookup takes the promotion at P3 only at the edge that writes it, so
+no lookup sees a promotion that a commit later drops.
 
-Promotions are not forwarded to lookups. A lookup that took a buffered
-promotion at P3 could meet a commit before its liveness read at P5. The
-commit drops the promotion, yet the lookup would combine the promoted entry
-with the new liveness and could return the old backup although the restored
-primary is live. The stored entry gives the right choice under any liveness
-until the promotion is written, so only the slot write makes a promotion
-visible.
-
-The epoch cannot wrap while a promotion waits. A promotion is written within
-16 cycles of its decision, and 16 commits would need a commit every cycle,
-while a fault-monitor event takes at least three cycles and a restore needs an
-APB command for each commit.
+The epoch cannot wrap while a promotion waits. The walker sends a decided
+write at the next issue edge, before any other work, so a promotion is always
+written eight cycles after its liveness sample. In that time at most two
+events of six beats and one restore can commit, far fewer than the 16 values
+of the 4-bit epoch.
 
 Back-to-back events
 -------------------
 
-While events arrive back to back, a commit falls within the wait of nearly
-all promotions, so promotions are dropped until the events pause. Lookups
-stay right meanwhile, because each lookup checks both of its paths itself. A
+While events arrive back to back, a commit falls within the wait of every
+promotion, so promotions are dropped until the events pause. Lookups stay
+right meanwhile, because each lookup checks both of its paths itself. A
 restore waits for the first gap between events, and is posted, so the APB is
 not stalled by it.
 
@@ -902,12 +1040,12 @@ Restore against newer link-down events
 A restore that waits for a gap could otherwise revive a path that a newer
 link-down event had cleared. While a restore is pending, each fault-monitor
 beat of the restore's segment therefore removes its mask bits from the
-restore mask, whether or not its own event later commits, and sets the sticky
-status bit ``restore_trimmed``. The mask registers hold the restore's mask
-and read back the mask that is, or was, applied. Beats accepted before the
-restore was posted are older than the restore and stay overridden by it. The
-exact edges are given in *Failover engine interface*, section Where requests
-meet.
+restore when the beat is accepted, whether or not its own event later commits
+or fails framing, and sets the sticky status bit ``restore_trimmed``. A post
+copies the mask and segment as written, the copy is trimmed, and
+``RESTORE_MASK`` reads back the copy. Beats accepted before the restore was
+posted are older than the restore and stay overridden by it. The exact edges
+are given in *Failover engine interface*, section Where requests meet.
 
 Replicas that differ
 --------------------
