@@ -41,8 +41,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-signoff function-pipe function-top early-pipe early-top model-selftest
 ci-signoff: model-selftest
-	$(MAKE) --no-print-directory -j 2 function-pipe function-top SIGNOFF_JOBS=7
-	$(MAKE) --no-print-directory early-pipe early-top
+	$(MAKE) --no-print-directory -k -j 2 function-pipe function-top SIGNOFF_JOBS=7
+	$(MAKE) --no-print-directory -k early-pipe early-top
 
 function-pipe:
 	$(SIGNOFF) run signoff/failover_pipe.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_function
