@@ -27,9 +27,9 @@ endef
 -include tools/*.mk
 -include formal/model.mk
 
-.PHONY: help ci clean-pipe clean-top FORCE
+.PHONY: help ci signoff signoff-pipe signoff-top own-checks clean-pipe clean-top FORCE
 help:
-	@echo "targets: synth-pipe floorplan-pipe place-pipe cts-pipe route-pipe final-pipe views-pipe synth-top ci-flow ci"
+	@echo "targets: ci signoff handoff model, and the stages of each level (tools/README.rst)"
 
 ci: ci-flow $(CI_TARGETS) ci-signoff
 
@@ -65,3 +65,16 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 FORCE:
+
+
+# Both levels from the sources to GDS, the whole sign-off of each, partition
+# first, and the project's own checks. Run with -k, so that every check runs.
+signoff: signoff-pipe signoff-top own-checks
+
+signoff-pipe: views-pipe
+	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: handoff
+	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe eqcheck-top check-floorplan-pipe reset-x-check reset-x-self-test
