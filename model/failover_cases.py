@@ -56,6 +56,10 @@ class Program:
         self.operation(WRITE_BACKGROUND if background else WRITE, address, data, slverr=slverr,
                        comment=f"write {address:03x}")
 
+    def update(self, address, data):
+        if self.engine.registers.get(address) != data:
+            self.write(address, data)
+
     def read(self, address, mask=0xFFFFFFFF):
         data, slverr = self.engine.read(address)
         if address == fm.STATUS:
@@ -175,6 +179,18 @@ class Stream:
                 if self.lookups[line][pipe] is None:
                     self.lookup(line, pipe, indices[(line * step + pipe) % len(indices)])
 
+    def cover(self, indices, first=0):
+        """Every pipe looks up every index, starting from line first; returns the line after."""
+        line = first
+        done = 0
+        while done < len(indices):
+            if self.ready(line):
+                for pipe in range(fm.PIPES):
+                    self.lookup(line, pipe, indices[(done + pipe * len(indices) // fm.PIPES) % len(indices)])
+                done += 1
+            line += 1
+        return line
+
     def background(self, line, address, data):
         self.backgrounds.append((line, address, data))
 
@@ -286,6 +302,12 @@ def registers(program):
         program.read(address)
     program.write(0x0F0, 0x12345678)
     assert engine.read(fm.CONTROL) == (1, 0)
+    for pipe in range(fm.PIPES):
+        program.read(fm.ECC_CORRECTED + 8 * pipe)
+        program.read(fm.ECC_UNCORRECTABLE + 8 * pipe)
+    for value in (2, 0, 1):
+        program.write(fm.CONTROL, value)
+        program.read(fm.CONTROL)
 
 
 def base_entry():
@@ -298,7 +320,7 @@ def model_table(paths):
     program.write(fm.CONTROL, 0)
 
     program.note("fill, and a second fill while the first runs")
-    program.fill(0, 15, base_entry())
+    program.fill(0, 63, base_entry())
     program.write(fm.FILL_COMMAND, 1, pending=True)
     program.poll(fm.STATUS, fm.STATUS_FILL_BUSY, 0)
     program.fill(0x3F0, 0x3F0, base_entry())
@@ -381,6 +403,10 @@ def model_table(paths):
     swept.sweep()
     program.poll_at_least(fm.PROMOTIONS, swept.counters[fm.PROMOTIONS])
     program.poll_at_least(fm.MISMATCHES, swept.counters[fm.MISMATCHES])
+    # the walker is still among the filled entries, which need no repair, and the entry without a
+    # readable replica is not counted
+    program.operation(READ, fm.MISMATCHES, swept.counters[fm.MISMATCHES], 0xFFFFFFFF,
+                      comment="read 140 after the cases")
     program.idle(64)
     program.engine.sweep()
     program.write(fm.CONTROL, 0)
@@ -409,7 +435,128 @@ def model_table(paths):
     stream.spread(indices, step=7)
     stream.emit()
     program.read(fm.MASTER_LIVE + 4 * 1)
+
+    coverage(program)
     return program
+
+
+def coverage_entries(paths):
+    """Indices, entries and injections of the coverage cases.
+
+    Each bank holds two base rows, every row that differs from one of them in one address bit and
+    six more rows, all with different entries. Entry n has a single error on codeword bit n (for
+    n < 64), or else a double error of a payload bit and a check bit in half of the pipes. Each
+    group of 32 paths holds two primaries and two backups, whose offsets are complements, so that
+    every offset bit is read both ways in every group.
+    """
+    rows = []
+    for base in (0x5A, 0xA5):
+        rows += [base] + [base ^ 1 << bit for bit in range(8)]
+    rows += [0x3C, 0xC3, 0x33, 0xCC, 0x66, 0x99]
+    indices = [4 * row + bank for bank in range(4) for row in rows]
+    groups = paths // 32
+
+    def offset(group):
+        return (5 * group + 1) % 32
+
+    cases = []
+    for number, index in enumerate(indices):
+        group = number // 2
+        primary_offset = offset(group)
+        backup_offset = (offset(group) + 7) % 32
+        if number % 2:
+            primary_offset = 31 - primary_offset
+            backup_offset = 31 - backup_offset
+        primary = 32 * group + primary_offset
+        backup = 32 * ((group + 17) % groups) + backup_offset
+        high = 0xFFFF if number % 4 < 2 else 0x0000
+        entry = fm.Entry(high, (high & 0xFF00) | (37 * number) & 0xFF, primary, backup, True, True)
+        if number < 64:
+            mask, pattern = 0xFF, 1 << number
+        else:
+            mask = 0x0F if number % 2 else 0xF0
+            pattern = 1 << (9 * number) % 56 | 1 << 56 + (5 * number) % 8
+        cases.append((index, entry, mask, pattern))
+    primaries = {entry.primary_path for _, entry, _, _ in cases}
+    backups = {entry.backup_path for _, entry, _, _ in cases}
+    assert len(cases) == 2 * groups and len(primaries) == len(backups) == len(cases)
+    assert not primaries & backups
+    return cases
+
+
+def coverage(program):
+    paths = program.paths
+    beats = paths // 256
+    cases = coverage_entries(paths)
+    indices = [index for index, _, _, _ in cases]
+
+    program.note("entries on both sides of every address bit in every bank, with a single error on every codeword bit")
+    program.write(fm.CONTROL, 0)
+    program.read(fm.CONTROL)
+    program.update(fm.INJECT_PATTERN_HI, 0)
+    for index, entry, mask, pattern in cases:
+        payload = entry.pack()
+        program.write(fm.TABLE_INDEX, index)
+        program.update(fm.TABLE_DATA_HI, payload >> 32)
+        program.write(fm.TABLE_DATA_LO, payload & 0xFFFFFFFF)
+        program.update(fm.INJECT_PATTERN_LO, pattern & 0xFFFFFFFF)
+        program.update(fm.INJECT_PATTERN_HI, pattern >> 32)
+        program.write(fm.INJECT_MASK, mask)
+        program.write(fm.TABLE_COMMAND, 1)
+    program.table_idle()
+    for index, _, _, pattern in cases:
+        if pattern in (1 << 31, 1 << 47, 1 << 60):
+            program.table_read(index)
+
+    program.note("every entry in every pipe, with all paths live, then primaries down, then backups down")
+    stream = program.stream(120)
+    stream.cover(indices)
+    stream.emit()
+
+    def masks(chosen):
+        values = [0] * beats
+        for path in chosen:
+            values[path // 256] |= 1 << path % 256
+        return values
+
+    for role in ("primary_path", "backup_path"):
+        down = [getattr(entry, role) for _, entry, _, _ in cases]
+        stream = program.stream(128)
+        stream.event(0, masks(down))
+        stream.cover(indices, first=8)
+        stream.emit()
+    program.read(fm.STATUS)
+
+    program.note("restore of one segment through every mask word, each written and read back")
+    segment = 1
+    restored = [getattr(entry, role) for _, entry, _, _ in cases for role in ("primary_path", "backup_path")]
+    mask = sum(1 << path % 256 for path in restored if path // 256 == segment)
+    assert all(mask >> 32 * word & 0xFFFFFFFF for word in range(8))
+    program.write(fm.RESTORE_SEGMENT, segment)
+    for word in range(8):
+        program.write(fm.RESTORE_MASK + 4 * word, mask >> 32 * word & 0xFFFFFFFF)
+    for word in range(8):
+        program.read(fm.RESTORE_MASK + 4 * word)
+    program.write(fm.RESTORE_COMMAND, 1)
+    program.engine.events.insert_restore()
+    program.restore_idle()
+    for word in (8 * segment, 8 * segment + 2):
+        program.read(fm.MASTER_LIVE + 4 * word)
+    stream = program.stream(120)
+    stream.cover(indices)
+    stream.emit()
+
+    program.note("error counters after the coverage lookups")
+    for pipe in range(fm.PIPES):
+        program.read(fm.ECC_CORRECTED + 8 * pipe)
+        program.read(fm.ECC_UNCORRECTABLE + 8 * pipe)
+
+    program.note("scrub sweeps without a commit, and stops when cleared")
+    program.write(fm.CONTROL, 3)
+    program.read(fm.CONTROL)
+    program.poll(fm.STATUS, fm.STATUS_SWEEP_ACTIVE, fm.STATUS_SWEEP_ACTIVE, tries=8)
+    program.write(fm.CONTROL, 0)
+    program.poll(fm.STATUS, fm.STATUS_SWEEP_ACTIVE, 0, tries=8)
 
 
 def model_events(paths):
@@ -523,6 +670,12 @@ def model_events(paths):
     program.note("lookups after the restore")
     stream = program.stream(64)
     stream.spread(indices, step=3)
+    stream.emit()
+
+    program.note("a last beat clears its own segment only")
+    stream = program.stream(64)
+    stream.event(0, masks(256 * (beats - 1) + 10, 256 * (beats - 1) + 11))
+    stream.spread(indices, first=6, step=3)
     stream.emit()
     return program
 

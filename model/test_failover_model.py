@@ -1,5 +1,6 @@
 import unittest
 
+import failover_cases
 import failover_model as fm
 
 
@@ -84,6 +85,29 @@ class Events(unittest.TestCase):
         self.assertEqual(events.beat(0b0010, False), None)
         self.assertTrue(events.restore_trimmed)
         self.assertEqual(events.restore.mask, 0b1101)
+
+
+class Coverage(unittest.TestCase):
+    cases = failover_cases.coverage_entries(1536)
+
+    def test_single_error_on_every_codeword_bit(self):
+        singles = {pattern for _, _, mask, pattern in self.cases if mask == 0xFF}
+        self.assertEqual(singles, {1 << bit for bit in range(64)})
+
+    def test_every_row_bit_both_ways_in_every_bank(self):
+        indices = {index for index, _, _, _ in self.cases}
+        for bank in range(4):
+            rows = {index >> 2 for index in indices if index & 3 == bank}
+            for bit in range(8):
+                self.assertTrue(any(row ^ 1 << bit in rows for row in rows))
+
+    def test_every_offset_bit_both_ways_in_every_group(self):
+        for role in ("primary_path", "backup_path"):
+            paths = [getattr(entry, role) for _, entry, _, _ in self.cases]
+            for group in range(1536 // 32):
+                offsets = [path % 32 for path in paths if path // 32 == group]
+                for bit in range(5):
+                    self.assertEqual({offset >> bit & 1 for offset in offsets}, {0, 1})
 
 
 if __name__ == "__main__":

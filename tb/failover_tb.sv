@@ -155,6 +155,8 @@ module failover_tb;
   localparam int EVENTS_BACK_TO_BACK = 1;
   localparam int EVENTS_GAPS = 2;
   localparam int EVENTS_PROBE = 3;
+  localparam int EVENTS_FRAMING = 4;
+  localparam int EVENTS_SCHEDULED = 5;
 
   int lookup_mode = LOOKUP_OFF;
   int lookup_list [$];
@@ -171,6 +173,15 @@ module failover_tb;
   int probe_events = 0;
   int probe_spacing = 12;
   int probe_first_entry = 0;
+  int framing_left = 0;
+
+  // beats at chosen edges
+  typedef struct {
+    longint accept_edge;
+    logic [BEAT_BITS-1:0] mask;
+    bit last;
+  } scheduled_beat_t;
+  scheduled_beat_t scheduled_beats [$];
 
   function automatic logic [31:0] random_next();
     random_state = random_state ^ (random_state << 13);
@@ -272,12 +283,23 @@ module failover_tb;
         offset = cycle + 1 - probe_start;
         beat_now = offset >= 0 && offset / probe_spacing < probe_events && offset % probe_spacing < BEATS;
       end
+      EVENTS_FRAMING: beat_now = framing_left > 0 && cycle % 4 == 0;
+      EVENTS_SCHEDULED: beat_now = scheduled_beats.size() > 0 && scheduled_beats[0].accept_edge == cycle + 1;
       default: beat_now = 0;
     endcase
     if (generator_beat != 0 && event_mode == EVENTS_OFF) begin
       beat_now = 1;
     end
-    if (beat_now) begin
+    if (beat_now && event_mode == EVENTS_FRAMING) begin
+      event_valid <= 1'b1;
+      event_mask <= '0;
+      event_last <= 1'b1;
+    end else if (beat_now && event_mode == EVENTS_SCHEDULED) begin
+      event_valid <= 1'b1;
+      event_mask <= scheduled_beats[0].mask;
+      event_last <= scheduled_beats[0].last;
+      void'(scheduled_beats.pop_front());
+    end else if (beat_now) begin
       event_valid <= 1'b1;
       event_mask <= traffic_mask(generator_beat);
       event_last <= generator_beat == BEATS - 1;
@@ -288,6 +310,13 @@ module failover_tb;
 
   // generator bookkeeping after each accepted beat
   task automatic traffic_beat_taken();
+    if (event_mode == EVENTS_FRAMING) begin
+      framing_left--;
+      return;
+    end
+    if (event_mode == EVENTS_SCHEDULED) begin
+      return;
+    end
     if (generator_beat == BEATS - 1) begin
       generator_beat = 0;
       event_number++;
@@ -467,6 +496,10 @@ module failover_tb;
         end else begin
           lookup_t lookup;
           lookup = in_flight[pipe].pop_front();
+          if (trace) begin
+            $display("trace %0d result pipe %0d entry %0d accepted %0d: %s", cycle, pipe, lookup.index,
+                     lookup.accepted, model.show_result(got));
+          end
           if (cycle - 1 - lookup.accepted > latency_max) begin
             latency_max = cycle - 1 - lookup.accepted;
           end
@@ -546,6 +579,40 @@ module failover_tb;
 
   // APB master and register model
 
+  // requests that crossed since the last reset of either domain; a refused
+  // access during a hold ends after one wait cycle and does not cross
+  int crossed_accesses = 0;
+  longint last_reset_edge = 0;
+  int apb_reset_edges = 0;
+  bit prdata_idle_zero = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      crossed_accesses = 0;
+      last_reset_edge = cycle;
+    end
+  end
+
+  // an APB reset clears the read data, which stays 0 until the next access ends
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      crossed_accesses = 0;
+      last_reset_edge = cycle;
+      apb_reset_edges++;
+      if (apb_reset_edges >= 4) begin
+        prdata_idle_zero = 1;
+      end
+    end else begin
+      apb_reset_edges = 0;
+    end
+    if (apb_pready === 1'b1) begin
+      prdata_idle_zero = 0;
+    end else if (prdata_idle_zero && apb_prdata !== 32'h0) begin
+      fail($sformatf("apb_prdata %08h after an APB reset and before the next access", apb_prdata));
+      prdata_idle_zero = 0;
+    end
+  end
+
   longint apb_start_edge;
   longint apb_end_edge;
   int apb_wait_max = 0;
@@ -592,6 +659,9 @@ module failover_tb;
       end
     end
     last_waits = waits;
+    if (completed && (!slverr || waits > 1) && apb_start_edge > last_reset_edge) begin
+      crossed_accesses++;
+    end
     if (waits > apb_wait_max && !crossing_unsure()) begin
       apb_wait_max = waits;
     end
@@ -1169,6 +1239,11 @@ module failover_tb;
       apb_read(MASTER_LIVE + 4 * word, value);
     end
 
+    // the paths that were down before the reset stay up through the next commits
+    probe_events_run(0, BEATS, '{});
+    lookup_mode = LOOKUP_SPREAD;
+    event_mode = EVENTS_GAPS;
+
     // short reset, shorter than one APB clock, during a fill and an APB write
     $display("phase: short core reset at cycle %0d", cycle);
     table_fill(100, 163, make_entry(16'h5555, 16'h5656, 11, 12, 1, 1), 0);
@@ -1191,6 +1266,41 @@ module failover_tb;
     apb_read(STATUS, value);
     apb_read(FRAMING_ERRORS, value);
     stop_traffic();
+
+    // a core reset while a read waits for its answer, at every point of the wait and after an
+    // odd and an even number of requests: an error, or the right data
+    $display("phase: core resets under a waiting read at cycle %0d", cycle);
+    kills.delete();
+    for (int index = 0; index < BEATS; index++) begin
+      kills.push_back(index * BEAT_BITS + 20 + index);
+    end
+    probe_events_run(0, BEATS, kills);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int request;
+      apb_read_retry(attempt % 2 ? CONTROL : TABLE_INDEX, value);
+      if (crossed_accesses % 2 == attempt % 2) begin
+        apb_read(TABLE_INDEX, value);
+      end
+      request = crossed_accesses + 1;
+      fork
+        apb_read(ID, value);
+        begin
+          repeat (2) @(posedge apb_clk);
+          wait_cycles(2 * attempt);
+          core_reset_pulse(4 * period_ns);
+        end
+      join
+      if (read_answered && value !== {16'h464F, 16'(PATHS)}) begin
+        fail($sformatf("a read answered under a core reset gives %08h", value));
+      end
+      $display("core reset %0d cycles into read %0d: %s after %0d waits", 2 * attempt, request,
+               read_answered ? "answered" : "refused", last_waits);
+      wait_core_ready();
+    end
+    apb_read_retry(ID, value);
+
+    // no event was in progress at these resets, and what the events before them took down is up
+    probe_events_run(0, BEATS, '{});
   endtask
 
   task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
@@ -1276,6 +1386,70 @@ module failover_tb;
     apb_write(FRAMING_ERRORS, 0);
     apb_read(FRAMING_ERRORS, value);
     stop_traffic();
+
+    // rounds four and five: the last request before the reset clears a counter that has counted
+    // again since, after an odd and after an even number of requests
+    for (int round = 0; round < 2; round++) begin
+      framing_errors(2);
+      if (crossed_accesses % 2 != round) begin
+        apb_read(ID, value);
+      end
+      apb_write(FRAMING_ERRORS, 0);
+      $display("phase: APB reset after a counter clear, request %0d since the last reset, at cycle %0d",
+               crossed_accesses, cycle);
+      framing_errors(3);
+      wait_cycles(20);
+      apb_reset_idle(8);
+      apb_read_retry(FRAMING_ERRORS, value);
+      if (value !== 32'd3) begin
+        fail($sformatf("FRAMING_ERRORS reads %0d after an APB reset that followed its clear, expected 3", value));
+      end
+    end
+
+    // round six: a second APB reset at each point of the handshake that follows the first
+    $display("phase: APB resets during the crossing's handshake at cycle %0d", cycle);
+    for (int gap = 0; gap < 8; gap++) begin
+      framing_errors(1);
+      if (crossed_accesses % 2 == 0) begin
+        apb_read(ID, value);
+      end
+      apb_write(FRAMING_ERRORS, 0);
+      framing_errors(2);
+      apb_reset_idle(3);
+      repeat (gap) @(posedge apb_clk);
+      apb_reset_idle(2);
+      apb_read_retry(FRAMING_ERRORS, value);
+      if (value !== 32'd2) begin
+        fail($sformatf("FRAMING_ERRORS reads %0d after two APB resets %0d cycles apart, expected 2", value, gap));
+      end
+    end
+  endtask
+
+  task automatic framing_errors(input int count);
+    framing_left = count;
+    event_mode = EVENTS_FRAMING;
+    wait (framing_left == 0);
+    event_mode = EVENTS_OFF;
+    wait_cycles(12);
+  endtask
+
+  // an APB reset with no access in progress
+  task automatic apb_reset_idle(input int edges);
+    @(posedge apb_clk);
+    #(3.0);
+    apb_rst_n = 1'b0;
+    apb_reset_active = 1;
+    repeat (edges) begin
+      @(posedge apb_clk);
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready %b while apb_rst_n is low", apb_pready));
+      end
+    end
+    #(3.0);
+    apb_rst_n = 1'b1;
+    apb_reset_active = 0;
+    crossing_settle_edge = cycle + 400;
+    @(posedge apb_clk);
   endtask
 
   // holds an access through an APB reset: pready must stay low, and the next access works
@@ -1458,6 +1632,8 @@ module failover_tb;
     wait_cycles(600);
     apb_read(PROMOTIONS, promotions_after, 0);
     apb_read(PROMOTIONS_DROPPED, dropped_after, 0);
+    $display("under events back to back: %0d promotions sent, %0d dropped", promotions_after - promotions_before,
+             dropped_after - dropped_before);
     if (promotions_after == promotions_before) begin
       fail("no promotion was decided under events back to back");
     end
@@ -1471,6 +1647,68 @@ module failover_tb;
     apb_poll(STATUS, 32'h4, 32'h0);
     wait_cycles(100);
     stop_traffic();
+
+    // from a core reset the walker's timing follows from the slot alone, so a restore can be
+    // placed at each edge around the wait of the first promotion after a link-down
+    $display("phase: a restore at each edge of a promotion's wait at cycle %0d", cycle);
+    foreach (restore_offsets[attempt]) begin
+      promotion_against_restore(primary, backup, restore_offsets[attempt]);
+    end
+  endtask
+
+  int restore_offsets [] = '{-1, 0, 3, 5, 6, 7, 8, 9};
+
+  // the restore updates the liveness at the promotion's liveness sample plus offset
+  task automatic promotion_against_restore(input int primary, input int backup, input int offset);
+    logic [31:0] value;
+    longint kill_update;
+    longint sample_edge;
+    longint abort_edge;
+    bit dropped;
+    core_reset_pulse(4 * period_ns);
+    wait_core_ready();
+    apb_read_retry(ID, value);
+    table_write(0, make_entry(16'hC0DE, 16'hBACC, primary, backup, 1, 1));
+    apb_write(RESTORE_SEGMENT, primary / BEAT_BITS);
+    apb_write(RESTORE_MASK + 4 * ((primary % BEAT_BITS) / 32), 32'h1 << (primary % 32));
+
+    // the link-down holds its event open while the restore is posted, and a second event, cut
+    // short by a framing error, lets the restore in at the chosen edge
+    event_mode = EVENTS_SCHEDULED;
+    scheduled_beats.push_back('{cycle + 4, BEAT_BITS'(1) << (primary % BEAT_BITS), 1'b0});
+    wait (scheduled_beats.size() == 0);
+    wait_cycles(2);
+    apb_write(RESTORE_COMMAND, 1);
+    for (int beat = 1; beat < BEATS; beat++) begin
+      scheduled_beats.push_back('{cycle + 2 + beat, '0, beat == BEATS - 1});
+    end
+    scheduled_beats.push_back('{cycle + 2 + BEATS, '0, 1'b0});
+    kill_update = cycle + 2 + BEATS - 1 + 3;
+    sample_edge = kill_update + 1;
+    while ((sample_edge - first_ready_edge) % 8 != 4) begin
+      sample_edge++;
+    end
+    sample_edge += 13;
+    abort_edge = sample_edge + offset - 4;
+    scheduled_beats.push_back('{abort_edge, '0, 1'b1});
+    wait (scheduled_beats.size() == 0);
+    wait_cycles(2);
+    event_mode = EVENTS_OFF;
+    wait_cycles(20);
+
+    // with the primary up again, a stored promotion shows as the backup adjacency
+    lookup_list = '{0};
+    lookup_mode = LOOKUP_SPREAD;
+    wait_cycles(12);
+    lookup_mode = LOOKUP_OFF;
+    wait_cycles(10);
+    dropped = offset >= 0 && offset <= 8;
+    if (promoted_state(0) != (offset >= 0 && !dropped)) begin
+      fail($sformatf("restore %0d edges after the liveness sample: entry 0 %s", offset,
+                     promoted_state(0) == 1 ? "promoted" : "not promoted"));
+    end
+    apb_read_expect(PROMOTIONS, offset >= 0);
+    apb_read_expect(PROMOTIONS_DROPPED, dropped);
   endtask
 
   initial begin
