@@ -89,7 +89,7 @@ module apb_slave (
 
   assign half_reset_n = reset_n & ~own_hold & ~held_by_core;
   assign toggle_reset_n = ~own_clear & ~held_by_core;
-  assign blocked = ~reset_n | own_hold | held_by_core | core_hold_seen;
+  assign blocked = ~reset_n | own_hold | own_clear | held_by_core | core_hold_seen;
 
   // transfer control
   assign access = apb_psel & apb_penable & ~pready;

@@ -1,24 +1,23 @@
-module reset_sync (
+module reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic scan_mode,
   output logic reset_out_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic [STAGES-1:0] stages;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      stages <= '0;
     end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+      stages <= {stages[STAGES-2:0], 1'b1};
     end
   end
 
   // scan bypass
-  assign reset_out_n = second_stage | scan_mode;
+  assign reset_out_n = stages[STAGES-1] | scan_mode;
 
 endmodule

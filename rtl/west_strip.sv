@@ -32,7 +32,13 @@ module west_strip
 
   // Each strip has its own copy of the asynchronous gate, placed beside
   // the ready ports that it gates.
-  reset_sync u_gate (
+  // The gate opens five edges after the reset is released, at the edge at
+  // which the distributed reset lets the ready register go, so that a short
+  // reset never shows a ready cycle before the logic behind the port has
+  // been reset.
+  reset_sync #(
+    .STAGES (5)
+  ) u_gate (
     .clk         (clk),
     .reset_in_n  (reset_async_n),
     .scan_mode   (scan_mode),
