@@ -571,8 +571,9 @@ because the reset makes every path live.
 APB reset alone
 ---------------
 
-While ``apb_rst_n`` is low, ``apb_pready`` stays 0 and no access completes. An
-APB reset leaves the core running. Lookups, events, the table, the liveness,
+While ``apb_rst_n`` is low, ``apb_pready`` stays 0 and no access completes.
+``apb_prdata`` is 0 from the fourth ``apb_clk`` edge of the reset until the
+next access completes. An APB reset leaves the core running. Lookups, events, the table, the liveness,
 the registers and every command already taken by the core carry on. A request
 that was in the crossing is carried out once or not at all, and its response
 is dropped. After the release, accesses complete with ``apb_pslverr`` = 1

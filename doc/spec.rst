@@ -611,17 +611,24 @@ could also end before the APB half had seen it. Each reset therefore sets a
 hold flag in its own domain, and the flag is cleared only by a four-phase
 request and acknowledge with the other half (``reset_handshake``).
 
-1. The reset sets the hold flag, which holds its own half of the crossing. The
-   flag is also sent to the other half through a synchronizer, and the other
-   half then refuses accesses.
-2. Once the reset has ended, the held half raises a request, but only after
+1. The reset sets the hold flag, which holds its own half of the crossing,
+   and raises a request to the other half while the reset is still low, once
    any acknowledge from an earlier reset has fallen.
-3. The other half sees the request, resets its own crossing state, stays held
+2. The other half sees the request, resets its own crossing state, stays held
    while the request is up, and acknowledges.
-4. The held half sees the acknowledge and drops its request.
-5. The other half sees the request fall, is released and drops its
+3. One cycle after the hold flag is set, the held half clears its own
+   toggle. It drops its request only once the acknowledge has come back, its
+   reset has ended, and the toggle was cleared at least one cycle earlier.
+4. The other half sees the request fall, is released and drops its
    acknowledge.
-6. The held half sees the acknowledge fall and clears its hold flag.
+5. The held half sees the acknowledge fall and clears its hold flag. Accesses
+   stay refused while its toggle is still held clear.
+
+The order matters because the hold and the toggle reach the other domain
+through separate synchronizers, which can settle one edge apart. A change
+made one cycle after another is never seen before it, so the other half
+never takes a cleared toggle for a new request or for the answer to a
+waiting access.
 
 While either half is held, an APB access ends after one wait cycle with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A request that
