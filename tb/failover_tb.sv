@@ -1301,6 +1301,71 @@ module failover_tb;
 
     // no event was in progress at these resets, and what the events before them took down is up
     probe_events_run(0, BEATS, '{});
+
+    // two-edge resets under lookups in every cycle, one in each slot of the frame
+    $display("phase: two-edge core resets at cycle %0d", cycle);
+    lookup_mode = LOOKUP_SPREAD;
+    event_mode = EVENTS_GAPS;
+    for (int slot = 0; slot < 8; slot++) begin
+      two_edge_reset(slot);
+    end
+    stop_traffic();
+    apb_read_retry(ID, value);
+  endtask
+
+  // The ports are sampled at the falling edge, which gives what the next rising edge
+  // takes. Sample n is taken by edge n, counting the first edge after the assertion as 1.
+  task automatic two_edge_reset(input int slot);
+    logic [PIPES-1:0] taken [41];
+    int first_ready;
+
+    // wait for the slot with part of an event taken
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+    end while (!core_out_of_reset || frame_position != slot || generator_beat == 0);
+    $display("two-edge reset at cycle %0d in slot %0d, %0d beats of an event taken", cycle, slot, generator_beat);
+
+    first_ready = 0;
+    fork
+      core_reset_pulse(2 * period_ns);
+      for (int edge_number = 1; edge_number <= 40; edge_number++) begin
+        @(negedge clk_core);
+        if (lookup_valid != '1) begin
+          bench_error($sformatf("lookup_valid %b at edge %0d of the two-edge reset", lookup_valid, edge_number));
+        end
+
+        // ready: low until the reset has acted, then the normal frame
+        if (first_ready == 0 && (lookup_ready != '0 || event_ready)) begin
+          first_ready = edge_number;
+          if (edge_number != 8 || lookup_ready != '1 || !event_ready) begin
+            fail($sformatf("two-edge reset in slot %0d: ready first at edge %0d (expected 8), lookup_ready %b event_ready %b",
+                           slot, edge_number, lookup_ready, event_ready));
+          end
+        end else if (first_ready != 0) begin
+          if (lookup_ready != ((edge_number - first_ready) % 8 == 7 ? '0 : '1) || !event_ready) begin
+            fail($sformatf("two-edge reset in slot %0d: lookup_ready %b event_ready %b at edge %0d, first ready at %0d",
+                           slot, lookup_ready, event_ready, edge_number, first_ready));
+          end
+        end
+        taken[edge_number] = first_ready != 0 ? lookup_valid & lookup_ready : '0;
+
+        // results: after edge 6 only those of lookups taken eight edges before
+        if (edge_number > 6) begin
+          logic [PIPES-1:0] expected;
+          expected = edge_number > 8 ? taken[edge_number - 8] : '0;
+          if (result_valid !== expected) begin
+            fail($sformatf("two-edge reset in slot %0d: result_valid %b at edge %0d, lookups taken at edge %0d %b%s",
+                           slot, result_valid, edge_number, edge_number - 8, expected,
+                           edge_number - 8 == first_ready ? " (first ready edge)" : ""));
+          end
+        end
+      end
+    join
+    if (first_ready == 0) begin
+      fail($sformatf("two-edge reset in slot %0d: no ready within 40 edges", slot));
+    end
+    wait_core_ready();
   endtask
 
   task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
