@@ -9,4 +9,4 @@ foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
     read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 0.05 $::env(LAYOUT_IMAGE)
+save_image -resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.05}] $::env(LAYOUT_IMAGE)

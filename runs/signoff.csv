@@ -1,0 +1,17 @@
+name,figure,value
+failover_pipe,bench_cycles_per_beat,1
+failover_pipe,bench_event_latency_cycles,4
+failover_pipe,bench_lookup_latency_cycles,7
+failover_pipe,bench_lookups_per_cycle,7
+failover_pipe,cell_area_um2,2698.23
+failover_pipe,core_area_um2,9399.43
+failover_pipe,die_area_um2,9834.5
+failover_pipe,excepted_endpoints,0
+failover_pipe,exceptions,2
+failover_pipe,hold_slack_ns,0.009306
+failover_pipe,period_ns,0.941
+failover_pipe,power_mw,20.1998
+failover_pipe,setup_slack_ns,0.097968
+failover_pipe,synth_cells,14085
+failover_pipe,timed_endpoints,16500
+failover_pipe,wire_length_um,153005
