@@ -21,7 +21,9 @@ set pipe_height [$pipe_master getHeight]
 set strip [snap 12.0 $site_step]
 set spine [snap 24.0 $site_step]
 set gap [snap 12.0 $row_step]
-set north [snap 25.0 $row_step]
+# The north block is 30 um tall. Its logic spans the die, and at 25 um the
+# 1,200 to 1,450 nets across each cut of it overflowed the global routes.
+set north [snap 30.0 $row_step]
 
 set west_pipe_x $strip
 set spine_x0 [expr {$west_pipe_x + int(ceil(double($pipe_width) / $site_step)) * $site_step}]
@@ -87,24 +89,29 @@ tapcell -distance $tap_distance \
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
 # regions of the top's own logic
-# Members are fenced in, other cells (repeaters, tree buffers) may enter. The
-# APB half of the crossing sits with the APB ports in the south strip, its
-# core half in the north block.
+# The fences hold the top's logic through global placement and are taken
+# down after it. The APB half of the crossing sits with the APB ports in the
+# south strip, its core half in the north block. The south region also takes
+# the foot of the spine, below the event pins of the first row, because the
+# event registers, the restore masks and their hold buffers packed the strip
+# under the spine to over 90% and overflowed its horizontal tracks, which the
+# lookups and results of the first row cross too.
+set south_foot [expr {$south + [snap 24.0 $row_step]}]
 set region_boxes [dict create \
-  west [list 0 $south $west_pipe_x $north_y0] \
-  east [list [expr {$die_width - $strip}] $south $die_width $north_y0] \
-  south [list 0 0 $die_width $south] \
-  north [list 0 $north_y0 $die_width $die_height]]
+  west [list [list 0 $south $west_pipe_x $north_y0]] \
+  east [list [list [expr {$die_width - $strip}] $south $die_width $north_y0]] \
+  south [list [list 0 0 $die_width $south] [list $spine_x0 $south $spine_x1 $south_foot]] \
+  north [list [list 0 $north_y0 $die_width $die_height]]]
 set region_patterns [dict create west {u_west*} east {u_east*} south {u_south* u_apb*} north {u_north*}]
 
 # Each spine bank reaches to the middle of the channels beside its row.
-set band_edges [list $south]
+set band_edges [list $south_foot]
 for {set row 1} {$row < 4} {incr row} {
   lappend band_edges [expr {([lindex $row_y [expr {$row - 1}]] + $pipe_height + [lindex $row_y $row]) / 2}]
 }
 lappend band_edges $north_y0
 for {set row 0} {$row < 4} {incr row} {
-  dict set region_boxes spine_row$row [list $spine_x0 [lindex $band_edges $row] $spine_x1 [lindex $band_edges [expr {$row + 1}]]]
+  dict set region_boxes spine_row$row [list [list $spine_x0 [lindex $band_edges $row] $spine_x1 [lindex $band_edges [expr {$row + 1}]]]]
   dict set region_patterns spine_row$row "u_spine_row${row}*"
 }
 
@@ -162,10 +169,12 @@ while {[llength $open] > 0} {
   set open [lmap name $open {expr {[info exists label($name)] ? [continue] : $name}}]
 }
 
-dict for {name box} $region_boxes {
+dict for {name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   set named 0
   set joined 0
@@ -188,6 +197,9 @@ dict for {name box} $region_boxes {
 }
 set shared [llength [lmap cell $cells {expr {[info exists label($cell)] && $label($cell) eq "shared" ? $cell : [continue]}}]]
 puts "regions: $shared cells between regions stay free"
+
+# power grid
+source [file join [file dirname [info script]] grid.tcl]
 
 # pins
 # Lookups enter on the west edge and results leave on the east edge, each
@@ -230,8 +242,8 @@ proc m7_track {x} {
   return [expr {$::m7_x0 + int(round(double($x - $::m7_x0) / $::m7_pitch)) * $::m7_pitch}]
 }
 set spine_middle [m7_track [expr {($spine_x0 + $spine_x1) / 2}]]
-place_pin -pin_name clk_core -layer M7 -location [list [um $spine_middle] 0.128] -pin_size {0.064 0.256}
-place_pin -pin_name apb_clk -layer M7 -location [list [um [expr {$spine_middle + 20 * $m7_pitch}]] 0.128] -pin_size {0.064 0.256}
+place_pin -pin_name clk_core -layer M7 -location [list [um $spine_middle] 0.128] -pin_size {0.032 0.256}
+place_pin -pin_name apb_clk -layer M7 -location [list [um [expr {$spine_middle + 20 * $m7_pitch}]] 0.128] -pin_size {0.032 0.256}
 
 set events [list event_valid event_last event_ready {*}[bus_bits event_mask 0 255]]
 set apb [list apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
@@ -247,10 +259,20 @@ set_io_pin_constraint -group -order -pin_names $test_in
 set_io_pin_constraint -region bottom:[um $spine_x1]-[um [expr {$spine_x1 + 40 * $dbu}]] -pin_names $test_out
 set_io_pin_constraint -group -order -pin_names $test_out
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# Pins on the south edge keep 1 um clear of the M7 straps, whose via stacks
+# to the rails reach M5 at the edge; pins under them were shorted to VSS.
+set strap_gaps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7" || [$shape yMin] > $dbu} continue
+      lappend strap_gaps -exclude bottom:[um [expr {[$shape xMin] - $dbu}]]-[um [expr {[$shape xMax] + $dbu}]]
+    }
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$strap_gaps
 
-# power grid
-source [file join [file dirname [info script]] grid.tcl]
 
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] .. common save.tcl]
