@@ -48,7 +48,7 @@ $(TOP_BUILD)/hash/floorplan.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/hash/floorplan.sig
 	$(call top-stage,floorplan)
 
-$(TOP_BUILD)/hash/place.sig: flow/top/place.tcl $(TOP_COMMON) \
+$(TOP_BUILD)/hash/place.sig: flow/top/place.tcl flow/top/scan_ports.tcl $(TOP_COMMON) \
 	$(TOP_BUILD)/floorplan.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/place.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
