@@ -59,6 +59,7 @@ lappend scan_chains [list apb_clk "scan_in\[37\]" "scan_out\[37\]"]
 set scan_row_pitch [expr {4 * $row_height}]
 set sync_first_stage *first_stage*
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_ports.tcl]
 
 # The fences are taken down once the top's logic stands in its regions.
 # Repairs and the clock tree builder place no cell inside a region that it
