@@ -12,4 +12,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names true}
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}] {*}$options $::env(PICTURE_PNG)
