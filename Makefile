@@ -77,4 +77,4 @@ signoff-pipe: views-pipe
 signoff-top: handoff
 	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe reset-x-check reset-x-self-test
+own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe check-floorplan-top reset-x-check reset-x-self-test

@@ -38,7 +38,7 @@ def main():
         code, lines, log = run(arguments.level, arguments.layout.resolve(), True, arguments.block_lef)
         failed = {line.split(":")[0].split()[1] for line in lines if line.startswith("fail ")}
         expected = {"macro_row" if arguments.level == "pipe" else "partition_columns", "pin_sides", "keep_outs",
-                    "scan_chains", "routing_layers"}
+                    "scan_chains", "routing_layers", "supply_pins"}
         print("self-test on a damaged copy:")
         print("\n".join(lines) if lines else log)
         if code == 0 or not expected <= failed:

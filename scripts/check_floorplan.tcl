@@ -22,6 +22,16 @@ if {[file exists $root/flow/$level/settings.tcl]} {
     source $root/flow/$level/settings.tcl
 }
 source [file join [file dirname [info script]] check_floorplan_$level.tcl]
+foreach {name value} [list \
+    supply_layers [list $supply_pin_layer] \
+    unscanned_flops {} \
+    partition_chains 0 \
+    partition_instance {} \
+    scan_chain_limit 2000] {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -70,7 +80,8 @@ proc layer_number {name} {
 }
 
 # damage for the self-test: a turned macro, a pin on the wrong edge, a cell
-# in a keep-out, a broken chain and a wire above the top layer
+# in a keep-out, a broken chain, a wire above the top layer and a supply
+# without its feed pins
 proc damage {} {
     set macro [lindex [macros] 0]
     $macro setPlacementStatus PLACED
@@ -94,6 +105,20 @@ proc damage {} {
         }
     }
     set ::signal_layers M2-M9
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "POWER"} continue
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach shape [$pin getBoxes] {
+                    if {[[$shape getTechLayer] getName] eq $::supply_pin_layer} {
+                        odb::dbBPin_destroy $pin
+                        break
+                    }
+                }
+            }
+        }
+        break
+    }
 }
 
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE)} {
@@ -224,20 +249,55 @@ foreach bterm [$block getBTerms] {
 check pin_sides [expr {[llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? "[llength $misplaced] pins misplaced, first [lindex $misplaced 0]" : "$pin_count pins on their edges, bands and layers"}]
 
-# supply pins on the top supply layer
-set supply_layers {}
+# supply: every supply net fed on the top supply layer, supply pins only on
+# the grid's layers, and no signal pin above the top routing layer
+set supply_layers_found {}
+set unfed {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
+    set fed 0
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
             foreach shape [$pin getBoxes] {
-                dict set supply_layers [[$shape getTechLayer] getName] 1
+                set layer [[$shape getTechLayer] getName]
+                dict set supply_layers_found $layer 1
+                if {$layer eq $supply_pin_layer} {
+                    set fed 1
+                }
+            }
+        }
+    }
+    if {!$fed} {
+        lappend unfed [$net getName]
+    }
+}
+set stray_layers [lmap layer [dict keys $supply_layers_found] { expr {$layer in $supply_layers ? [continue] : $layer} }]
+set high_signals {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > [layer_number $top_routing_layer]} {
+                lappend high_signals [$bterm getName]
             }
         }
     }
 }
-check supply_pins [expr {[dict keys $supply_layers] eq [list $supply_pin_layer]}] \
-    "supply pins on [join [dict keys $supply_layers] {, }], wanted $supply_pin_layer"
+set supply_problems {}
+if {[dict size $supply_layers_found] == 0} {
+    lappend supply_problems "no supply pins"
+}
+foreach net $unfed {
+    lappend supply_problems "$net has no pin on $supply_pin_layer"
+}
+if {[llength $stray_layers]} {
+    lappend supply_problems "supply pins on [join $stray_layers {, }] outside the grid's layers [join $supply_layers {, }]"
+}
+if {[llength $high_signals]} {
+    lappend supply_problems "[llength $high_signals] signal pins above $top_routing_layer, first [lindex $high_signals 0]"
+}
+check supply_pins [expr {[llength $supply_problems] == 0}] \
+    [expr {[llength $supply_problems] ? [join $supply_problems "; "] : "supply fed on $supply_pin_layer, supply pins on [join [dict keys $supply_layers_found] {, }], no signal pin above $top_routing_layer"}]
 
 # routing layers: the flow's settings and any wire in the layout
 set highest 0
@@ -261,95 +321,128 @@ check routing_layers [expr {$highest <= [layer_number $top_routing_layer] && $wi
 
 level_checks
 
-# Scan: every flip-flop a scan flip-flop, in one chain from its scan_in port
-# to its scan_out port, never ending on a synchronizer's first stage. A chain
-# may pass buffers and the chains of a hardened block.
+# Scan: every flip-flop a scan flip-flop in exactly one chain, or one of the
+# unscanned flip-flops the level names. A chain is traced back from its
+# scan_out port to its scan_in port over buffers, inverters, scan flip-flops
+# and the chains of hardened blocks, never ending on a synchronizer's first
+# stage.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
 }
 
-# the next chain element behind a net: {flop INST}, {block INST PIN} or {end}
-proc next_link {net end} {
-    set nets [list $net]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq $end} {
-            return end
-        }
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                return [list flop $inst]
-            }
-            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-                return [list block $inst $pin]
-            }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    return {}
+    return NULL
 }
 
-set plain 0
+proc repeater_input {inst} {
+    set inputs {}
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+        }
+    }
+    return [expr {[llength $inputs] == 1 && $outputs == 1 && [regexp {^((CK)?(BUF|INV)|HB)} [[$inst getMaster] getName]] ? [lindex $inputs 0] : "NULL"}]
+}
+
+set plain {}
+set unscanned 0
 set scan_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master]} {
-        incr plain
-    }
     if {[string match SDF* $master]} {
         dict set scan_cells [$inst getName] 0
+    } elseif {[string match DFF* $master]} {
+        set allowed 0
+        foreach rule $unscanned_flops {
+            lassign $rule cell_pattern name_pattern
+            if {[string match $cell_pattern $master] && [string match $name_pattern [$inst getName]]} {
+                set allowed 1
+            }
+        }
+        if {$allowed} {
+            incr unscanned
+        } else {
+            lappend plain [$inst getName]
+        }
     }
 }
 set chain_problems {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set net [port_net "scan_in\[$chain\]"]
-    set end [port_net "scan_out\[$chain\]"]
+    set start [port_net "scan_in\[$chain\]"]
+    set net [port_net "scan_out\[$chain\]"]
     set length 0
-    set last ""
+    set first ""
+    set blocks {}
     set reaches 0
-    while {$net ne "NULL" && $length <= [dict size $scan_cells]} {
-        set link [next_link $net $end]
-        if {$link eq "end"} {
+    set stop "an open net"
+    set steps 0
+    while {$net ne "NULL" && $steps <= 4 * [dict size $scan_cells] + 1000} {
+        incr steps
+        if {$net eq $start} {
             set reaches 1
             break
-        } elseif {[lindex $link 0] eq "flop"} {
-            set last [lindex $link 1]
-            dict incr scan_cells [$last getName]
-            incr length
-            set net [[$last findITerm QN] getNet]
-        } elseif {[lindex $link 0] eq "block"} {
-            lassign $link kind inst pin
-            set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
-            set last $inst
-        } else {
+        }
+        set iterm [driver $net]
+        if {$iterm eq "NULL"} {
+            set stop "[$net getName] without a driver"
             break
+        }
+        set stop "[$net getName] driven by [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            if {![regexp {^scan_out\[(\d+)\]$} $pin -> index]} break
+            lappend blocks "[$inst getName]/$pin"
+            set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+        } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+            if {$first eq ""} {
+                set first [$inst getName]
+            }
+            dict incr scan_cells [$inst getName]
+            incr length
+            set net [[$inst findITerm SI] getNet]
+        } else {
+            set input [repeater_input $inst]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
         }
     }
     if {!$reaches} {
-        lappend chain_problems "chain $chain does not reach scan_out\[$chain\] after $length flip-flops"
+        lappend chain_problems "chain $chain does not reach scan_in\[$chain\] after $length flip-flops, stopped at $stop"
     }
-    if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
-        lappend chain_problems "chain $chain ends on [$last getName]"
+    if {$first ne "" && [string match $sync_first_stage $first]} {
+        lappend chain_problems "chain $chain ends on $first"
+    }
+    if {$length > $scan_chain_limit} {
+        lappend chain_problems "chain $chain holds $length flip-flops, limit $scan_chain_limit"
+    }
+
+    # chains of the partitions pass exactly their own partition
+    if {$chain < $partition_chains * [llength [macros]]} {
+        set wanted [list "$partition_instance[expr {$chain / $partition_chains}]/scan_out\[[expr {$chain % $partition_chains}]\]"]
+        if {$blocks ne $wanted || $length} {
+            lappend chain_problems "chain $chain passes [expr {[llength $blocks] ? [join $blocks {, }] : "no partition"}] with $length own flip-flops, wanted only $wanted"
+        }
+    } elseif {$partition_chains && ([llength $blocks] || $length == 0)} {
+        lappend chain_problems "chain $chain of the top passes [llength $blocks] partitions with $length flip-flops"
     }
     lappend lengths $length
 }
 set outside [llength [lmap {name uses} $scan_cells { if {$uses != 1} { set name } else continue }]]
-check scan_chains [expr {[llength $chain_problems] == 0 && $outside == 0 && $plain == 0}] \
-    "[llength $lengths] chains of [join $lengths {, }] own flip-flops, $outside scan flip-flops outside exactly one chain, $plain plain flip-flops[expr {[llength $chain_problems] ? ", [lindex $chain_problems 0]" : ""}]"
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+check scan_chains [expr {[llength $chain_problems] == 0 && $outside == 0 && [llength $plain] == 0}] \
+    "[llength $lengths] chains of [join $lengths {, }] own flip-flops (longest $longest, limit $scan_chain_limit), $outside scan flip-flops outside exactly one chain, [llength $plain] plain flip-flops[expr {[llength $plain] ? " (first [lindex $plain 0])" : ""}][expr {$unscanned ? " besides $unscanned unscanned by design" : ""}][expr {[llength $chain_problems] ? ", [lindex $chain_problems 0]" : ""}]"
 
 puts "checks failed: $failures"
 if {$failures} {
