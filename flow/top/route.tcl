@@ -19,8 +19,15 @@ set_global_routing_layer_adjustment M2-M7 0
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/route.congestion.rpt
 
 # repair on global routes
+# The scan enable and the scan mode are freed for the slew repair here too.
+# Their nets reach every scan flip-flop and all eight partitions, and the
+# buffers that placement gave them missed the slew limit at the slow corner
+# once routed (30 pins, up to 352 ps against 318). The margin covers the
+# difference between the global-route estimate and the extraction.
 estimate_parasitics -global_routing
-repair_design
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10
 unset_dont_use [concat $hold_cells $weak_buffers]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
