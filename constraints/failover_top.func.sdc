@@ -44,10 +44,11 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan data do not move in this mode, so the scan ports get no outside
-# budget here and their paths are held to one whole cycle; their budgets are
-# the shift mode's. Chain 37 is the apb_clk chain and the others are clocked
-# by clk_core.
+# Scan data do not move in this mode, and their budgets are the shift
+# mode's. Here the scan ports keep a token tenth of their clock's period
+# outside, so that every path through them stays timed within one cycle
+# while their wires cross the whole die from the south edge. Chain 37 is
+# the apb_clk chain and the others are clocked by clk_core.
 set apb_chain 37
 set core_scan_in {}
 set core_scan_out {}
@@ -56,13 +57,15 @@ for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -max 0 [concat $scan_controls $core_scan_in]
+set core_scan_budget [expr {round(0.10 * $core_period)}]
+set apb_scan_budget [expr {round(0.10 * $apb_period)}]
+set_input_delay {*}$core -max $core_scan_budget [concat $scan_controls $core_scan_in]
 set_input_delay {*}$core -min 0 [concat $scan_controls $core_scan_in]
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max 0 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb -max $apb_scan_budget [get_ports "scan_in\[$apb_chain\]"]
 set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
-set_output_delay {*}$apb -max 0 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb -max $apb_scan_budget [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # resets
