@@ -98,7 +98,7 @@ Review of the plan
      - minor
      - A north block about 25 um tall holds the walker, the master liveness,
        the registers and the core half of the crossing. The top is
-       297.4 x 388.5 um (1.306:1) with channels of 11.98 um.
+       297.4 x 393.4 um (1.323:1, north block raised to about 30 um, run T2) with channels of 11.98 um.
      - Placement run P3 (commit cc2effc). ``scripts/check_floorplan.py top``
        checks the aspect ratio and channel widths, but has no make target and
        was not run on P3.

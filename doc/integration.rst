@@ -5,8 +5,8 @@ Failover engine integration notes
 The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
-297.4 x 388.5 um under its own bump array, the outline of the placement run
-P3 (commit cc2effc) in *First placements of the top*. The
+297.4 x 393.4 um under its own bump array, the outline of the routed top
+in the whole sign-off run T2 (commit fc6f275). The
 partition's views are delivered as well, for flat timing and for the IR
 analysis. Ports, protocols and registers are given in *Failover engine
 interface*, and the design in *Failover engine specification*.

@@ -697,10 +697,10 @@ The partitions stand in two columns of four along a central vertical spine.
 The west column is placed R0 and the east column mirrored (MY), so that the
 spine edge of each partition faces the spine. The floorplan script builds the
 outline up from the partition's size, with strips and channels of at most 12
-um, a 24 um spine and a north block of about 25 um, each snapped to the
+um, a 24 um spine and a north block of about 30 um, each snapped to the
 placement grid, so that they keep their widths when the partition changes. The
-figures below are from the placement run P3 (commit cc2effc) in *First
-placements of the top*.
+figures below are from the routed top of the whole sign-off run T2 (commit
+fc6f275).
 
 .. list-table::
    :header-rows: 1
@@ -714,13 +714,16 @@ placements of the top*.
      - 297.4 um
    * - height
      - south strip 11.90 + 4 partitions of 78.84 + 3 channels of 11.98 +
-       north block 25.34
-     - 388.5 um
+       north block 30.2
+     - 393.4 um
 
-The top is 297.4 x 388.5 um, or 1.306:1. Without the north block the outline
+The top is 297.4 x 393.4 um, or 1.323:1. Without the north block the outline
 would be 297.4 x 363.2 um (1.22:1), and padding it to 1.3:1 would make a plain
 band wider than 12 um. The north block takes that height and holds the shared
-logic of the north end.
+logic of the north end. The plan's 25 um block (run P3, 388.5 um) left the
+wires from the walker and the master copy to the spine overflowing the
+block's horizontal tracks at global route, so the block was raised to about
+30 um. This departs from the plan's figure and awaits the plan's review.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +748,7 @@ logic of the north end.
      - E1 and M1 banks at each row, reset distribution, beat bus and
        maintenance buses
    * - north block
-     - 297.4 x 25.34 um
+     - 297.4 x 30.2 um
      - walker, master liveness, registers and the core half of the APB
        crossing
    * - channels between rows
@@ -768,7 +771,7 @@ third of the 437 M4 and M6 tracks in the channel.
 The north block holds most of the top's own logic. The master liveness copy
 with its update logic is about 18,900 of the top's 32,312 cells at synthesis,
 and the top's own cells take 4,810 um2 (run S3) against the north block's
-7,536 um2. The rest of the block serves the dense wiring from the master copy
+about 9,000 um2. The rest of the block serves the dense wiring from the master copy
 and the walker to the spine.
 
 Layers
@@ -889,7 +892,7 @@ Power
 =====
 
 A bump array at 48 um pitch covers the whole block, with VDD and VSS
-alternating. Over the 297.4 x 388.5 um outline that is 6 columns by 8 rows,
+alternating. Over the 297.4 x 393.4 um outline that is 6 columns by 8 rows,
 24 bumps on each rail. The top grid uses M9 and M8 for supply only, with M7
 straps where it must reach the partitions' M6 pins. Each bump is given to the
 IR analysis as its own source points on the M9 straps under it, not as a whole
