@@ -109,3 +109,47 @@ the standard-cell area without fill, the SRAMs and the partitions.
      -
      -
      - *First placements of the top*
+   * - W1
+     - partition
+     - 2bae905
+     - whole sign-off
+     - +98.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,698
+     - *Whole sign-off of the partition*
+   * - W2
+     - partition
+     - d72b9bf
+     - whole sign-off, PASS
+     - +98.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,698
+     - *Whole sign-off of the partition*
+   * - T1
+     - top
+     - 82357f2
+     - whole sign-off, stopped after sdc
+     - +92.1 (flow)
+     - 0
+     - +13.3 (flow)
+     - 0
+     - 0
+     - not recorded
+     - *Whole sign-off of the top*
+   * - T2
+     - top
+     - fc6f275
+     - whole sign-off, IR open
+     - +113.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 6,659
+     - *Whole sign-off of the top*
