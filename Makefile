@@ -36,7 +36,7 @@ ci: ci-flow $(CI_TARGETS) ci-signoff
 # sign-off groups that need no layout, and the early checks of each level
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-signoff function-pipe function-top early-pipe early-top model-selftest

@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit d72b9bf, the last commit that changed ``rtl/``.
+The whole sign-off runs W2 (partition, SIGNOFF PASS) and T2 (top, open on
+its IR drop alone) were made on that RTL. Their bench runs, coverage (100%
+of the partition's lines and branches, 99.7% and 99.6% of the top's) and
+mutants (28 of 30 and 19 of 20 at the partition, 29 of 30 and 17 of 20 at
+the top) passed.
+
+The last changes before the freeze came from the bench and the review: the
+crossing's reset order (865445f), the APB block during the toggle clear and
+the ready gates' release (d72b9bf), and the promotion match on its write
+edge (d6fee93), found by the pipeline model.
+
+From here on an RTL change names the report, review finding or failing
+test that calls for it, and CI also runs the coverage check.
+
+The outlines that the floorplan rules give, for the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width
+     - die height
+     - die area
+     - source
+   * - ``failover_pipe``
+     - 124.74 um
+     - 78.84 um
+     - 9,834.5 um2
+     - run W2
+   * - ``failover_top``
+     - 297.43 um
+     - 393.39 um
+     - 117,007 um2
+     - run T2

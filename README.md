@@ -66,8 +66,9 @@ RTL. The IR map of the top shows the same miss as sign-off. The top's own
 equivalence run with the partition as a black box ended undecided and is not
 used; sign-off's equiv and rtl checks prove the top.
 
-Open work: a denser M7 grid with via stacks over the spine, then a new whole
-run of the top. The RTL is not frozen yet. The locked limits plan 44,000
+The RTL is frozen at commit d72b9bf (`runs/rtl_freeze.rst`). Open work: a
+denser M7 grid with via stacks over the spine, then a new whole run of the
+top. The locked limits plan 44,000
 and 32,000 cells, twice the specification's estimates; `signoff/pending`
 notes it.
 
@@ -85,7 +86,7 @@ the installed flow's platform folder and is never copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the partition through global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the function checks of both levels (design, bench, mutants), the early constraint checks of both levels, the reference model and the four-state reset check. This is the test command. |
+| `make ci` | the landing checks: the partition through global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the function checks of both levels (design, bench, mutants, coverage), the early constraint checks of both levels, the reference model and the four-state reset check. This is the test command. |
 | `make signoff` | rebuilds both levels from the sources to GDS, runs the whole sign-off of the partition and then of the top, and the project's own checks |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` |
 | `make model` | the two protocol models (outside CI) |
