@@ -36,3 +36,39 @@ The outlines that the floorplan rules give, for the limits:
      - 393.39 um
      - 117,007 um2
      - run T2
+
+Mutants left alive
+------------------
+
+These survivors of the last draws are left, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no short run catches it
+   * - partition and top
+     - one input of a first-level liveness read stuck or inverted
+     - catching every such input needs about 1,536 distinct table entries
+       per pipe, some 230,000 cycles of APB writes
+   * - partition
+     - one comparator of the SEC-DED decoder
+     - it needs one particular double error out of 98 syndromes; the runs
+       inject 32
+   * - top
+     - ``e2_valid`` stuck at 1 in a pipe's commit
+     - a commit is only ever sent with a valid beat through the same
+       registers, so no port shows it
+   * - top
+     - a spine row's event registers without reset
+     - it shows only with a one-cycle internal reset, which the two-stage
+       reset synchronizer never gives
+   * - top
+     - the crossing handshake's ``cleared`` stuck at 1
+     - the acknowledge takes at least three ``apb_clk`` edges, and
+       ``cleared`` is set after two
+   * - partition
+     - the maintenance buffer's data loaded every cycle
+     - the data is used only while the buffer is valid, and no request
+       arrives while one is held
