@@ -76,3 +76,7 @@ max = 10
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 117010
