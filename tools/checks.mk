@@ -68,3 +68,22 @@ ir-map-top:
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_BUILD)/failover_top/ir --name failover_top \
 	    --limits signoff/failover_top.limits.toml --reference-volts $(IR_REFERENCE_VOLTS) \
 	    --out $(CHECKS_BUILD)/ir_top --self-test 2>&1 | tee $(CHECKS_BUILD)/ir_map_top.log
+
+# Static IR drop of the whole block, from the bumps through the top into the
+# partitions' cells, at 1.2 times the virus power, from the sign-off runs of
+# both levels.
+BLOCK_IR_LIMIT_PCT := 3.0
+BLOCK_IR_SCALE := 1.2
+BLOCK_IR = $(PYTHON) scripts/block_ir.py --top-run $(SIGNOFF_BUILD)/failover_top \
+	--block-run $(SIGNOFF_BUILD)/failover_pipe --block failover_pipe \
+	--top-limits signoff/failover_top.limits.toml --block-limits signoff/failover_pipe.limits.toml \
+	--reference-volts $(IR_REFERENCE_VOLTS) --limit-pct $(BLOCK_IR_LIMIT_PCT) --scale $(BLOCK_IR_SCALE)
+
+.PHONY: block-ir block-ir-self-test
+block-ir:
+	@mkdir -p $(CHECKS_BUILD)/block_ir
+	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir 2>&1 | tee $(CHECKS_BUILD)/block_ir/log.txt
+
+block-ir-self-test:
+	@mkdir -p $(CHECKS_BUILD)/block_ir
+	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir --self-test 2>&1 | tee $(CHECKS_BUILD)/block_ir/self_test.log

@@ -1,29 +1,138 @@
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# parasitics and constraints
+# Hand-off views of both levels under build/handoff. handoff-views needs only
+# the layouts; handoff also takes the reports of both sign-off runs, which
+# must have read the layouts and constraints that are handed off.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_PROCESSES := SS TT FF
 TOP_VIEWS := $(TOP_BUILD)/views
+PIPE_HANDOFF := $(HANDOFF)/failover_pipe
+TOP_HANDOFF := $(HANDOFF)/failover_top
+HANDOFF_RUNS := failover_pipe=$(SIGNOFF_BUILD)/failover_pipe failover_top=$(SIGNOFF_BUILD)/failover_top
 
-.PHONY: handoff views-top
-handoff: views-pipe views-top $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
-	mkdir -p $(HANDOFF)/failover_pipe $(HANDOFF)/failover_top
-	cp $(PIPE_BUILD)/final.gds $(PIPE_BUILD)/final.v $(PIPE_BUILD)/final.spef $(HANDOFF)/failover_pipe/
-	cp $(PIPE_VIEWS)/failover_pipe.lef $(PIPE_VIEWS)/failover_pipe_*.lib $(HANDOFF)/failover_pipe/
-	cp constraints/failover_pipe.func.sdc constraints/failover_pipe.shift.sdc $(HANDOFF)/failover_pipe/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(HANDOFF)/failover_top/
-	cp $(TOP_VIEWS)/failover_top.lef $(TOP_VIEWS)/failover_top_*.lib $(HANDOFF)/failover_top/
-	cp constraints/failover_top.func.sdc constraints/failover_top.shift.sdc $(HANDOFF)/failover_top/
-	@ls -l $(HANDOFF)/*
+# fill, decap and tap cells, which the logical netlist leaves out
+PHYSICAL_ONLY := ^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$
 
-views-top: $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/failover_top_%.lib)
+.PHONY: handoff handoff-views handoff-reports views-top update-views-pipe update-views-top
 
-# written from the constraints without their driving cells, as the
-# partition's views are
-$(TOP_VIEWS)/failover_top.views.sdc: constraints/failover_top.func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# $(1) level, $(2) build folder, $(3) views folder, $(4) hand-off folder,
+# $(5) more inputs and $(6) more options of the scan chain file
+define handoff-level
+$(4)/$(1).gds: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.gds $$@
 
-$(TOP_VIEWS)/failover_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/failover_top.views.sdc flow/top/views.tcl
+$(4)/$(1).def: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.def $$@
+
+$(4)/$(1).spef: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.spef $$@
+
+$(4)/$(1).physical.v: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.v $$@
+
+$(4)/$(1).v: $(4)/$(1).physical.v
+	grep -v -E '$$(PHYSICAL_ONLY)' $$< > $$@
+	@echo "$(1): $$$$(( $$$$(wc -l < $$<) - $$$$(wc -l < $$@) )) fill, decap and tap cells left out of $$@"
+
+# The abstracts lose the first line, which names the writer, as they are
+# committed under views/.
+$(4)/$(1).lef: $(3)/$(1).lef
+	@mkdir -p $$(@D)
+	sed '1{/generated-by/d}' $$< > $$@
+
+$(4)/$(1)_%.lib: $(3)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	sed '1{/generated-by/d}' $$< > $$@
+
+$(4)/sdc/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(4)/$(1).scan_chains.csv $(4)/$(1).scan_order.csv &: $(2)/final.odb $(2)/scan_flush/cells.v \
+	tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v scripts/scan_chains.py scripts/scan_flush.py $(5)
+	$$(PYTHON) scripts/scan_chains.py $(2)/final.v --top $(1) --models $(2)/scan_flush/cells.v \
+	    --models tb/models/ICGx1_ASAP7_75t_L.v --models tb/models/fakeram_256x64.v $(6) \
+	    --summary $(4)/$(1).scan_chains.csv --order $(4)/$(1).scan_order.csv
+
+$(1)_HANDOFF_FILES := $(addprefix $(4)/$(1),.gds .def .spef .physical.v .v .lef .pins.csv .scan_chains.csv) \
+	$(HANDOFF_CORNERS:%=$(4)/$(1)_%.lib) $(HANDOFF_MODES:%=$(4)/sdc/$(1).%.sdc)
+endef
+
+$(eval $(call handoff-level,failover_pipe,$(PIPE_BUILD),$(PIPE_BUILD)/views,$(PIPE_HANDOFF),,))
+$(eval $(call handoff-level,failover_top,$(TOP_BUILD),$(TOP_VIEWS),$(TOP_HANDOFF),$(PIPE_BUILD)/final.odb,\
+	--block failover_pipe=$(PIPE_BUILD)/final.v))
+
+$(PIPE_HANDOFF)/failover_pipe.pins.csv: $(PIPE_BUILD)/final.odb scripts/pin_map.py
+	$(PYTHON) scripts/pin_map.py $(PIPE_BUILD)/final.def --pins $@
+
+$(TOP_HANDOFF)/failover_top.pins.csv $(TOP_HANDOFF)/failover_top.bumps.csv &: $(TOP_BUILD)/final.odb \
+	scripts/pin_map.py scripts/bump_sources.py
+	$(PYTHON) scripts/pin_map.py $(TOP_BUILD)/final.def --pins $(TOP_HANDOFF)/failover_top.pins.csv \
+	    --bumps $(TOP_HANDOFF)/failover_top.bumps.csv
+
+# The sign-off run of each level reads its abstracts as committed, so they
+# are written along with the views.
+views-pipe: $(PIPE_HANDOFF)/failover_pipe.lef $(HANDOFF_CORNERS:%=$(PIPE_HANDOFF)/failover_pipe_%.lib)
+views-top: $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/failover_top_%.lib) $(TOP_HANDOFF)/failover_top.lef \
+	$(HANDOFF_CORNERS:%=$(TOP_HANDOFF)/failover_top_%.lib)
+
+handoff-views: views-pipe views-top $(failover_pipe_HANDOFF_FILES) $(failover_top_HANDOFF_FILES) \
+	$(TOP_HANDOFF)/failover_top.bumps.csv
+	@ls -l $(PIPE_HANDOFF) $(TOP_HANDOFF)
+
+# reports of the sign-off runs, then the block's IR drop and the manifest
+handoff: handoff-views handoff-reports
+
+handoff-reports: handoff-views
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --check --self-test $(addprefix --run ,$(HANDOFF_RUNS))
+	@for run in $(HANDOFF_RUNS); do \
+	    level=$${run%%=*}; folder=$${run#*=}; target=$(HANDOFF)/$$level; \
+	    mkdir -p $$target/reports/ir $$target/reports/timing $$target/sdc; \
+	    cp $$folder/report.json $$target/reports/signoff.json; \
+	    cp $$folder/power/instances.tsv $$target/reports/power_instances.tsv; \
+	    for net in VDD VSS; do cp $$folder/ir/$$net.log $$folder/ir/$$net.voltage.csv $$target/reports/ir/; done; \
+	    for mode in $(HANDOFF_MODES); do for process in $(HANDOFF_PROCESSES); do \
+	        timing=$$folder/timing/$$mode/$$process; \
+	        cp $$timing/effective.sdc $$target/sdc/$$level.$$mode.$$process.sdc; \
+	        cp $$timing/setup.rpt $$target/reports/timing/$$mode.$$process.setup.rpt; \
+	        cp $$timing/hold.rpt $$target/reports/timing/$$mode.$$process.hold.rpt; \
+	    done; done; \
+	    echo "$$level: reports of $$folder copied"; \
+	done
+	@mkdir -p $(HANDOFF)/block_ir
+	@code=0; $(BLOCK_IR) --out $(HANDOFF)/block_ir > $(HANDOFF)/block_ir/log.txt 2>&1 || code=$$?; \
+	    grep -E '^(pass|fail|block IR)' $(HANDOFF)/block_ir/log.txt; \
+	    if [ $$code -gt 1 ]; then echo "handoff: the block IR analysis could not run"; exit 1; fi
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS))
+
+# committed abstracts, which sign-off's rebuilt check holds to a fresh build
+update-views-pipe: $(PIPE_HANDOFF)/failover_pipe.lef $(HANDOFF_CORNERS:%=$(PIPE_HANDOFF)/failover_pipe_%.lib)
+	mkdir -p views
+	cp $^ views/
+
+update-views-top: $(TOP_HANDOFF)/failover_top.lef
+	mkdir -p views
+	cp $^ views/
+
+# The top's views are written from its constraints without their driving
+# cells, as the partition's are, one corner a session. Their signature holds
+# the view script, the scripts it sources, the constraints, the database, the
+# partition's views and the router's version.
+$(TOP_BUILD)/hash/views.sig: flow/top/views.tcl $(wildcard flow/common/*.tcl) constraints/failover_top.func.sdc \
+	$(TOP_BUILD)/final.odb $(PIPE_BUILD)/views/failover_pipe.lef \
+	$(HANDOFF_CORNERS:%=$(PIPE_BUILD)/views/failover_pipe_%.lib) FORCE
+	$(update-signature)
+$(TOP_BUILD)/hash/views.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
+
+$(TOP_VIEWS)/failover_top_%.lib: $(TOP_BUILD)/hash/views.sig
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/failover_top.func.sdc > $(TOP_VIEWS)/failover_top.views.sdc
 	$(TOP_ENV) SDC=$(TOP_VIEWS)/failover_top.views.sdc CORNERS=$* VIEWS=$(TOP_VIEWS) \
 	    $(LAYPNR) -exit flow/top/views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/failover_top.lef: $(TOP_VIEWS)/failover_top_slow.lib
