@@ -68,13 +68,14 @@ FORCE:
 
 
 # Both levels from the sources to GDS, the whole sign-off of each, partition
-# first, and the project's own checks. Run with -k, so that every check runs.
-signoff: signoff-pipe signoff-top own-checks
+# first, the project's own checks, and the hand-off, which takes the reports
+# of both runs. Run with -k, so that every check runs.
+signoff: signoff-pipe signoff-top own-checks handoff
 
 signoff-pipe: views-pipe
 	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: handoff
+signoff-top: views-top
 	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe check-floorplan-top reset-x-check reset-x-self-test
