@@ -46,3 +46,12 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# committed abstracts, written by make handoff-views and copied by make update-views-pipe
+[[rebuilt]]
+committed = "views/failover_pipe.lef"
+built = "build/handoff/failover_pipe/failover_pipe.lef"
+
+[[rebuilt]]
+committed = "views/failover_pipe_*.lib"
+built = "build/handoff/failover_pipe/failover_pipe_*.lib"
