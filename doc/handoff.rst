@@ -1,0 +1,444 @@
+========================
+Failover engine hand-off
+========================
+
+The failover engine is handed to chip integration as the hardened top
+``failover_top``, which holds eight placed copies of the hardened partition
+``failover_pipe`` (``u_pipe0`` to ``u_pipe7``). Both levels are built in
+ASAP7 for the slow corner (SS, 0.63 V, 100 C) at a 941 ps clock. Ports,
+protocols and registers are given in *Failover engine interface*, and the
+chip-level requirements on clocks, resets and pins in *Failover engine
+integration notes*.
+
+``make handoff`` writes every view under ``build/handoff/``, one folder for
+each level, from the routed layouts and from the whole sign-off run of each
+level. The current set comes from these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - commit
+     - verdict
+   * - ``failover_pipe``
+     - W2
+     - d72b9bf
+     - SIGNOFF PASS
+   * - ``failover_top``
+     - T2
+     - fc6f275
+     - open on the top's own IR drop alone
+   * - ``failover_top``, final grid
+     - pending the final top run
+     - pending the final top run
+     - pending the final top run
+
+``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
+the size and SHA-256 of every file. The hand-off fails when a sign-off run
+read another layout or other constraints than the ones handed off.
+
+
+Views
+=====
+
+Each level's folder holds the files below, named after the level (``L``
+stands for ``failover_pipe`` or ``failover_top``). Layout views are copies of
+the final stage of the level's flow under ``build/pipe/`` or ``build/top/``.
+Reports are copies from the level's sign-off run under
+``build/signoff/<level>/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``L.gds``
+     - merged GDS with the kit's cells and, at the top, the partition's GDS
+       as one cell placed eight times (the SRAM ``fakeram_256x64`` has no
+       layout in the kit and stays an empty cell)
+     - final stage (``make final-pipe``, ``make final-top``)
+   * - ``L.def``
+     - routed DEF with fill, taps and decaps
+     - final stage
+   * - ``L.lef``
+     - abstract with the outline, pins and obstructions, written with the
+       slow view
+     - ``make views-pipe``, ``make views-top``
+   * - ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
+     - timing model of each corner, each written in a session with that
+       corner alone loaded
+     - ``make views-pipe``, ``make views-top``
+   * - ``L.v``
+     - final netlist without fill, decap and tap cells, with the same cells
+       and nets as the netlist that sign-off writes from the DEF
+     - final stage, filtered by ``make handoff-views``
+   * - ``L.physical.v``
+     - final netlist with every placed cell
+     - final stage
+   * - ``L.spef``
+     - parasitics of the layout's extraction, for every corner
+     - final stage
+   * - ``sdc/L.MODE.sdc``
+     - constraints of each mode as committed in ``constraints/``
+     - source
+   * - ``sdc/L.MODE.PROCESS.sdc``
+     - constraints of each mode as sign-off read them at SS, TT and FF, with
+       each port delay counted from a named register clock pin
+     - sign-off run, ``timing/MODE/PROCESS/effective.sdc``
+   * - ``L.scan_chains.csv``
+     - each chain's scan input and output, clock, length, output polarity
+       and the partitions it passes through
+     - ``scripts/scan_chains.py`` on the final netlist
+   * - ``L.scan_order.csv``
+     - every flip-flop of each chain in shift order, position 1 next to the
+       scan input, a partition's flip-flops under its instance name
+     - ``scripts/scan_chains.py``
+   * - ``L.pins.csv``
+     - every pin shape with its layer, centre, size and die edge
+     - ``scripts/pin_map.py`` on the final DEF
+   * - ``failover_top.bumps.csv``
+     - every bump with its rail, row, column, centre and the M9 straps under
+       its pad
+     - ``scripts/pin_map.py``, with the bump rule of
+       ``scripts/bump_sources.py``
+   * - ``reports/signoff.json``
+     - the sign-off run's verdict, figures, checks and input hashes
+     - sign-off run
+   * - ``reports/timing/MODE.PROCESS.setup.rpt``, ``.hold.rpt``
+     - worst paths of each mode and corner
+     - sign-off run
+   * - ``reports/power_instances.tsv``
+     - power of every instance on the virus workload at SS
+     - sign-off run
+   * - ``reports/ir/NET.log``, ``NET.voltage.csv``
+     - static IR analysis of the level and the voltage at every cell's
+       supply pin
+     - sign-off run
+   * - ``block_ir/report.txt``, ``VDD.png``, ``VSS.png`` (in
+       ``build/handoff/``)
+     - static drop of the whole block from the bumps to every cell at 1.2
+       times the virus power, with a map of each rail
+     - ``scripts/block_ir.py`` on both sign-off runs
+
+The LEF and Liberty files lose the writer's first comment line. The
+partition's LEF and Liberty views are also committed in ``views/``, and the
+partition's sign-off compares them with each new build (its ``[[rebuilt]]``
+entries). The top's LEF joins them after the final top run.
+
+
+Corners, modes and constraints
+==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - process
+     - supply
+     - temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+The targets stand at the slow corner. Sign-off times setup and hold at all
+three corners with 5% derates (10% on the SRAM, whose only timing view is a
+typical one), and takes power and IR drop at SS. ASAP7 has one set of
+extraction rules, so one SPEF serves every corner. Sign-off extracts the
+layout again with via resistances of its own. Its extraction, which it times
+with and which stays in ``parasitics/`` of its run folder, holds 28.5 pF of
+net capacitance in the partition and 193.8 pF in the top, against 30.9 pF and
+205.6 pF in the handed-off SPEF (runs W2 and T2), so the handed-off SPEF is
+the heavier one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held inputs
+     - port budgets
+   * - ``func``
+     - ``clk_core`` 941 ps, ``apb_clk`` 10 ns asynchronous, setup
+       uncertainty 28 ps, hold 8 ps
+     - ``scan_en`` 0, ``scan_mode`` 0
+     - the top's as in *Failover engine integration notes*, section Port
+       timing, and 565 ps in and out on every port of the partition
+   * - ``shift``
+     - both clocks 10 ns
+     - ``scan_en`` 1, ``scan_mode`` 1 (top)
+     - 4.0 ns in and out on every port of both levels
+
+The committed constraints count each port delay from the mean clock arrival
+at the level's registers, with a procedure that the sign-off command
+provides. The resolved files in ``sdc/`` need no such procedure, because
+each port delay there names the register clock pin that sat at the mean
+arrival at that corner. The Liberty views were written from the functional
+constraints less their ``set_driving_cell`` lines, because the timing model
+would otherwise count the driver into every arc. The committed constraints
+are in ps and fF, and the resolved files in ns and fF.
+
+
+What the integrator must hold
+=============================
+
+Clocks
+------
+
+Both clocks enter the top on its south edge under the spine. The top's tree
+balances the partitions' registers to its own. The figures below come from
+sign-off run T2 and from the flat timing of T2 with the partition of W2
+(``make clock-report-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk_core`` insertion, mean at the top's registers
+     - 437 ps
+     - 331 ps
+     - 271 ps
+     - T2
+   * - ``clk_core`` skew over the top's registers
+     - 43 ps
+     -
+     - 30 ps
+     - T2
+   * - ``clk_core`` mean at each partition's registers
+     - 413 to 422 ps
+     -
+     - 252 to 261 ps
+     - T2, flat
+   * - partition's own insertion from its ``clk_core`` pin
+     - 188 ps
+     - 139 ps
+     - 111 ps
+     - W2
+   * - arrival at the partitions' ``clk_core`` pins (the two rows above)
+     - 226 to 235 ps, 9 ps apart
+     -
+     - 140 to 150 ps, 9 ps apart
+     - T2 and W2
+   * - skew inside a partition
+     - 15 ps
+     -
+     - 14 ps
+     - W2
+   * - ``apb_clk`` insertion, mean
+     - 202 ps
+     - 149 ps
+     - 118 ps
+     - T2
+   * - figures of the final top run
+     - pending the final top run
+     - pending the final top run
+     - pending the final top run
+     -
+
+A partition's port budgets leave 30 ps for the offset between its tree and
+the top's at its edge. In T2 each partition's edge registers were clocked
+2.7 to 24.5 ps before the top's registers across that edge. A chip that
+times the partitions flat must hold the same offset.
+
+Boundary budgets
+----------------
+
+The top's port budgets, loads and drivers are those of *Failover engine
+integration notes*, section Port timing, and count from the mean arrival at
+the top's registers. Each partition port has 565 ps outside the partition in
+``func`` and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
+views carry. Flat timing over both levels (``scripts/flat_timing.py``, T2
+with W2) gave +83.0 ps of setup at SS and +4.6 ps of hold at FF. The worst
+path across a partition edge had +155.3 ps of setup at SS and +27.8 ps of
+hold at FF.
+
+Supply and bumps
+----------------
+
+The block is fed by 48 bumps at 48 um pitch, six columns by eight rows, 24 on
+each rail, VDD where the row and the column add up to an even number. Each
+16 um pad sits over two M9 straps of its rail. ``failover_top.bumps.csv``
+gives every bump's centre, and the first, ``VDD_r0c0``, is at
+(28.716, 28.695) um from the die's lower left corner. The chip's bump map
+must match these positions, because the IR analysis feeds each bump at its
+own points on those straps. The supply is 0.63 V at the slow corner, where
+the drop is judged, and 0.70 V nominal.
+
+The requirement allows a static drop of 3% on each rail at 1.2 times the
+power-virus power. The sign-off runs analyse each level at the virus power
+itself, the partition from its M6 pins and the top from the bumps, with each
+partition drawing the 20.2 mW of its own run. ``scripts/block_ir.py`` adds
+each partition's own drop to the top's drop at that partition's supply pins,
+and scales the sum by 1.2, since static drop is linear in the current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - partition's own drop, share 1.0%
+     - 0.59% (3.72 mV)
+     - 0.42% (2.66 mV)
+     - W2
+   * - top's own drop, share 1.5%
+     - 1.89% (11.91 mV), missed
+     - 1.85% (11.63 mV), missed
+     - T2
+   * - top's drop at the partitions' supply pins
+     - 10.15 to 11.12 mV
+     - 8.79 to 10.02 mV
+     - T2
+   * - block, worst cell, at 1.2 times, limit 3%
+     - 2.83% (17.82 mV) at ``u_pipe4/clkbuf_0_clk_core``,
+       (134.57, 222.97) um
+     - 2.41% (15.21 mV) at ``u_pipe7/e2_mask[212]``, (162.94, 324.85) um
+     - T2 and W2
+   * - block, with the top's worst cell along each partition's outline in
+       place of its pins' drop
+     - 2.98%
+     - 2.72%
+     - T2 and W2
+   * - block at 1.2 times on the final grid
+     - pending the final top run
+     - pending the final top run
+     -
+
+The power is 20.2 mW a partition and 167.2 mW for the block on the virus
+workload at SS. Of each partition's power, 17.97 mW is in its four SRAMs,
+each with 2.99 mW from the SRAM model and 1.5 mW added as the requirement's
+estimate. These currents, 143.8 mW over the block, are estimates, and so are
+all the power and drop figures that rest on them. A chip-level IR analysis
+must load each ``failover_pipe`` instance with its 20.2 mW, because its
+abstract carries no current.
+
+Scan
+----
+
+Both clocks shift at 10 ns with ``scan_mode`` and ``scan_en`` at 1. Every
+flip-flop is on a chain except the twelve asynchronously reset flip-flops of
+the reset synchronizers and ready gates in ``u_apb``, ``u_south`` and
+``u_west``, which have no scan twin. No chain mixes clocks. The scan
+flip-flop has an inverting output only, so data invert at every stage, and
+the output column of the chain file gives the polarity at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chain
+     - clock
+     - length
+   * - 4\ *p* + *c*, *p* 0 to 7, *c* 0 to 2
+     - chain *c* of ``u_pipe``\ *p*
+     - ``clk_core``
+     - 980
+   * - 4\ *p* + 3
+     - chain 3 of ``u_pipe``\ *p*, inverted at ``scan_out``
+     - ``clk_core``
+     - 981
+   * - 32 to 36
+     - the top's own chains
+     - ``clk_core``
+     - 1,663 or 1,664
+   * - 37
+     - the top's own chain
+     - ``apb_clk``
+     - 97
+
+These lengths are those of the T2 netlist and the partition of W2, 39,783
+flip-flops in all. The longest chain loads in about 17 us.
+
+Resets
+------
+
+``rst_core_n`` and ``apb_rst_n`` need no order between them, and either may
+be asserted alone. Each must stay low for at least two cycles of its own
+clock with that clock running. The core reset reaches every register of the
+top and the pipes five ``clk_core`` edges after it is sampled, in the same
+cycle everywhere, and is released the same way. APB accesses are refused
+with ``apb_pslverr`` from the core reset until about 10 ``apb_clk`` cycles
+after it ends. *Failover engine interface*, section Resets, gives the edge
+counts and what each reset leaves behind. In shift mode ``scan_mode`` holds
+both resets inactive.
+
+
+Known weaknesses and open items
+===============================
+
+* The top is not signed off. In T2 its own drop is 1.89% on VDD and 1.85% on
+  VSS against its 1.5% share, in the spine, where the beat bus keeps M5 and
+  M6 free of straps. A denser M7 grid over the spine is being built, and the
+  top's views, figures and committed LEF follow from that run.
+* Power and IR drop rest on the SRAM model and the 1.5 mW estimate of each
+  SRAM, most of the partition's power. The SRAM has a typical timing view
+  only, so paths through it are timed with a 10% derate and are estimates.
+* The top's IR analysis joins each partition's supply pins in one terminal,
+  so it gives a mean drop at the pins, and the partition's own analysis
+  holds its pins ideal. The block figure adds the two. With the top's worst
+  cell along each outline in place of that mean, VDD reaches 2.98% of the 3%.
+* Hold at the fast corner is thin, with +4.6 ps flat across both levels (T2
+  with W2) and +9.3 ps inside the partition (W2).
+* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W2
+  and 240 of the top's 1,200 in T2. ASAP7 has no LVS deck, so LVS traced metal and
+  vias to the cells' pins only, and did not look inside the partitions at the
+  top.
+* Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, and the
+  scan outputs were not compared. The scan flush of every chain covers
+  shift. The top's own equivalence run with the partition as a black box
+  ended undecided, and sign-off's equivalence checks prove the top.
+* Mutants left alive, each with its reason, are listed in the run record
+  *RTL freeze*.
+* The block holds 143,832 cells against the plan's 192,000, with ``PATHS`` at
+  the end of its range, as the run record *First synthesis and the choice of
+  PATHS* explains.
+
+
+Rebuilding and sign-off
+=======================
+
+Every view is built from a clean checkout and the installed tools. The tools
+and their versions are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make signoff``
+     - both levels from the RTL to GDS, the partition's views, the whole
+       sign-off of the partition and then of the top, the project's own
+       checks and the hand-off, run with ``-k``
+   * - ``make handoff-views``
+     - the layout views of both levels under ``build/handoff/``, building
+       what they need
+   * - ``make handoff``
+     - the same, with the reports of both sign-off runs, the block IR
+       analysis and the manifest, which need a whole sign-off run of each level
+       on the layouts handed off
+   * - ``make block-ir``, ``make block-ir-self-test``
+     - the block's IR drop in ``build/checks/block_ir/``, and the check seen
+       to fail on a missing, an unparsed and a sunken report
+   * - ``make update-views-pipe``, ``make update-views-top``
+     - the committed abstracts in ``views/``, from the hand-off
+
+Each stage and view runs again only when the content of one of its inputs
+changes. A level's sign-off reads the layouts under ``build/`` and the
+committed views, so after a rebuild the views in ``views/`` are copied with
+``make update-views-pipe`` (or ``-top``) and committed, or the rebuilt check
+fails.
