@@ -191,7 +191,7 @@ Review of the detailed design
        other half has confirmed the reset.
      - ``+test=core_reset`` (a core reset shorter than one ``apb_clk`` cycle
        during a fill and an APB write), ``+test=apb_reset`` (a short APB
-       reset during a write)
+       reset during a write), ``make crossing-jitter`` (see below)
    * - D4
      - The top's IR analysis had no stated load for the eight partitions,
        so it could pass on the top's own current alone.
@@ -253,3 +253,114 @@ Two of their cases are checked by the models alone. An APB table write to the
 entry that a sweep is reading (``APB_DIRECT``) is run by no testbench run, and
 neither is a trim of a waiting restore by a beat of an event that later fails
 framing.
+
+
+Crossing under synchronizer jitter
+==================================
+
+The order argument of the reset handshake (*Failover engine specification*,
+section Reset handshake) depends on the edge at which each synchronizer
+settles, which an RTL simulation fixes. The bench ``tb/crossing_tb.sv``
+checks it by simulation. It instantiates ``failover_top`` with bench models
+of ``sync_2ff`` and ``reset_sync`` in place of the design's, compiled with the
+define ``SYNC_JITTER``. A change that reaches a synchronizer less than 1.8 ns
+before an edge is taken at that edge or at the next one, drawn afresh for
+each change of each synchronizer, and the release of ``reset_sync`` is
+treated the same way. The crossing's paths may take up to one ``clk_core``
+period, so this window lets changes launched one ``clk_core`` cycle apart
+settle in either order and keeps changes launched two cycles apart in order.
+Every change toward ``clk_core`` can settle late, and a change toward
+``apb_clk`` can when it arrives within the window.
+
+``make crossing-jitter`` runs 50 seeds of 4,000 ``apb_clk`` cycles with the
+clocks at random phases, and ``make crossing-jitter-verilator`` runs the same
+seeds in two states. An APB master keeps up back-to-back reads and writes of
+scratch registers in both register blocks and reads of an unmapped address,
+and each access carries its own word in ``apb_pwdata``. Core resets of 50 ps
+to 600 ns and APB resets of 0.5 ns to 600 ns are asserted alone, overlapping
+and during the handshake of the reset before, at random picosecond phases.
+Most core resets are timed so that the hold reaches the APB half just before
+the edge at which an access starts. Every run checks the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - rule
+   * - no replay
+     - Each request reaches the register bus at most once, with its own
+       address and direction, before its access is answered and before the
+       next access begins.
+   * - no stale answer
+     - An access answered without an error was carried out and answered by
+       the core exactly once, and a read returns the register's value at
+       that time. A write, a refused access and an error answer have
+       ``apb_prdata`` = 0.
+   * - refusal during a core reset
+     - From the fifth ``apb_clk`` edge after ``rst_core_n`` falls until the
+       core half has left reset, every access is answered with
+       ``apb_pslverr`` = 1, and an access that starts in that time is
+       answered after one wait cycle without effect.
+   * - no lost access
+     - Every access is answered within 64 cycles. From 16 cycles after the
+       last release on, every register access is answered without an error
+       within 8 wait cycles.
+   * - APB reset
+     - ``apb_pready`` stays 0 while ``apb_rst_n`` is low.
+
+The runs below were made on the frozen RTL and on scratch copies of it. The
+broken copy clears the crossing's toggle one cycle after the hold instead of
+two, which a run without jitter does not notice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and stimulus
+     - seeds
+     - failed
+     - time
+   * - frozen, all resets
+     - 50
+     - 14 (two states: 22)
+     - 16 s (two states: 7 s)
+   * - frozen, APB pulses of 21 ns or more
+     - 250
+     - 0
+     - 16 s for 50
+   * - frozen, APB pulses of 21 ns or more, window of a whole ``apb_clk``
+       cycle
+     - 50
+     - 16
+     - 16 s
+   * - broken handshake, APB pulses of 21 ns or more
+     - 50
+     - 20
+     - 17 s
+   * - broken handshake, the same without jitter
+     - 50
+     - 0
+     - 15 s
+
+The failures on the frozen RTL are one fault, and the run stays a listed
+miss until it is mended. An APB reset pulse that falls between two
+``apb_clk`` edges closes the ``apb_pready`` gate but never reaches the APB
+half's synchronized reset. An answer given during the pulse is hidden from
+the master while the slave takes the access as finished, and the slave then
+starts the same access again, so a write is carried out twice. *Failover
+engine interface*, section Resets, lets a short pulse leave the domain
+running but never reset part of it. A scratch copy whose ``apb_pready`` and
+``apb_pslverr`` registers hold their answer while the gate is closed passed
+250 seeds with all resets.
+
+Some of the argument still rests on reasoning. The window holds only while
+the routed crossing paths meet their one-period maximum delay. With a window
+of a whole ``apb_clk`` cycle, the hold and the cleared response toggle settle
+in the wrong order and an access is answered by the clear. A synchronizer
+that stays metastable past its second stage is not modelled, nor are the held
+address and data buses, which are taken as settled when their toggle is
+seen. Scan mode is not run, and lookups and events are idle. When the master
+sees an APB pulse that the slave's synchronizer misses, the two ends of the
+bus disagree about the reset, which only the minimum pulse length of
+*Failover engine interface*, section Resets, avoids, so the answer after such
+a pulse is not judged.
