@@ -1,5 +1,5 @@
 # testbench runs, the reference model and the four-state reset check
-# usage: make -f tools/sim.mk bench | bench-poppy | cases | model-check | reset-x-check
+# usage: make -f tools/sim.mk bench | bench-poppy | cases | model-check | reset-x-check | crossing-jitter
 
 SIM_BUILD ?= build/bench
 PYTHON ?= python3
@@ -68,3 +68,61 @@ reset-x-check:
 
 reset-x-self-test:
 	$(PYTHON) scripts/reset_x_check --simulator "poppy sim" --build $(SIM_BUILD)/reset_x --self-test
+
+# The crossing under synchronizer jitter: bench models take the place of
+# sync_2ff and reset_sync, and each seed is one run of poppy or of the
+# Verilator build. CROSSING_RTL points the runs at a copy of the RTL.
+CROSSING_BUILD ?= build/xjitter
+CROSSING_RTL ?= rtl
+CROSSING_SEEDS ?= $(shell seq 1 50)
+CROSSING_CYCLES ?= 4000
+CROSSING_ARGS ?=
+CROSSING_FILES = $(CROSSING_RTL)/failover_pkg.sv \
+  $(filter-out %/failover_pkg.sv %/sync_2ff.sv %/reset_sync.sv,$(sort $(wildcard $(CROSSING_RTL)/*.sv))) \
+  $(sort $(wildcard tb/models/*.v)) tb/crossing_sync_2ff.sv tb/crossing_reset_sync.sv tb/crossing_tb.sv
+CROSSING_VERILATOR = $(CROSSING_BUILD)/verilator/crossing_tb
+
+.PHONY: crossing-jitter crossing-jitter-verilator crossing-files
+
+# rewritten only when the list changes, so that the Verilator build is kept
+crossing-files:
+	@mkdir -p $(CROSSING_BUILD)
+	@printf '%s\n' $(CROSSING_FILES) > $(CROSSING_BUILD)/files.f.new
+	@cmp -s $(CROSSING_BUILD)/files.f.new $(CROSSING_BUILD)/files.f && rm $(CROSSING_BUILD)/files.f.new \
+	  || mv $(CROSSING_BUILD)/files.f.new $(CROSSING_BUILD)/files.f
+
+# seed logs, then one line for each failing seed and the total
+define crossing-summary
+failed=0; \
+for seed in $(CROSSING_SEEDS); do \
+  log=$(CROSSING_BUILD)/$(1)_seed$$seed.log; \
+  if [ "$$(cat $(CROSSING_BUILD)/$(1)_seed$$seed.rc)" = 0 ] && grep -qx 'BENCH PASS' $$log; then continue; fi; \
+  failed=$$((failed + 1)); \
+  printf 'seed %-4s %s\n' $$seed "$$(grep -m 1 '^ERROR' $$log || tail -n 1 $$log)"; \
+done; \
+printf '%s: %d of %d seeds failed, %d apb_clk cycles each, %.1f s\n' $(1) $$failed $(words $(CROSSING_SEEDS)) \
+  $(CROSSING_CYCLES) $$(echo "$$(date +%s.%N) - $$start" | bc); \
+[ $$failed = 0 ]
+endef
+
+crossing-jitter: crossing-files
+	@start=$$(date +%s.%N); \
+	printf '%s\n' $(CROSSING_SEEDS) | xargs -P $(SIM_THREADS) -I {} sh -c \
+	  'poppy sim -f $(CROSSING_BUILD)/files.f +define+SYNC_JITTER --top crossing_tb --seed {} +seed={} \
+	     +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) > $(CROSSING_BUILD)/poppy_seed{}.log 2>&1; \
+	   echo $$? > $(CROSSING_BUILD)/poppy_seed{}.rc'; \
+	$(call crossing-summary,poppy)
+
+$(CROSSING_VERILATOR): $(CROSSING_BUILD)/files.f $(CROSSING_FILES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSYNC_JITTER --top-module crossing_tb \
+	  --Mdir $(CROSSING_BUILD)/verilator -j $(SIM_THREADS) -o crossing_tb -f $(CROSSING_BUILD)/files.f \
+	  > $(CROSSING_BUILD)/verilator_build.log 2>&1
+
+crossing-jitter-verilator: crossing-files
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CROSSING_VERILATOR)
+	@start=$$(date +%s.%N); \
+	printf '%s\n' $(CROSSING_SEEDS) | xargs -P $(SIM_THREADS) -I {} sh -c \
+	  '$(CROSSING_VERILATOR) +verilator+seed+{} +seed={} +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) \
+	     > $(CROSSING_BUILD)/verilator_seed{}.log 2>&1; \
+	   echo $$? > $(CROSSING_BUILD)/verilator_seed{}.rc'; \
+	$(call crossing-summary,verilator)
