@@ -119,11 +119,14 @@ module apb_slave (
 
   // An access waiting when the crossing goes into hold is answered here
   // with an error, because the hold has cleared the request toggle.
+  // An answer that the reset gate hides is held until the gate opens. An
+  // APB reset pulse between two edges closes the gate but never reaches
+  // the synchronized reset, and the master then still waits for it.
   always_ff @(posedge apb_clk) begin
     if (!reset_n) begin
       pready <= 1'b0;
       apb_pslverr <= 1'b0;
-    end else begin
+    end else if (gate_n | ~pready) begin
       pready <= finish;
       apb_pslverr <= finish & (blocked | response_error);
     end
