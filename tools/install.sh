@@ -2,7 +2,7 @@
 # packages that the build and the checks use beyond the machine's image
 set -euo pipefail
 
-packages=(make python3 git)
+packages=(make python3 git bc)
 missing=()
 for package in "${packages[@]}"; do
   if ! dpkg -s "$package" >/dev/null 2>&1; then

@@ -83,6 +83,7 @@ CROSSING_FILES = $(CROSSING_RTL)/failover_pkg.sv \
 CROSSING_VERILATOR = $(CROSSING_BUILD)/verilator/crossing_tb
 
 .PHONY: crossing-jitter crossing-jitter-verilator crossing-files
+CI_TARGETS += crossing-jitter crossing-jitter-verilator
 
 # rewritten only when the list changes, so that the Verilator build is kept
 crossing-files:
