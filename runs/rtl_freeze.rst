@@ -16,6 +16,27 @@ edge (d6fee93), found by the pipeline model.
 From here on an RTL change names the report, review finding or failing
 test that calls for it, and CI also runs the coverage check.
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - module
+     - change
+     - called for by
+   * - 04bf14e
+     - ``apb_slave``
+     - an answer that the APB reset gate hides is held until the gate
+       opens
+     - the crossing's synchronizer-jitter bench (``crossing-jitter``): an
+       APB reset pulse between two ``apb_clk`` edges replayed a write in
+       14 of 50 seeds
+
+The partition's RTL is unchanged, so run W2 stands for it. The top is
+synthesized and laid out again on the new RTL.
+
 The outlines that the floorplan rules give, for the limits:
 
 .. list-table::
