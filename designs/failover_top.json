@@ -70,7 +70,8 @@
       "+test=model_events",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=walker"
+      "+test=walker",
+      "+test=liveness_reads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,8 +16,9 @@ models*.
 Each case is covered by a testbench run (``+test=NAME``, run by
 ``make bench``), a check script, the models (``make model``) or a layout or
 sign-off run. The testbench has the runs ``virus_workload``, ``model_table``,
-``model_events``, ``core_reset``, ``apb_reset`` and ``walker``, and every run
-checks each result of every pipe. A case that nothing covers yet says so.
+``model_events``, ``core_reset``, ``apb_reset``, ``walker`` and
+``liveness_reads``, and every run checks each result of every pipe. A case
+that nothing covers yet says so.
 
 
 Review of the plan
@@ -129,7 +130,7 @@ Review of the plan
        a mask selects.
      - ``+test=model_table`` (single error in every pipe, a check bit, a
        double error in one pipe, one replica that differs, each repaired by
-       the walker)
+       the walker, and a double error for each syndrome of two bit errors)
    * - R10
      - The top's port registers could leave reset before the pipes, whose
        reset passed more stages, so a lookup accepted in the first cycle

@@ -976,12 +976,18 @@ Testbench
 The top testbench drives all eight pipes, checks every result of every pipe,
 and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are
 ``virus_workload``, ``model_table``, ``model_events``, ``core_reset``,
-``apb_reset`` and ``walker``, and *Failover engine design review* names the
-cases that each covers. The sustained run ``+test=virus_workload`` applies the
-power-virus workload and prints the lines below, which the top's limits hold
-to the targets. Rates are counted over whole eight-cycle frames aligned to the
-slot, from the first accepted lookup, because the throughput target equals
-the design's ceiling.
+``apb_reset``, ``walker`` and ``liveness_reads``, and *Failover engine design
+review* names the cases that each covers. Besides those cases, ``model_table``
+writes a double error for each of the 126 syndromes that two bit errors can
+give, in every pipe. ``liveness_reads`` gives every path ID a lookup through
+the primary read and one through the backup read, each with the path live and
+with it dead, in every pipe. It loads 1,536 entries in two rounds of 768 with
+three APB writes each, whose transfers follow one another without an idle
+cycle, and takes about 300,000 cycles. The sustained run
+``+test=virus_workload`` applies the power-virus workload and prints the lines
+below, which the top's limits hold to the targets. Rates are counted over
+whole eight-cycle frames aligned to the slot, from the first accepted lookup,
+because the throughput target equals the design's ceiling.
 
 .. list-table::
    :header-rows: 1

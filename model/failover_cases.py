@@ -437,6 +437,7 @@ def model_table(paths):
     program.read(fm.MASTER_LIVE + 4 * 1)
 
     coverage(program)
+    double_errors(program)
     return program
 
 
@@ -557,6 +558,51 @@ def coverage(program):
     program.poll(fm.STATUS, fm.STATUS_SWEEP_ACTIVE, fm.STATUS_SWEEP_ACTIVE, tries=8)
     program.write(fm.CONTROL, 0)
     program.poll(fm.STATUS, fm.STATUS_SWEEP_ACTIVE, 0, tries=8)
+
+
+def double_error_patterns():
+    """One double error for each syndrome that two bit errors can give, ordered so that few pattern words change.
+
+    A pair inside codeword bits 0 to 31 leaves INJECT_PATTERN_HI at 0, and a pair inside bits 32 to 63 leaves
+    INJECT_PATTERN_LO at 0. The few syndromes that only a split pair gives come last, sorted by their high word.
+    """
+    columns = list(fm.COLUMNS) + [1 << row for row in range(8)]
+    pairs = [(first, second) for first in range(64) for second in range(first + 1, 64)]
+    chosen = {}
+    for first, second in sorted(pairs, key=lambda pair: pair[0] < 32 <= pair[1]):
+        chosen.setdefault(columns[first] ^ columns[second], 1 << first | 1 << second)
+    low = [pattern for pattern in chosen.values() if pattern >> 32 == 0]
+    high = [pattern for pattern in chosen.values() if pattern & 0xFFFFFFFF == 0]
+    split = sorted((pattern for pattern in chosen.values() if pattern not in low + high), key=lambda pattern: pattern >> 32)
+    return low + high + split
+
+
+def double_errors(program):
+    engine = program.engine
+    patterns = double_error_patterns()
+    syndromes = {fm.decode(fm.encode(0) ^ pattern)[0] for pattern in patterns}
+    assert syndromes == {fm.UNCORRECTABLE} and len(patterns) == 126
+    free = [index for index in range(0x200, fm.ENTRIES) if engine.table[index][0] is None]
+    indices = free[:len(patterns)]
+    live = [path for path in range(program.paths) if fm.path_live(engine.events.live, path, program.paths)]
+    entry = fm.Entry(0x6D6D, 0x9292, live[0], live[-1], True, True).pack()
+
+    program.note("a double error for each of the 126 syndromes of two bit errors, in every pipe")
+    program.update(fm.TABLE_DATA_HI, entry >> 32)
+    program.update(fm.TABLE_DATA_LO, entry & 0xFFFFFFFF)
+    for index, pattern in zip(indices, patterns):
+        program.write(fm.TABLE_INDEX, index)
+        program.update(fm.INJECT_PATTERN_LO, pattern & 0xFFFFFFFF)
+        program.update(fm.INJECT_PATTERN_HI, pattern >> 32)
+        program.write(fm.INJECT_MASK, 0xFF)
+        program.write(fm.TABLE_COMMAND, 1)
+    program.table_idle()
+    stream = program.stream(160)
+    stream.cover(indices)
+    stream.emit()
+    for pipe in range(fm.PIPES):
+        program.read(fm.ECC_CORRECTED + 8 * pipe)
+        program.read(fm.ECC_UNCORRECTABLE + 8 * pipe)
 
 
 def model_events(paths):

@@ -149,6 +149,7 @@ module failover_tb;
   localparam int LOOKUP_FOCUS = 3;
   localparam int LOOKUP_SCAN = 4;
   localparam int LOOKUP_TARGET = 5;
+  localparam int LOOKUP_COVER = 6;
 
   // event patterns
   localparam int EVENTS_OFF = 0;
@@ -161,6 +162,7 @@ module failover_tb;
   int lookup_mode = LOOKUP_OFF;
   int lookup_list [$];
   int focus_index = 0;
+  int cover_position = 0;
   int event_mode = EVENTS_OFF;
   int kill_list [$];
   logic [PATHS-1:0] toggle_paths = '0;
@@ -239,6 +241,9 @@ module failover_tb;
           end
           LOOKUP_FOCUS: begin
             index = pipe % 2 == 0 || cycle % 3 != 0 ? focus_index : lookup_list[random_next() % lookup_list.size()];
+          end
+          LOOKUP_COVER: begin
+            index = lookup_list[(cover_position + pipe * lookup_list.size() / PIPES) % lookup_list.size()];
           end
           default: index = 0;
         endcase
@@ -447,6 +452,9 @@ module failover_tb;
         end
         in_flight[pipe].push_back(lookup);
         lookups_accepted++;
+        if (pipe == 0 && lookup_mode == LOOKUP_COVER) begin
+          cover_position++;
+        end
         if (cycle >= window_start && cycle < window_end) begin
           window_lookups++;
         end
@@ -619,13 +627,20 @@ module failover_tb;
   bit read_answered = 0;
   int last_waits = 0;
 
+  // with apb_chain set, an access called at the edge that ended the previous one
+  // starts its setup phase there, with no idle cycle between them
+  bit apb_chain = 0;
+  realtime apb_done_time = -1.0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit slverr, output bit completed);
     int waits;
     completed = 0;
     read_data = '0;
     slverr = 0;
-    @(posedge apb_clk);
+    if (!apb_chain || apb_done_time != $realtime) begin
+      @(posedge apb_clk);
+    end
     apb_start_edge = cycle;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -647,6 +662,7 @@ module failover_tb;
         completed = 1;
         read_data = apb_prdata;
         slverr = apb_pslverr;
+        apb_done_time = $realtime;
         break;
       end
       if (apb_pready !== 1'b0) begin
@@ -1776,6 +1792,86 @@ module failover_tb;
     apb_read_expect(PROMOTIONS_DROPPED, dropped);
   endtask
 
+  // every path id through both first-level liveness reads, live and dead, in every pipe
+  task automatic run_liveness_reads();
+    int half;
+    max_cycles = 400000;
+    half = PATHS / 2;
+    apb_write(CONTROL, 0);
+    for (int word = 0; word < 8; word++) begin
+      apb_write(RESTORE_MASK + 4 * word, 32'hFFFF_FFFF);
+    end
+
+    // entry i holds primary primary_first + i and backup backup_first + i, and the second round swaps the halves
+    for (int round = 0; round < 2; round++) begin
+      int primary_first;
+      int backup_first;
+      primary_first = round == 0 ? 0 : half;
+      backup_first = round == 0 ? half : 0;
+      $display("phase: primaries %0d to %0d, backups %0d to %0d at cycle %0d", primary_first,
+               primary_first + half - 1, backup_first, backup_first + half - 1, cycle);
+      load_pairs(half, primary_first, backup_first, 16'h5000 + 16'h1000 * round);
+      cover_entries(half);
+      kill_paths(primary_first, half);
+      cover_entries(half);
+      kill_paths(backup_first, half);
+      cover_entries(half);
+      if (round == 0) begin
+        for (int segment = 0; segment < BEATS; segment++) begin
+          apb_write(RESTORE_SEGMENT, segment);
+          apb_write(RESTORE_COMMAND, 1);
+          apb_poll(STATUS, 32'h4, 32'h0);
+        end
+      end
+    end
+  endtask
+
+  // three APB writes an entry, transfers back to back
+  task automatic load_pairs(input int count, input int primary_first, input int backup_first,
+                            input logic [15:0] primary_adjacency);
+    payload_t payload;
+    payload = make_entry(primary_adjacency, 16'hB000, 0, 0, 1, 1);
+    apb_write(TABLE_DATA_HI, {8'h00, payload[55:32]});
+    apb_chain = 1;
+    for (int index = 0; index < count; index++) begin
+      payload = make_entry(primary_adjacency, 16'hB000 + index[7:0], primary_first + index, backup_first + index, 1, 1);
+      apb_write(TABLE_INDEX, index);
+      apb_write(TABLE_DATA_LO, payload[31:0]);
+      apb_write(TABLE_COMMAND, 1);
+    end
+    apb_chain = 0;
+    apb_poll(STATUS, 32'h1, 32'h0);
+  endtask
+
+  // every pipe looks up entries 0 to count - 1 once
+  task automatic cover_entries(input int count);
+    lookup_list.delete();
+    for (int index = 0; index < count; index++) begin
+      lookup_list.push_back(index);
+    end
+    cover_position = 0;
+    lookup_mode = LOOKUP_COVER;
+    wait (cover_position >= count);
+    lookup_mode = LOOKUP_OFF;
+    wait_cycles(12);
+  endtask
+
+  // one event that clears paths first to first + count - 1
+  task automatic kill_paths(input int first, input int count);
+    logic [PATHS-1:0] down;
+    down = '0;
+    for (int path = first; path < first + count; path++) begin
+      down[path] = 1'b1;
+    end
+    for (int beat = 0; beat < BEATS; beat++) begin
+      scheduled_beats.push_back('{cycle + 2 + beat, down[beat * BEAT_BITS +: BEAT_BITS], beat == BEATS - 1});
+    end
+    event_mode = EVENTS_SCHEDULED;
+    wait (scheduled_beats.size() == 0);
+    event_mode = EVENTS_OFF;
+    wait_cycles(8);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "virus_workload";
@@ -1788,6 +1884,7 @@ module failover_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "walker": run_walker();
+      "liveness_reads": run_liveness_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
