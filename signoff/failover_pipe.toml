@@ -55,3 +55,24 @@ built = "build/handoff/failover_pipe/failover_pipe.lef"
 [[rebuilt]]
 committed = "views/failover_pipe_*.lib"
 built = "build/handoff/failover_pipe/failover_pipe_*.lib"
+
+# deliberate bugs from the design review, each planted in a copy of the RTL
+[[fault]]
+patch = "tests/faults/r1_pipe_liveness_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r1_pipe_abort_segments.patch"
+fails = "bench:run/test=model_events"
+
+[[fault]]
+patch = "tests/faults/r2_no_epoch_drop.patch"
+fails = "bench:run/test=walker"
+
+[[fault]]
+patch = "tests/faults/d6_forward_buffered_promotion.patch"
+fails = "bench:run/test=walker"
+
+[[fault]]
+patch = "tests/faults/m1_no_promotion_write_through.patch"
+fails = "bench:run/test=walker"
