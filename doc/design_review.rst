@@ -20,19 +20,28 @@ sign-off run. The testbench has the runs ``virus_workload``, ``model_table``,
 ``liveness_reads``, and every run checks each result of every pipe. A case
 that nothing covers yet says so.
 
+A case that a testbench run can show also has a deliberate bug, the patch
+``tests/faults/NAME.patch`` named in the column *fault*, which brings the
+fault back into the RTL. The sign-off configuration of the level whose RTL
+the patch changes lists it with the run that must fail, and the sign-off
+check ``faults`` plants each patch in a copy of the project. Where no
+simulation of the RTL can show a case, the column names the model or the run
+that does. The patch for D6 is the one that no run catches yet.
+
 
 Review of the plan
 ==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 34 8 24 17 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - fault
    * - R1
      - The clock gates of ``live`` and ``shadow`` opened only on a commit or
        on their beat, so during reset the liveness flip-flops in the pipes and
@@ -49,6 +58,8 @@ Review of the plan
        partial clear and with a missing last beat), ``+test=core_reset``
        (``MASTER_LIVE`` and results after reset), ``make model``
        (``ABORT_ONE_SEGMENT``)
+     - ``r1_pipe_liveness_reset`` and ``r1_pipe_abort_segments`` (partition),
+       ``r1_master_liveness_reset`` and ``r1_master_abort_segments`` (top)
    * - R2
      - A promotion decided at epoch *e* waited in the pipe buffer while a
        restore committed (epoch *e* + 1). Lookups that matched the buffer at
@@ -61,6 +72,7 @@ Review of the plan
      - ``+test=walker`` (restores landing at every edge of the frame beside
        the entry being promoted), ``make model`` (``NO_EPOCH_CHECK``,
        ``NO_ARRIVAL_COMMIT_CHECK``)
+     - ``r2_no_epoch_drop`` (partition)
    * - R3
      - The SRAM macro has all its signal pins on one edge and blocks M1 to
        M4. Four macros in a row in one orientation put one macro's pins on
@@ -72,6 +84,7 @@ Review of the plan
        pairs.
      - ``scripts/check_floorplan.py pipe`` (``make check-floorplan-pipe``,
        in CI), the routed run of the partition at commit cc2effc
+     - None, the floorplan check and the routed run
    * - R4
      - A reset of one domain cleared its own toggles of the crossing while
        the other side kept its own. The core then replayed the last request
@@ -84,6 +97,7 @@ Review of the plan
      - ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in mid
        traffic and in mid access, with an access in the first cycle after it
        ends, retried until the crossing answers)
+     - ``r4_crossing_own_reset`` (top)
    * - R5
      - The ready outputs came from registers. At the edge where an
        asynchronous reset took hold, eight lookups and one beat were accepted
@@ -93,6 +107,7 @@ Review of the plan
        ``event_ready`` directly.
      - ``+test=core_reset`` (reset asserted just before an edge in mid
        traffic, no transfer may complete while the core is in reset)
+     - ``r5_registered_ready`` (top)
    * - R6
      - The outline as planned summed to about 298 x 360 um (1.21:1), and
        padding it to 1.3:1 would have made a plain band wider than 12 um.
@@ -103,6 +118,7 @@ Review of the plan
      - Placement run P3 (commit cc2effc). ``scripts/check_floorplan.py top``
        checks the aspect ratio and channel widths, but has no make target and
        was not run on P3.
+     - None, the placement run and the floorplan check
    * - R7
      - The throughput target equals the design's ceiling of 7.0 lookups a
        cycle, so a window that is not made of whole eight-cycle frames
@@ -111,6 +127,7 @@ Review of the plan
      - Rates are counted over whole frames aligned to the slot, from the
        first accepted lookup.
      - ``+test=virus_workload`` and the top's throughput goal
+     - None, the case is in the testbench's own measurement
    * - R8
      - A spare stage added to some channel crossings only (those of the east
        column are longer) moved the slot of those pipes. A commit could then
@@ -121,6 +138,7 @@ Review of the plan
        eight pipes.
      - Every run (each pipe's results checked), ``+test=core_reset`` (each
        write seen by the same lookup in every pipe)
+     - ``r8_east_spare_stage`` (top)
    * - R9
      - The error-injection register applied to whichever write came next,
        which could be a promotion of another entry, and to all replicas, so
@@ -131,6 +149,7 @@ Review of the plan
      - ``+test=model_table`` (single error in every pipe, a check bit, a
        double error in one pipe, one replica that differs, each repaired by
        the walker, and a double error for each syndrome of two bit errors)
+     - ``r9_inject_every_write`` (top)
    * - R10
      - The top's port registers could leave reset before the pipes, whose
        reset passed more stages, so a lookup accepted in the first cycle
@@ -139,6 +158,8 @@ Review of the plan
      - The top's port registers and the pipes leave reset in the same cycle.
      - ``+test=core_reset`` (lookups offered in every cycle through each
        release)
+     - ``r10_pipe_reset_later`` (top), two stages, because with one the first
+       lookup accepted still reaches P1 after the pipe has left reset
 
 The plan's review also noted points without a fault shown. Under back-to-back
 events every promotion is dropped until the events pause, which is accepted
@@ -156,13 +177,14 @@ Review of the detailed design
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 34 8 24 17 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - fault
    * - D1
      - A restore waiting for a gap between events was applied after a newer
        link-down event of its segment, and marked a dead path live.
@@ -174,6 +196,7 @@ Review of the detailed design
      - ``+test=model_events`` (restore waiting for a gap and trimmed by a
        newer link-down), ``make model`` (``NO_TRIM``). A trim by a beat of an
        aborted event is checked by the message model only.
+     - ``d1_no_restore_trim`` (top)
    * - D2
      - Synchronous-reset registers that sampled the asynchronously asserted
        reset could enter reset in different cycles in different partition
@@ -184,6 +207,8 @@ Review of the detailed design
        is synchronous for assertion and release alike.
      - ``+test=core_reset`` (reset asserted during table writes and fills
        under lookups), the crossing check of the sign-off runs
+     - None. Without wire delays every row enters reset at the same edge,
+       so no simulation of the RTL shows the case.
    * - D3
      - A core reset shorter than the APB half's synchronizer could see was
        missed there, and the APB half replayed an old request after it.
@@ -193,6 +218,7 @@ Review of the detailed design
      - ``+test=core_reset`` (a core reset shorter than one ``apb_clk`` cycle
        during a fill and an APB write), ``+test=apb_reset`` (a short APB
        reset during a write), ``make crossing-jitter`` (see below)
+     - ``d3_two_phase_reset_request`` (top)
    * - D4
      - The top's IR analysis had no stated load for the eight partitions,
        so it could pass on the top's own current alone.
@@ -202,6 +228,7 @@ Review of the detailed design
        integration notes state it.
      - Not covered yet. The partition's sign-off run at commit cc2effc
        measured its virus power, but the top has not reached a sign-off run.
+     - None, the top's IR run
    * - D5
      - The walker had no rule for choosing the good copy when error-free
        replicas differed, so a repair could spread a wrong value.
@@ -211,6 +238,7 @@ Review of the detailed design
        replica is readable.
      - ``+test=model_table`` (one replica against seven, four against four,
        no readable replica, three unreadable)
+     - ``d5_first_readable_copy`` (top)
    * - D6
      - A lookup took a buffered promotion at P3, and a commit that cancelled
        the promotion reached the pipe before the lookup's liveness read. The
@@ -221,6 +249,8 @@ Review of the detailed design
        it (M1 gives the rule as built). APB, fill and repair writes are
        matched while buffered.
      - ``+test=walker``, ``make model`` (``FORWARD_PROMOTIONS``)
+     - ``d6_forward_buffered_promotion`` (partition), which no run catches
+       yet, so the model covers the case alone
 
 
 Model checking
@@ -228,13 +258,14 @@ Model checking
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 34 8 24 17 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - fault
    * - M1
      - Found by the pipeline model with promotions never matched at P3. The
        lookup whose P3 edge is the slot edge read the SRAM before the
@@ -248,6 +279,7 @@ Model checking
      - ``make model`` (``NO_WRITE_THROUGH``), ``+test=walker`` (restores
        updating the pipes at each of the eight edges of the frame beside the
        entry being promoted)
+     - ``m1_no_promotion_write_through`` (partition)
 
 The models found further rules, given in *Failover engine protocol models*.
 Two of their cases are checked by the models alone. An APB table write to the
@@ -343,16 +375,16 @@ two, which a run without jitter does not notice.
      - 0
      - 15 s
 
-The failures on the frozen RTL are one fault, and the run stays a listed
-miss until it is mended. An APB reset pulse that falls between two
-``apb_clk`` edges closes the ``apb_pready`` gate but never reaches the APB
-half's synchronized reset. An answer given during the pulse is hidden from
-the master while the slave takes the access as finished, and the slave then
-starts the same access again, so a write is carried out twice. *Failover
-engine interface*, section Resets, lets a short pulse leave the domain
-running but never reset part of it. A scratch copy whose ``apb_pready`` and
-``apb_pslverr`` registers hold their answer while the gate is closed passed
-250 seeds with all resets.
+The failures on the frozen RTL are one fault. An APB reset pulse that falls
+between two ``apb_clk`` edges closes the ``apb_pready`` gate but never reaches
+the APB half's synchronized reset. An answer given during the pulse was
+hidden from the master while the slave took the access as finished, and the
+slave then started the same access again, so a write was carried out twice.
+*Failover engine interface*, section Resets, lets a short pulse leave the
+domain running but never reset part of it. Since commit 04bf14e the slave
+holds an answer that the gate hides until the gate opens, and both simulators
+pass all 50 seeds with every kind of reset (``make crossing-jitter`` 12 s,
+``make crossing-jitter-verilator`` 7 s after its build). CI runs both.
 
 Some of the argument still rests on reasoning. The window holds only while
 the routed crossing paths meet their one-period maximum delay. With a window
