@@ -893,8 +893,15 @@ Power
 
 A bump array at 48 um pitch covers the whole block, with VDD and VSS
 alternating. Over the 297.4 x 393.4 um outline that is 6 columns by 8 rows,
-24 bumps on each rail. The top grid uses M9 and M8 for supply only, with M7
-straps where it must reach the partitions' M6 pins. Each bump is given to the
+24 bumps on each rail. The top grid uses M9 and M8 for supply only, as
+straps 1.92 um wide every 3 um with the rails alternating, so that two straps
+of each rail lie under every bump. M7 straps stand in pairs every 10.8 um
+over the strips, channels, partitions and north block. Over each partition
+a further strap stands halfway between each two, except within 5 um of its
+edges, and the straps reach the partition's M6 pins. The spine has a pair at
+18 um and a narrow pair at 9 um from its west edge, with stacks down to its
+rails. The north block's rows beside the spine's mouth have no stacks, since
+their horizontal tracks carry the walker's wires. Each bump is given to the
 IR analysis as its own source points on the M9 straps under it, not as a whole
 strap. Each partition has M1 and M2 rails and M5 and M6 straps, denser over
 the SRAMs and the liveness flip-flops, where the virus current peaks. The

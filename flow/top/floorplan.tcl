@@ -272,6 +272,10 @@ foreach net [$block getNets] {
   }
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$strap_gaps
+foreach shape $spine_shapes {
+  odb::dbSBox_create {*}$shape STRIPE
+}
+partition_straps
 
 
 source [file join [file dirname [info script]] regions.tcl]
