@@ -46,8 +46,29 @@ set mouth [odb::dbBlockage_create $block [expr {round($mouth_x0 * $dbu)}] $north
   [expr {round($mouth_x1 * $dbu)}] [[$block getDieArea] yMax]]
 $mouth setMaxDensity 30
 
+# The corners where the channels meet the spine gather the spine's and the
+# partitions' wires, and at the density that global placement gave them the
+# router left shorts on M2 to M4 there. The first 6 um of the spine beside
+# each channel is held to 50% in the same way.
+set bottoms [lsort -integer -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}
+}]]
+set tops [lsort -integer -unique $tops]
+set junctions {}
+foreach top [lrange $tops 0 end-1] bottom [lrange $bottoms 1 end] {
+  foreach {x0 x1} [list [lindex $edges 1] [expr {[lindex $edges 1] + 6 * $dbu}] \
+                        [expr {[lindex $edges 2] - 6 * $dbu}] [lindex $edges 2]] {
+    set junction [odb::dbBlockage_create $block $x0 $top $x1 $bottom]
+    $junction setMaxDensity 50
+    lappend junctions $junction
+  }
+}
+
 global_placement -timing_driven -density 0.65
 odb::dbBlockage_destroy $mouth
+foreach junction $junctions {
+  odb::dbBlockage_destroy $junction
+}
 
 # Five chains on clk_core and one on apb_clk; the partitions' own chains
 # pass through the top on ports 0 to 31.

@@ -36,6 +36,17 @@ detailed_placement
 check_placement
 global_route
 
+# The hold buffers and their legalization move the clock nets' global
+# routes, which took up to 34 ps of hold from scan hops between branches of
+# the north block's tree. Hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+unset_dont_use [concat $hold_cells $weak_buffers]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+set_dont_use [concat $hold_cells $weak_buffers]
+detailed_placement
+check_placement
+global_route
+
 # Detailed routing starts only from global routes without overflow, which
 # global_route refuses, and with setup and hold met within 10 ps.
 estimate_parasitics -global_routing
@@ -43,6 +54,7 @@ set global_route_setup [worst_slack -max]
 set global_route_hold [worst_slack -min]
 puts "global route: setup [format %.1f $global_route_setup] ps, hold [format %.1f $global_route_hold] ps"
 if {$global_route_setup < -10 || $global_route_hold < -10} {
+  report_checks -path_delay min_max -fields {slew cap input_pins} -digits 1
   error "global route leaves setup at $global_route_setup ps and hold at $global_route_hold ps"
 }
 
