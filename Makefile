@@ -72,10 +72,14 @@ FORCE:
 # of both runs. Run with -k, so that every check runs.
 signoff: signoff-pipe signoff-top own-checks handoff
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-pipe: views-pipe
-	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: views-top
-	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe check-floorplan-top reset-x-check reset-x-self-test
+own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe check-floorplan-top reset-x-check reset-x-self-test block-ir block-ir-self-test
