@@ -26,7 +26,7 @@ fault back into the RTL. The sign-off configuration of the level whose RTL
 the patch changes lists it with the run that must fail, and the sign-off
 check ``faults`` plants each patch in a copy of the project. Where no
 simulation of the RTL can show a case, the column names the model or the run
-that does. The patch for D6 is the one that no run catches yet.
+that does.
 
 
 Review of the plan
@@ -96,8 +96,11 @@ Review of the plan
        with ``apb_pslverr``. The handshake was made four-phase later (D3).
      - ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in mid
        traffic and in mid access, with an access in the first cycle after it
-       ends, retried until the crossing answers)
-     - ``r4_crossing_own_reset`` (top)
+       ends, retried until the crossing answers). ``+test=core_reset`` also
+       resets the core alone after an odd number of accesses that ends with
+       a table write command, then looks up the entry that a replayed command
+       would overwrite.
+     - ``r4_crossing_own_reset`` and ``r4_core_half_replay`` (top)
    * - R5
      - The ready outputs came from registers. At the edge where an
        asynchronous reset took hold, eight lookups and one beat were accepted
@@ -248,9 +251,10 @@ Review of the detailed design
      - A buffered promotion is not matched at P3 before the edge that writes
        it (M1 gives the rule as built). APB, fill and repair writes are
        matched while buffered.
-     - ``+test=walker``, ``make model`` (``FORWARD_PROMOTIONS``)
-     - ``d6_forward_buffered_promotion`` (partition), which no run catches
-       yet, so the model covers the case alone
+     - ``+test=walker`` (the entry looked up in every cycle while restores
+       update the liveness at eight edges in and around a promotion's wait),
+       ``make model`` (``FORWARD_PROMOTIONS``)
+     - ``d6_forward_buffered_promotion`` (partition)
 
 
 Model checking

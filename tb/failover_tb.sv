@@ -1327,6 +1327,24 @@ module failover_tb;
     end
     stop_traffic();
     apb_read_retry(ID, value);
+
+    // A core reset alone after an odd number of requests since the last reset, the last of
+    // them a table write command. A request replayed after the reset would carry out that
+    // command again with the operands' reset values, and entry 0 would read as invalid.
+    $display("phase: core reset after a table write command at cycle %0d", cycle);
+    if (crossed_accesses % 2 == 0) begin
+      apb_read(ID, value);
+    end
+    table_write(5, make_entry(16'h6161, 16'h6262, 13, 14, 1, 1), 0, 0, 0);
+    wait_cycles(60);
+    model.settle_pending(0, cycle);
+    core_reset_pulse(20 * period_ns);
+    wait_core_ready();
+    apb_read_retry(ID, value);
+    lookup_list = '{0, 5};
+    start_traffic(LOOKUP_SPREAD, EVENTS_OFF);
+    wait_cycles(60);
+    stop_traffic();
   endtask
 
   // The ports are sampled at the falling edge, which gives what the next rising edge
@@ -1753,6 +1771,11 @@ module failover_tb;
     apb_write(RESTORE_SEGMENT, primary / BEAT_BITS);
     apb_write(RESTORE_MASK + 4 * ((primary % BEAT_BITS) / 32), 32'h1 << (primary % 32));
 
+    // Entry 0 is looked up in every open cycle from the link-down on, so that a lookup
+    // reaches P3 at each edge of the promotion's wait and reads the liveness after the restore.
+    lookup_list = '{0};
+    lookup_mode = LOOKUP_SPREAD;
+
     // the link-down holds its event open while the restore is posted, and a second event, cut
     // short by a framing error, lets the restore in at the chosen edge
     event_mode = EVENTS_SCHEDULED;
@@ -1778,8 +1801,6 @@ module failover_tb;
     wait_cycles(20);
 
     // with the primary up again, a stored promotion shows as the backup adjacency
-    lookup_list = '{0};
-    lookup_mode = LOOKUP_SPREAD;
     wait_cycles(12);
     lookup_mode = LOOKUP_OFF;
     wait_cycles(10);

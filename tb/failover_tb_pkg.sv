@@ -792,7 +792,7 @@ package failover_tb_pkg;
       model_shadow = model_live;
       model_epoch = (model_epoch + 1) % 16;
       add_version(model_live, from_edge, sure_edge, model_epoch, 0, now);
-      note_commit(from_edge + 1);
+      note_commit(now + 3);
     endfunction
 
     function void model_restore_cycle(input bit beat_accepted);
@@ -816,7 +816,8 @@ package failover_tb_pkg;
         if (restore_version >= 0) begin
           version_sure[slot_of(restore_version)] = now + 6;
         end else begin
-          insert_restore(now + 2, now + 6);
+          // taken by the core before this cycle, so it goes in here exactly, like a last beat
+          insert_restore(now + 3, now + 3);
         end
         restore_version = -1;
         restore_state = RESTORE_IDLE;
