@@ -1328,9 +1328,10 @@ module failover_tb;
     stop_traffic();
     apb_read_retry(ID, value);
 
-    // A core reset alone after an odd number of requests since the last reset, the last of
-    // them a table write command. A request replayed after the reset would carry out that
-    // command again with the operands' reset values, and entry 0 would read as invalid.
+    // A core reset alone after an odd number of requests since the last reset, which leaves
+    // the request toggle at 1, the last of them a table write command. If the APB half kept
+    // its toggle, the reset core half would carry out that command again with the operands'
+    // reset values, and entry 0 would read as invalid.
     $display("phase: core reset after a table write command at cycle %0d", cycle);
     if (crossed_accesses % 2 == 0) begin
       apb_read(ID, value);
