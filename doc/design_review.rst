@@ -229,8 +229,9 @@ Review of the detailed design
      - The top's analysis loads each partition at the partition's virus
        power, SRAMs included, and the specification's power section and the
        integration notes state it.
-     - Not covered yet. The partition's sign-off run at commit cc2effc
-       measured its virus power, but the top has not reached a sign-off run.
+     - The top's power and IR checks of runs T2 and T3, which count each
+       partition at the 20.2 mW of its own run (161.6 mW of the top's
+       166.9 mW in run T3)
      - None, the top's IR run
    * - D5
      - The walker had no rule for choosing the good copy when error-free
@@ -290,6 +291,63 @@ Two of their cases are checked by the models alone. An APB table write to the
 entry that a sweep is reading (``APB_DIRECT``) is run by no testbench run, and
 neither is a trim of a waiting restore by a beat of an event that later fails
 framing.
+
+
+
+Review of the first top sign-off
+================================
+
+The first whole sign-off of the top (run T2) and the mutant draws left three
+findings. Each is fixed at its cause, and the runs named give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 17 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - C1
+     - The top's static drop was 1.89% on VDD and 1.85% on VSS against its
+       1.5% share (run T2). The spine's cells were fed by one M7 pair 18 um
+       into the spine and by 16 um of M1 and M2 rail, and the partitions'
+       M6 pins, at 1.74%, were fed by M8 and M9 straps that covered a fifth
+       of the area for each rail and by one M7 strap of each rail every
+       10.8 um.
+     - serious
+     - M8 and M9 straps 1.92 um wide every 3 um, twice the conducting width,
+       a second M7 strap of each rail every 10.8 um over the partitions, and
+       a narrow pair 9 um into the spine with stacks to its rails. The
+       north block's rows beside the spine's mouth lost their stacks, which
+       had taken the horizontal tracks of the walker's wires.
+     - run T3 (IR check), ``make block-ir``
+     - None, a layout run
+   * - C2
+     - Two mutants survived every draw: one input of a first-level liveness
+       read stuck or inverted (both levels), and one comparator of the
+       SEC-DED decoder (partition).
+     - minor
+     - The run ``liveness_reads`` looks up every path ID as a primary and
+       as a backup, each live and dead, in every pipe. ``model_table``
+       injects a double error for each of the 126 syndromes that two bit
+       errors give, in every pipe.
+     - mutant check, 30 of 30 at both levels (*RTL freeze*, section Mutants
+       left alive)
+     - None, the mutant check
+   * - C3
+     - The core-reset side of the crossing's reset handshake rested on two
+       synchronizers settling on different edges, which no run showed. The
+       jitter bench built for it found an APB reset pulse between two
+       ``apb_clk`` edges replaying a write.
+     - serious
+     - The APB slave holds an answer that the reset gate hides until the
+       gate opens (commit 04bf14e).
+     - ``make crossing-jitter`` and ``make crossing-jitter-verilator``, 50
+       of 50 seeds each (section Crossing under synchronizer jitter)
+     - ``c3_hidden_answer_dropped`` (top, through ``make crossing-jitter``)
 
 
 Crossing under synchronizer jitter
