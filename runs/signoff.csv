@@ -19,16 +19,16 @@ failover_top,bench_cycles_per_beat,1
 failover_top,bench_event_latency_cycles,4
 failover_top,bench_lookup_latency_cycles,7
 failover_top,bench_lookups_per_cycle,7
-failover_top,cell_area_um2,6658.54
+failover_top,cell_area_um2,6602.39
 failover_top,core_area_um2,117007
 failover_top,die_area_um2,117007
 failover_top,excepted_endpoints,396
 failover_top,exceptions,20
-failover_top,hold_slack_ns,0.012845
+failover_top,hold_slack_ns,0.012876
 failover_top,max_delays_ns,10.941
 failover_top,period_ns,0.941
-failover_top,power_mw,167.178
-failover_top,setup_slack_ns,0.113424
-failover_top,synth_cells,31232
+failover_top,power_mw,166.864
+failover_top,setup_slack_ns,0.073827
+failover_top,synth_cells,31132
 failover_top,timed_endpoints,40567
-failover_top,wire_length_um,1.0379e+06
+failover_top,wire_length_um,1.0227e+06
