@@ -80,3 +80,23 @@ the partition's mutants reached 28 of 30 and 19 of 20.
      - 4 of 16,595 cells
    * - DRC violations
      - 0, with 30,374 markers in rules that stock blocks break too
+
+Run W3
+------
+
+Run W3 (commit 281265b) was made in a clean clone with an empty build
+folder, from the partition that ``make`` rebuilt there. The layout and the
+views equal those of run W2, so every figure above stands. The run adds the
+faults check, which plants the five review faults of the partition and
+catches each, and the rebuilt check of the committed views::
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  bench        10 of 10 items passed, 682 s
+   PASS  mutants      2 of 2 items passed, 1038 s
+   PASS  faults       5 of 5 items passed, 436 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS failover_pipe: 30 passed; not applicable: frozen, antenna, levels, record
+
+Mutants are now 30 of 30 and 19 of 20, since the runs ``liveness_reads`` and
+``model_table`` catch the two former survivors (*RTL freeze*, section Mutants
+left alive).

@@ -153,3 +153,36 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,659
      - *Whole sign-off of the top*
+   * - G1 to G5
+     - top
+     - 4a454cb and earlier
+     - place, route
+     - -81 to +76 (global route)
+     -
+     -
+     - 0 to 9 gcells
+     - 0 to 396
+     -
+     - *Whole sign-off of the top*, section Top grid for the IR share
+   * - W3
+     - partition
+     - 281265b
+     - whole sign-off, PASS
+     - +98.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,698
+     - *Whole sign-off of the partition*
+   * - T3
+     - top
+     - 281265b
+     - whole sign-off, PASS
+     - +73.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 6,602
+     - *Whole sign-off of the top*, section Run T3

@@ -79,6 +79,113 @@ carries the beat bus on M5 and the turns into the partitions on M4 and M6,
 so the grid has no M5 or M6 strap there; its cells are fed from one M7 pair
 and the M1 and M2 rails. The IR maps (``doc/images/failover_top_ir_vdd.png``
 and ``failover_top_ir_vss.png``) show the spine and the north block's edge
-as the only regions over the share. The fix is more M7 straps over the spine
-with via stacks down to its rails, placed between the beat bus's tracks; it
-has not been run.
+as the only regions over the share.
+
+Top grid for the IR share
+-------------------------
+
+Run T2 missed the top's 1.5% share by two causes that its IR map and
+report separate. The spine's cells sat up to 17 um of M1 and M2 rail from
+their only M7 pair, 18 um into the spine, and gave the worst point (1.89%).
+The partitions' M6 pins came next at 1.74%, and the drop there was mostly
+the spread from each bump through M8 and M9, whose straps covered a fifth of
+the area for each rail, and the step from M8 down to the partitions' pins
+through one M7 strap of each rail every 10.8 um.
+
+The grid variants were judged at placement with OpenROAD's static analysis
+of the placed top, the instance powers of run T2 and the bump points, in a
+scratch script that the repository does not keep. Routing was judged at
+global and detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - worst drop at placement, VDD and VSS
+     - route
+   * - grid of run T2
+     - 1.76%, 1.59% (partition pins)
+     - closed (run T2)
+   * - M8 and M9 1.92 um every 3 um, three narrow pairs in the spine
+     - 1.28%, 1.22%
+     - setup -81 ps at global route, from detours round the spine's stacks
+   * - the same, one narrow pair at 9 um
+     - 1.28%, 1.22%
+     - closed
+   * - with a second M7 strap of each rail over every partition
+     - 1.18%, 0.74%
+     - 267 shorts left at the corner of channel 1 and the spine
+   * - the same, the spine's channel corners held to 50% in placement
+     - 1.18%, 0.74%
+     - closed in the first detailed route call (commit 281265b)
+
+Three changes of the routing followed the grid. The narrow pair stops at
+the channels and the pin rows, where the spine's wires turn. The north
+block's rows beside the spine's mouth lost their rail stacks, whose pads had
+cost the walker's wires one track on nine gcells. The spine's channel
+corners are held to half density in global placement, which took the
+corner of channel 1 from 360 cells to 220. Hold is now also repaired on the
+final global routes, because a scan hop in the north block lost 34 ps of
+hold when the first hold buffers moved the clock routes.
+
+Run T3
+------
+
+Run T3 (commit 281265b) was made in a clean clone with an empty build
+folder, which ``make signoff`` filled from the committed files. Its two
+sign-off calls were then made by hand with ``--record``, the partition's
+(run W3, SIGNOFF PASS) first. The rebuilt top equals the layout that the
+changes were judged on, DEF for DEF::
+
+   signoff 1.6d: failover_top (block, asap7)
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  bench        11 of 11 items passed, 199 s
+   PASS  crossings    6 of 6 items passed, 338 s
+   PASS  power        4 of 4 items passed, 893 s
+   PASS  slack        42 of 42 items passed, 1120 s
+   PASS  ir           2 of 2 items passed, 1442 s
+   PASS  clocks       16 of 16 items passed, 1625 s
+   PASS  routing      6 of 6 items passed, 2369 s
+   PASS  mutants      2 of 2 items passed, 2430 s
+   PASS  drc          3 of 3 items passed, 3235 s
+   PASS  faults       11 of 11 items passed, 712 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS failover_top: 31 passed; not applicable: frozen, antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T2
+     - T3
+   * - setup slack, slow corner; hold slack, fast corner
+     - 113.4 ps; 12.8 ps
+     - 73.8 ps; 12.9 ps
+   * - flat timing over both levels (``scripts/flat_timing.py``), SS setup
+       and FF hold
+     - 83.0 ps; 4.6 ps
+     - 89.2 ps; 9.3 ps, a scan hop inside each partition from
+       ``p5_payload[34]`` to ``p4_payload[4]``
+   * - clock insertion and skew of the top's registers at SS
+     - 437 ps, 43 ps
+     - 454 ps, 41 ps
+   * - power on ``virus_workload`` at SS (estimate)
+     - 167.2 mW
+     - 166.9 mW, 161.6 mW of it in the eight partitions
+   * - static IR drop at SS, VDD and VSS
+     - 1.89% and 1.85%
+     - 1.18% at ``u_pipe6``'s pins and 1.18% at
+       ``clkbuf_3_0__f_clk_core`` (137.9, 55.6)
+   * - block at 1.2 times the virus power (``make block-ir``), VDD and VSS
+     - 2.83% and 2.41%
+     - 2.13% and 1.41%, against 3%
+   * - cells of the top, synthesized and placed
+     - 31,232 and 45,538
+     - 31,132 and 45,090; 143,732 over both levels
+   * - signal wire and vias
+     - 1.04 m, 700,092 vias
+     - 1.02 m, 694,013 vias, 0 DRC violations
+
+The worst setup path of run T3 runs from the input ``event_mask[52]``, within
+its port budget, to ``u_south.held_mask[52]``, 73.8 ps inside the period. The scan flush passes through
+all 38 chains of the routed netlist.
