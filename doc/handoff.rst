@@ -22,17 +22,16 @@ level. The current set comes from these runs:
      - commit
      - verdict
    * - ``failover_pipe``
-     - W2
-     - d72b9bf
-     - SIGNOFF PASS
+     - W3
+     - 281265b
+     - SIGNOFF PASS, 30 checks passed
    * - ``failover_top``
-     - T2
-     - fc6f275
-     - open on the top's own IR drop alone
-   * - ``failover_top``, final grid
-     - pending the final top run
-     - pending the final top run
-     - pending the final top run
+     - T3
+     - 281265b
+     - SIGNOFF PASS, 31 checks passed
+
+The project's own checks (flat timing, clock report, scan flush, block IR
+drop and the floorplan checks) pass on the same layouts.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
 the size and SHA-256 of every file. The hand-off fails when a sign-off run
@@ -125,7 +124,8 @@ Reports are copies from the level's sign-off run under
 The LEF and Liberty files lose the writer's first comment line. The
 partition's LEF and Liberty views are also committed in ``views/``, and the
 partition's sign-off compares them with each new build (its ``[[rebuilt]]``
-entries). The top's LEF joins them after the final top run.
+entries). The top's LEF is committed there as well and is compared in the
+same way by the top's sign-off. The top's Liberty views are not committed.
 
 
 Corners, modes and constraints
@@ -157,8 +157,8 @@ typical one), and takes power and IR drop at SS. ASAP7 has one set of
 extraction rules, so one SPEF serves every corner. Sign-off extracts the
 layout again with via resistances of its own. Its extraction, which it times
 with and which stays in ``parasitics/`` of its run folder, holds 28.5 pF of
-net capacitance in the partition and 193.8 pF in the top, against 30.9 pF and
-205.6 pF in the handed-off SPEF (runs W2 and T2), so the handed-off SPEF is
+net capacitance in the partition and 192.6 pF in the top, against 30.9 pF and
+204.9 pF in the handed-off SPEF (runs W3 and T3), so the handed-off SPEF is
 the heavier one.
 
 .. list-table::
@@ -197,8 +197,9 @@ Clocks
 
 Both clocks enter the top on its south edge under the spine. The top's tree
 balances the partitions' registers to its own. The figures below come from
-sign-off run T2 and from the flat timing of T2 with the partition of W2
-(``make clock-report-top``).
+the flat timing of T3 with the partition of W3 (``make clock-report-top``),
+which read the partition as W3 extracted it and the top with the handed-off
+SPEF, and from the sign-off runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -209,50 +210,52 @@ sign-off run T2 and from the flat timing of T2 with the partition of W2
      - FF
      - run
    * - ``clk_core`` insertion, mean at the top's registers
-     - 437 ps
-     - 331 ps
-     - 271 ps
-     - T2
+     - 454 ps
+     -
+     - 276 ps
+     - T3 with W3, flat
+   * - the same, as the top's sign-off measures it
+     - 466 ps
+     - 351 ps
+     - 286 ps
+     - T3
    * - ``clk_core`` skew over the top's registers
-     - 43 ps
+     - 41 ps
      -
-     - 30 ps
-     - T2
+     - 33 ps
+     - T3 with W3, flat
    * - ``clk_core`` mean at each partition's registers
-     - 413 to 422 ps
+     - 427 to 444 ps
      -
-     - 252 to 261 ps
-     - T2, flat
+     - 256 to 269 ps
+     - T3 with W3, flat
    * - partition's own insertion from its ``clk_core`` pin
      - 188 ps
-     - 139 ps
+     - 138 ps
      - 111 ps
-     - W2
+     - W3
    * - arrival at the partitions' ``clk_core`` pins (the two rows above)
-     - 226 to 235 ps, 9 ps apart
+     - 239 to 256 ps
      -
-     - 140 to 150 ps, 9 ps apart
-     - T2 and W2
+     - 145 to 157 ps
+     - T3 and W3
    * - skew inside a partition
      - 15 ps
      -
      - 14 ps
-     - W2
+     - W3
    * - ``apb_clk`` insertion, mean
-     - 202 ps
-     - 149 ps
-     - 118 ps
-     - T2
-   * - figures of the final top run
-     - pending the final top run
-     - pending the final top run
-     - pending the final top run
+     - 195 ps
      -
+     - 114 ps
+     - T3 with W3, flat
 
 A partition's port budgets leave 30 ps for the offset between its tree and
-the top's at its edge. In T2 each partition's edge registers were clocked
-2.7 to 24.5 ps before the top's registers across that edge. A chip that
-times the partitions flat must hold the same offset.
+the top's at its edge. In the flat timing each partition's edge registers
+were clocked 7.4 to 26.5 ps before the top's registers across that edge at
+SS, and 3.2 to 18.2 ps before them at FF. With the top as T3's sign-off
+extracted it, the largest offset was 28.6 ps at SS. A chip that times the
+partitions flat must hold the same offset.
 
 Boundary budgets
 ----------------
@@ -261,10 +264,11 @@ The top's port budgets, loads and drivers are those of *Failover engine
 integration notes*, section Port timing, and count from the mean arrival at
 the top's registers. Each partition port has 565 ps outside the partition in
 ``func`` and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
-views carry. Flat timing over both levels (``scripts/flat_timing.py``, T2
-with W2) gave +83.0 ps of setup at SS and +4.6 ps of hold at FF. The worst
-path across a partition edge had +155.3 ps of setup at SS and +27.8 ps of
-hold at FF.
+views carry. Flat timing over both levels (``scripts/flat_timing.py``, T3
+with W3) gave +89.2 ps of setup at SS and +9.3 ps of hold at FF. The worst
+hold is a scan hop inside each partition, from ``p5_payload[34]`` to the scan
+input of ``p4_payload[4]``. The worst path across a partition edge had a
+setup slack of +152.5 ps at SS and a hold slack of +31.9 ps at FF.
 
 Supply and bumps
 ----------------
@@ -281,9 +285,9 @@ the drop is judged, and 0.70 V nominal.
 The requirement allows a static drop of 3% on each rail at 1.2 times the
 power-virus power. The sign-off runs analyse each level at the virus power
 itself, the partition from its M6 pins and the top from the bumps, with each
-partition drawing the 20.2 mW of its own run. ``scripts/block_ir.py`` adds
-each partition's own drop to the top's drop at that partition's supply pins,
-and scales the sum by 1.2, since static drop is linear in the current.
+partition drawing the 20.2 mW of its own run (W3). ``scripts/block_ir.py``
+adds each partition's own drop to the top's drop at that partition's supply
+pins, and scales the sum by 1.2, since static drop is linear in the current.
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +299,35 @@ and scales the sum by 1.2, since static drop is linear in the current.
    * - partition's own drop, share 1.0%
      - 0.59% (3.72 mV)
      - 0.42% (2.66 mV)
-     - W2
+     - W3
    * - top's own drop, share 1.5%
-     - 1.89% (11.91 mV), missed
-     - 1.85% (11.63 mV), missed
-     - T2
+     - 1.18% (7.44 mV) at the supply pins of ``u_pipe6``
+     - 1.18% (7.41 mV) at ``clkbuf_3_0__f_clk_core``, (137.86, 55.62) um
+     - T3
    * - top's drop at the partitions' supply pins
-     - 10.15 to 11.12 mV
-     - 8.79 to 10.02 mV
-     - T2
+     - 6.52 to 7.44 mV
+     - 2.86 to 4.65 mV
+     - T3
    * - block, worst cell, at 1.2 times, limit 3%
-     - 2.83% (17.82 mV) at ``u_pipe4/clkbuf_0_clk_core``,
-       (134.57, 222.97) um
-     - 2.41% (15.21 mV) at ``u_pipe7/e2_mask[212]``, (162.94, 324.85) um
-     - T2 and W2
-   * - block, with the top's worst cell along each partition's outline in
-       place of its pins' drop
-     - 2.98%
-     - 2.72%
-     - T2 and W2
-   * - block at 1.2 times on the final grid
-     - pending the final top run
-     - pending the final top run
-     -
+     - 2.13% (13.40 mV) at ``u_pipe6/clkbuf_0_clk_core``,
+       (134.57, 313.78) um
+     - 1.41% (8.89 mV) at ``clkbuf_3_0__f_clk_core`` of the top,
+       (137.86, 55.62) um
+     - T3 and W3
+   * - block, with the top's worst cell within 5 um of each partition's
+       outline in place of its pins' drop, not judged
+     - 1.97%
+     - 1.92%
+     - T3 and W3
 
-The power is 20.2 mW a partition and 167.2 mW for the block on the virus
-workload at SS. Of each partition's power, 17.97 mW is in its four SRAMs,
-each with 2.99 mW from the SRAM model and 1.5 mW added as the requirement's
-estimate. These currents, 143.8 mW over the block, are estimates, and so are
-all the power and drop figures that rest on them. A chip-level IR analysis
-must load each ``failover_pipe`` instance with its 20.2 mW, because its
-abstract carries no current.
+The power is 20.2 mW a partition (W3) and 166.9 mW for the block (T3) on the
+virus workload at SS, 161.6 mW of it in the eight partitions. Of each
+partition's power, 17.97 mW is in its four SRAMs, each with 2.99 mW from the
+SRAM model and 1.5 mW added as the requirement's estimate. These currents,
+143.8 mW over the block, are estimates, and so are all the power and drop
+figures that rest on them. A chip-level IR analysis must load each
+``failover_pipe`` instance with its 20.2 mW, because its abstract carries no
+current.
 
 Scan
 ----
@@ -361,8 +363,9 @@ the output column of the chain file gives the polarity at ``scan_out``.
      - ``apb_clk``
      - 97
 
-These lengths are those of the T2 netlist and the partition of W2, 39,783
-flip-flops in all. The longest chain loads in about 17 us.
+These lengths are those of the scan flush of the T3 netlist with the
+partition of W3, 39,783 flip-flops in all, which passes on every chain. The
+longest chain loads in about 17 us.
 
 Resets
 ------
@@ -381,32 +384,43 @@ both resets inactive.
 Known weaknesses and open items
 ===============================
 
-* The top is not signed off. In T2 its own drop is 1.89% on VDD and 1.85% on
-  VSS against its 1.5% share, in the spine, where the beat bus keeps M5 and
-  M6 free of straps. A denser M7 grid over the spine is being built, and the
-  top's views, figures and committed LEF follow from that run.
 * Power and IR drop rest on the SRAM model and the 1.5 mW estimate of each
-  SRAM, most of the partition's power. The SRAM has a typical timing view
-  only, so paths through it are timed with a 10% derate and are estimates.
+  SRAM, 17.97 mW of each partition's 20.2 mW (W3) and 143.8 mW of the
+  block's 166.9 mW (T3). The activity comes from a simulation without cell
+  delays, so glitch power is not counted.
+* The SRAM has a typical timing view only, so paths through it are timed
+  with a 10% derate and are estimates.
 * The top's IR analysis joins each partition's supply pins in one terminal,
   so it gives a mean drop at the pins, and the partition's own analysis
   holds its pins ideal. The block figure adds the two. With the top's worst
-  cell along each outline in place of that mean, VDD reaches 2.98% of the 3%.
-* Hold at the fast corner is thin, with +4.6 ps flat across both levels (T2
-  with W2) and +9.3 ps inside the partition (W2).
-* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W2
-  and 240 of the top's 1,200 in T2. ASAP7 has no LVS deck, so LVS traced metal and
-  vias to the cells' pins only, and did not look inside the partitions at the
-  top.
+  cell within 5 um of each partition's outline in place of that mean, the
+  block reaches 1.97% on VDD and 1.92% on VSS at 1.2 times (T3 and W3), and
+  this figure is not judged. On VDD the mean at the pins of ``u_pipe6``
+  (7.44 mV) lies above the worst cell along its outline (6.61 mV), so the
+  outline does not bound the drop at a single pin, and the spread of drop
+  over one partition's pins is not measured.
+* Hold at the fast corner is thin, with +9.3 ps flat across both levels (T3
+  with W3), on a scan hop inside each partition, and the same +9.3 ps inside
+  the partition alone (W3). The clock offset at the partitions' edges takes
+  up to 28.6 ps of the 30 ps that their port budgets leave, with the top as
+  T3's sign-off extracted it.
+* The north block is 30.2 um tall against the plan's 25 um, because at 25 um
+  the wires from the walker and the master copy to the spine overflowed the
+  block's horizontal tracks (run P3). This departure awaits the plan's
+  review, as *Failover engine specification*, section Top, records.
+* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W3
+  and 240 of the top's 1,200 in T3. ASAP7 has no LVS deck, so LVS traced
+  metal and vias to the cells' pins only, and did not look inside the
+  partitions at the top.
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, and the
   scan outputs were not compared. The scan flush of every chain covers
   shift. The top's own equivalence run with the partition as a black box
   ended undecided, and sign-off's equivalence checks prove the top.
 * Mutants left alive, each with its reason, are listed in the run record
-  *RTL freeze*.
-* The block holds 143,832 cells against the plan's 192,000, with ``PATHS`` at
-  the end of its range, as the run record *First synthesis and the choice of
-  PATHS* explains.
+  *RTL freeze*. The survivors of W3 and T3 are among them.
+* The block holds 143,732 cells (T3) against the plan's 192,000, with
+  ``PATHS`` at the end of its range, as the run record *First synthesis and
+  the choice of PATHS* explains.
 
 
 Rebuilding and sign-off
@@ -438,7 +452,8 @@ and their versions are listed in ``tools/README.rst``.
      - the committed abstracts in ``views/``, from the hand-off
 
 Each stage and view runs again only when the content of one of its inputs
-changes. A level's sign-off reads the layouts under ``build/`` and the
-committed views, so after a rebuild the views in ``views/`` are copied with
-``make update-views-pipe`` (or ``-top``) and committed, or the rebuilt check
-fails.
+changes. A dry run (``make -n``) cannot tell whether a signature changes, so
+it lists every stage from synthesis on even where none would run. A level's
+sign-off reads the layouts under ``build/`` and the committed views, so after
+a rebuild the views in ``views/`` are copied with ``make update-views-pipe``
+(or ``-top``) and committed, or the rebuilt check fails.

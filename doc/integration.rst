@@ -5,16 +5,18 @@ Failover engine integration notes
 The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
-297.4 x 393.4 um under its own bump array, the outline of the routed top
-in the whole sign-off run T2 (commit fc6f275). The
-partition's views are delivered as well, for flat timing and for the IR
-analysis. Ports, protocols and registers are given in *Failover engine
-interface*, and the design in *Failover engine specification*.
+297.4 x 393.4 um under its own bump array, the outline of the routed top in
+the whole sign-off run T3 (commit 281265b). The partition's views are
+delivered as well, for flat timing and for the IR analysis. Ports, protocols
+and registers are given in *Failover engine interface*, the design in
+*Failover engine specification*, and every delivered file in *Failover
+engine hand-off*.
 
-The block is not signed off yet. The partition has been routed, and its
-sign-off run at commit cc2effc gave the figures below. The top has been
-placed, and no routed run of it is on record yet, so its figures below are
-marked as not measured yet.
+Both levels are signed off. The whole sign-off runs W3 of the partition and
+T3 of the top, both at commit 281265b, end in SIGNOFF PASS, and the
+project's own checks (flat timing across both levels, scan flush, block IR
+drop, floorplan checks) pass on the same layouts. The figures below come
+from those runs.
 
 
 Clocks and resets
@@ -88,10 +90,15 @@ every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
      - func
      - 4.0 ns
      - 4.0 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` bits 0 to
+       36
      - func
-     - 0
-     - 0
+     - 94 ps
+     - 94 ps
+   * - ``scan_in`` and ``scan_out`` bit 37
+     - func
+     - 1.0 ns
+     - 1.0 ns
    * - all ports
      - shift
      - 4.0 ns
@@ -99,10 +106,14 @@ every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
 
 The lookup budgets assume the parser beside the west edge, and the event
 budgets the fault monitor across the die. Scan data do not move in ``func``
-mode, so the scan ports get no outside budget there and their paths are held
-to one cycle, and their budgets are those of ``shift``. ``rst_core_n`` and
-``apb_rst_n`` are asynchronous. ``lookup_ready`` and ``event_ready`` also fall
-combinationally when ``rst_core_n`` is asserted.
+mode, and their budgets are those of ``shift``. In ``func`` the scan ports
+keep a tenth of their clock's period outside the block, so that every path
+through them stays timed within one cycle while their wires cross the die from
+the south edge. Bit 37 of the scan buses belongs to the chain clocked by
+``apb_clk``. ``rst_core_n`` and ``apb_rst_n`` are asynchronous, and each is
+bounded to one period of its own clock from its port to the reset
+synchronizers and ready gates, with no hold check. ``lookup_ready`` and
+``event_ready`` also fall combinationally when ``rst_core_n`` is asserted.
 
 Results cannot be held back. The receiver takes one result for each pipe in
 any cycle. ``event_ready`` is high whenever the core is out of reset, so the
@@ -156,7 +167,8 @@ The block is fed by a bump array at 48 um pitch over its whole area, with VDD
 and VSS alternating, laid out in *Failover engine specification*, section
 Power. The chip's bump map must match these positions, because the IR
 analysis feeds each bump as its own source points on the M9 straps under it.
-``make bump-sources-top`` writes those points from the top's floorplan.
+``make bump-sources-top`` writes those points from the top's floorplan, and
+``failover_top.bumps.csv`` in the hand-off gives every bump's rail and centre.
 
 The static drop on each rail is at most 3% at 1.2 times the power-virus
 power, measured from the bumps and shared between the partition and the top
@@ -183,24 +195,27 @@ flip-flops and the SRAMs of each partition.
    :header-rows: 1
 
    * - figure
-     - ``failover_pipe``
-     - ``failover_top``
-   * - power on the virus workload
-     - 20.5 mW, of which 18.0 mW in the four SRAMs (estimate)
-     - not measured yet
-   * - static drop on VDD at that power
-     - 0.60% against the partition's 1.0% share (estimate)
-     - not measured yet
-   * - static drop on VSS at that power
-     - 0.43% against the partition's 1.0% share (estimate)
-     - not measured yet
+     - ``failover_pipe`` (W3)
+     - ``failover_top`` (T3)
+   * - power on the virus workload at SS
+     - 20.2 mW, of which 17.97 mW in the four SRAMs
+     - 166.9 mW, of which 161.6 mW in the eight partitions
+   * - own static drop on VDD at that power
+     - 0.59% (3.72 mV) against the partition's 1.0% share
+     - 1.18% (7.44 mV) against the top's 1.5% share
+   * - own static drop on VSS at that power
+     - 0.42% (2.66 mV) against the partition's 1.0% share
+     - 1.18% (7.41 mV) against the top's 1.5% share
+   * - drop of the whole block at 1.2 times that power, against 3%
+     -
+     - 2.13% on VDD and 1.41% on VSS, with each partition's own drop added
+       (W3 and T3)
 
-The partition's figures come from its sign-off run on the routed layout at
-commit cc2effc, at the typical corner. They are estimates, because the SRAM
-power, most of the total, rests on the SRAM model and the 1.5 mW estimate for
-each macro. The sign-off configurations now take power and drop at the slow
-corner, where the targets stand, so the next runs will replace these figures.
-The eight partitions alone draw about 164 mW on this workload (estimate).
+The figures come from the whole sign-off runs W3 and T3 at the slow corner
+(SS, 0.63 V, 100 C), and the whole block's drop from ``make block-ir`` on
+both runs. All of them are estimates, because the SRAM power, most of the
+total, rests on the SRAM model and the 1.5 mW estimate for each macro. The
+top's own logic draws the remaining 5.3 mW.
 
 
 Views
@@ -208,55 +223,63 @@ Views
 
 Each level is built under ``build/`` from a clean checkout by make, with the
 rules and targets given in *Tools*, sections Build layout and Make targets.
-The partition's hand-off views are
-built by ``make final-pipe`` and ``make views-pipe``, each running the stages
-before it where needed. The top's flow has make targets through placement
-only (``synth-top``, ``floorplan-top``, ``place-top``), so none of its
-hand-off views is built yet.
+Every target runs the stages before it where needed. The top's stages read
+the partition's LEF and Liberty views, so the partition is built first.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - ``failover_pipe``
-     - make target
      - ``failover_top``
+     - make target
    * - GDS
      - ``build/pipe/final.gds``
-     - ``final-pipe``
-     - not built yet
+     - ``build/top/final.gds``, with the partition's GDS as one cell placed
+       eight times
+     - ``final-pipe``, ``final-top``
    * - LEF
      - ``build/pipe/views/failover_pipe.lef``
-     - ``views-pipe``
-     - not built yet
+     - ``build/top/views/failover_top.lef``
+     - ``views-pipe``, ``views-top``
    * - Liberty
      - ``build/pipe/views/failover_pipe_slow.lib``, ``_typical.lib``,
        ``_fast.lib``
-     - ``views-pipe``
-     - not built yet
+     - ``build/top/views/failover_top_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - ``views-pipe``, ``views-top``
    * - netlist
      - ``build/pipe/final.v``
-     - ``final-pipe``
-     - ``build/top/synth.v`` after synthesis only, with the partitions as
-       black boxes
+     - ``build/top/final.v``, with the partitions as instances of
+       ``failover_pipe``
+     - ``final-pipe``, ``final-top``
    * - SPEF
      - ``build/pipe/final.spef``
-     - ``final-pipe``
-     - not built yet
+     - ``build/top/final.spef``
+     - ``final-pipe``, ``final-top``
    * - SDC
-     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``, and
-       ``build/pipe/final.sdc`` as written by the layout
-     - ``final-pipe`` for the written one
+     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``
      - ``constraints/failover_top.func.sdc``, ``.shift.sdc``
+     - none, committed
+
+``make handoff-views`` gathers these views of both levels under
+``build/handoff/failover_pipe/`` and ``build/handoff/failover_top/``, named
+after the level, together with a netlist without fill, decap and tap cells,
+the scan chain files, the pin map and the top's bump map. ``make handoff``
+adds the reports of both sign-off runs, the constraints of each mode and
+corner as sign-off resolved them, the whole block's IR analysis and a
+manifest of every file with its hash. The LEF views and the partition's
+Liberty views are also committed in ``views/``, and each level's sign-off
+compares them with a fresh build.
 
 The slow, typical and fast views are those of the SS, TT and FF corners.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. Each
 Liberty view is written in a session with its corner alone loaded, from the
 functional constraints without their driving cells, so that the fast view
-keeps the fast clock-to-output. The partition's views carry its own port
-budgets, which are derived in *Failover engine specification*, section Timing
-budgets. The top's stages read the partition's LEF and Liberty views, so the
-partition is built first.
+keeps the fast clock-to-output. The top's views are written with the
+partition's views loaded. The partition's views carry its own port budgets,
+which are derived in *Failover engine specification*, section Timing
+budgets.
 
 
 Scan
@@ -271,25 +294,29 @@ domain, so no lockup latch is needed.
    * - ``scan_in`` and ``scan_out`` bit
      - chain
      - length
-   * - 4\ *p* + *c*, *p* = 0 to 7, *c* = 0 to 3
+   * - 4\ *p* + *c*, *p* = 0 to 7, *c* = 0 to 2
      - chain *c* of ``u_pipe``\ *p*
-     - 980 or 981 flip-flops
+     - 980 flip-flops
+   * - 4\ *p* + 3, *p* = 0 to 7
+     - chain 3 of ``u_pipe``\ *p*
+     - 981 flip-flops
    * - 32 to 36
      - top chains in ``clk_core``
-     - about 1,650 flip-flops
+     - 1,663 or 1,664 flip-flops
    * - 37
      - top chain in ``apb_clk``
-     - 95 flip-flops
+     - 97 flip-flops
 
-The partition's chain lengths are those of its routed run at commit cc2effc,
-and the top's those of the placement run P3. Both clocks shift at 10 ns
-(100 MHz) with ``scan_mode`` and ``scan_en`` at 1. The longest chain then
-loads in about 17 us. Chains are stitched in the layout and exist only in the
-routed netlist. The scan flip-flop has an inverting output only, so the
-shifted data inverts at each flip-flop, and the pattern generator must read
-the stitched netlist. Clock gates pass the clock in shift through their test
-enable (``scan_en``), and ``scan_mode`` holds the internal resets inactive.
-The flip-flops of the asynchronous reset synchronizers are on no chain.
+The lengths are those of the scan flush of the routed top of run T3 with the
+partition of run W3, 39,783 flip-flops in all, and every chain passes the
+flush. Both clocks shift at 10 ns (100 MHz) with ``scan_mode`` and
+``scan_en`` at 1. The longest chain then loads in about 17 us. Chains are
+stitched in the layout and exist only in the routed netlist. The scan
+flip-flop has an inverting output only, so the shifted data inverts at each
+flip-flop, and the pattern generator must read the stitched netlist. Clock
+gates pass the clock in shift through their test enable (``scan_en``), and
+``scan_mode`` holds the internal resets inactive. The flip-flops of the
+asynchronous reset synchronizers are on no chain.
 
 
 Known limitations
@@ -315,5 +342,12 @@ Known limitations
 * Counters saturate at 0xFFFF.
 * ``PATHS`` is fixed at 1536 for the hardened build. A path ID at or above it
   reads as dead.
-* The top's power, IR drop and timing are not measured yet, and the
-  partition's power and IR figures are estimates.
+* Power and IR drop figures are estimates, because they rest on the SRAM
+  model and the 1.5 mW estimate for each SRAM. The SRAM has a typical timing
+  view only, so paths through it are timed with a 10% derate.
+* Hold at the fast corner has +9.3 ps flat across both levels (T3 with W3),
+  and the clock offset at the partitions' edges takes up to 28.6 ps of the
+  30 ps that their port budgets leave (*Failover engine hand-off*,
+  section Clocks).
+* The open points of the implementation are listed in *Failover engine
+  hand-off*, section Known weaknesses and open items.
