@@ -17,11 +17,10 @@ $(PIPE_BUILD)/synth.v: $(PIPE_BUILD)/hash/synth.sig
 	$(GATESYN) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]' $(@D)/logs/synth.log || true
 
-# The top sees the partition as a black box, timed by its slow view once the
-# partition has one.
+# The top sees the partition as a black box, timed by its slow view.
 PIPE_SLOW_VIEW := $(PIPE_BUILD)/views/failover_pipe_slow.lib
 
-$(TOP_BUILD)/hash/synth.sig: tools/synth.tcl constraints/failover_top.func.sdc $(TOP_RTL) $(wildcard $(PIPE_SLOW_VIEW)) FORCE
+$(TOP_BUILD)/hash/synth.sig: tools/synth.tcl constraints/failover_top.func.sdc $(TOP_RTL) $(PIPE_SLOW_VIEW) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/synth.sig: SIGNATURE_EXTRA = $(GATESYN_VERSION) $(TOP_RTL)
 

@@ -5,20 +5,22 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -1)
 PIPE_VIEWS := $(PIPE_BUILD)/views
 TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/regions.tcl $(wildcard tools/hooks/top_*.tcl)
 
-# The partition enters as its abstract: the LEF, and a Liberty view for each
-# corner that exists yet.
+# The partition enters as its abstract: the LEF and a Liberty view for each
+# corner. They are named in full, so that make builds them first and the
+# stages' signatures read the same from an empty build folder on.
 TOP_ENV = LEVEL=top DESIGN=failover_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
 	SDC=constraints/failover_top.func.sdc \
 	BLOCK_LEFS=$(PIPE_VIEWS)/failover_pipe.lef \
-	BLOCK_LIBS_SLOW="$(wildcard $(PIPE_VIEWS)/failover_pipe_slow.lib)" \
-	BLOCK_LIBS_FAST="$(wildcard $(PIPE_VIEWS)/failover_pipe_fast.lib)" \
-	BLOCK_LIBS_TYPICAL="$(wildcard $(PIPE_VIEWS)/failover_pipe_typical.lib)" \
+	BLOCK_LIBS_SLOW=$(PIPE_VIEWS)/failover_pipe_slow.lib \
+	BLOCK_LIBS_FAST=$(PIPE_VIEWS)/failover_pipe_fast.lib \
+	BLOCK_LIBS_TYPICAL=$(PIPE_VIEWS)/failover_pipe_typical.lib \
 	BLOCK_GDS=$(PIPE_BUILD)/final.gds \
 	PRE_GLOBAL_PLACE_TCL=tools/hooks/top_pre_place.tcl \
 	POST_DETAIL_ROUTE_TCL=tools/hooks/top_post_route.tcl \
 	DETAILED_ROUTE_ARGS="-droute_time_limit 1200"
 
-TOP_VIEW_FILES = $(PIPE_VIEWS)/failover_pipe.lef $(wildcard $(PIPE_VIEWS)/failover_pipe_*.lib)
+TOP_VIEW_FILES = $(PIPE_VIEWS)/failover_pipe.lef $(PIPE_VIEWS)/failover_pipe_fast.lib \
+	$(PIPE_VIEWS)/failover_pipe_slow.lib $(PIPE_VIEWS)/failover_pipe_typical.lib
 
 define top-stage
 @mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
