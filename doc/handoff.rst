@@ -264,11 +264,12 @@ The top's port budgets, loads and drivers are those of *Failover engine
 integration notes*, section Port timing, and count from the mean arrival at
 the top's registers. Each partition port has 565 ps outside the partition in
 ``func`` and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
-views carry. Flat timing over both levels (``scripts/flat_timing.py``, T3
-with W3) gave +89.2 ps of setup at SS and +9.3 ps of hold at FF. The worst
-hold is a scan hop inside each partition, from ``p5_payload[34]`` to the scan
-input of ``p4_payload[4]``. The worst path across a partition edge had a
-setup slack of +152.5 ps at SS and a hold slack of +31.9 ps at FF.
+views carry. Flat timing over both levels (``scripts/flat_timing.py`` on
+the extractions of runs T3 and W3) gave +88.3 ps of setup at SS and +9.3 ps
+of hold at FF. The worst hold is a scan hop inside each partition, from
+``p5_payload[34]`` to the scan input of ``p4_payload[4]``. The worst path
+across a partition edge had a setup slack of +148.3 ps at SS and a hold
+slack of +29.5 ps at FF.
 
 Supply and bumps
 ----------------

@@ -164,7 +164,7 @@ changes were judged on, DEF for DEF::
    * - flat timing over both levels (``scripts/flat_timing.py``), SS setup
        and FF hold
      - 83.0 ps; 4.6 ps
-     - 89.2 ps; 9.3 ps, a scan hop inside each partition from
+     - 88.3 ps; 9.3 ps on the extraction of run T3, a scan hop inside each partition from
        ``p5_payload[34]`` to ``p4_payload[4]``
    * - clock insertion and skew of the top's registers at SS
      - 437 ps, 43 ps

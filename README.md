@@ -25,7 +25,7 @@ the own checks ran on the same layouts.
 |---|---|---|---|
 | clock `clk_core` at SS, 0.63 V, 100 C | 941 ps, uncertainty 28 ps setup and 8 ps hold, 5% derates | met at both levels | W3, T3 |
 | partition setup / hold slack | at least 0 at every corner and mode | +98.0 ps (SS) / +9.3 ps (FF) | W3 |
-| top setup / hold slack | at least 0 at every corner and mode | +73.8 ps (SS) / +12.9 ps (FF); flat across both levels +89.2 / +9.3 ps | T3, `scripts/flat_timing.py` |
+| top setup / hold slack | at least 0 at every corner and mode | +73.8 ps (SS) / +12.9 ps (FF); flat across both levels +88.3 / +9.3 ps (on the extraction of run T3) | T3, `scripts/flat_timing.py` |
 | partition sign-off | SIGNOFF PASS | PASS, 30 checks | W3 |
 | top sign-off | SIGNOFF PASS | PASS, 31 checks | T3 |
 | lookups per cycle, all pipes | at least 7.0 | 7.000 | bench `virus_workload` |
