@@ -53,7 +53,8 @@ function-top:
 early-pipe: $(PIPE_BUILD)/place.def
 	$(SIGNOFF) run signoff/failover_pipe.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_early
 
-early-top: $(TOP_BUILD)/synth.v
+# The top's early run reads the partition's Liberty view of every corner.
+early-top: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/failover_top.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_early
 
 model-selftest: model-check reset-x-check reset-x-self-test
