@@ -186,3 +186,25 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,602
      - *Whole sign-off of the top*, section Run T3
+   * - R1
+     - partition
+     - 1376f15
+     - release run, PASS
+     - +98.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,698
+     - *Release 1.0*
+   * - R2
+     - top
+     - 1376f15
+     - release run, PASS
+     - +73.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 6,602
+     - *Release 1.0*

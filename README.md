@@ -13,7 +13,8 @@ placed copies of the partition `failover_pipe` under the top `failover_top`.
 
 Both levels are signed off: the whole sign-off runs W3 of `failover_pipe`
 and T3 of `failover_top`, on commit 281265b from a clean checkout and an
-empty build folder, end in SIGNOFF PASS. See [Status](#status).
+empty build folder, end in SIGNOFF PASS, and so do the release runs of
+release 1.0. See [Status](#status).
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ the own checks ran on the same layouts.
 | clock `clk_core` at SS, 0.63 V, 100 C | 941 ps, uncertainty 28 ps setup and 8 ps hold, 5% derates | met at both levels | W3, T3 |
 | partition setup / hold slack | at least 0 at every corner and mode | +98.0 ps (SS) / +9.3 ps (FF) | W3 |
 | top setup / hold slack | at least 0 at every corner and mode | +73.8 ps (SS) / +12.9 ps (FF); flat across both levels +88.3 / +9.3 ps (on the extraction of run T3) | T3, `scripts/flat_timing.py` |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | W3 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks | T3 |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks; release bars 31 checks | W3, R1 |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks; release bars 32 checks | T3, R2 |
 | lookups per cycle, all pipes | at least 7.0 | 7.000 | bench `virus_workload` |
 | cycles per event beat | at most 1.0 | 1.000 | bench `virus_workload` |
 | lookup latency | at most 10 cycles | 7 | bench `virus_workload` |
@@ -52,7 +53,12 @@ Both levels are signed off. The whole sign-off of the partition (run W3)
 and of the top (run T3), both on commit 281265b, end in SIGNOFF PASS, and
 `signoff/pending` is empty. The runs were made in a clean clone with an
 empty build folder, which `make` filled from the committed files; the
-rebuilt layouts equal those that the changes were judged on. @RELEASE@
+rebuilt layouts equal those that the changes were judged on.
+
+Release 1.0 is commit 1376f15: its release runs R1 (partition, 31 passed)
+and R2 (top, 32 passed) apply the release bars and end in SIGNOFF PASS
+(`runs/release_1_0.rst`). The hand-off views are built by `make handoff`
+and described in `doc/handoff.rst`.
 
 The top's IR drop, which run T2 missed at 1.89%, is now 1.18% on both
 rails against the 1.5% share (T3), and the block reaches 2.13% on VDD at
