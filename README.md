@@ -62,9 +62,10 @@ and described in `doc/handoff.rst`.
 
 The top's IR drop, which run T2 missed at 1.89%, is now 1.18% on both
 rails against the 1.5% share (T3), and the block reaches 2.13% on VDD at
-1.2 times the virus power against the 3% of the requirement. The top's M8 and M9 straps are 1.92 um every 3 um, a second M7
-strap of each rail stands over every partition, and a narrow pair feeds the
-spine (`runs/top_signoff.rst`). The review's findings of the closure (C1 to
+1.2 times the virus power against the 3% of the requirement. The top's M8
+and M9 straps are 1.92 um every 3 um, a second M7 strap of each rail stands
+over every partition, and a narrow pair feeds the spine
+(`runs/top_signoff.rst`). The review's findings of the closure (C1 to
 C3) are in `doc/design_review.rst`: the IR drop, two mutants that a longer
 run now catches, and an APB reset pulse between two edges that replayed a
 write, found by the crossing's synchronizer-jitter bench and fixed in the
@@ -92,6 +93,12 @@ Open and weak points:
   crossing paths meet their one-period bound, which timing sign-off checks.
 - The bench catches the D6 fault at two of the eight restore offsets only.
 - DRC is sampled by the sign-off command over 36 windows per draw.
+- `scripts/flat_timing.py` takes sign-off's extraction over the flow's by
+  file date. On a tree whose top was laid out again it fell back to the
+  flow's, so the flat figures above were taken on run T3's extraction
+  directly.
+- The partitions' edge registers are clocked up to 28.6 ps before the top's
+  across their edges, against the 30 ps that the port budgets leave.
 - The handed-off SPEF is the flow's; sign-off's own extraction has 6 to 8%
   less capacitance (`doc/handoff.rst`).
 
