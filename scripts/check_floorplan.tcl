@@ -1,5 +1,6 @@
 # Run by check_floorplan.py, which passes the level, the DEF and the mode in
-# CHECK_LEVEL, CHECK_DEF and CHECK_DAMAGE.
+# CHECK_LEVEL, CHECK_DEF and CHECK_DAMAGE, and the spare flip-flops in the
+# file CHECK_SPARES.
 set level $::env(CHECK_LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -36,6 +37,18 @@ foreach {name value} [list \
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
+
+# Spare flip-flops, as instance and master, are taken out of the scan check
+# by their exact names and nothing else.
+set spare_flops {}
+if {[info exists ::env(CHECK_SPARES)]} {
+    set stream [open $::env(CHECK_SPARES)]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line] name master
+        dict set spare_flops $name $master
+    }
+    close $stream
+}
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
@@ -98,6 +111,7 @@ proc damage {} {
         }
     }
     foreach inst [$::block getInsts] {
+        if {[dict exists $::spare_flops [$inst getName]]} continue
         set si [$inst findITerm SI]
         if {$si ne "NULL" && [$si getNet] ne "NULL"} {
             $si disconnect
@@ -354,12 +368,25 @@ proc repeater_input {inst} {
     return [expr {[llength $inputs] == 1 && $outputs == 1 && [regexp {^((CK)?(BUF|INV)|HB)} [[$inst getMaster] getName]] ? [lindex $inputs 0] : "NULL"}]
 }
 
+set spare_problems {}
+dict for {name master} $spare_flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend spare_problems "the spare list names $name, which the layout lacks"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        lappend spare_problems "spare $name is [[$inst getMaster] getName] in the layout and $master in the list"
+    }
+}
+
 set plain {}
 set unscanned 0
+set spares_out 0
 set scan_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[dict exists $spare_flops [$inst getName]]} {
+        incr spares_out
+    } elseif {[string match SDF* $master]} {
         dict set scan_cells [$inst getName] 0
     } elseif {[string match DFF* $master]} {
         set allowed 0
@@ -409,7 +436,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             if {$first eq ""} {
                 set first [$inst getName]
             }
-            dict incr scan_cells [$inst getName]
+            if {[dict exists $spare_flops [$inst getName]]} {
+                lappend spare_problems "spare [$inst getName] lies on chain $chain"
+            } else {
+                dict incr scan_cells [$inst getName]
+            }
             incr length
             set net [[$inst findITerm SI] getNet]
         } else {
@@ -439,10 +470,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     lappend lengths $length
 }
-set outside [llength [lmap {name uses} $scan_cells { if {$uses != 1} { set name } else continue }]]
+set strays [lmap {name uses} $scan_cells { if {$uses != 1} { set name } else continue }]
+set outside [llength $strays]
 set longest [tcl::mathfunc::max 0 {*}$lengths]
+set chain_problems [concat $spare_problems $chain_problems]
 check scan_chains [expr {[llength $chain_problems] == 0 && $outside == 0 && [llength $plain] == 0}] \
-    "[llength $lengths] chains of [join $lengths {, }] own flip-flops (longest $longest, limit $scan_chain_limit), $outside scan flip-flops outside exactly one chain, [llength $plain] plain flip-flops[expr {[llength $plain] ? " (first [lindex $plain 0])" : ""}][expr {$unscanned ? " besides $unscanned unscanned by design" : ""}][expr {[llength $chain_problems] ? ", [lindex $chain_problems 0]" : ""}]"
+    "[llength $lengths] chains of [join $lengths {, }] own flip-flops (longest $longest, limit $scan_chain_limit), $outside scan flip-flops outside exactly one chain[expr {$outside ? " (first [lindex $strays 0])" : ""}], [llength $plain] plain flip-flops[expr {[llength $plain] ? " (first [lindex $plain 0])" : ""}][expr {$unscanned ? " besides $unscanned unscanned by design" : ""}][expr {[dict size $spare_flops] ? ", $spares_out spare flip-flops taken out by the list" : ""}][expr {[llength $chain_problems] ? ", [lindex $chain_problems 0]" : ""}]"
 
 puts "checks failed: $failures"
 if {$failures} {

@@ -11,6 +11,7 @@ from pathlib import Path
 import flat_timing
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+INSTANCE = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 CUT_CLOCKS = 20
 
 
@@ -63,16 +64,35 @@ def table(corner, found, top, blocks):
     return lines
 
 
+def spare_lists_changed(run):
+    changed = []
+    for name, record in run.get("spares", {}).items():
+        try:
+            same = flat_timing.content_hash(record["file"]) == record["sha256"]
+        except OSError:
+            same = False
+        if not same:
+            changed.append(f"the spare list {record['file']} of {name} changed after the flat timing; run it again")
+    return changed
+
+
 def judge(run, folder, offset_ps, quiet=False):
     top, blocks = run["top"], run["blocks"]
     lines = [f"{'corner':6} {'clock':10} {'registers':16} {'count':>7} {'min':>8} {'mean':>8} {'max':>8} {'skew':>8}"]
     offsets = {}
-    faults = []
+    faults = [f"fail: {change}" for change in spare_lists_changed(run)]
+    spares = {}
     for corner in run["corners"]:
         path = Path(folder) / corner / "clock_arrivals.tsv"
         if not path.exists():
             faults.append(f"fail {corner}: {path} is missing; run the flat timing first")
             continue
+        if run.get("spares"):
+            spare_path = Path(folder) / corner / "spare_arrivals.tsv"
+            if not spare_path.exists():
+                faults.append(f"fail {corner}: {spare_path} is missing; run the flat timing first")
+                continue
+            spares[corner] = len(read_arrivals(spare_path))
         found, unclocked = groups(read_arrivals(path), top, blocks)
         lines += table(corner, found, top, blocks)
         if unclocked:
@@ -91,6 +111,8 @@ def judge(run, folder, offset_ps, quiet=False):
     if not quiet:
         print(f"clock arrival at the registers of {top}, in ps, midway between early and late")
         print("\n".join(lines))
+        for corner, count in spares.items():
+            print(f"{corner}: {count} spare flip-flops taken out by the spare lists ({flat_timing.spare_counts(run)})")
         if offsets:
             print(f"mean arrival at each partition's edge registers less the mean at the top's registers across the edge (ps)")
             print(f"{'clock':10} {'partition':10}" + "".join(f"{corner:>8}" for corner in run["corners"]))
@@ -101,14 +123,17 @@ def judge(run, folder, offset_ps, quiet=False):
     return not faults
 
 
-def cut_clocks(netlist, target, count):
-    # the clock pins of the first few registers left open
-    cut = 0
+def cut_clocks(netlist, target, count, spares):
+    # the clock pins of the first few registers left open, spares aside
+    cut = []
+    instance = ""
     with open(netlist) as source, open(target, "w") as out:
         for line in source:
-            if cut < count and ".CLK(" in line:
+            if match := INSTANCE.match(line):
+                instance = match.group(1).lstrip("\\")
+            if len(cut) < count and ".CLK(" in line and instance not in spares:
                 line = re.sub(r"\.CLK\([^)]*\)", ".CLK()", line)
-                cut += 1
+                cut.append(instance)
             out.write(line)
     return cut
 
@@ -117,22 +142,42 @@ def self_test(run, folder, offset_ps):
     corner = run["corners"][0]
     owner = run["block"] if run["blocks"] else run["top"]
     sources = run["sources"]
+    prefixes = [f"{block}/" for block in run["blocks"]] if owner != run["top"] else [""]
+
+    # One spare flip-flop is also left off the lists, and must then fail
+    # like the registers whose clocks were cut.
+    spare_flops = dict(run.get("spare_flops", {}))
+    unlisted = min(spare_flops, default=None)
+    spare_flops.pop(unlisted, None)
+    owner_spares = run.get("spares", {}).get(owner, {}).get("flops", {})
     with tempfile.TemporaryDirectory() as scratch:
         damaged = Path(scratch) / "damaged.v"
-        cut = cut_clocks(sources[owner]["netlist"], damaged, CUT_CLOCKS)
+        cut = cut_clocks(sources[owner]["netlist"], damaged, CUT_CLOCKS, owner_spares)
         netlists = [str(damaged) if name == owner else source["netlist"] for name, source in sources.items()
                     if name != run["top"]]
         netlists.append(str(damaged) if owner == run["top"] else sources[run["top"]]["netlist"])
-        print(f"self-test: {cut} clock pins of {owner} left open, timed at {corner}")
+        print(f"self-test: {len(cut)} clock pins of {owner} left open"
+              + (f" and {unlisted} left off the spare lists" if unlisted else "") + f", timed at {corner}")
         figures, seconds = flat_timing.session(run, corner, Path(folder) / "clock_self_test" / corner,
-                                              netlists=netlists)
+                                              netlists=netlists, spare_flops=spare_flops)
     if figures is None:
         print("self-test: the damaged session did not finish")
         return False
-    if judge({**run, "corners": [corner]}, Path(folder) / "clock_self_test", offset_ps, quiet=True):
+    damaged_run = {**run, "corners": [corner], "spares": {}}
+    if judge(damaged_run, Path(folder) / "clock_self_test", offset_ps, quiet=True):
         print("self-test: the damaged copy passed, but it should fail")
         return False
-    print("self-test: the damaged copy failed as it should")
+    rows = read_arrivals(Path(folder) / "clock_self_test" / corner / "clock_arrivals.tsv")
+    _, unclocked = groups(rows, run["top"], run["blocks"])
+    unclocked = {pin.rsplit("/", 1)[0] for pin in unclocked}
+    if not {prefix + name for prefix in prefixes for name in cut} & unclocked:
+        print("self-test: no register whose clock pin was cut is without a clock")
+        return False
+    if unlisted and unlisted not in unclocked:
+        print(f"self-test: {unlisted}, left off the spare lists, is not among the registers without a clock")
+        return False
+    print("self-test: the damaged copy failed as it should"
+          + (f", with {unlisted} among the registers without a clock" if unlisted else ""))
     return True
 
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Time both levels flat at the slow and fast corners, and fail on negative slack."""
 import argparse
+import csv
+import hashlib
 import json
 import os
 import re
@@ -11,28 +13,82 @@ import tempfile
 import time
 from pathlib import Path
 
+from spare_list import SpareListError, read_spare_flops
+
 SCRIPT = Path(__file__).with_suffix(".tcl")
 PROCESS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 DAMAGE_SCALE = 10.0
+
+
+class ExtractionError(Exception):
+    pass
 
 
 def tcl_list(words):
     return " ".join("{%s}" % word for word in words)
 
 
-def level_sources(name, folder, signoff, corners):
-    # Sign-off's own extraction is taken when it is complete and newer than
-    # the flow's netlist, so that a stale run never times a newer layout.
-    flow_netlist = Path(folder) / "final.v"
+def content_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def layout_read(run, name):
+    """The SHA-256 of the DEF that a sign-off run read, and where it is kept."""
+    report = run / "report.json"
+    try:
+        record = json.loads(report.read_text())
+    except (OSError, ValueError):
+        record = {}
+    if record and record.get("top") != name:
+        return None, f"its report is of {record.get('top')}"
+    layouts = {path: digest for path, digest in record.get("inputs", {}).items() if path.endswith(".def")}
+    if len(layouts) == 1:
+        (path, digest), = layouts.items()
+        return digest, f"its report records {digest[:16]} for the {path} that it read"
+    copy = run / "layout" / "final.def"
+    if copy.exists():
+        digest = content_hash(copy)
+        return digest, f"its copy {copy} has {digest[:16]}"
+    return None, "it keeps neither a record nor a copy of the layout it read"
+
+
+def level_sources(name, folder, signoff, corners, extraction="auto"):
+    # Sign-off's own extraction is taken only where its run read the flow's
+    # final layout, compared by content, because a file's date survives a
+    # copy or a checkout that its content does not.
+    folder = Path(folder)
+    flow = {"netlist": str(folder / "final.v"), "spef": {corner: str(folder / "final.spef") for corner in corners},
+            "source": "flow extraction"}
+    if extraction == "flow":
+        return {**flow, "reason": "the flow's extraction was asked for"}
     run = Path(signoff) / name
     netlist = run / "layout" / "final.v"
     spefs = {corner: run / "parasitics" / f"{PROCESS[corner]}.spef" for corner in corners}
-    complete = netlist.exists() and all(spef.exists() for spef in spefs.values())
-    if complete and (not flow_netlist.exists() or netlist.stat().st_mtime >= flow_netlist.stat().st_mtime):
-        return {"netlist": str(netlist), "spef": {corner: str(spef) for corner, spef in spefs.items()},
-                "source": "sign-off extraction"}
-    return {"netlist": str(flow_netlist), "spef": {corner: str(Path(folder) / "final.spef") for corner in corners},
-            "source": "flow extraction"}
+    layout = folder / "final.def"
+    if not netlist.exists() or not all(spef.exists() for spef in spefs.values()):
+        reason = f"the sign-off run {run} holds no complete extraction"
+    elif not layout.exists():
+        reason = f"the flow's layout {layout} is missing"
+    else:
+        read, evidence = layout_read(run, name)
+        final = content_hash(layout)
+        if read is None:
+            reason = f"the sign-off run {run} can't be matched to {layout}, because {evidence}"
+        elif read == final:
+            return {"netlist": str(netlist), "spef": {corner: str(spef) for corner, spef in spefs.items()},
+                    "source": "sign-off extraction",
+                    "reason": f"the sign-off run {run} read this layout: {layout} has the SHA-256 {final[:16]} "
+                              f"and {evidence}"}
+        else:
+            reason = (f"the sign-off run {run} read another layout: {layout} has the SHA-256 {final[:16]} "
+                      f"but {evidence}")
+    if extraction == "signoff":
+        raise ExtractionError(f"{name}: sign-off's extraction was asked for, but {reason}")
+    return {**flow, "reason": reason}
 
 
 def block_instances(netlist, block):
@@ -41,9 +97,38 @@ def block_instances(netlist, block):
         return [match.group(1) for line in text if (match := pattern.match(line))]
 
 
+def spare_plan(arguments, levels, blocks):
+    """Every spare flip-flop of the lists by its full name, and a record of each list."""
+    flops = {}
+    lists = {}
+    for entry in arguments.spares:
+        name, _, path = entry.partition("=")
+        if name not in levels:
+            raise SpareListError(f"the spare list {path} is of {name}, which is no level of this run")
+        if name == arguments.top:
+            prefixes = [""]
+        elif name == arguments.block:
+            prefixes = [f"{instance}/" for instance in blocks]
+        else:
+            raise SpareListError(f"{name} is neither the top nor the block of this run")
+        listed = read_spare_flops(path)
+        lists[name] = {"file": path, "sha256": content_hash(path), "flops": listed, "copies": len(prefixes)}
+        for prefix in prefixes:
+            flops.update({prefix + instance: master for instance, master in listed.items()})
+    return flops, lists
+
+
 def plan(arguments):
     levels = dict(entry.split("=", 1) for entry in arguments.level)
-    sources = {name: level_sources(name, folder, arguments.signoff, arguments.corners) for name, folder in levels.items()}
+    sources = {}
+    refused = []
+    for name, folder in levels.items():
+        try:
+            sources[name] = level_sources(name, folder, arguments.signoff, arguments.corners, arguments.extraction)
+        except ExtractionError as error:
+            refused.append(str(error))
+    if refused:
+        raise ExtractionError("; ".join(refused))
     missing = [path for path in dict.fromkeys(word for source in sources.values()
                                               for word in [source["netlist"], *source["spef"].values()])
                if not Path(path).exists()]
@@ -53,12 +138,14 @@ def plan(arguments):
         blocks = block_instances(top["netlist"], arguments.block)
         if not blocks:
             missing.append(f"an instance of {arguments.block} in {top['netlist']}")
+    spare_flops, spare_lists = spare_plan(arguments, levels, blocks)
     return {"top": arguments.top, "block": arguments.block, "blocks": blocks, "sdc": arguments.sdc,
             "corners": arguments.corners, "sources": sources, "missing": missing, "timer": arguments.timer,
-            "threads": arguments.threads, "port_skip": arguments.port_skip}
+            "threads": arguments.threads, "port_skip": arguments.port_skip, "extraction": arguments.extraction,
+            "spares": spare_lists, "spare_flops": spare_flops}
 
 
-def session(run, corner, folder, netlists=None, parasitics=None):
+def session(run, corner, folder, netlists=None, parasitics=None, spare_flops=None):
     sources = run["sources"]
     top = sources[run["top"]]
     if netlists is None:
@@ -67,15 +154,19 @@ def session(run, corner, folder, netlists=None, parasitics=None):
         parasitics = ["", top["spef"][corner]]
         for instance in run["blocks"]:
             parasitics += [instance, sources[run["block"]]["spef"][corner]]
+    if spare_flops is None:
+        spare_flops = run.get("spare_flops", {})
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
+    spare_names = folder / "spare_names.txt"
+    spare_names.write_text("".join(f"{name}\n" for name in sorted(spare_flops)))
     environment = {
         "FLAT_CORNER": corner, "FLAT_TOP": run["top"], "FLAT_REPORTS": str(folder.resolve()),
         "FLAT_NETLISTS": tcl_list(Path(netlist).resolve() for netlist in netlists),
         "FLAT_PARASITICS": tcl_list(word if index % 2 == 0 else Path(word).resolve()
                                     for index, word in enumerate(parasitics)),
         "FLAT_SDC": str(Path(run["sdc"]).resolve()), "FLAT_BLOCKS": tcl_list(run["blocks"]),
-        "FLAT_PORT_SKIP": run["port_skip"], "THREADS": str(run["threads"]),
+        "FLAT_PORT_SKIP": run["port_skip"], "FLAT_SPARES": str(spare_names.resolve()), "THREADS": str(run["threads"]),
     }
     start = time.time()
     with open(folder / "session.log", "w") as log:
@@ -83,9 +174,40 @@ def session(run, corner, folder, netlists=None, parasitics=None):
                                 cwd=folder, stdout=log, stderr=subprocess.STDOUT)
     seconds = time.time() - start
     summary = folder / "summary.txt"
-    if result.returncode or not summary.exists() or not (folder / "clock_arrivals.tsv").exists():
+    outputs = [summary, folder / "clock_arrivals.tsv", folder / "spare_arrivals.tsv"]
+    if result.returncode or not all(path.exists() for path in outputs):
         return None, seconds
     return read_summary(summary), seconds
+
+
+def read_arrivals(path):
+    with open(path) as stream:
+        return list(csv.DictReader(stream, delimiter="\t"))
+
+
+def register(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def spare_faults(folder, spare_flops):
+    """What is wrong with the spare flip-flops that a session took out of the clock arrivals."""
+    found = {register(row["pin"]): row for row in read_arrivals(Path(folder) / "spare_arrivals.tsv")}
+    faults = []
+    absent = sorted(set(spare_flops) - set(found))
+    if absent:
+        faults.append(f"{len(absent)} listed spare flip-flops are no register of the netlist, {absent[0]} first")
+    for name, row in sorted(found.items()):
+        if row["cell"] != spare_flops[name]:
+            faults.append(f"spare {name} is {row['cell']} in the netlist and {spare_flops[name]} in its list")
+        if row["clock"] != "-":
+            faults.append(f"spare {name} takes the clock {row['clock']}")
+    return len(found), faults
+
+
+def spare_counts(run):
+    return "; ".join(f"{name} {len(record['flops'])}" + (f" in each of {record['copies']} copies"
+                                                          if name != run["top"] else "")
+                     for name, record in run["spares"].items())
 
 
 def read_summary(path):
@@ -127,6 +249,7 @@ def print_results(run, results):
     print(f"flat timing of {run['top']}" + (f" with {len(run['blocks'])} copies of {run['block']}" if run["blocks"] else ""))
     for name, source in run["sources"].items():
         print(f"  {name}: {source['source']}, {source['netlist']}")
+        print(f"    {source['reason']}")
     print(f"{'corner':8} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
     for corner, (figures, seconds) in results.items():
         if figures is None:
@@ -181,6 +304,13 @@ def self_test(run, out):
     corner = run["corners"][0]
     victim = run["blocks"][len(run["blocks"]) // 2] if run["blocks"] else ""
     owner = run["block"] if victim else run["top"]
+
+    # The damaged session also leaves one spare flip-flop off the lists,
+    # which must then stay among the registers that the clock report judges.
+    spare_flops = dict(run["spare_flops"])
+    unlisted = min(spare_flops, default=None)
+    spare_flops.pop(unlisted, None)
+    folder = Path(out) / "self_test"
     with tempfile.TemporaryDirectory() as scratch:
         damaged = Path(scratch) / "damaged.spef"
         scale_spef(run["sources"][owner]["spef"][corner], damaged, DAMAGE_SCALE)
@@ -192,7 +322,7 @@ def self_test(run, out):
                 parasitics += [instance, str(spef)]
         else:
             parasitics = ["", str(damaged)]
-        figures, seconds = session(run, corner, Path(out) / "self_test", parasitics=parasitics)
+        figures, seconds = session(run, corner, folder, parasitics=parasitics, spare_flops=spare_flops)
     where = f" in {victim}" if victim else ""
     print(f"self-test: resistance and capacitance of {owner}{where} scaled by {DAMAGE_SCALE:g} at {corner}")
     if figures is None:
@@ -209,6 +339,50 @@ def self_test(run, out):
             return False
         print(f"self-test: worst edge path {worst['slack']:.1f} ps, {worst['start']} -> {worst['end']}")
     print("self-test: the damaged copy failed as it should")
+    if unlisted:
+        taken, faults = spare_faults(folder, spare_flops)
+        kept = [row for row in read_arrivals(folder / "clock_arrivals.tsv") if register(row["pin"]) == unlisted]
+        if faults or taken != len(spare_flops) or [row["clock"] for row in kept] != ["-"]:
+            print(f"self-test: with {unlisted} left off the spare lists, {taken} spares were taken out "
+                  f"({'; '.join(faults) or 'no fault'}) and it was among the registers {len(kept)} times "
+                  f"with the clocks {[row['clock'] for row in kept]}; wanted once, without a clock")
+            return False
+        print(f"self-test: {unlisted}, left off the spare lists, stays among the registers without a clock")
+    return True
+
+
+def extraction_self_test(run, arguments):
+    # A copy of one level's final layout, one byte changed, stands for a
+    # layout laid out again after its sign-off run.
+    levels = dict(entry.split("=", 1) for entry in arguments.level)
+    layouts = {name: Path(folder) / "final.def" for name, folder in levels.items()}
+    matched = [name for name, folder in levels.items()
+               if level_sources(name, folder, arguments.signoff, arguments.corners)["source"] == "sign-off extraction"]
+    present = [name for name in levels if layouts[name].exists()]
+    if not present:
+        print("self-test: no level has a final layout to change")
+        return False
+    name = min(matched or present, key=lambda level: layouts[level].stat().st_size)
+    if not matched:
+        print("self-test: no level's sign-off run read its final layout, so only the stale case is tried")
+    with tempfile.TemporaryDirectory(dir=arguments.out) as scratch:
+        stale = Path(scratch)
+        content = bytearray(layouts[name].read_bytes())
+        content[len(content) // 2] ^= 1
+        (stale / "final.def").write_bytes(content)
+        for file in ("final.v", "final.spef"):
+            (stale / file).symlink_to(Path(levels[name], file).resolve())
+        try:
+            level_sources(name, stale, arguments.signoff, arguments.corners, "signoff")
+            print("self-test: --extraction signoff took a sign-off run for a layout one byte off its own")
+            return False
+        except ExtractionError as error:
+            print(f"self-test: --extraction signoff fails on a layout one byte off: {error}")
+        source = level_sources(name, stale, arguments.signoff, arguments.corners, "auto")
+    if source["source"] != "flow extraction":
+        print(f"self-test: --extraction auto took the {source['source']} for a layout one byte off")
+        return False
+    print(f"self-test: --extraction auto falls back to the flow's: {source['reason']}")
     return True
 
 
@@ -220,6 +394,11 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER of each level's build")
     parser.add_argument("--sdc", required=True, help="functional constraints of the top")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--extraction", choices=["auto", "signoff", "flow"], default="auto",
+                        help="whose extraction to time: the sign-off run's where it read the flow's final layout "
+                             "and the flow's elsewhere (auto), the sign-off run's or fail (signoff), or the flow's")
+    parser.add_argument("--spares", action="append", default=[], metavar="NAME=FILE",
+                        help="spare list of a level, whose flip-flops are taken out of the clock arrivals by name")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--port-skip", default="", help="ports whose registers are not port registers")
     parser.add_argument("--threads", type=int, default=4)
@@ -228,8 +407,13 @@ def main():
                         help="also time a copy with one partition's parasitics damaged and expect it to fail")
     arguments = parser.parse_args()
 
-    run = plan(arguments)
     arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "run.json").unlink(missing_ok=True)
+    try:
+        run = plan(arguments)
+    except (ExtractionError, SpareListError) as error:
+        print(f"flat timing can't run: {error}")
+        return 1
     (arguments.out / "run.json").write_text(json.dumps(run, indent=1))
     if run["missing"]:
         print("flat timing can't run, missing: " + ", ".join(run["missing"]))
@@ -248,8 +432,17 @@ def main():
         for name in failing(figures):
             print(f"fail {corner}: {name} {figures[name]:.1f} ps")
             code = 1
-    if arguments.self_test and not self_test(run, arguments.out):
-        code = 1
+        if run["spares"]:
+            taken, faults = spare_faults(arguments.out / corner, run["spare_flops"])
+            print(f"spares {corner}: {taken} spare flip-flops taken out of the clock arrivals ({spare_counts(run)})")
+            for fault in faults[:5]:
+                print(f"fail {corner}: {fault}")
+            code = 1 if faults else code
+    if arguments.self_test:
+        if not self_test(run, arguments.out):
+            code = 1
+        if not extraction_self_test(run, arguments):
+            code = 1
     return code
 
 

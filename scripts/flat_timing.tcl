@@ -1,5 +1,6 @@
 # Run by flat_timing.py in one session for each corner. It passes the corner,
-# the netlists, the parasitics and the constraints in FLAT_* variables.
+# the netlists, the parasitics, the constraints and the spare flip-flops in
+# FLAT_* variables.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common platform.tcl]
 
 set corner $::env(FLAT_CORNER)
@@ -140,8 +141,20 @@ foreach instance $blocks {
     }
 }
 
+# Spare flip-flops, named in full in the file FLAT_SPARES, are written to a
+# file of their own.
+set spares {}
+set stream [open $::env(FLAT_SPARES)]
+while {[gets $stream line] >= 0} {
+    dict set spares $line 1
+}
+close $stream
+
 set arrivals [open $reports/clock_arrivals.tsv w]
-puts $arrivals [join {pin cell clock early late port across} \t]
+set spare_arrivals [open $reports/spare_arrivals.tsv w]
+foreach stream [list $arrivals $spare_arrivals] {
+    puts $stream [join {pin cell clock early late port across} \t]
+}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [$pin instance]
     set cell [get_property $instance ref_name]
@@ -157,6 +170,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         set late -
     }
     set edges [expr {[dict exists $across $name] ? [join [dict keys [dict get $across $name]] ,] : "-"}]
-    puts $arrivals [join [list [get_full_name $pin] $cell [join $clocks ,] $early $late $port $edges] \t]
+    set stream [expr {[dict exists $spares $name] ? $spare_arrivals : $arrivals}]
+    puts $stream [join [list [get_full_name $pin] $cell [join $clocks ,] $early $late $port $edges] \t]
 }
 close $arrivals
+close $spare_arrivals

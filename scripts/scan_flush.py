@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from spare_list import SpareListError, read_spare_flops
+
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
   | (?P<escaped>\\\S+)
@@ -20,8 +22,6 @@ TOKEN = re.compile(r"""
 """, re.S | re.X)
 
 DIRECTIONS = ("input", "output", "inout")
-
-
 class NetlistError(Exception):
     pass
 
@@ -568,6 +568,23 @@ def break_link(text, design, chains):
     raise NetlistError("no chain has three flip-flops of its own level to break")
 
 
+def take_out_spares(design, spares, on_chains):
+    """The level's scan flip-flops less the spare flip-flops, which must be in the netlist and on no chain."""
+    cells = {instance.name: instance.cell for instance in design.module.instances}
+    for name, master in spares.items():
+        if name not in cells:
+            raise NetlistError(f"the spare list names {name}, which {design.module.name} lacks")
+        if cells[name] != master:
+            raise NetlistError(f"spare {name} is {cells[name]} in the netlist and {master} in the list")
+        if name in on_chains:
+            raise NetlistError(f"spare {name} lies on a chain")
+    return [instance for instance in design.scan_flops() if instance.name not in spares]
+
+
+def unchained(own, on_chains):
+    return [instance.name for instance in own if instance.name not in on_chains]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="netlist of the level")
@@ -583,12 +600,15 @@ def main():
     parser.add_argument("--build-command", required=True,
                         help="builds {files} with top module {top} in {folder}")
     parser.add_argument("--run-command", required=True, help="runs what the build made in {folder}")
+    parser.add_argument("--spares", type=Path,
+                        help="spare list of the level, whose flip-flops are on no chain and are taken out by name")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true",
                         help="also flush a copy with one chain link broken, which must fail on that chain alone")
     args = parser.parse_args()
 
     try:
+        spares = read_spare_flops(args.spares) if args.spares else {}
         cells = read_cells(args.models)
         blocks = {}
         for entry in args.block:
@@ -605,10 +625,14 @@ def main():
 
         chains = [design.chain(index) for index in range(design.chain_count())]
         on_chains = {name for chain in chains for name in chain.stages}
-        own = design.scan_flops()
-        missing = [instance.name for instance in own if instance.name not in on_chains]
+        own = take_out_spares(design, spares, on_chains)
+        missing = unchained(own, on_chains)
         print(f"{args.top}: {len(chains)} chains, {len(own)} scan flip-flops of its own, "
               f"{sum(chain.length for chain in chains)} stages in all")
+        if args.spares:
+            spare_scan = len(design.scan_flops()) - len(own)
+            print(f"{args.top}: {spare_scan} spare scan flip-flops taken out by the list, "
+                  f"of {len(spares)} spare flip-flops in {args.spares}")
         if missing:
             raise NetlistError(f"{len(missing)} scan flip-flops are on no chain, {missing[0]} first")
 
@@ -633,7 +657,23 @@ def main():
                 print(f"self-test FAIL: chain {broken_chain} was broken, the flush failed chains {failed or 'none'}")
                 return 1
             print(f"self-test PASS: the flush failed chain {broken_chain} alone")
-    except NetlistError as error:
+
+            # a spare flip-flop that the list leaves out is on no chain like
+            # any other scan flip-flop
+            if args.spares:
+                scan_spares = sorted(instance.name for instance in design.scan_flops() if instance.name in spares)
+                if not scan_spares:
+                    print("self-test FAIL: the spare list names no scan flip-flop to leave out")
+                    return 1
+                unlisted = scan_spares[0]
+                kept = {name: master for name, master in spares.items() if name != unlisted}
+                missing = unchained(take_out_spares(design, kept, on_chains), on_chains)
+                if missing != [unlisted]:
+                    print(f"self-test FAIL: with {unlisted} left out of the spare list, "
+                          f"the flip-flops on no chain were {missing or 'none'}")
+                    return 1
+                print(f"self-test PASS: with {unlisted} left out of the spare list, it is on no chain and fails")
+    except (SpareListError, NetlistError) as error:
         print(f"scan flush FAIL: {error}")
         return 1
     return 0
