@@ -48,3 +48,17 @@ foreach vt {L SL R} {
 # Repair and the tree keep to LVT flip-flops and clock gates, and never add
 # a flip-flop without a scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* DFFASRHQNx1*}
+
+# spare gates of every cluster, at the smallest LVT drive of each function;
+# the AO22 with an inverter on its select makes a multiplexer
+set spare_gates {
+    {nand2 NAND2x1_ASAP7_75t_L 2}
+    {nor2 NOR2x1_ASAP7_75t_L 2}
+    {inv INVx1_ASAP7_75t_L 2}
+    {buf BUFx2_ASAP7_75t_L 1}
+    {aoi22 AOI22x1_ASAP7_75t_L 1}
+    {oai22 OAI22x1_ASAP7_75t_L 1}
+    {ao22 AO22x1_ASAP7_75t_L 1}
+    {xor2 XOR2x1_ASAP7_75t_L 1}
+    {hb HB4xp67_ASAP7_75t_L 2}
+}

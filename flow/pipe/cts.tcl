@@ -1,5 +1,5 @@
 set stage cts
-set stage_input place
+set stage_input spares
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers

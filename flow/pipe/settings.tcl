@@ -50,3 +50,8 @@ set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set bottom_routing_layer M2
 set routing_adjustment 0.25
+
+# spares
+set spare_flops {{flop SDFHx1_ASAP7_75t_L 2}}
+set spare_reach 16.5
+set spare_padding 0

@@ -1,5 +1,5 @@
 set stage cts
-set stage_input place
+set stage_input spares
 source [file join [file dirname [info script]] .. common open.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
