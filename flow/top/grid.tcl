@@ -120,11 +120,12 @@ foreach net_name {VDD VSS} {
 # The north block's wires leave the spine's mouth along its edges, where
 # global placement packs the cells that it keeps out of the mouth. The M7
 # straps there keep their place but lose their rail stacks, whose pads on M3
-# to M6 took the horizontal tracks that the router lacked. The straps 10.8 um
-# further out feed those rails.
+# to M6 took the horizontal tracks that the router lacked, out to 35 um from
+# the spine. With stacks from 29 um on, the router left 31 violations on the
+# first of them east of the mouth. The straps further out feed those rails.
 set mouth_windows [list \
-  [list [expr {round(([um $spine_x0] - 29.0) * $dbu)}] [expr {round(([um $spine_x0] - 18.0) * $dbu)}]] \
-  [list [expr {round(([um $spine_x1] + 18.0) * $dbu)}] [expr {round(([um $spine_x1] + 29.0) * $dbu)}]]]
+  [list [expr {round(([um $spine_x0] - 35.0) * $dbu)}] [expr {round(([um $spine_x0] - 18.0) * $dbu)}]] \
+  [list [expr {round(([um $spine_x1] + 18.0) * $dbu)}] [expr {round(([um $spine_x1] + 35.0) * $dbu)}]]]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
