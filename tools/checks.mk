@@ -7,7 +7,11 @@ SIGNOFF_BUILD ?= build/signoff
 # sign-off timer's, because it clocks the reference pin of a port delay by
 # its early arrival with reconvergence credit.
 FLAT_TIMER = $(LAYPNR) -threads $(THREADS) -exit
-FLAT_COMMON = --timer "$(FLAT_TIMER)" --signoff $(SIGNOFF_BUILD) --threads $(THREADS) --self-test
+# Sign-off's extraction is taken where its run read the layout under build/,
+# compared by content; FLAT_EXTRACTION=signoff demands it.
+FLAT_EXTRACTION ?= auto
+FLAT_COMMON = --timer "$(FLAT_TIMER)" --signoff $(SIGNOFF_BUILD) --extraction $(FLAT_EXTRACTION) \
+	--threads $(THREADS) --self-test
 
 # The partition's port budgets allow 30 ps between its tree and the top's.
 CLOCK_OFFSET_PS := 30
@@ -25,6 +29,7 @@ checks-top: flat-timing-top clock-report-top vt-share-top ir-map-top
 flat-timing-pipe:
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --top failover_pipe --level failover_pipe=$(PIPE_BUILD) \
+	    --spares failover_pipe=$(PIPE_BUILD)/spares.txt \
 	    --sdc constraints/failover_pipe.func.sdc --port-skip 'scan_*' \
 	    --out $(CHECKS_BUILD)/flat_pipe 2>&1 | tee $(CHECKS_BUILD)/flat_timing_pipe.log
 
@@ -32,6 +37,7 @@ flat-timing-top:
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --top failover_top --block failover_pipe \
 	    --level failover_pipe=$(PIPE_BUILD) --level failover_top=$(TOP_BUILD) \
+	    --spares failover_pipe=$(PIPE_BUILD)/spares.txt --spares failover_top=$(TOP_BUILD)/spares.txt \
 	    --sdc constraints/failover_top.func.sdc --port-skip 'scan_* rst_core_n apb_rst_n' \
 	    --out $(CHECKS_BUILD)/flat_top 2>&1 | tee $(CHECKS_BUILD)/flat_timing_top.log
 
@@ -87,3 +93,29 @@ block-ir:
 block-ir-self-test:
 	@mkdir -p $(CHECKS_BUILD)/block_ir
 	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir --self-test 2>&1 | tee $(CHECKS_BUILD)/block_ir/self_test.log
+
+# Spare cells: their types, ties and places, and every register's distance to
+# the nearest spare of each type, on the routed layout of each level.
+SPARE_RADIUS_UM := 20
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py --radius $(SPARE_RADIUS_UM) --self-test
+
+.PHONY: spare-report-pipe spare-report-top spare-report-placed-pipe
+checks-pipe: spare-report-pipe
+checks-top: spare-report-top
+
+spare-report-pipe:
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_REPORT) --level failover_pipe --def $(PIPE_BUILD)/final.def --spares $(PIPE_BUILD)/spares.txt \
+	    --synth $(PIPE_BUILD)/synth.v --map $(CHECKS_BUILD)/spares_pipe.csv 2>&1 | tee $(CHECKS_BUILD)/spare_report_pipe.log
+
+spare-report-top:
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_REPORT) --level failover_top --def $(TOP_BUILD)/final.def --spares $(TOP_BUILD)/spares.txt \
+	    --synth $(TOP_BUILD)/synth.v --map $(CHECKS_BUILD)/spares_top.csv 2>&1 | tee $(CHECKS_BUILD)/spare_report_top.log
+
+# the partition's placement with its spares, in CI
+spare-report-placed-pipe: $(PIPE_BUILD)/spares.odb
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_REPORT) --level failover_pipe --def $(PIPE_BUILD)/spares.def --spares $(PIPE_BUILD)/spares.txt \
+	    --synth $(PIPE_BUILD)/synth.v --map $(CHECKS_BUILD)/spares_placed_pipe.csv 2>&1 | tee $(CHECKS_BUILD)/spare_report_placed_pipe.log
+CI_TARGETS += spare-report-placed-pipe

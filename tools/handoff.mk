@@ -58,7 +58,14 @@ $(4)/$(1).scan_chains.csv $(4)/$(1).scan_order.csv &: $(2)/final.odb $(2)/scan_f
 	    --models tb/models/ICGx1_ASAP7_75t_L.v --models tb/models/fakeram_256x64.v $(6) \
 	    --summary $(4)/$(1).scan_chains.csv --order $(4)/$(1).scan_order.csv
 
-$(1)_HANDOFF_FILES := $(addprefix $(4)/$(1),.gds .def .spef .physical.v .v .lef .pins.csv .scan_chains.csv) \
+# the spare map, with the report that checked it
+$(4)/$(1).spares.csv: $(2)/final.odb $(2)/spares.txt scripts/spare_report.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/spare_report.py --level $(1) --def $(2)/final.def --spares $(2)/spares.txt \
+	    --synth $(2)/synth.v --radius $$(SPARE_RADIUS_UM) --map $$@ > $(4)/$(1).spare_report.txt \
+	    || { cat $(4)/$(1).spare_report.txt; rm -f $$@; exit 1; }
+
+$(1)_HANDOFF_FILES := $(addprefix $(4)/$(1),.gds .def .spef .physical.v .v .lef .pins.csv .scan_chains.csv .spares.csv) \
 	$(HANDOFF_CORNERS:%=$(4)/$(1)_%.lib) $(HANDOFF_MODES:%=$(4)/sdc/$(1).%.sdc)
 endef
 

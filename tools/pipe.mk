@@ -29,7 +29,8 @@ endef
 
 $(eval $(call pipe-stage,floorplan,$(PIPE_BUILD)/synth.v flow/pipe/grid.tcl))
 $(eval $(call pipe-stage,place,$(PIPE_BUILD)/floorplan.odb))
-$(eval $(call pipe-stage,cts,$(PIPE_BUILD)/place.odb))
+$(eval $(call pipe-stage,spares,$(PIPE_BUILD)/place.odb flow/common/spares.tcl scripts/spare_sites.py))
+$(eval $(call pipe-stage,cts,$(PIPE_BUILD)/spares.odb))
 $(eval $(call pipe-stage,route,$(PIPE_BUILD)/cts.odb))
 $(eval $(call pipe-stage,final,$(PIPE_BUILD)/route.odb))
 
@@ -38,13 +39,13 @@ $(eval $(call pipe-stage,final,$(PIPE_BUILD)/route.odb))
 PIPE_REFUSED := not found|does nothing|unconstrained endpoints|missing set_(input|output)_delay|no clock
 
 .PHONY: ci-flow check-floorplan-pipe image-pipe
-ci-flow: $(PIPE_BUILD)/place.odb check-floorplan-pipe
+ci-flow: $(PIPE_BUILD)/spares.odb check-floorplan-pipe
 	@if grep -E '$(PIPE_REFUSED)' $(PIPE_BUILD)/logs/floorplan.log $(PIPE_BUILD)/logs/place.log; then \
 	    echo "ci-flow: the constraints leave names unmatched or endpoints unconstrained"; exit 1; fi
-	@echo "ci-flow: failover_pipe placed and checked"
+	@echo "ci-flow: failover_pipe placed with its spares and checked"
 
-check-floorplan-pipe: $(PIPE_BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py pipe $(PIPE_BUILD)/place.def --self-test > $(PIPE_BUILD)/logs/check_floorplan.log 2>&1 \
+check-floorplan-pipe: $(PIPE_BUILD)/spares.odb
+	$(PYTHON) scripts/check_floorplan.py pipe $(PIPE_BUILD)/spares.def --spares $(PIPE_BUILD)/spares.txt --self-test > $(PIPE_BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { cat $(PIPE_BUILD)/logs/check_floorplan.log; exit 1; }
 	@cat $(PIPE_BUILD)/logs/check_floorplan.log
 

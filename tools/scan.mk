@@ -30,10 +30,12 @@ endef
 # synchronizers. The partitions are hardened, so the top runs with the
 # partition's own final netlist.
 $(eval $(call scan-flush-level,pipe,$(PIPE_BUILD),failover_pipe,$(PIPE_BUILD)/final.v,\
-	--clock clk_core --hold scan_en=1 --hold rst_core_n=1))
+	--clock clk_core --hold scan_en=1 --hold rst_core_n=1 --spares $(PIPE_BUILD)/spares.txt,$(PIPE_BUILD)/spares.txt))
 $(eval $(call scan-flush-level,top,$(TOP_BUILD),failover_top,$(TOP_BUILD)/final.v,\
 	--clock clk_core --clock apb_clk --hold scan_en=1 --hold scan_mode=1 --hold rst_core_n=1 --hold apb_rst_n=1 \
-	--block failover_pipe=$(PIPE_BUILD)/final.v,$(PIPE_BUILD)/final.v))
+	--spares $(TOP_BUILD)/spares.txt --block failover_pipe=$(PIPE_BUILD)/final.v,$(PIPE_BUILD)/final.v $(TOP_BUILD)/spares.txt))
 
 $(PIPE_BUILD)/final.v: $(PIPE_BUILD)/final.odb
 $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+$(PIPE_BUILD)/spares.txt $(PIPE_BUILD)/spares.def: $(PIPE_BUILD)/spares.odb
+$(TOP_BUILD)/spares.txt $(TOP_BUILD)/spares.def: $(TOP_BUILD)/spares.odb

@@ -16,6 +16,7 @@ TOP_ENV = LEVEL=top DESIGN=failover_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
 	BLOCK_LIBS_TYPICAL=$(PIPE_VIEWS)/failover_pipe_typical.lib \
 	BLOCK_GDS=$(PIPE_BUILD)/final.gds \
 	PRE_GLOBAL_PLACE_TCL=tools/hooks/top_pre_place.tcl \
+	PRE_GLOBAL_ROUTE_TCL=tools/hooks/top_pre_route.tcl \
 	POST_DETAIL_ROUTE_TCL=tools/hooks/top_post_route.tcl \
 	DETAILED_ROUTE_ARGS="-droute_time_limit 1200"
 
@@ -32,9 +33,10 @@ echo "seconds $$(( $$(date +%s) - start ))" > $(TOP_BUILD)/reports/$(1).time
 @cat $(TOP_BUILD)/reports/$(1).summary.txt $(TOP_BUILD)/reports/$(1).time
 endef
 
-.PHONY: floorplan-top place-top cts-top route-top final-top picture-top picture-final-top bump-sources-top
+.PHONY: floorplan-top place-top spares-top cts-top route-top final-top picture-top picture-final-top bump-sources-top
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
+spares-top: $(TOP_BUILD)/spares.odb
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.odb
@@ -58,8 +60,16 @@ $(TOP_BUILD)/hash/place.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/hash/place.sig
 	$(call top-stage,place)
 
-$(TOP_BUILD)/hash/cts.sig: flow/top/cts.tcl $(TOP_COMMON) \
+$(TOP_BUILD)/hash/spares.sig: flow/top/spares.tcl scripts/spare_sites.py $(TOP_COMMON) \
 	$(TOP_BUILD)/place.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(update-signature)
+$(TOP_BUILD)/hash/spares.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
+
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/hash/spares.sig
+	$(call top-stage,spares)
+
+$(TOP_BUILD)/hash/cts.sig: flow/top/cts.tcl $(TOP_COMMON) \
+	$(TOP_BUILD)/spares.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/cts.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
