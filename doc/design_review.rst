@@ -459,3 +459,96 @@ sees an APB pulse that the slave's synchronizer misses, the two ends of the
 bus disagree about the reset, which only the minimum pulse length of
 *Failover engine interface*, section Resets, avoids, so the answer after such
 a pulse is not judged.
+
+
+Review of release 1.0 and of the spare-cell plan
+================================================
+
+Release 1.1 adds spare cells to both levels. The plan for it was reviewed
+before it was issued, and its faults S1 to S5 were fixed in the plan. Two
+findings on release 1.0 itself (F1 and F2) came with it. The runs named are
+those of release 1.1 (*Release 1.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 17 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - S1
+     - A spare flip-flop with tied clock and scan pins, on no chain, fails
+       the floorplan and scan check ("outside exactly one chain"), stops the
+       scan flush ("on no chain") and the clock report ("registers get no
+       clock"). Inserted before stitching, it would stop the stitcher.
+     - serious
+     - The spares are placed by the stage ``spares`` after stitching. The
+       four checks take out the spare flip-flops by the spare list alone,
+       by name, and fail on a missing or empty list.
+     - the own checks on the routed layouts of W4 and T4; their self-tests
+       still fail on an ordinary register off its chain or without its
+       clock, and on a spare flip-flop that the list leaves out
+     - None, the own checks
+   * - S2
+     - The kit has no multiplexer cell, so a cluster that must hold one
+       lacks a type everywhere and the spare report can never pass.
+     - serious
+     - An ``AO22x1`` with an ``INVx1`` on its select stands in for the
+       multiplexer.
+     - the spare report's type list, both levels
+     - None, the spare report
+   * - S3
+     - Don't-touch on a spare flip-flop stops the clock tree builder.
+     - serious
+     - Don't-touch is set on the spare gates, their tie cells and tie nets
+       only. The spare flip-flops stay free, and the spare report shows
+       them unchanged in the routed layout.
+     - the clock tree stage of both levels, run with the spares in; the
+       spare report on the final DEFs
+     - None, a layout run
+   * - S4
+     - A metal-only fix can add no cell, yet the top's inputs need 60 to
+       80 ps and the SRAM inputs about 50 ps of hold delay, and a used spare
+       flip-flop joins a scan hop with +9.3 ps of hold at FF. Cells of x1
+       and x2 drive leave a cluster no delay cell.
+     - serious
+     - Two ``HB4xp67`` hold-delay cells in every cluster.
+     - the spare report's type list, both levels
+     - None, the spare report
+   * - S5
+     - "Pending stays empty, or each row gives its reason" would let the
+       spares' check failures become pending rows, which would also drop
+       the partitions' edge clock-offset check, and contradicts a release
+       run that allows nothing open.
+     - serious
+     - The pending list stays empty for release 1.1, as for release 1.0.
+     - release runs R3 and R4
+     - None, the release runs
+   * - F1
+     - ``scripts/flat_timing.py`` chose sign-off's extraction over the
+       flow's by file date. On a tree whose top was laid out again it fell
+       back to the flow's, and the released figures had to be taken by
+       hand.
+     - minor
+     - The sign-off run's extraction is used only where the run read the
+       flow's final DEF, compared by SHA-256. The script says which
+       extraction it used for each level and why, and
+       ``--extraction signoff`` fails on a run that read another layout.
+     - ``make checks FLAT_EXTRACTION=signoff`` on W4 and T4; its self-test
+       fails on a copy of the layout that differs by one byte
+     - None, the own checks
+   * - F2
+     - The grid variants in the top's sign-off record were judged with a
+       placement-stage IR estimate from a script that the repository did
+       not keep, so that table cannot be made again.
+     - minor
+     - The estimate is the make target ``ir-estimate-top``
+       (``flow/top/ir_estimate.tcl`` and ``scripts/ir_estimate.py``), run
+       on the placement with spares. It also gives the drop at every spare
+       cluster.
+     - ``make ir-estimate-top`` on the release 1.1 placement, beside T4's
+       figures (*Release 1.1*, section IR estimate)
+     - None, a layout run

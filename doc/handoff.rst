@@ -382,6 +382,107 @@ counts and what each reset leaves behind. In shift mode ``scan_mode`` holds
 both resets inactive.
 
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a functional fix after
+the masks are made can be made in metal only. Every register of a level lies
+within 20 um of a spare of every type, measured centre to centre on the
+routed layout. Each cluster holds the cells below, all LVT at the smallest
+drive of the kit, and its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - per cluster
+     - use
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - logic
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - logic, repeaters
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - logic
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - a 2-input multiplexer with one ``inv`` on its select, since the kit has
+       no multiplexer cell
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - comparators, parity
+   * - ``hb``
+     - ``HB4xp67``
+     - 2
+     - hold delay, since a metal-only fix can add no delay cell
+   * - ``flop``
+     - ``SDFHx1`` (both levels), ``DFFASRHQNx1`` (top)
+     - 2 of each
+     - registers, of the types that the design's registers use after scan
+       insertion
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 2, 1 (top)
+     - one tie-low cell for the gates, one for the flip-flops, and a tie-high
+       cell for the set and reset pins of ``DFFASRHQNx1``
+
+Every spare input is tied, and every spare output is open. The spare gates,
+their tie cells and tie nets are don't-touch, so no repair, resizing or
+buffer removal changes them. The spare flip-flops are not don't-touch,
+because the clock tree builder stops at a don't-touch flip-flop. Their clock,
+data, scan-enable and scan-in pins are tied low, so they are on no scan chain
+and outside the clock tree, and the spare report shows them unchanged in the
+routed layout.
+
+The spares are placed by the layout stage ``spares`` of each level
+(``flow/common/spares.tcl``), which runs after placement and scan stitching
+and before the clock tree. It chooses the fewest cluster sites from a grid
+that bring every register within 16.5 um of a site, which leaves the rest of
+the 20 um for the spread of a cluster's cells and for later legalization. No
+cluster stands over a partition, an SRAM, a blockage or the first 6 um of the
+spine beside each channel. ``build/<level>/spares.txt`` lists the spares,
+and ``L.spares.csv`` in the hand-off gives each spare's instance, cell, type,
+cluster and final centre, from ``scripts/spare_report.py`` on the final DEF.
+``L.spare_report.txt`` holds the check that wrote it.
+
+A spare gate is used by taking its inputs off the tie net and connecting
+them to the nets of the fix. The tie cell stays, since it still ties the
+cluster's other spares. A spare output is connected in place of the gate it
+replaces.
+
+A spare flip-flop joins the design as follows:
+
+#. Clock. Its ``CLK`` pin is taken off the tie net and joined to the leaf
+   net of the ``clk_core`` tree (``apb_clk`` for the APB slave's registers)
+   that drives the registers next to the cluster. The new register's arrival must be timed against the
+   registers it talks to at SS and FF, and a hold miss is mended with the
+   cluster's ``HB4xp67`` cells.
+#. Scan. Its ``SE`` pin is joined to the scan-enable net of the neighbouring
+   registers. The chain that serves the cluster is opened at a hop between
+   two of its registers on the same clock: ``SI`` takes the ``QN`` of the
+   register before it, and its ``QN`` feeds the ``SI`` of the register after
+   it. The chain grows by one, and since ``SDFHx1`` inverts, the chain's
+   polarity at ``scan_out`` flips. The scan order and chain files are then
+   written again with ``scripts/scan_chains.py``, and the scan flush is run.
+   The scan hops are short in hold (+9.3 ps at FF in release 1.0), so a new
+   hop that misses hold takes an ``HB4xp67`` of the cluster.
+#. The flip-flop leaves the spare list, so that the floorplan and scan
+   check, the scan flush, the clock report and flat timing count it as a
+   register again.
+
+The spare ``DFFASRHQNx1`` cells of the top have no scan twin. Like the
+twelve reset synchronizer flip-flops, a used one stays off the chains, and
+its ``SETN`` or ``RESETN`` pin may be taken off the tie-high net.
+
+
 Known weaknesses and open items
 ===============================
 

@@ -782,6 +782,22 @@ signals on M1 to M7 and over a partition only on M7. M8 and M9 carry supply
 only. The beat bus and the commit strobe run up the spine on M5 and turn into
 the partitions on M4 and M6.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for fixes made in metal only.
+Every register of a level lies within 20 um of a spare of each type, centre
+to centre. A cluster holds two NAND2, two NOR2, two inverters, a buffer, an
+AOI22, an OAI22, an AO22 (with an inverter on its select it serves as a
+multiplexer, which the kit lacks), an XOR2, two HB4 hold-delay cells and two
+flip-flops of each type that the level's registers use after scan insertion
+(``SDFHx1``, and at the top ``DFFASRHQNx1`` too). All are LVT at the
+kit's smallest drive. Every input is tied to a tie cell of the cluster and
+every output is open. The gates and tie cells are don't-touch, and the spare
+flip-flops are on no chain and outside the clock tree. No cluster stands in
+the spine's channel corners. *Failover engine hand-off*, section Spare
+cells, gives the count and how a spare is used.
+
 
 Timing budgets
 ==============
@@ -1022,9 +1038,10 @@ The sign-off command does not measure some of the targets, and the project's
 own scripts cover them: a scan shift simulation through each chain, a short
 four-state simulation in which no control output is unknown after reset, the
 flat timing across the hierarchy, the clock arrival at the port registers,
-the SLVT share, the IR maps, and a check of the placed design against this
-floorplan (utilization, channel widths, keep-outs, pin sides, macro
-orientation, routing layers and chains). SLVT cells are at most 28% of each
+the SLVT share, the IR maps, the spare report (types, ties and every
+register's reach to each spare type), and a check of the placed design
+against this floorplan (utilization, channel widths, keep-outs, pin sides,
+macro orientation, routing layers and chains). SLVT cells are at most 28% of each
 level.
 
 
