@@ -253,6 +253,28 @@ def analyse(folder, reference, share_pct, spares_path, signoff, out, say):
 
     if spares:
         spare_drops(spares, spares_path, rails, reference, say)
+    if spares and signoff:
+        signoff_spare_drops(spares, signoff, reference, say)
+
+
+# The sign-off run's own drop at the spare cells of the routed layout
+def signoff_spare_drops(spares, folder, reference, say):
+    cells = {name for entry in spares.values() for name in entry["cells"]}
+    for net in RAILS:
+        supply = ir_map.supply_of(folder, net, {})
+        if supply is None:
+            raise EstimateError(f"{folder}/{net}.log gives no supply voltage")
+        names, points, volts = read_rail(folder / f"{net}.voltage.csv")
+        drops = numpy.abs(volts - supply)
+        worst = int(numpy.argmax(drops))
+        found = [position for position, name in enumerate(names) if name in cells]
+        if not found:
+            raise EstimateError(f"{folder}/{net}.voltage.csv holds none of the spare cells")
+        spare = max(found, key=lambda position: drops[position])
+        say(f"{net} in sign-off run {folder}: worst spare cell {names[spare]} at {drops[spare] * 1e3:.2f} mV "
+            f"({100 * drops[spare] / reference:.2f}%), {100 * drops[spare] / drops[worst]:.0f}% of the run's worst "
+            f"{drops[worst] * 1e3:.2f} mV at {names[worst]}, {len(set(names[position] for position in found))} "
+            f"spare cells read")
 
 
 def spare_drops(spares, path, rails, reference, say):

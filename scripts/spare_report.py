@@ -455,6 +455,7 @@ class Result:
         self.families = Counter()
         self.places = {}
         self.worst = {}
+        self.units = {}
         self.counts = {}
         self.required = {}
         self.foreign = Counter()
@@ -550,6 +551,10 @@ def analyse(design, spares, kit, radius):
                             f"of the {needed} required")
 
     # nearest spare of every required type
+    for register in result.registers:
+        unit = unit_of(register)
+        distance, count = result.units.get(unit, (-1.0, 0))
+        result.units[unit] = (distance, count + 1)
     for key in result.required:
         points = [(spare.name, *result.places[spare.name][:2]) for spare in intact
                   if spare_key(spare) == key and not kit.type_fault(spare)]
@@ -562,6 +567,9 @@ def analyse(design, spares, kit, radius):
             distance, nearest = grid.nearest(x, y)
             if distance > worst[0]:
                 worst = (distance, register, nearest)
+            unit = unit_of(register)
+            if distance > result.units.get(unit, (-1.0, 0))[0]:
+                result.units[unit] = (distance, result.units.get(unit, (0, 0))[1])
             if distance > radius:
                 result.fail("radius", register, f"register {register} is {distance:.3f} um from the nearest "
                             f"{key_name(key)} ({nearest}), beyond {radius:g} um")
@@ -664,6 +672,18 @@ def print_report(result, spares, synthesized, radius):
     print(f"{'type':16} {'um':>7}  {'register':40} nearest spare")
     for key, (distance, register, nearest) in result.worst.items():
         print(f"{key_name(key):16} {distance:7.2f}  {register or '-':40} {nearest or '-'}")
+
+    print()
+    print("farthest register of each unit from a spare of any type")
+    print(f"{'unit':40} {'registers':>9} {'um':>7}")
+    for unit, (distance, count) in sorted(result.units.items()):
+        print(f"{unit:40} {count:9,} {distance:7.2f}")
+
+
+# a register's unit: its first two levels of hierarchy, or the level's own
+def unit_of(register):
+    parts = register.split(".")[:-1]
+    return ".".join(parts[:2]) if parts else "(level)"
 
 
 def print_problems(problems):
