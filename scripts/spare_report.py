@@ -674,7 +674,7 @@ def print_report(result, spares, synthesized, radius):
         print(f"{key_name(key):16} {distance:7.2f}  {register or '-':40} {nearest or '-'}")
 
     print()
-    print("farthest register of each unit from a spare of any type")
+    print("farthest register of each unit, at its distance to the nearest spare of the type that lies farthest from it")
     print(f"{'unit':40} {'registers':>9} {'um':>7}")
     for unit, (distance, count) in sorted(result.units.items()):
         print(f"{unit:40} {count:9,} {distance:7.2f}")
