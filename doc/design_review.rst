@@ -488,7 +488,7 @@ those of release 1.1 (*Release 1.1*).
      - The spares are placed by the stage ``spares`` after stitching. The
        four checks take out the spare flip-flops by the spare list alone,
        by name, and fail on a missing or empty list.
-     - the own checks on the routed layouts of W4 and T4; their self-tests
+     - the own checks on the routed layouts of W5 and T4; their self-tests
        still fail on an ordinary register off its chain or without its
        clock, and on a spare flip-flop that the list leaves out
      - None, the own checks
@@ -537,7 +537,7 @@ those of release 1.1 (*Release 1.1*).
        flow's final DEF, compared by SHA-256. The script says which
        extraction it used for each level and why, and
        ``--extraction signoff`` fails on a run that read another layout.
-     - ``make checks FLAT_EXTRACTION=signoff`` on W4 and T4; its self-test
+     - ``make checks FLAT_EXTRACTION=signoff`` on W5 and T4; its self-test
        fails on a copy of the layout that differs by one byte
      - None, the own checks
    * - F2

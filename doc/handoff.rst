@@ -12,7 +12,8 @@ integration notes*.
 
 ``make handoff`` writes every view under ``build/handoff/``, one folder for
 each level, from the routed layouts and from the whole sign-off run of each
-level. The current set comes from these runs:
+level. The current set is that of release 1.1, whose layouts carry spare
+cells at both levels (section Spare cells), and comes from these runs:
 
 .. list-table::
    :header-rows: 1
@@ -22,20 +23,22 @@ level. The current set comes from these runs:
      - commit
      - verdict
    * - ``failover_pipe``
-     - W3
-     - 281265b
+     - W5
+     - e7f599f
      - SIGNOFF PASS, 30 checks passed
    * - ``failover_top``
-     - T3
-     - 281265b
+     - T4
+     - e7f599f
      - SIGNOFF PASS, 31 checks passed
 
 The project's own checks (flat timing, clock report, scan flush, block IR
-drop and the floorplan checks) pass on the same layouts.
+drop, spare report, SLVT share and the floorplan checks) pass on the same
+layouts.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
-the size and SHA-256 of every file. The hand-off fails when a sign-off run
-read another layout or other constraints than the ones handed off.
+the size and SHA-256 of every other file in the hand-off, 85 files in this
+set. The hand-off fails when a sign-off run read another layout or other
+constraints than the ones handed off.
 
 
 Views
@@ -102,6 +105,16 @@ Reports are copies from the level's sign-off run under
        its pad
      - ``scripts/pin_map.py``, with the bump rule of
        ``scripts/bump_sources.py``
+   * - ``L.spares.csv``
+     - every spare cell and tie cell with its cell, type, cluster, centre
+       and orientation in the routed layout
+     - ``scripts/spare_report.py`` on the final DEF and the level's spare
+       list
+   * - ``L.spare_report.txt``
+     - the spare report of the routed layout that wrote the spare map: the
+       count of each type in every cluster, the tie cells, and the register
+       farthest from a spare of each type
+     - ``scripts/spare_report.py``
    * - ``reports/signoff.json``
      - the sign-off run's verdict, figures, checks and input hashes
      - sign-off run
@@ -115,10 +128,11 @@ Reports are copies from the level's sign-off run under
      - static IR analysis of the level and the voltage at every cell's
        supply pin
      - sign-off run
-   * - ``block_ir/report.txt``, ``VDD.png``, ``VSS.png`` (in
+   * - ``block_ir/report.txt``, ``log.txt``, ``VDD.png``, ``VSS.png`` (in
        ``build/handoff/``)
      - static drop of the whole block from the bumps to every cell at 1.2
-       times the virus power, with a map of each rail
+       times the virus power, with a map of each rail (``log.txt`` holds
+       the same report as the analysis printed it)
      - ``scripts/block_ir.py`` on both sign-off runs
 
 The LEF and Liberty files lose the writer's first comment line. The
@@ -156,10 +170,10 @@ three corners with 5% derates (10% on the SRAM, whose only timing view is a
 typical one), and takes power and IR drop at SS. ASAP7 has one set of
 extraction rules, so one SPEF serves every corner. Sign-off extracts the
 layout again with via resistances of its own. Its extraction, which it times
-with and which stays in ``parasitics/`` of its run folder, holds 28.5 pF of
-net capacitance in the partition and 192.6 pF in the top, against 30.9 pF and
-204.9 pF in the handed-off SPEF (runs W3 and T3), so the handed-off SPEF is
-the heavier one.
+with and which stays in ``parasitics/`` of its run folder, holds 28.3 pF of
+net capacitance in the partition and 198.4 pF in the top, against 30.8 pF and
+210.8 pF in the handed-off SPEF (runs W5 and T4, the same nets in both), so
+the handed-off SPEF is the heavier one.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +211,11 @@ Clocks
 
 Both clocks enter the top on its south edge under the spine. The top's tree
 balances the partitions' registers to its own. The figures below come from
-the flat timing of T3 with the partition of W3 (``make clock-report-top``),
-which read the partition as W3 extracted it and the top with the handed-off
-SPEF, and from the sign-off runs themselves.
+the flat timing of T4 with the partition of W5 (``make clock-report-top``
+with ``FLAT_EXTRACTION=signoff``), which read both levels as their sign-off
+runs extracted them, and from the sign-off runs themselves. The spare
+flip-flops (30 in each partition and 216 in the top) have no clock and are
+left out.
 
 .. list-table::
    :header-rows: 1
@@ -210,52 +226,52 @@ SPEF, and from the sign-off runs themselves.
      - FF
      - run
    * - ``clk_core`` insertion, mean at the top's registers
-     - 454 ps
+     - 412 ps
      -
-     - 276 ps
-     - T3 with W3, flat
+     - 261 ps
+     - T4 with W5, flat
    * - the same, as the top's sign-off measures it
-     - 466 ps
-     - 351 ps
-     - 286 ps
-     - T3
+     - 412 ps
+     - 315 ps
+     - 261 ps
+     - T4
    * - ``clk_core`` skew over the top's registers
-     - 41 ps
+     - 54 ps
      -
-     - 33 ps
-     - T3 with W3, flat
+     - 46 ps
+     - T4 with W5, flat
    * - ``clk_core`` mean at each partition's registers
-     - 427 to 444 ps
+     - 388 to 397 ps
      -
-     - 256 to 269 ps
-     - T3 with W3, flat
+     - 233 to 247 ps
+     - T4 with W5, flat
    * - partition's own insertion from its ``clk_core`` pin
-     - 188 ps
-     - 138 ps
-     - 111 ps
-     - W3
+     - 180 ps
+     - 132 ps
+     - 106 ps
+     - W5
    * - arrival at the partitions' ``clk_core`` pins (the two rows above)
-     - 239 to 256 ps
+     - 208 to 217 ps
      -
-     - 145 to 157 ps
-     - T3 and W3
+     - 128 to 141 ps
+     - T4 and W5
    * - skew inside a partition
-     - 15 ps
+     - 17 ps
      -
-     - 14 ps
-     - W3
+     - 12 ps
+     - W5, and its clock report at FF
    * - ``apb_clk`` insertion, mean
-     - 195 ps
+     - 216 ps
      -
-     - 114 ps
-     - T3 with W3, flat
+     - 124 ps
+     - T4 with W5, flat
 
 A partition's port budgets leave 30 ps for the offset between its tree and
 the top's at its edge. In the flat timing each partition's edge registers
-were clocked 7.4 to 26.5 ps before the top's registers across that edge at
-SS, and 3.2 to 18.2 ps before them at FF. With the top as T3's sign-off
-extracted it, the largest offset was 28.6 ps at SS. A chip that times the
-partitions flat must hold the same offset.
+were clocked 6.2 to 21.7 ps before the top's registers across that edge at
+SS, and 6.8 to 27.7 ps before them at FF. The largest offset is that of
+``u_pipe4`` at FF. A chip that times the partitions flat must hold the same
+offset.
 
 Boundary budgets
 ----------------
@@ -265,11 +281,14 @@ integration notes*, section Port timing, and count from the mean arrival at
 the top's registers. Each partition port has 565 ps outside the partition in
 ``func`` and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
 views carry. Flat timing over both levels (``scripts/flat_timing.py`` on
-the extractions of runs T3 and W3) gave +88.3 ps of setup at SS and +9.3 ps
-of hold at FF. The worst hold is a scan hop inside each partition, from
-``p5_payload[34]`` to the scan input of ``p4_payload[4]``. The worst path
-across a partition edge had a setup slack of +148.3 ps at SS and a hold
-slack of +29.5 ps at FF.
+the extractions of runs T4 and W5) gave +87.5 ps of setup at SS and +5.8 ps
+of hold at FF. The worst hold crosses the edge of ``u_pipe7``, from its
+register ``p5_payload[50]`` to the walker's capture register
+``u_north.u_walker.captured_data[7][50]``. The worst setup across a
+partition edge was +130.7 ps at SS, from ``u_pipe5`` to ``scan_out[22]``.
+The top's sign-off (T4), which times the partitions by their Liberty views,
+found no hold slack below +6.1 ps at FF, so on the path above the views
+read at least 0.3 ps more slack than the flat timing.
 
 Supply and bumps
 ----------------
@@ -286,7 +305,7 @@ the drop is judged, and 0.70 V nominal.
 The requirement allows a static drop of 3% on each rail at 1.2 times the
 power-virus power. The sign-off runs analyse each level at the virus power
 itself, the partition from its M6 pins and the top from the bumps, with each
-partition drawing the 20.2 mW of its own run (W3). ``scripts/block_ir.py``
+partition drawing the 20.2 mW of its own run (W5). ``scripts/block_ir.py``
 adds each partition's own drop to the top's drop at that partition's supply
 pins, and scales the sum by 1.2, since static drop is linear in the current.
 
@@ -298,31 +317,30 @@ pins, and scales the sum by 1.2, since static drop is linear in the current.
      - VSS
      - run
    * - partition's own drop, share 1.0%
-     - 0.59% (3.72 mV)
-     - 0.42% (2.66 mV)
-     - W3
+     - 0.44% (2.76 mV) at ``e2_mask[86]``
+     - 0.62% (3.89 mV) at ``clkbuf_3_0__f_clk_core``
+     - W5
    * - top's own drop, share 1.5%
      - 1.18% (7.44 mV) at the supply pins of ``u_pipe6``
-     - 1.18% (7.41 mV) at ``clkbuf_3_0__f_clk_core``, (137.86, 55.62) um
-     - T3
+     - 0.90% (5.67 mV) at ``clkbuf_9_0__f_clk_core``, (190.73, 386.64) um
+     - T4
    * - top's drop at the partitions' supply pins
      - 6.52 to 7.44 mV
      - 2.86 to 4.65 mV
-     - T3
+     - T4
    * - block, worst cell, at 1.2 times, limit 3%
-     - 2.13% (13.40 mV) at ``u_pipe6/clkbuf_0_clk_core``,
-       (134.57, 313.78) um
-     - 1.41% (8.89 mV) at ``clkbuf_3_0__f_clk_core`` of the top,
-       (137.86, 55.62) um
-     - T3 and W3
+     - 1.94% (12.23 mV) at ``u_pipe6/e2_mask[86]``, (134.87, 325.12) um
+     - 1.63% (10.25 mV) at ``u_pipe7/FILLER_153_367``, beside the
+       partition's ``clkbuf_3_0__f_clk_core``, (264.49, 327.01) um
+     - T4 and W5
    * - block, with the top's worst cell within 5 um of each partition's
        outline in place of its pins' drop, not judged
-     - 1.97%
-     - 1.92%
-     - T3 and W3
+     - 1.94%
+     - 1.80%
+     - T4 and W5
 
-The power is 20.2 mW a partition (W3) and 166.9 mW for the block (T3) on the
-virus workload at SS, 161.6 mW of it in the eight partitions. Of each
+The power is 20.2 mW a partition (W5) and 167.1 mW for the block (T4) on the
+virus workload at SS, 161.5 mW of it in the eight partitions. Of each
 partition's power, 17.97 mW is in its four SRAMs, each with 2.99 mW from the
 SRAM model and 1.5 mW added as the requirement's estimate. These currents,
 143.8 mW over the block, are estimates, and so are all the power and drop
@@ -336,9 +354,10 @@ Scan
 Both clocks shift at 10 ns with ``scan_mode`` and ``scan_en`` at 1. Every
 flip-flop is on a chain except the twelve asynchronously reset flip-flops of
 the reset synchronizers and ready gates in ``u_apb``, ``u_south`` and
-``u_west``, which have no scan twin. No chain mixes clocks. The scan
-flip-flop has an inverting output only, so data invert at every stage, and
-the output column of the chain file gives the polarity at ``scan_out``.
+``u_west``, which have no scan twin, and the spare flip-flops (section Spare
+cells). No chain mixes clocks. The scan flip-flop has an inverting output
+only, so data invert at every stage, and the output column of the chain file
+gives the polarity at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +383,10 @@ the output column of the chain file gives the polarity at ``scan_out``.
      - ``apb_clk``
      - 97
 
-These lengths are those of the scan flush of the T3 netlist with the
-partition of W3, 39,783 flip-flops in all, which passes on every chain. The
-longest chain loads in about 17 us.
+These lengths are those of the scan flush of the T4 netlist with the
+partition of W5, 39,783 flip-flops in all, which passes on every chain. The
+flush takes out the 108 spare ``SDFHx1`` of the top and the 30 of each
+partition by the spare lists. The longest chain loads in about 17 us.
 
 Resets
 ------
@@ -448,10 +468,49 @@ and before the clock tree. It chooses the fewest cluster sites from a grid
 that bring every register within 16.5 um of a site, which leaves the rest of
 the 20 um for the spread of a cluster's cells and for later legalization. No
 cluster stands over a partition, an SRAM, a blockage or the first 6 um of the
-spine beside each channel. ``build/<level>/spares.txt`` lists the spares,
-and ``L.spares.csv`` in the hand-off gives each spare's instance, cell, type,
-cluster and final centre, from ``scripts/spare_report.py`` on the final DEF.
-``L.spare_report.txt`` holds the check that wrote it.
+spine beside each channel. ``build/pipe/spares.txt`` and
+``build/top/spares.txt`` list the spares and their tie cells. In the
+hand-off, ``L.spares.csv`` gives every spare and tie cell with its instance,
+cell, type, cluster, final centre and orientation, from
+``scripts/spare_report.py`` on the final DEF, and ``L.spare_report.txt``
+holds the report of the check that wrote it.
+
+The routed layouts of W5 and T4 hold the spares below, as their spare
+reports give them. Both reports pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``failover_pipe`` (W5)
+     - ``failover_top`` (T4)
+   * - clusters
+     - 15
+     - 54
+   * - spare cells
+     - 225, 15 a cluster
+     - 918, 17 a cluster
+   * - share of the level's synthesized cells
+     - 1.60% of 14,089, the four SRAMs included
+     - 2.94% of 31,258, the partitions not counted
+   * - spare flip-flops
+     - 30 ``SDFHx1``
+     - 108 ``SDFHx1``, 108 ``DFFASRHQNx1``
+   * - tie cells
+     - 30
+     - 162
+   * - rows of ``L.spares.csv``
+     - 255
+     - 1,080
+   * - largest distance from a register to the nearest spare of a type,
+       limit 20 um
+     - 17.80 um (``buf``)
+     - 17.61 um (``aoi22``)
+
+The block holds 8 x 225 + 918 = 2,718 spare cells. The top's share lies
+above the 2.5% that was planned, because its registers stand in the spine,
+the north block and the strips, where each cluster reaches only a narrow
+band, so the 20 um rule sets the count.
 
 A spare gate is used by taking its inputs off the tie net and connecting
 them to the nets of the fix. The tie cell stays, since it still ties the
@@ -462,9 +521,9 @@ A spare flip-flop joins the design as follows:
 
 #. Clock. Its ``CLK`` pin is taken off the tie net and joined to the leaf
    net of the ``clk_core`` tree (``apb_clk`` for the APB slave's registers)
-   that drives the registers next to the cluster. The new register's arrival must be timed against the
-   registers it talks to at SS and FF, and a hold miss is mended with the
-   cluster's ``HB4xp67`` cells.
+   that drives the registers next to the cluster. The new register's
+   arrival must be timed against the registers it talks to at SS and FF,
+   and a hold miss is mended with the cluster's ``HB4xp67`` cells.
 #. Scan. Its ``SE`` pin is joined to the scan-enable net of the neighbouring
    registers. The chain that serves the cluster is opened at a hop between
    two of its registers on the same clock: ``SI`` takes the ``QN`` of the
@@ -472,8 +531,9 @@ A spare flip-flop joins the design as follows:
    it. The chain grows by one, and since ``SDFHx1`` inverts, the chain's
    polarity at ``scan_out`` flips. The scan order and chain files are then
    written again with ``scripts/scan_chains.py``, and the scan flush is run.
-   The scan hops are short in hold (+9.3 ps at FF in release 1.0), so a new
-   hop that misses hold takes an ``HB4xp67`` of the cluster.
+   The scan hops are short in hold at FF (+8.9 ps in the partition, W5,
+   and +6.1 ps in the top's west strip, T4), so a new hop that misses hold
+   takes an ``HB4xp67`` of the cluster.
 #. The flip-flop leaves the spare list, so that the floorplan and scan
    check, the scan flush, the clock report and flat timing count it as a
    register again.
@@ -487,8 +547,8 @@ Known weaknesses and open items
 ===============================
 
 * Power and IR drop rest on the SRAM model and the 1.5 mW estimate of each
-  SRAM, 17.97 mW of each partition's 20.2 mW (W3) and 143.8 mW of the
-  block's 166.9 mW (T3). The activity comes from a simulation without cell
+  SRAM, 17.97 mW of each partition's 20.2 mW (W5) and 143.8 mW of the
+  block's 167.1 mW (T4). The activity comes from a simulation without cell
   delays, so glitch power is not counted.
 * The SRAM has a typical timing view only, so paths through it are timed
   with a 10% derate and are estimates.
@@ -496,22 +556,23 @@ Known weaknesses and open items
   so it gives a mean drop at the pins, and the partition's own analysis
   holds its pins ideal. The block figure adds the two. With the top's worst
   cell within 5 um of each partition's outline in place of that mean, the
-  block reaches 1.97% on VDD and 1.92% on VSS at 1.2 times (T3 and W3), and
+  block reaches 1.94% on VDD and 1.80% on VSS at 1.2 times (T4 and W5), and
   this figure is not judged. On VDD the mean at the pins of ``u_pipe6``
-  (7.44 mV) lies above the worst cell along its outline (6.61 mV), so the
+  (7.44 mV) lies above the worst cell along its outline (5.40 mV), so the
   outline does not bound the drop at a single pin, and the spread of drop
   over one partition's pins is not measured.
-* Hold at the fast corner is thin, with +9.3 ps flat across both levels (T3
-  with W3), on a scan hop inside each partition, and the same +9.3 ps inside
-  the partition alone (W3). The clock offset at the partitions' edges takes
-  up to 28.6 ps of the 30 ps that their port budgets leave, with the top as
-  T3's sign-off extracted it.
+* Hold at the fast corner is thin. Flat across both levels it is +5.8 ps
+  (T4 with W5), on the path from ``u_pipe7`` to the walker's capture
+  register. It is +6.1 ps in the top's own sign-off (T4), on a scan hop in
+  the west strip, and +8.9 ps in the partition alone (W5), on a scan hop in
+  the liveness shadow. The clock offset at the partitions' edges takes up to
+  27.7 ps of the 30 ps that their port budgets leave (``u_pipe4`` at FF).
 * The north block is 30.2 um tall against the plan's 25 um, because at 25 um
   the wires from the walker and the master copy to the spine overflowed the
   block's horizontal tracks (run P3). This departure awaits the plan's
   review, as *Failover engine specification*, section Top, records.
-* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W3
-  and 240 of the top's 1,200 in T3. ASAP7 has no LVS deck, so LVS traced
+* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W5
+  and 240 of the top's 1,200 in T4. ASAP7 has no LVS deck, so LVS traced
   metal and vias to the cells' pins only, and did not look inside the
   partitions at the top.
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, and the
@@ -519,8 +580,10 @@ Known weaknesses and open items
   shift. The top's own equivalence run with the partition as a black box
   ended undecided, and sign-off's equivalence checks prove the top.
 * Mutants left alive, each with its reason, are listed in the run record
-  *RTL freeze*. The survivors of W3 and T3 are among them.
-* The block holds 143,732 cells (T3) against the plan's 192,000, with
+  *RTL freeze*. The survivors of W5 and T4 are among them.
+* No spare cell has been used yet, so the way of using a spare given in
+  section Spare cells has not been tried on the layouts.
+* The block holds 143,858 cells (T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.
 

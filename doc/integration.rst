@@ -6,17 +6,19 @@ The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
 297.4 x 393.4 um under its own bump array, the outline of the routed top in
-the whole sign-off run T3 (commit 281265b). The partition's views are
+the whole sign-off run T4 (commit e7f599f). The partition's views are
 delivered as well, for flat timing and for the IR analysis. Ports, protocols
 and registers are given in *Failover engine interface*, the design in
 *Failover engine specification*, and every delivered file in *Failover
 engine hand-off*.
 
-Both levels are signed off. The whole sign-off runs W3 of the partition and
-T3 of the top, both at commit 281265b, end in SIGNOFF PASS, and the
+Both levels are signed off. The whole sign-off runs W5 of the partition and
+T4 of the top, both at commit e7f599f, end in SIGNOFF PASS, and the
 project's own checks (flat timing across both levels, scan flush, block IR
-drop, floorplan checks) pass on the same layouts. The figures below come
-from those runs.
+drop, spare report, floorplan checks) pass on the same layouts. The figures
+below come from those runs. They are those of release 1.1, in which both
+levels carry spare cells for fixes made in metal only (section Spare
+cells).
 
 
 Clocks and resets
@@ -195,27 +197,27 @@ flip-flops and the SRAMs of each partition.
    :header-rows: 1
 
    * - figure
-     - ``failover_pipe`` (W3)
-     - ``failover_top`` (T3)
+     - ``failover_pipe`` (W5)
+     - ``failover_top`` (T4)
    * - power on the virus workload at SS
      - 20.2 mW, of which 17.97 mW in the four SRAMs
-     - 166.9 mW, of which 161.6 mW in the eight partitions
+     - 167.1 mW, of which 161.5 mW in the eight partitions
    * - own static drop on VDD at that power
-     - 0.59% (3.72 mV) against the partition's 1.0% share
+     - 0.44% (2.76 mV) against the partition's 1.0% share
      - 1.18% (7.44 mV) against the top's 1.5% share
    * - own static drop on VSS at that power
-     - 0.42% (2.66 mV) against the partition's 1.0% share
-     - 1.18% (7.41 mV) against the top's 1.5% share
+     - 0.62% (3.89 mV) against the partition's 1.0% share
+     - 0.90% (5.67 mV) against the top's 1.5% share
    * - drop of the whole block at 1.2 times that power, against 3%
      -
-     - 2.13% on VDD and 1.41% on VSS, with each partition's own drop added
-       (W3 and T3)
+     - 1.94% on VDD and 1.63% on VSS, with each partition's own drop added
+       (W5 and T4)
 
-The figures come from the whole sign-off runs W3 and T3 at the slow corner
+The figures come from the whole sign-off runs W5 and T4 at the slow corner
 (SS, 0.63 V, 100 C), and the whole block's drop from ``make block-ir`` on
 both runs. All of them are estimates, because the SRAM power, most of the
 total, rests on the SRAM model and the 1.5 mW estimate for each macro. The
-top's own logic draws the remaining 5.3 mW.
+top's own logic draws the remaining 5.6 mW.
 
 
 Views
@@ -265,12 +267,12 @@ the partition's LEF and Liberty views, so the partition is built first.
 ``make handoff-views`` gathers these views of both levels under
 ``build/handoff/failover_pipe/`` and ``build/handoff/failover_top/``, named
 after the level, together with a netlist without fill, decap and tap cells,
-the scan chain files, the pin map and the top's bump map. ``make handoff``
-adds the reports of both sign-off runs, the constraints of each mode and
-corner as sign-off resolved them, the whole block's IR analysis and a
-manifest of every file with its hash. The LEF views and the partition's
-Liberty views are also committed in ``views/``, and each level's sign-off
-compares them with a fresh build.
+the scan chain files, the pin map, the spare map with its report and the
+top's bump map. ``make handoff`` adds the reports of both sign-off runs, the
+constraints of each mode and corner as sign-off resolved them, the whole
+block's IR analysis and a manifest of every file with its hash. The LEF
+views and the partition's Liberty views are also committed in ``views/``,
+and each level's sign-off compares them with a fresh build.
 
 The slow, typical and fast views are those of the SS, TT and FF corners.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. Each
@@ -307,8 +309,8 @@ domain, so no lockup latch is needed.
      - top chain in ``apb_clk``
      - 97 flip-flops
 
-The lengths are those of the scan flush of the routed top of run T3 with the
-partition of run W3, 39,783 flip-flops in all, and every chain passes the
+The lengths are those of the scan flush of the routed top of run T4 with the
+partition of run W5, 39,783 flip-flops in all, and every chain passes the
 flush. Both clocks shift at 10 ns (100 MHz) with ``scan_mode`` and
 ``scan_en`` at 1. The longest chain then loads in about 17 us. Chains are
 stitched in the layout and exist only in the routed netlist. The scan
@@ -316,7 +318,21 @@ flip-flop has an inverting output only, so the shifted data inverts at each
 flip-flop, and the pattern generator must read the stitched netlist. Clock
 gates pass the clock in shift through their test enable (``scan_en``), and
 ``scan_mode`` holds the internal resets inactive. The flip-flops of the
-asynchronous reset synchronizers are on no chain.
+asynchronous reset synchronizers and the spare flip-flops are on no chain.
+
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a fix found after the
+masks are made can be made in metal only. Each partition holds 225 spare
+cells in 15 clusters (W5), and the top holds 918 in 54 clusters (T4), each
+cluster with its own tie cells. Every register lies within 20 um of a spare
+of each type. Every spare input is tied within its cluster and every output
+is open, and the clock pins of the spare flip-flops are tied, so the spares
+are outside both clock trees. The spare map of each level in the hand-off
+gives the cell, cluster and place of every spare, and *Failover engine
+hand-off*, section Spare cells, gives the types and how a spare is used.
 
 
 Known limitations
@@ -345,8 +361,8 @@ Known limitations
 * Power and IR drop figures are estimates, because they rest on the SRAM
   model and the 1.5 mW estimate for each SRAM. The SRAM has a typical timing
   view only, so paths through it are timed with a 10% derate.
-* Hold at the fast corner has +9.3 ps flat across both levels (T3 with W3),
-  and the clock offset at the partitions' edges takes up to 28.6 ps of the
+* Hold at the fast corner has +5.8 ps flat across both levels (T4 with W5),
+  and the clock offset at the partitions' edges takes up to 27.7 ps of the
   30 ps that their port budgets leave (*Failover engine hand-off*,
   section Clocks).
 * The open points of the implementation are listed in *Failover engine

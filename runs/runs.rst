@@ -208,3 +208,47 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,602
      - *Release 1.0*
+   * - A1
+     - top, first layout with spares and trials on its placement
+     - a0a9806 and trials
+     - route, 31 violations left
+     - +46.0 (global route)
+     - 0
+     - +14.4 (global route)
+     - 0
+     - 31
+     -
+     - *Release 1.1*, section Laying out the top with the spares
+   * - W4
+     - partition
+     - a0a9806
+     - whole sign-off, PASS; record not kept, since the top's run was on a later commit
+     - +129.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,710
+     - *Release 1.1*
+   * - W5
+     - partition
+     - e7f599f
+     - whole sign-off, PASS
+     - +129.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,710
+     - *Release 1.1*
+   * - T4
+     - top
+     - e7f599f
+     - whole sign-off, PASS
+     - +74.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,732
+     - *Release 1.1*
