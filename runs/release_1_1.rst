@@ -35,9 +35,40 @@ Runs
      - e7f599f
      - ``--record``
      - SIGNOFF PASS, 31 passed
+   * - R3
+     - ``failover_pipe``
+     - c0a5c18
+     - ``--release``
+     - SIGNOFF PASS, 31 passed
+   * - R4
+     - ``failover_top``
+     - c0a5c18
+     - ``--release``
+     - SIGNOFF PASS, 32 passed
 
-The release runs R3 of the partition and R4 of the top apply the release
-bars on the commit that carries the record of W5 and T4.
+Release 1.1 is commit c0a5c18, which carries the record of W5 and T4 and on
+which the release runs R3 and R4 passed. A release run applies the release
+bars: an item on the pending list fails, and the figures are compared with
+the record. The pending list is empty.
+
+Release run R3 of the partition::
+
+   signoff 1.6d: failover_pipe (block, asap7)
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  faults       5 of 5 items passed, 456 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS failover_pipe: 31 passed; not applicable: frozen, antenna, levels
+
+Release run R4 of the top::
+
+   signoff 1.6d: failover_top (block, asap7)
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 2046 s
+   PASS  drc          3 of 3 items passed, 3707 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 756 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS failover_top: 32 passed; not applicable: frozen, antenna
 
 Run T4 of the top, the checks that take longest::
 
@@ -499,8 +530,9 @@ Every check above also failed its self-test on a damaged input in the same
 run. The scan flush, the floorplan and scan check, the clock report and
 flat timing also fail when a spare flip-flop is left off the spare list, and
 the first three on an ordinary register left off its chain or without its
-clock. The crossing's jitter bench was not run again, since neither the RTL
-nor the bench changed.
+clock. The crossing's jitter bench ran in the landing checks of commit c0a5c18,
+which carries the record, from a clean clone with an empty home folder: 50
+of 50 seeds passed in both simulators, and the whole landing check passed.
 
 Hand-off
 --------

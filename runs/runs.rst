@@ -252,3 +252,25 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,732
      - *Release 1.1*
+   * - R3
+     - partition
+     - c0a5c18
+     - release run, PASS
+     - +129.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,710
+     - *Release 1.1*
+   * - R4
+     - top
+     - c0a5c18
+     - release run, PASS
+     - +74.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,732
+     - *Release 1.1*

@@ -14,7 +14,8 @@ placed copies of the partition `failover_pipe` under the top `failover_top`.
 Both levels are signed off with spare cells in their layouts (release 1.1):
 the whole sign-off runs W5 of `failover_pipe` and T4 of `failover_top`, both
 on commit e7f599f with layouts that `make` built from the committed files in
-an empty build folder, end in SIGNOFF PASS. See [Status](#status) and
+an empty build folder, end in SIGNOFF PASS, and so do the release runs R3
+and R4 of release 1.1 (commit c0a5c18). See [Status](#status) and
 `runs/release_1_1.rst`.
 
 ## Targets and results
@@ -29,8 +30,8 @@ and the own checks ran on the same layouts.
 | partition setup / hold slack | at least 0 at every corner and mode | +129.2 ps (SS) / +8.9 ps (FF) | W5 |
 | top setup / hold slack | at least 0 at every corner and mode | +74.0 ps (SS) / +6.1 ps (FF); flat across both levels +87.5 / +5.8 ps on the extractions of W5 and T4 | T4, `scripts/flat_timing.py` |
 | clock offset at the partitions' edges | within the 30 ps that the port budgets leave | up to 27.7 ps (`u_pipe4`, FF), 2.3 ps of margin | `scripts/clock_report.py` on W5 and T4 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | W5 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks | T4 |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks; release bars 31 checks | W5, R3 |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks; release bars 32 checks | T4, R4 |
 | lookups per cycle, all pipes | at least 7.0 | 7.000 | bench `virus_workload` |
 | cycles per event beat | at most 1.0 | 1.000 | bench `virus_workload` |
 | lookup latency | at most 10 cycles | 7 | bench `virus_workload` |
@@ -60,11 +61,12 @@ same figures as the layouts on which the spare stage was judged. The
 committed views (the partition's LEF and Liberty, the top's LEF) equal
 those written from the new layouts, which the rebuilt check holds.
 
-Release 1.1 is the commit of the release runs R3 (partition) and R4 (top)
-in `runs/release_1_1.rst`, which also gives the spare cells by type and
-level, the routing closure of the top with its spares, the placement IR
-estimate and the review findings S1 to S5, F1 and F2
-(`doc/design_review.rst`). Release 1.0 (commit 1376f15) stays buildable
+Release 1.1 is commit c0a5c18, which carries the record of W5 and T4. Its
+release runs R3 (partition, 31 passed) and R4 (top, 32 passed) apply the
+release bars and end in SIGNOFF PASS. `runs/release_1_1.rst` gives them
+with the spare cells by type and level, the routing closure of the top with
+its spares, the placement IR estimate and the review findings S1 to S5, F1
+and F2 (`doc/design_review.rst`). Release 1.0 (commit 1376f15) stays buildable
 from its commit. The hand-off views, the spare map of each level among
 them, are built by `make handoff` and described in `doc/handoff.rst`.
 
