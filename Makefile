@@ -24,6 +24,7 @@ define update-signature
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+-include eco/*.mk
 -include tools/*.mk
 -include formal/model.mk
 
