@@ -552,3 +552,106 @@ those of release 1.1 (*Release 1.1*).
      - ``make ir-estimate-top`` on the release 1.1 placement, beside T4's
        figures (*Release 1.1*, section IR estimate)
      - None, a layout run
+
+
+Review of the ECO plan for release 1.2
+======================================
+
+Release 1.2 adds ``STATUS.uncorrectable_seen`` to the top by a metal-only
+ECO on release 1.1's routed top, made from its spare cells (*Failover engine
+hand-off*, section Metal-only ECO). Its plan was reviewed before it was
+issued, against the released RTL, flow, own checks and run records and
+against the sign-off command's notes on ``[frozen]``, ``equiv``, ECOs and
+release runs. Its faults E1 to E5 were fixed in the plan. The runs named are
+those of release 1.2 (*Release 1.2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 17 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - E1
+     - The plan removed the wires of every net that the ECO touched and
+       routed them again. That takes away the joined clock leaf's shapes on
+       M7, since the top routes its clock on M4 to M7. On a routed database
+       the router also moves the wires of neighbouring nets and clock
+       trunks, whatever their wire type. A ``[frozen]`` table that held M7
+       and V6 would therefore fail.
+     - serious
+     - Nets that the ECO does not rewire keep their wiring. The rewired nets
+       are routed in a scratch session from the DEF in which every other
+       net is held as special wires, and only their wiring is spliced back.
+       The clock leaf keeps its wiring and gains a branch. ``[frozen]``
+       holds M8, M9, V7 and V8, the power grid, with M1 to M6 as the aim,
+       and the record gives the layers changed and ``nets_rerouted`` beside
+       the number of nets rewired.
+     - the layer figures of the ECO configuration's ``[frozen]`` check, run
+       to be filled
+     - None, a layout run
+   * - E2
+     - A new sink on a leaf, or a leaf routed again, moves the clock arrival
+       at every register on it. Hold at FF stood at +6.1 ps in the top's
+       sign-off (T4) and +5.8 ps flat (T4 with W5), and the plan mended hold
+       only on the new paths.
+     - serious
+     - Every register on the joined leaf, and the new register's scan hops,
+       are timed at SS and FF. Hold is mended on new and existing paths
+       alike, only with spare ``HB4xp67`` cells, and some of them stay free
+       for existing endpoints.
+     - hold of the joined leaf's registers at FF, in the ECO's final stage
+       and its sign-off run, run to be filled
+     - None, a layout run
+   * - E3
+     - The plan let the item on the reused masks stay pending and still
+       asked for SIGNOFF PASS and passing release runs. With an item pending
+       sign-off ends in SIGNOFF OPEN, and a release run fails.
+     - serious
+     - Release 1.2 is declared only when every hard target is met and the
+       pending list is empty. Otherwise it is not declared, and the README
+       says so.
+     - release runs of release 1.2, to be filled
+     - None, the release runs
+   * - E4
+     - The patch, about 25 gates, takes whole types out of three or more
+       north-block clusters. The spare report then fails its count per
+       cluster and the 20 um rule, and the scan flush and flat timing fail
+       on a spare flip-flop that is in use but still in release 1.1's spare
+       list.
+     - serious
+     - The ECO writes a list of unused spares and one of used spares, and
+       every own check reads them for the ECO'd top. The spare report gives
+       the coverage that remains as figures, and fails only on a used spare
+       that the list does not name, a changed unused spare or tie, or a
+       floating input.
+     - the own checks on the ECO'd top, run to be filled
+     - None, the own checks
+   * - E5
+     - ``STATUS[5]`` is read through ``register_word[5]``, whose input cone
+       is a 15-way read multiplexer, so copying the changed registers' whole
+       cones would build that multiplexer again from spares. The north block
+       has no ``STATUS`` write decode to take the clear from.
+     - serious
+     - The patch is built at the difference points. One gate ORs the new
+       read term into the existing D input of ``register_word[5]``, one
+       ``STATUS`` decode from the registered bus address serves the read
+       and the clear, and the gates are counted by type and cluster before
+       any routing.
+     - the gate table of the ECO's plan, and ``equiv`` against the
+       resynthesized netlist in the ECO's sign-off run, run to be filled
+     - None, the equivalence check
+
+The review also raised smaller points, which the plan took in. A pulse wins
+over a clear of ``uncorrectable_seen`` in the same cycle, which the APB ports
+cannot show, so a unit test of the status registers (``make
+eco-status-unit``) holds the rule, and the ECO configuration's deliberate bug
+``clear_wins``, which lets the clear win, must fail it. The plan has CI run
+the ECO configuration's lock, design, bench, mutants and coverage checks, but
+not gatesim, which needs the layout. The base DEF is compared by its whole
+SHA-256 digest, not by the 16 digits that the flat timing script prints. The
+ECO'd top's LEF is written again, and is either held by ``[[rebuilt]]`` or
+committed as a view of its own.

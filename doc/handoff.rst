@@ -543,6 +543,280 @@ twelve reset synchronizer flip-flops, a used one stays off the chains, and
 its ``SETN`` or ``RESETN`` pin may be taken off the tie-high net.
 
 
+Metal-only ECO
+==============
+
+A functional fix after the masks are made is applied as a metal-only ECO to
+the routed database of a released level. Every cell, with its place and
+orientation, fill included, stays as released, and only wiring changes, so
+that the masks of the base layers can be reused. Release 1.2 is the first
+such change. Its ECO ``status_sticky`` adds ``STATUS.uncorrectable_seen``
+(*Failover engine interface*, section Registers) to release 1.1's top from
+the top's spare cells, and the partition does not change. This section gives
+the procedure as that ECO follows it. The figures of the ECO (the gate table,
+the nets rewired and rerouted, the layers changed and the timing of the
+joined clock leaf) are in *Release 1.2*.
+
+Sources
+-------
+
+The RTL, testbench, reference model and layout scripts of release 1.1 stay
+as they are, so that ``make`` still builds release 1.1's databases. The ECO
+keeps its own files in ``eco/status_sticky/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rtl.patch``, ``bench.patch``, ``model.patch``
+     - the changes to the RTL, the testbench and the reference model, as
+       patches against release 1.1's sources
+   * - ``patch.v``
+     - the difference logic, written against nets of the released layout
+   * - ``bind.tsv``
+     - the pins of the released layout that the difference logic and the new
+       register connect to
+   * - ``edit.tcl``, ``route.tcl``, ``final.tcl``
+     - the layout stages on the released database
+   * - ``faults/``
+     - deliberate bugs of the ECO, which sign-off's ``faults`` check plants
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``designs/`` to
+``build/eco/src/``, applies every patch of the folder there in the order of
+their names, and writes ``build/eco/src/designs/failover_top.json``, which
+names the patched files. The scripts ``scripts/eco_plan.py`` and
+``scripts/eco_splice.py`` do not depend on the ECO. ``eco/eco.mk`` names the
+ECO's folder, and the make rules of the stages hold the base's digest, the
+cell types that the patch may be mapped onto and the part of the layout whose
+spare clusters the plan may use.
+
+Stages
+------
+
+The stages write under ``build/eco/``, and each runs again only when one of
+its inputs changes. ``make synth-eco`` runs the synthesis, and ``make eco-top``
+runs the base check and stages 4 to 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - made by
+     - writes
+   * - 1, base check
+     - ``make eco-base``
+     -
+   * - 2, synthesis of the patched RTL
+     - ``make synth-eco``
+     - ``synth.v``
+   * - 3, difference logic
+     - ``patch.v`` and ``bind.tsv``, by hand
+     -
+   * - 4, mapping onto the spare types
+     - synthesis of ``patch.v``
+     - ``patch_mapped.v``
+   * - 5, placement on spares
+     - ``scripts/eco_plan.py``
+     - ``plan.tcl``, ``gates.csv``, ``spares_used.txt``, ``spares.txt``
+   * - 6, edit
+     - ``edit.tcl``
+     - ``edit.def``, ``edit.odb``, ``changed_nets.txt``
+   * - 7, routing
+     - ``route.tcl``
+     - ``routed_scratch.def``, ``branch.txt``
+   * - 8, splice
+     - ``scripts/eco_splice.py``
+     - ``final.def``
+   * - 9, final stage
+     - ``final.tcl``
+     - ``reports/``, ``final.v``, ``final.spef``, ``final.sdc``,
+       ``final.gds``, ``final.odb``
+
+#. Base check. The base is the top's routed DEF as ``make`` builds it from
+   release 1.1's scripts, ``build/top/final.def``. Its SHA-256 must be that
+   of run T4,
+   ``9299dc57239ddefb54bdf918022e95f25612f646960c7e62e93a1842624b8fbb``.
+   On any other base the check stops with a message giving both digests,
+   and the edit stage does not run. The whole digest is compared, because
+   the flat timing script prints only its first 16 digits.
+#. Synthesis. The patched RTL of the top is synthesized with the project's
+   synthesis script and settings, with the top's functional constraints and
+   the partition as a black box, as for release 1.1. The netlist is the ECO
+   configuration's ``files.synth``, against which sign-off's ``equiv``
+   proves the final netlist. Compared with release 1.1's synthesized
+   netlist, it shows which registers' next state changed, and the record of
+   the release names them.
+#. Difference logic. The change is built at the points where the two
+   netlists differ, not by copying whole cones. ``patch.v`` is a module
+   whose inputs are nets of the released layout and whose outputs take over
+   pins of it. Each row of ``bind.tsv`` names a port of the patch or a pin
+   of the new register and a pin of release 1.1: a pin whose net the port
+   reads (``net``), or a pin that moves to the port's net (``pin``). The
+   layout's nets carry names that synthesis gave them, so each bound net was
+   picked by reading its cone in the released netlist, and its function was
+   simulated over every bus address and bus state by a scratch script that
+   the project does not keep. Sign-off's ``equiv`` and ``rtl`` checks prove
+   the result.
+#. Mapping. Synthesis maps ``patch.v`` onto the LVT cells of the spare gate
+   types alone (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI22x1``,
+   ``OAI22x1``, ``AO22x1`` and ``XOR2x1``), with every other cell of the
+   libraries excluded. A cell that ``patch.v`` instantiates stays as
+   written. A mapped patch that still holds an assignment is refused at the
+   next stage, because no spare can stand in for a plain wire.
+#. Placement on spares. ``scripts/eco_plan.py`` puts each gate of the
+   mapped patch on a free spare of its type from release 1.1's spare list,
+   and the new register on a spare ``SDFHx1``. Only clusters of the north
+   block are offered, those at 360 um or more from the die's south edge.
+   Each gate starts on the spare nearest the point that balances the pins
+   it joins, and an annealing from a fixed seed then moves and swaps gates
+   toward the least total wire, so the plan is the same on every run. Wire
+   on a net of the base counts eight times as much as wire on a new net,
+   because the base net already carries paths of its own. At most four used
+   spares stand in one cluster, and no two used spares stand side by side
+   in a row (origins less than 0.45 um apart), because the router then
+   finds too few tracks to their pins. The plan fails rather than break
+   either rule. A used spare beside a tied one costs as much as 40 um of
+   wire, since the tie wires crowd its pins. The stage writes the
+   connection plan for the edit (``plan.tcl``), the gate table by cluster
+   and type, counted before any routing (``gates.csv``), the used spares
+   with the function each now has (``spares_used.txt``), and the spares
+   left unused in the form of the release's spare list (``spares.txt``).
+#. Edit. ``edit.tcl`` reads release 1.1's routed database and connects the
+   used spares as the plan says. No cell is added, removed, moved or
+   resized. Spare gates, tie cells and tie nets are don't-touch, so each one
+   that is rewired loses the attribute for the edit and has it set again
+   afterwards. Every input of a used spare comes off its tie net, and the
+   stage stops if one is left open or tied. The tie cell stays, since it
+   ties the cluster's other spares. Every net whose pins changed loses its
+   wires, except the clock leaf that the new register joins, which keeps its
+   wiring. ``changed_nets.txt`` lists each changed net as rewired, new or
+   clock.
+#. Routing. On a routed database the router moves the wires of neighbouring
+   nets and clock trunks, whatever their wire type. ``route.tcl`` therefore
+   routes in a scratch session read from ``edit.def``, in which every other
+   net is made special, with its wiring held as special wires. The clock
+   leaf is held the same way. The new register's clock pin is reached by a
+   branch, a net of its own from the nearest sink of the leaf (by the
+   distance between the cells' lower left corners) to that pin. The rewired
+   nets and the branch are routed on M2 to M6, by global routing and then up
+   to three calls of detailed routing, each going on from the wires of the
+   last, until no violation is left. The scratch DEF serves only the splice.
+#. Splice. ``scripts/eco_splice.py`` copies ``edit.def``, gives each routed
+   net its wiring from the scratch DEF, and adds the branch's wiring to the
+   clock leaf's own. It stops when a routed net still has wires in
+   ``edit.def``, when the leaf has none, or when a net is missing from
+   either file. Every other line is copied unchanged, so each net that the
+   ECO did not rewire keeps its wiring exactly.
+#. Final stage. ``final.tcl`` reads the spliced DEF with the slow and fast
+   libraries, checks the placement, the routing's DRC and the antennas, and
+   times the layout on its extracted wires: setup at SS, hold at FF, and
+   slew, capacitance and fanout. The new sink moves the arrival on its leaf,
+   so every register on the joined leaf is timed at both corners, and so are
+   the paths from the new register, its scan hop among them. The stage then
+   writes the netlist, SPEF, SDC, GDS (with the partition's GDS) and
+   database that sign-off and the hand-off read.
+
+A hold miss on a new or an existing path is mended only with spare
+``HB4xp67`` cells, and some of the ``HB4xp67`` spares near the leaf are left
+free for existing endpoints. *Release 1.2* gives the hold of the joined
+leaf's registers at FF and any repair that it needed.
+
+Release 1.2
+-----------
+
+The difference logic of ``status_sticky`` reads these nets of release 1.1's
+north block, each through the pin that ``bind.tsv`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port of ``patch.v``
+     - net of release 1.1
+   * - ``selected``, ``selected_n``
+     - the ``STATUS`` select of the read multiplexer and its complement,
+       decoded from the registered bus address
+   * - ``write_access``
+     - a valid write on the register bus
+   * - ``valid``, ``write_n``
+     - the terms of the read enable, a valid access that is not a write
+   * - ``wdata_n``
+     - bit 5 of the registered write data, inverted
+   * - ``pulse_n[7:0]``
+     - the registered uncorrectable pulses of the eight pipes
+       (``uncorrectable_seen[p]``), which the counters count, inverted
+   * - ``in_reset``
+     - the status registers' reset register, high in reset
+   * - ``word_d``
+     - the D input of ``register_word[5]``, bit 5 of the read-data register
+
+The new register is set by a pulse of any pipe, and otherwise keeps its
+value unless a valid ``STATUS`` write with bit 5 at 1 clears it, so a pulse
+wins over a clear in the same cycle. The reset register clears it. The read
+term, a read of ``STATUS`` while the bit is set, is ORed into the existing D
+input of ``register_word[5]`` by one ``AO22x1``, whose output takes over the
+register's D pin. The D input is the late one,
+so the OR is one gate. The read multiplexer stays as it is, so a write still
+returns 0. One ``STATUS`` decode, the read multiplexer's select from the
+registered bus address, serves both the read term and the clear, because
+release 1.1 decodes a ``STATUS`` write only in the restore path in the south
+strip.
+
+The register is a spare ``SDFHx1`` of a north-block cluster near the status
+registers, as the plan chose it. The ECO configuration names it under
+``except`` in its ``[frozen]`` table, since it joins the clock tree.
+
+* Its ``CLK`` joins the ungated leaf of the ``clk_core`` tree that clocks
+  ``register_word[5]``.
+* Its ``SE`` joins the scan-enable net of ``register_word[5]``.
+* It joins the top chain in ``clk_core`` that holds ``register_word[5]``,
+  between that register and the pulse register ``uncorrectable_seen[0]``.
+  Its ``SI`` takes the ``QN`` of ``register_word[5]``, and its ``QN`` drives
+  the ``SI`` of ``uncorrectable_seen[0]`` as well as the patch.
+
+``SDFHx1`` has only ``QN``, so the patch reads the bit inverted, and the
+chain gains one flip-flop and one inversion, which flips its polarity at
+``scan_out``. Scan stays full. The scan order and chain files are written
+again from the final netlist with ``scripts/scan_chains.py``, and the scan
+flush runs through the new register.
+
+Sign-off of the ECO
+-------------------
+
+The ECO has its own sign-off configuration, ``signoff/failover_top_eco.toml``.
+It includes the top's locked limits file, so every target of the top stands
+unchanged. It reads the patched design from ``build/eco/src``, proves the
+final netlist against ``build/eco/synth.v`` (``equiv``) and the patched RTL
+(``rtl``), and judges ``build/eco/final.def`` with its GDS. The patched
+testbench runs on the patched RTL (bench, coverage and mutants) and on the
+ECO's netlist (gatesim).
+
+Its ``[frozen]`` table starts from release 1.1's ``build/top/final.def``. It
+keeps ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree``, with the new register under ``except`` and its reason,
+and the layers M8, M9, V7 and V8, so that the power grid's masks are reused.
+The aim is to confine the change to M1 to M6 and V1 to V5 as well. The
+record of the release gives the layers on which shapes changed, and
+``nets_rerouted`` beside the number of nets that the ECO rewired. The
+configuration's goals hold ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` to 0. The partition's own sign-off
+stands unchanged.
+
+The own checks of the ECO'd top (scan flush, clock report, flat timing,
+floorplan and scan check, SLVT share, spare report, block IR and IR
+estimate) read the ECO's lists of unused and used spares in place of release
+1.1's spare list. On the ECO'd top the spare report gives the coverage that
+remains as figures, per cluster, per type and for every register the
+distance to the nearest unused spare of each type. It fails on a used spare
+that the list does not name, on a changed unused spare or tie, and on a
+floating input. For the ECO'd top this coverage replaces the 20 um statement
+of section Spare cells, and *Release 1.2* gives it.
+
+A further metal-only fix follows the same stages with a folder of its own
+under ``eco/``, its own sign-off configuration, the digest of the DEF it
+starts from, and the spare list of that layout less the spares used so far.
+
+
 Known weaknesses and open items
 ===============================
 
@@ -581,8 +855,9 @@ Known weaknesses and open items
   ended undecided, and sign-off's equivalence checks prove the top.
 * Mutants left alive, each with its reason, are listed in the run record
   *RTL freeze*. The survivors of W5 and T4 are among them.
-* No spare cell has been used yet, so the way of using a spare given in
-  section Spare cells has not been tried on the layouts.
+* The partition's spare cells have never been used, so the way of using a
+  spare given in section Spare cells has been tried only on the top, by the
+  ECO of release 1.2 (section Metal-only ECO).
 * The block holds 143,858 cells (T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.

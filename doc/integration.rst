@@ -320,6 +320,12 @@ gates pass the clock in shift through their test enable (``scan_en``), and
 ``scan_mode`` holds the internal resets inactive. The flip-flops of the
 asynchronous reset synchronizers and the spare flip-flops are on no chain.
 
+In release 1.2 a spare flip-flop of the top holds
+``STATUS.uncorrectable_seen`` and stands on one of the top's chains in
+``clk_core`` (bits 32 to 36). That chain is one flip-flop longer than in
+release 1.1, and its data arrive at ``scan_out`` with the opposite polarity.
+The chain files of the hand-off give its length and polarity.
+
 
 Spare cells
 ===========
@@ -333,6 +339,14 @@ is open, and the clock pins of the spare flip-flops are tied, so the spares
 are outside both clock trees. The spare map of each level in the hand-off
 gives the cell, cluster and place of every spare, and *Failover engine
 hand-off*, section Spare cells, gives the types and how a spare is used.
+
+Release 1.2 uses some of the top's spares for the metal-only ECO that adds
+``STATUS.uncorrectable_seen``. The used gates take their inputs from the
+design in place of their ties, and one spare ``SDFHx1`` in the north block
+joins a leaf of the ``clk_core`` tree and a scan chain. The top's outline,
+pins and cells do not change. The coverage that the unused spares leave is
+given in *Release 1.2*, and the procedure in *Failover engine hand-off*,
+section Metal-only ECO.
 
 
 Known limitations

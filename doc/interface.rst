@@ -204,7 +204,8 @@ below ``PATHS`` and its liveness bit is 1.
 
 ``result_tag`` is the lookup's tag. A single-bit error is corrected before
 the choice. Each result counts in ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``
-of its pipe when its entry had such an error.
+of its pipe when its entry had such an error, and an uncorrectable one also
+sets ``STATUS.uncorrectable_seen``.
 
 Each pipe runs from its own replica, but the replicas and the liveness change
 in the same cycle in all pipes. Equal lookups accepted at the same edge in
@@ -296,10 +297,10 @@ by the core reset and keep their values through an APB reset.
      - [0] sweep_enable, [1] scrub
    * - 0x008
      - ``STATUS``
-     - RO, bit 4 W1C
+     - RO, bits 4 and 5 W1C
      - 0x00000000
      - [0] table_busy, [1] fill_busy, [2] restore_pending, [3] sweep_active,
-       [4] restore_trimmed, [11:8] master epoch
+       [4] restore_trimmed, [5] uncorrectable_seen, [11:8] master epoch
    * - 0x010
      - ``TABLE_INDEX``
      - RW
@@ -423,11 +424,25 @@ without end while ``sweep_enable`` is 1. ``STATUS.sweep_active`` is 1 while
 the sweep has decisions left to make, a sweep entry is in hand or its decided
 write waits to be sent. ``STATUS.restore_trimmed`` is set when a pending
 restore loses a mask bit to a newer link-down beat, and is cleared by writing
-1 to bit 4 of ``STATUS``. Each status in ``TABLE_RSTATUS`` is 0 for clean, 1
+1 to bit 4 of ``STATUS``. ``STATUS.uncorrectable_seen`` is set by an
+uncorrectable result of any pipe, at the edge at which the result counts in
+that pipe's ``ECC_UNCORRECTABLE``, or would count if the counter did not
+stand at 0xFFFF. A corrected result does not set it. It is cleared by
+writing 1 to bit 5 of ``STATUS``. The two sticky bits are cleared
+separately, so a write of 1 to bit 4 leaves bit 5, and a write of 1 to bit 5
+leaves bit 4. Each status in ``TABLE_RSTATUS`` is 0 for clean, 1
 for corrected and 2 for uncorrectable. An entry counts in ``MISMATCHES`` when
 one of its replicas was not clean or differed from the good copy, whether the
 walker then repaired or promoted it. ``PROMOTIONS_DROPPED`` counts each
 dropped promotion once, although all eight pipes drop it.
+
+``STATUS.uncorrectable_seen`` exists from release 1.2. In release 1.1 bit 5
+of ``STATUS`` reads 0 and ignores writes, and ``ID`` is the same in both
+releases. The bit serves a fault handler, which reads ``STATUS`` anyway. It
+shows whether any pipe has answered a lookup from an uncorrectable entry
+since the bit was last cleared or the core was reset. Without it the handler
+has to read the eight ``ECC_UNCORRECTABLE`` counters, each an access through
+the crossing.
 
 Commands
 --------
@@ -709,8 +724,10 @@ Counters and clears
 
 An event counted in the same ``clk_core`` cycle as a clearing write is kept,
 and the counter reads 1. A trim of the restore mask in the same cycle as a
-write that clears ``restore_trimmed`` leaves the bit at 1. Seen from the APB
-the order of a clear and such an event is free.
+write that clears ``restore_trimmed`` leaves the bit at 1, and an
+uncorrectable result in the same cycle as a write that clears
+``uncorrectable_seen`` leaves that bit at 1. Seen from the APB the order of a
+clear and such an event is free.
 
 Reading the master liveness
 ---------------------------
