@@ -28,7 +28,7 @@ endef
 -include tools/*.mk
 -include formal/model.mk
 
-.PHONY: help ci signoff signoff-pipe signoff-top own-checks clean-pipe clean-top FORCE
+.PHONY: help ci signoff signoff-pipe signoff-top signoff-eco own-checks own-checks-pipe clean-pipe clean-top FORCE
 help:
 	@echo "targets: ci signoff handoff model, and the stages of each level (tools/README.rst)"
 
@@ -40,9 +40,9 @@ SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-signoff function-pipe function-top early-pipe early-top model-selftest
+.PHONY: ci-signoff function-pipe function-top function-eco early-pipe early-top model-selftest
 ci-signoff: model-selftest
-	$(MAKE) --no-print-directory -k -j 2 function-pipe function-top SIGNOFF_JOBS=7
+	$(MAKE) --no-print-directory -k -j 3 function-pipe function-top function-eco SIGNOFF_JOBS=5
 	$(MAKE) --no-print-directory -k early-pipe early-top
 
 function-pipe:
@@ -50,6 +50,10 @@ function-pipe:
 
 function-top:
 	$(SIGNOFF) run signoff/failover_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_function
+
+# the ECO'd top of release 1.2, on the patched sources
+function-eco: eco-src
+	$(SIGNOFF) run signoff/failover_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco_function
 
 early-pipe: $(PIPE_BUILD)/place.def
 	$(SIGNOFF) run signoff/failover_pipe.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_early
@@ -69,10 +73,12 @@ clean-top:
 FORCE:
 
 
-# Both levels from the sources to GDS, the whole sign-off of each, partition
-# first, the project's own checks, and the hand-off, which takes the reports
-# of both runs. Run with -k, so that every check runs.
-signoff: signoff-pipe signoff-top own-checks handoff
+# Release 1.2: both levels of release 1.1 from the sources to GDS, the ECO
+# on the routed top, the whole sign-off of the partition and of the ECO'd
+# top, the project's own checks of both, and the hand-off. Run with -k, so
+# that every check runs. The sign-off of release 1.1's top stays the target
+# signoff-top, and own-checks its own checks.
+signoff: signoff-pipe signoff-eco own-checks-pipe own-checks-eco handoff
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -84,4 +90,10 @@ signoff-pipe: views-pipe
 signoff-top: views-top
 	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: checks-pipe checks-top scan-flush-pipe scan-flush-top eqcheck-pipe check-floorplan-pipe check-floorplan-top reset-x-check reset-x-self-test block-ir block-ir-self-test
+# The ECO'd top is judged after the partition, whose whole run its levels
+# check reads.
+signoff-eco: views-pipe eco-src eco-top $(ECO_BUILD)/synth.v | signoff-pipe
+	$(SIGNOFF) run signoff/failover_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+own-checks-pipe: checks-pipe scan-flush-pipe eqcheck-pipe check-floorplan-pipe reset-x-check reset-x-self-test
+own-checks: own-checks-pipe checks-top scan-flush-top check-floorplan-top block-ir block-ir-self-test
