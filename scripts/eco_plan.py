@@ -108,6 +108,7 @@ def main():
                         help="weight of the wire on a net of the base against one on a new net")
     parser.add_argument("--beside-um", type=float, default=40.0,
                         help="cost, as wire, of a used spare beside a tied one, whose tie wires crowd its pins")
+    parser.add_argument("--bar", help="spares that the plan must not use, one to a line with the reason")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--gates", required=True)
     parser.add_argument("--used", required=True)
@@ -220,10 +221,18 @@ def main():
     # seed so that the plan repeats. Two used spares side by side in a row
     # leave the router too few tracks to their pins, so that is barred, as is
     # more than a few used spares in one cluster.
+    barred = set()
+    if args.bar:
+        for line in open(args.bar):
+            if line.strip() and not line.startswith("#"):
+                barred.add(line.split()[0])
+        unknown = barred - {s["name"] for s in spares}
+        if unknown:
+            sys.exit(f"eco_plan: barred spares not in the list: {sorted(unknown)}")
     candidates = {}
     for gate in gates:
         kind = gate["type"]
-        pool = [s for s in spares if s["type"] == kind and s["y"] >= args.min_y]
+        pool = [s for s in spares if s["type"] == kind and s["y"] >= args.min_y and s["name"] not in barred]
         if kind == "flop":
             pool = [s for s in pool if s["master"].startswith("SDFHx1")]
         if not pool:

@@ -3,8 +3,8 @@
 
 The routed DEF comes from the scratch session in which every other net was
 held as special wires. Each routed net takes its wiring from there; a branch
-net's wiring is added to the net whose wires it joins. Every other line of the
-patched DEF is copied unchanged.
+net's wiring is added to the net of the base whose wires it joins. Every
+other line of the patched DEF is copied unchanged.
 """
 import argparse
 import re
@@ -54,7 +54,7 @@ def main():
     parser.add_argument("patched", help="DEF of the edit stage")
     parser.add_argument("routed", help="DEF of the scratch routing session")
     parser.add_argument("--changed", required=True, help="list of changed nets: name kind")
-    parser.add_argument("--branch", required=True, help="branch net, the net it joins, the pin it starts from")
+    parser.add_argument("--branch", required=True, help="lines of branch net, the net it joins, the pin it starts from")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -63,20 +63,26 @@ def main():
         if line.startswith("#") or not line.strip():
             continue
         name, kind = line.split()[:2]
-        if kind != "clock":
+        if kind not in ("clock", "grown"):
             routed_nets.append(name)
-    branch, joined, _ = open(args.branch).read().split()
-    entries = net_entries(args.routed, set(routed_nets) | {branch})
-    missing = [n for n in routed_nets + [branch] if n not in entries]
+    branches = {}
+    for line in open(args.branch):
+        if line.strip():
+            branch, joined = line.split()[:2]
+            branches[branch] = joined
+    entries = net_entries(args.routed, set(routed_nets) | set(branches))
+    missing = [n for n in routed_nets + list(branches) if n not in entries]
     if missing:
         sys.exit(f"eco_splice: nets not in the routed DEF: {missing}")
     routing = {}
-    for name in routed_nets + [branch]:
+    for name in routed_nets + list(branches):
         text = routing_of(entries[name])
         if text is None:
             sys.exit(f"eco_splice: net {name} has no wires in the routed DEF")
         routing[name] = text
-    branch_wires = "NEW " + routing.pop(branch)[len("+ ROUTED "):]
+    branch_wires = {}
+    for branch, joined in branches.items():
+        branch_wires.setdefault(joined, []).append("NEW " + routing.pop(branch)[len("+ ROUTED "):])
 
     spliced = set()
     in_nets = False
@@ -95,15 +101,16 @@ def main():
                 text = "".join(entry)
                 entry = []
                 name = text.split()[1]
-                if name not in routing and name != joined:
+                if name not in routing and name not in branch_wires:
                     out.write(text)
                     continue
                 has_wires = "+ ROUTED" in text
                 body = text.rstrip()[:-1].rstrip()
-                if name == joined:
+                if name in branch_wires:
                     if not has_wires:
-                        sys.exit(f"eco_splice: {joined} has no wires to join")
-                    out.write(f"{body}\n      {branch_wires} ;\n")
+                        sys.exit(f"eco_splice: {name} has no wires to join")
+                    joined_wires = "\n      ".join(branch_wires[name])
+                    out.write(f"{body}\n      {joined_wires} ;\n")
                 else:
                     if has_wires:
                         sys.exit(f"eco_splice: {name} still has wires in the patched DEF")
@@ -111,11 +118,11 @@ def main():
                 spliced.add(name)
                 continue
             out.write(line)
-    missing = set(routing) | {joined}
+    missing = set(routing) | set(branch_wires)
     missing -= spliced
     if missing:
         sys.exit(f"eco_splice: nets not found in the patched DEF: {sorted(missing)}")
-    print(f"eco_splice: {len(routing)} nets routed, branch of {joined} added")
+    print(f"eco_splice: {len(routing)} nets routed, {len(branches)} branches added to {len(branch_wires)} nets")
 
 
 if __name__ == "__main__":

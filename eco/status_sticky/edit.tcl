@@ -1,7 +1,7 @@
 # Rewires spare cells of release 1.1's routed top as the plan says. No cell
-# is added, removed, moved or resized. Each net whose pins change loses its
-# wires for the routing stage, but for the clock leaf, which keeps them and
-# gains a branch there.
+# is added, removed, moved or resized. A net of the base that only gains pins
+# keeps its wires and gains a branch in the routing stage; every other net
+# whose pins change loses its wires there.
 read_db $::env(ECO_BASE_DB)
 source $::env(ECO_PLAN)
 set block [ord::get_db_block]
@@ -48,6 +48,7 @@ if {[$clock_net getSigType] ne "CLOCK"} {
 
 # rewiring; spare cells and their ties are don't-touch, and are again after
 set changed {}
+set gained {}
 set spares {}
 set touched {}
 foreach item [concat $eco_connections $eco_moves] {
@@ -67,12 +68,17 @@ foreach item [concat $eco_connections $eco_moves] {
     $iterm disconnect
   }
   $iterm connect $new
-  if {![dict exists $changed [$new getName]]} {
-    dict set changed [$new getName] [expr {[lindex $spec 0] eq "new" ? "new" : "rewired"}]
+  set name [$new getName]
+  if {[lindex $spec 0] eq "new"} {
+    dict set changed $name new
+  } else {
+    if {![dict exists $changed $name]} {
+      dict set changed $name grown
+    }
+    dict lappend gained $name "{$inst_name} $pin"
   }
   dict set spares $inst_name 1
 }
-dict set changed [$clock_net getName] clock
 foreach object [dict keys $touched] {
   $object setDoNotTouch 1
 }
@@ -87,11 +93,87 @@ foreach inst_name [dict keys $spares] {
   }
 }
 
+# the clock leaf gains the register and nothing else
+if {[dict get $changed [$clock_net getName]] ne "grown"} {
+  error "the clock leaf [$clock_net getName] loses a pin"
+}
+dict set changed [$clock_net getName] clock
+
+# A grown net keeps its wires only where routing it again would change a
+# layer above M6, and the clock leaf always does: a branch then starts from
+# the nearest pin of a flip-flop, buffer or inverter on it, since the router
+# finds no access to the pins of denser cells under the held wires. Every
+# other grown net is routed again whole, which leaves the router more room.
+proc top_level {net} {
+  set level 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [[$shape getVia] getTechVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set level [expr {max($level, [$layer getRoutingLevel])}]
+  }
+  return $level
+}
+set anchors {}
+foreach name [dict keys $gained] {
+  if {[dict get $changed $name] ni {clock grown}} continue
+  set net [$block findNet $name]
+  if {[dict get $changed $name] eq "grown" && [top_level $net] <= 6} {
+    dict set changed $name rewired
+    continue
+  }
+  set new_pins {}
+  foreach item [dict get $gained $name] {
+    lappend new_pins [find_iterm {*}$item]
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $new_pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xMin] / double([llength $new_pins])}]
+    set y [expr {$y + [$box yMin] / double([llength $new_pins])}]
+  }
+  set nearest ""
+  set nearest_distance 1e12
+  foreach iterm [$net getITerms] {
+    if {$iterm in $new_pins} continue
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(SDF|DFF|INV|BUF|HB)} [$master getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    dict set changed $name rewired
+  } else {
+    dict set anchors $name [list [[$nearest getInst] getName] [[$nearest getMTerm] getName]]
+  }
+}
+if {[dict get $changed [$clock_net getName]] ne "clock"} {
+  error "the clock leaf [$clock_net getName] has no pin to branch from"
+}
+
 # wires of the rewired nets
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
-  if {[dict get $changed $name] eq "clock"} continue
+  if {[dict get $changed $name] in {clock grown}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -104,6 +186,13 @@ set list [open $::env(ECO_OUT)/changed_nets.txt w]
 puts $list "# nets that the ECO rewired, written by the edit stage: name kind"
 foreach name [lsort [dict keys $changed]] {
   puts $list "$name [dict get $changed $name]"
+}
+close $list
+set list [open $::env(ECO_OUT)/gained_pins.txt w]
+puts $list "# nets of the base that keep their wires, written by the edit stage:"
+puts $list "# net, the pin their branch starts from, and the pins they gain"
+foreach name [lsort [dict keys $anchors]] {
+  puts $list [concat [list $name [dict get $anchors $name]] [dict get $gained $name]]
 }
 close $list
 puts "eco edit: [dict size $spares] spare cells rewired, [dict size $changed] nets changed, $destroyed wires removed"

@@ -1,9 +1,8 @@
 # Routes the nets that the ECO rewired, in a scratch session from the DEF of
 # the edit stage. The router moves the wires of every regular net of a
 # routed design, so every other net is held as a special net with its shapes
-# as special wires. The register's clock pin is routed as a branch from the
-# nearest pin of its leaf, whose wires are held too. The splice script takes
-# the routed nets into the edit stage's DEF.
+# as special wires. The splice script takes the routed nets into the edit
+# stage's DEF.
 source flow/common/platform.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -16,40 +15,35 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 set routed {}
-set clock_net ""
 foreach line [split [read [open $::env(ECO_OUT)/changed_nets.txt]] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign $line name kind
-  if {$kind eq "clock"} {
-    set clock_net [$block findNet $name]
-  } else {
+  if {$kind ni {clock grown}} {
     dict set routed $name 1
   }
 }
 
-# branch of the clock leaf
-set register_clock [[$block findInst $::env(ECO_REGISTER)] findITerm CLK]
-set register_box [[$register_clock getInst] getBBox]
-set nearest ""
-set nearest_distance 1e12
-foreach iterm [$clock_net getITerms] {
-  if {$iterm eq $register_clock || ![$iterm isInputSignal]} continue
-  set box [[$iterm getInst] getBBox]
-  set distance [expr {abs([$box xMin] - [$register_box xMin]) + abs([$box yMin] - [$register_box yMin])}]
-  if {$distance < $nearest_distance} {
-    set nearest $iterm
-    set nearest_distance $distance
-  }
-}
-set branch [odb::dbNet_create $block eco_clock_branch]
-$branch setSigType CLOCK
-foreach iterm [list $register_clock $nearest] {
-  $iterm disconnect
-  $iterm connect $branch
-}
-puts "eco route: branch of [$clock_net getName] from [[$nearest getInst] getName]/CLK, [expr {$nearest_distance / 1000.0}] um away"
+# A net of the base that only gains pins keeps its wires, held with the
+# rest, and a branch joins its new pins to the pin that the edit stage chose.
 set branch_file [open $::env(ECO_OUT)/branch.txt w]
-puts $branch_file "eco_clock_branch [$clock_net getName] [[$nearest getInst] getName]"
+set count 0
+foreach line [split [read [open $::env(ECO_OUT)/gained_pins.txt]] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set name [lindex $line 0]
+  set net [$block findNet $name]
+  set branch [odb::dbNet_create $block eco_branch_[incr count]]
+  $branch setSigType [$net getSigType]
+  foreach item [lrange $line 1 end] {
+    lassign $item inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict set routed [$branch getName] 1
+  lassign [lindex $line 1] anchor_inst anchor_pin
+  puts $branch_file "[$branch getName] $name {$anchor_inst}"
+  puts "eco route: branch [$branch getName] of $name from $anchor_inst/$anchor_pin"
+}
 close $branch_file
 
 # every other net held as special wires
@@ -58,7 +52,7 @@ set iterator [odb::dbWireShapeItr]
 set held 0
 set shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed [$net getName]] || $net eq $branch} continue
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
@@ -83,7 +77,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco route: $held nets held with $shapes shapes, [dict size $routed] nets and the branch to route"
+puts "eco route: $held nets held with $shapes shapes, [dict size $routed] nets and branches to route"
 
 set_routing_layers -signal M2-M6 -clock M2-M6
 global_route -allow_congestion -verbose
