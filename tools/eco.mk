@@ -115,3 +115,22 @@ eco-register-diff: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v
 	    case $$code in 0|1|2) ;; *) tail -20 job.out; echo "eco-register-diff: the checker ended with $$code"; exit 1;; esac
 	$(PYTHON) scripts/eco_register_diff.py $(ECO_BUILD)/register_diff/report.json \
 	    $(foreach register,$(ECO_CHANGED_REGISTERS),--expect '$(register)') | tee $(ECO_BUILD)/register_diff/summary.txt
+
+# Timing of the joined clock leaf in release 1.1's top, by the same final
+# stage, for the record's comparison.
+.PHONY: eco-leaf-base
+eco-leaf-base: $(ECO_BUILD)/base/reports/final.leaf.txt
+$(ECO_BUILD)/base/reports/final.leaf.txt: $(ECO_DIR)/final.tcl $(TOP_BUILD)/final.def $(ECO_BUILD)/changed_nets.txt \
+	$(ECO_BUILD)/plan.tcl
+	@mkdir -p $(ECO_BUILD)/base/reports $(ECO_BUILD)/base/logs
+	ln -sfn $(abspath $(TOP_BUILD))/final.def $(ECO_BUILD)/base/final.def
+	$(ECO_ENV) ECO_OUT=$(ECO_BUILD)/base ECO_DEF=final.def \
+	    ECO_REGISTER='u_north.u_status.register_word\[5\]$$_DFFE_PP_' \
+	    ECO_CLOCK_NET=$$(awk '$$2 == "clock" {print $$1}' $(ECO_BUILD)/changed_nets.txt) \
+	    $(LAYPNR) -exit $(ECO_DIR)/final.tcl > $(ECO_BUILD)/base/logs/final.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/base/logs/final.log; exit 1; }
+
+.PHONY: eco-leaf-table
+eco-leaf-table: $(ECO_BUILD)/base/reports/final.leaf.txt $(ECO_BUILD)/final.odb scripts/eco_leaf_table.py
+	$(PYTHON) scripts/eco_leaf_table.py $(ECO_BUILD)/base/reports/final.leaf.txt $(ECO_BUILD)/reports/final.leaf.txt \
+	    --register '$(ECO_REGISTER)' -o $(ECO_BUILD)/leaf_timing.csv
