@@ -320,11 +320,13 @@ foreach layers [list $signal_layers $clock_layers] {
     set highest [expr {max($highest, [layer_number $high])}]
 }
 set wired 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $wired} {
             set wired [$layer getRoutingLevel]
         }

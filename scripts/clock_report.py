@@ -118,6 +118,11 @@ def judge(run, folder, offset_ps, quiet=False):
             print(f"{'clock':10} {'partition':10}" + "".join(f"{corner:>8}" for corner in run["corners"]))
             for (clock, block), values in offsets.items():
                 print(f"{clock:10} {block:10}" + "".join(f"{values.get(corner, float('nan')):8.1f}" for corner in run["corners"]))
+            offset, block, clock, corner = max((abs(offset), block, clock, corner)
+                                               for (clock, block), values in offsets.items()
+                                               for corner, offset in values.items())
+            print(f"largest offset {offset:.1f} ps ({block} on {clock} at {corner}), "
+                  f"a margin of {offset_ps - offset:.1f} ps to the {offset_ps:g} ps limit")
     if faults:
         print("\n".join(faults))
     return not faults

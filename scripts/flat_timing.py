@@ -56,7 +56,7 @@ def layout_read(run, name):
     return None, "it keeps neither a record nor a copy of the layout it read"
 
 
-def level_sources(name, folder, signoff, corners, extraction="auto"):
+def level_sources(name, folder, signoff, corners, extraction="auto", run=None):
     # Sign-off's own extraction is taken only where its run read the flow's
     # final layout, compared by content, because a file's date survives a
     # copy or a checkout that its content does not.
@@ -65,7 +65,7 @@ def level_sources(name, folder, signoff, corners, extraction="auto"):
             "source": "flow extraction"}
     if extraction == "flow":
         return {**flow, "reason": "the flow's extraction was asked for"}
-    run = Path(signoff) / name
+    run = Path(run) if run else Path(signoff) / name
     netlist = run / "layout" / "final.v"
     spefs = {corner: run / "parasitics" / f"{PROCESS[corner]}.spef" for corner in corners}
     layout = folder / "final.def"
@@ -89,6 +89,10 @@ def level_sources(name, folder, signoff, corners, extraction="auto"):
     if extraction == "signoff":
         raise ExtractionError(f"{name}: sign-off's extraction was asked for, but {reason}")
     return {**flow, "reason": reason}
+
+
+def run_folder(arguments, name):
+    return dict(entry.split("=", 1) for entry in arguments.run).get(name)
 
 
 def block_instances(netlist, block):
@@ -124,7 +128,8 @@ def plan(arguments):
     refused = []
     for name, folder in levels.items():
         try:
-            sources[name] = level_sources(name, folder, arguments.signoff, arguments.corners, arguments.extraction)
+            sources[name] = level_sources(name, folder, arguments.signoff, arguments.corners, arguments.extraction,
+                                          run_folder(arguments, name))
         except ExtractionError as error:
             refused.append(str(error))
     if refused:
@@ -357,7 +362,8 @@ def extraction_self_test(run, arguments):
     levels = dict(entry.split("=", 1) for entry in arguments.level)
     layouts = {name: Path(folder) / "final.def" for name, folder in levels.items()}
     matched = [name for name, folder in levels.items()
-               if level_sources(name, folder, arguments.signoff, arguments.corners)["source"] == "sign-off extraction"]
+               if level_sources(name, folder, arguments.signoff, arguments.corners,
+                                run=run_folder(arguments, name))["source"] == "sign-off extraction"]
     present = [name for name in levels if layouts[name].exists()]
     if not present:
         print("self-test: no level has a final layout to change")
@@ -373,12 +379,12 @@ def extraction_self_test(run, arguments):
         for file in ("final.v", "final.spef"):
             (stale / file).symlink_to(Path(levels[name], file).resolve())
         try:
-            level_sources(name, stale, arguments.signoff, arguments.corners, "signoff")
+            level_sources(name, stale, arguments.signoff, arguments.corners, "signoff", run_folder(arguments, name))
             print("self-test: --extraction signoff took a sign-off run for a layout one byte off its own")
             return False
         except ExtractionError as error:
             print(f"self-test: --extraction signoff fails on a layout one byte off: {error}")
-        source = level_sources(name, stale, arguments.signoff, arguments.corners, "auto")
+        source = level_sources(name, stale, arguments.signoff, arguments.corners, "auto", run_folder(arguments, name))
     if source["source"] != "flow extraction":
         print(f"self-test: --extraction auto took the {source['source']} for a layout one byte off")
         return False
@@ -394,6 +400,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER of each level's build")
     parser.add_argument("--sdc", required=True, help="functional constraints of the top")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--run", action="append", default=[], metavar="NAME=FOLDER",
+                        help="sign-off run of a level that is not named after it")
     parser.add_argument("--extraction", choices=["auto", "signoff", "flow"], default="auto",
                         help="whose extraction to time: the sign-off run's where it read the flow's final layout "
                              "and the flow's elsewhere (auto), the sign-off run's or fail (signoff), or the flow's")

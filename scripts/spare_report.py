@@ -31,6 +31,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supp
 
 Component = namedtuple("Component", "master x y orient status")
 Spare = namedtuple("Spare", "name master type cluster site_x site_y")
+Used = namedtuple("Used", "name master type cluster site_x site_y function")
 Problem = namedtuple("Problem", "kind subject text")
 
 
@@ -282,12 +283,13 @@ def read_def(path, problems):
     return design
 
 
-def read_spares(path, problems):
+def read_spares(path, problems, used=False):
     spares = []
     try:
         stream = open(path)
     except OSError as error:
-        problems.append(Problem("input", path, f"cannot read spare list {path}: {error.strerror}"))
+        problems.append(Problem("input", path, f"cannot read {'used ' if used else ''}spare list {path}: "
+                                f"{error.strerror}"))
         return spares
     names = set()
     with stream:
@@ -298,12 +300,14 @@ def read_spares(path, problems):
             fields = text.split()
             where = f"{path}:{number}"
             try:
-                if len(fields) != 6:
-                    raise ValueError("six fields expected")
+                if len(fields) != (7 if used else 6):
+                    raise ValueError(f"{'seven' if used else 'six'} fields expected")
                 name, master, kind, cluster = fields[:4]
                 if kind not in TYPES:
                     raise ValueError(f"type {kind} unknown")
                 spare = Spare(name, master, kind, cluster, float(fields[4]), float(fields[5]))
+                if used:
+                    spare = Used(*spare, fields[6])
             except ValueError as error:
                 problems.append(Problem("input", where, f"{where}: {error}: {text[:120]}"))
                 continue
@@ -313,6 +317,11 @@ def read_spares(path, problems):
             names.add(name)
             spares.append(spare)
     clusters = {spare.cluster for spare in spares}
+    if used:
+        print(f"read used spare list {path}: {len(spares)} used spares in {len(clusters)} clusters")
+        if not spares:
+            problems.append(Problem("input", path, f"used spare list {path} lists no spare"))
+        return spares
     print(f"read spare list {path}: {len(spares)} spares in {len(clusters)} clusters")
     if not spares:
         problems.append(Problem("input", path, f"spare list {path} lists no spare"))
@@ -459,6 +468,9 @@ class Result:
         self.counts = {}
         self.required = {}
         self.foreign = Counter()
+        self.reach = {}
+        self.beyond = Counter()
+        self.used_places = {}
 
     def fail(self, kind, subject, text):
         self.problems.append(Problem(kind, subject, text))
@@ -472,7 +484,7 @@ def key_name(key):
     return f"flop {key[1]}" if isinstance(key, tuple) else key
 
 
-def analyse(design, spares, kit, radius):
+def analyse(design, spares, kit, radius, eco=None):
     result = Result()
     units = design.units
     by_name = {spare.name: spare for spare in spares}
@@ -546,7 +558,7 @@ def analyse(design, spares, kit, radius):
     for cluster in sorted({spare.cluster for spare in spares}, key=cluster_key):
         held = result.counts.setdefault(cluster, Counter())
         for key, needed in result.required.items():
-            if held[key] < needed:
+            if held[key] < needed and eco is None:
                 result.fail("cluster", (cluster, key), f"cluster {cluster} holds {held[key]} {key_name(key)} "
                             f"of the {needed} required")
 
@@ -559,20 +571,27 @@ def analyse(design, spares, kit, radius):
         points = [(spare.name, *result.places[spare.name][:2]) for spare in intact
                   if spare_key(spare) == key and not kit.type_fault(spare)]
         if not points:
-            result.fail("radius", key, f"no spare {key_name(key)} in the level")
+            if eco is None:
+                result.fail("radius", key, f"no spare {key_name(key)} in the level")
+            else:
+                result.worst[key] = (math.inf, None, None)
+                result.beyond[key] = len(result.registers)
             continue
         grid = Grid(points, max(radius, 1.0))
         worst = (-1.0, None, None)
         for register, (x, y) in result.registers.items():
             distance, nearest = grid.nearest(x, y)
+            result.reach.setdefault(register, {})[key] = (distance, nearest)
             if distance > worst[0]:
                 worst = (distance, register, nearest)
             unit = unit_of(register)
             if distance > result.units.get(unit, (-1.0, 0))[0]:
                 result.units[unit] = (distance, result.units.get(unit, (0, 0))[1])
             if distance > radius:
-                result.fail("radius", register, f"register {register} is {distance:.3f} um from the nearest "
-                            f"{key_name(key)} ({nearest}), beyond {radius:g} um")
+                result.beyond[key] += 1
+                if eco is None:
+                    result.fail("radius", register, f"register {register} is {distance:.3f} um from the nearest "
+                                f"{key_name(key)} ({nearest}), beyond {radius:g} um")
         result.worst[key] = worst
 
     # ties and open outputs
@@ -580,6 +599,9 @@ def analyse(design, spares, kit, radius):
         component = design.components.get(spare.name)
         macro = kit.macros.get(component.master) if component else None
         if macro is None or spare.type in TIES:
+            continue
+        if eco is not None:
+            check_unused(design, kit, by_name, spare, macro, result)
             continue
         for pin in macro.signal_pins():
             direction = macro.direction(pin)
@@ -593,7 +615,151 @@ def analyse(design, spares, kit, radius):
                 check_tie(design, kit, by_name, spare, pin, net, result)
             else:
                 result.fail("tie", (spare.name, pin), f"pin {spare.name} {pin} has no known direction")
+    if eco is not None:
+        check_lists(spares, eco, result)
+        check_base(design, spares, kit, eco, result)
+        check_used(design, kit, by_name, eco, result)
     return result
+
+
+class Eco:
+    """The spares that a metal-only ECO used, and the layout and spare list it started from."""
+
+    def __init__(self, used, base, base_spares):
+        self.used = used
+        self.base = base
+        self.base_spares = {spare.name: spare for spare in base_spares}
+
+
+def net_drivers(design, kit, net, skip):
+    """Pins that may drive a net, each with its direction, the pin skip aside."""
+    found = []
+    for instance, pin in design.nets.get(net, ()):
+        if (instance, pin) == skip:
+            continue
+        if instance == "PIN":
+            found.append((instance, pin, "PORT"))
+            continue
+        component = design.components.get(instance)
+        macro = kit.macros.get(component.master) if component else None
+        direction = macro.direction(pin) if macro else None
+        if direction != "INPUT":
+            found.append((instance, pin, direction or "UNKNOWN"))
+    return found
+
+
+def tied(drivers, by_name, cluster):
+    return bool(drivers) and all(direction == "OUTPUT" and instance in by_name and by_name[instance].type in TIES
+                                 and by_name[instance].cluster == cluster for instance, _, direction in drivers)
+
+
+def pin_uses(design, kit, by_name, spare, macro, result):
+    """The pins of a spare that are off its tie or drive a load; floating inputs fail."""
+    uses = []
+    for pin in sorted(macro.signal_pins()):
+        direction = macro.direction(pin)
+        net = design.pin_net.get((spare.name, pin))
+        if direction == "OUTPUT":
+            if net is not None and len(design.nets[net]) > 1:
+                uses.append(f"output {pin} on net {net}")
+        elif direction == "INPUT":
+            drivers = net_drivers(design, kit, net, (spare.name, pin)) if net is not None else []
+            if not drivers:
+                where = "on no net" if net is None else f"on net {net}, which nothing drives"
+                result.fail("floating", (spare.name, pin), f"input {spare.name} {pin} is floating, {where}")
+            elif not tied(drivers, by_name, spare.cluster):
+                uses.append(f"input {pin} on net {net}")
+        else:
+            result.fail("tie", (spare.name, pin), f"pin {spare.name} {pin} has no known direction")
+    return uses
+
+
+def check_unused(design, kit, by_name, spare, macro, result):
+    uses = pin_uses(design, kit, by_name, spare, macro, result)
+    if uses:
+        result.fail("unlisted", spare.name, f"spare {spare.name} is in use ({', '.join(uses[:3])}) "
+                    f"but the used list does not name it")
+
+
+def check_lists(spares, eco, result):
+    # every spare of the base in exactly one list, as the base lists it
+    unused = {spare.name: spare for spare in spares}
+    used = {spare.name: spare for spare in eco.used}
+    for name, base in eco.base_spares.items():
+        if name in unused and name in used:
+            result.fail("listed", name, f"spare {name} is in both the spare list and the used list")
+        elif name not in unused and name not in used:
+            result.fail("listed", name, f"spare {name} of the base is in neither the spare list nor the used list")
+        elif name in unused and unused[name] != base:
+            result.fail("listed", name, f"spare {name} is listed as {' '.join(map(str, unused[name][1:]))}, "
+                        f"the base lists {' '.join(map(str, base[1:]))}")
+    for spare in spares:
+        if spare.name not in eco.base_spares:
+            result.fail("listed", spare.name, f"spare {spare.name} is no spare of the base")
+
+
+def component_changes(before, after, units):
+    changes = []
+    for field, old, new in zip(("cell", "x", "y", "orientation", "status"), before, after):
+        if old != new:
+            if field in ("x", "y") and old is not None and new is not None:
+                old, new = f"{old / units:.3f}", f"{new / units:.3f} um"
+            changes.append(f"{field} {old} to {new}")
+    return changes
+
+
+def check_base(design, spares, kit, eco, result):
+    # unused spares and ties as the base placed and connected them
+    for spare in spares:
+        component = design.components.get(spare.name)
+        before = eco.base.components.get(spare.name)
+        if component is None or before is None:
+            if before is None:
+                result.fail("unchanged", spare.name, f"spare {spare.name} is not in the base DEF")
+            continue
+        changes = component_changes(before, component, design.units)
+        macro = kit.macros.get(before.master)
+        pins = set(macro.signal_pins()) if macro else set()
+        macro = kit.macros.get(component.master)
+        pins |= set(macro.signal_pins()) if macro else set()
+        for pin in sorted(pins):
+            old, new = eco.base.pin_net.get((spare.name, pin)), design.pin_net.get((spare.name, pin))
+            if old != new:
+                changes.append(f"pin {pin} from net {old or '(none)'} to {new or '(none)'}")
+        if changes:
+            result.fail("unchanged", spare.name, f"{'tie' if spare.type in TIES else 'spare'} {spare.name} changed "
+                        f"since the base: {'; '.join(changes[:3])}")
+
+
+def check_used(design, kit, by_name, eco, result):
+    units = design.units
+    for spare in eco.used:
+        base = eco.base_spares.get(spare.name)
+        if base is None:
+            result.fail("used", spare.name, f"used spare {spare.name} is no spare of the base")
+        elif tuple(spare[:6]) != tuple(base):
+            result.fail("used", spare.name, f"used spare {spare.name} is listed as {' '.join(map(str, spare[1:6]))}, "
+                        f"the base lists {' '.join(map(str, base[1:]))}")
+        component = design.components.get(spare.name)
+        before = eco.base.components.get(spare.name)
+        if component is None:
+            result.fail("used", spare.name, f"used spare {spare.name} is not in the DEF")
+            continue
+        if component.master != spare.master:
+            result.fail("used", spare.name, f"used spare {spare.name} is {component.master} in the DEF, "
+                        f"listed as {spare.master}")
+        changes = component_changes(before, component, units) if before is not None else []
+        if changes:
+            result.fail("used", spare.name, f"used spare {spare.name} changed since the base: {'; '.join(changes)}")
+        macro = kit.macros.get(component.master)
+        box = kit.box(component, units)
+        if macro is None or box is None:
+            result.fail("used", spare.name, f"used spare {spare.name} has no size in the cell LEFs")
+            continue
+        result.used_places[spare.name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, component.orient)
+        if not pin_uses(design, kit, by_name, spare, macro, result):
+            result.fail("used", spare.name, f"used spare {spare.name} ({spare.function}) is as the base left it: "
+                        f"every input on its tie, its output open")
 
 
 def check_tie(design, kit, by_name, spare, pin, net, result):
@@ -634,12 +800,23 @@ def check_tie(design, kit, by_name, spare, pin, net, result):
                     f"{' and '.join(sorted(levels))} instead of {wanted}")
 
 
-def print_report(result, spares, synthesized, radius):
+def print_registers(result):
     print(f"registers: {len(result.registers):,} "
           f"({', '.join(f'{family} {number:,}' for family, number in sorted(result.families.items()))})")
     if result.foreign:
         print("components outside the cell LEFs: "
               + ", ".join(f"{number} {master}" for master, number in sorted(result.foreign.items())))
+
+
+def print_units(result):
+    print("farthest register of each unit, at its distance to the nearest spare of the type that lies farthest from it")
+    print(f"{'unit':40} {'registers':>9} {'um':>7}")
+    for unit, (distance, count) in sorted(result.units.items()):
+        print(f"{unit:40} {count:9,} {distance:7.2f}")
+
+
+def print_report(result, spares, synthesized, radius):
+    print_registers(result)
 
     print()
     clusters = sorted({spare.cluster for spare in spares}, key=cluster_key)
@@ -674,10 +851,54 @@ def print_report(result, spares, synthesized, radius):
         print(f"{key_name(key):16} {distance:7.2f}  {register or '-':40} {nearest or '-'}")
 
     print()
-    print("farthest register of each unit, at its distance to the nearest spare of the type that lies farthest from it")
-    print(f"{'unit':40} {'registers':>9} {'um':>7}")
-    for unit, (distance, count) in sorted(result.units.items()):
-        print(f"{unit:40} {count:9,} {distance:7.2f}")
+    print_units(result)
+
+
+def print_coverage(result, spares, synthesized, radius, eco):
+    # after a metal-only ECO: what is left, as figures
+    print_registers(result)
+    print()
+    clusters = sorted({spare.cluster for spare in eco.base_spares.values()}, key=cluster_key)
+    keys = list(result.required) + list(TIES)
+    before = Counter(spare_key(spare) for spare in eco.base_spares.values())
+    used = Counter(spare_key(spare) for spare in eco.used)
+    listed = Counter(spare_key(spare) for spare in spares)
+    print(f"spare cells left: {len(eco.used)} of the base's {len(eco.base_spares)} spare and tie cells are used")
+    print(f"{'type':16} {'base':>6} {'used':>6} {'unused':>6} {'fewest':>7} {'most':>7} {'clusters without':>17}")
+    for key in keys:
+        held = [result.counts.get(cluster, Counter())[key] for cluster in clusters] or [0]
+        print(f"{key_name(key):16} {before[key]:6} {used[key]:6} {listed[key]:6} {min(held):7} {max(held):7} "
+              f"{held.count(0):17}")
+    cells = sum(number for key, number in listed.items() if key not in TIES)
+    if synthesized:
+        print(f"unused spare cells {cells:,} ({100.0 * cells / synthesized:.2f}% of {synthesized:,} synthesized cells)")
+
+    print()
+    print("unused spares of each cluster, and the cluster's used spares")
+    heads = [key[1] if isinstance(key, tuple) else key for key in keys]
+    widths = [max(len(head), 3) for head in heads]
+    print(f"{'cluster':>7}" + "".join(f" {head:>{width}}" for head, width in zip(heads, widths)) + f" {'used':>5}")
+    used_in = Counter(spare.cluster for spare in eco.used)
+    for cluster in clusters:
+        held = result.counts.get(cluster, Counter())
+        print(f"{cluster:>7}" + "".join(f" {held[key]:{width}}" for key, width in zip(keys, widths))
+              + f" {used_in[cluster]:5}")
+
+    print()
+    print(f"farthest register from an unused spare of each type, and the registers beyond {radius:g} um")
+    print(f"{'type':16} {'um':>7} {'beyond':>7}  {'register':40} nearest unused spare")
+    for key, (distance, register, nearest) in result.worst.items():
+        shown = f"{distance:7.2f}" if math.isfinite(distance) else f"{'none':>7}"
+        print(f"{key_name(key):16} {shown} {result.beyond[key]:7,}  {register or '-':40} {nearest or '-'}")
+
+    print()
+    print_units(result)
+
+    print()
+    print("used spares")
+    print(f"{'instance':24} {'master':24} {'type':6} {'cluster':>7}  function")
+    for spare in sorted(eco.used, key=lambda spare: (cluster_key(spare.cluster), spare.type, spare.name)):
+        print(f"{spare.name:24} {spare.master:24} {spare.type:6} {spare.cluster:>7}  {spare.function}")
 
 
 # a register's unit: its first two levels of hierarchy, or the level's own
@@ -697,17 +918,42 @@ def print_problems(problems):
             print(f"fail {kind}: {number - SHOWN} more of this kind")
 
 
-def write_map(path, spares, result):
+def write_map(path, spares, result, eco=None):
     rows = [(spare.name, spare.master, spare.type, spare.cluster, *result.places[spare.name])
             for spare in spares if spare.name in result.places]
+    if eco is not None:
+        rows = [(*row, "unused", "") for row in rows]
+        rows += [(spare.name, spare.master, spare.type, spare.cluster, *result.used_places[spare.name], "used",
+                  spare.function) for spare in eco.used if spare.name in result.used_places]
     rows.sort(key=lambda row: (cluster_key(row[3]), row[2], row[0]))
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["instance", "master", "type", "cluster", "x_um", "y_um", "orientation"])
-        for name, master, kind, cluster, x, y, orient in rows:
-            writer.writerow([name, master, kind, cluster, f"{x:.3f}", f"{y:.3f}", orient])
-    print(f"wrote spare map {path}: {len(rows)} spares")
+        writer.writerow(["instance", "master", "type", "cluster", "x_um", "y_um", "orientation"]
+                        + (["use", "function"] if eco is not None else []))
+        for name, master, kind, cluster, x, y, orient, *use in rows:
+            writer.writerow([name, master, kind, cluster, f"{x:.3f}", f"{y:.3f}", orient, *use])
+    used = f", {len(result.used_places)} of them used" if eco is not None else ""
+    print(f"wrote spare map {path}: {len(rows)} spares{used}")
+
+
+def write_reach(path, result):
+    keys = list(result.required)
+    names = [key_name(key).replace(" ", "_") for key in keys]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["register", "unit", "x_um", "y_um"]
+                        + [column for name in names for column in (f"{name}_um", f"{name}_spare")])
+        for register in sorted(result.registers):
+            x, y = result.registers[register]
+            reach = result.reach.get(register, {})
+            cells = []
+            for key in keys:
+                distance, nearest = reach.get(key, (math.inf, None))
+                cells += [f"{distance:.3f}" if math.isfinite(distance) else "", nearest or ""]
+            writer.writerow([register, unit_of(register), f"{x:.3f}", f"{y:.3f}", *cells])
+    print(f"wrote register reach {path}: {len(result.registers):,} registers, the nearest spare of {len(keys)} types")
 
 
 def drop_pins(design, pins):
@@ -810,6 +1056,161 @@ def self_test(design, spares, kit, real, radius):
     return problems
 
 
+# damaged copies after an ECO: each returns the layout, the spare list and
+# the ECO, and the failure expected
+def move_pin(design, pin, net):
+    damaged = design.copy()
+    drop_pins(damaged, [pin])
+    damaged.nets[net] = damaged.nets[net] + [pin]
+    damaged.pin_net[pin] = net
+    return damaged
+
+
+def tied_input(design, spares, kit):
+    for spare in sorted(spares, key=lambda spare: spare.name):
+        macro = kit.macros.get(spare.master)
+        if spare.type in TIES or macro is None:
+            continue
+        for pin in sorted(macro.signal_pins()):
+            if macro.direction(pin) == "INPUT" and (spare.name, pin) in design.pin_net:
+                return spare, pin
+    return None, None
+
+
+def unlisted_use(design, spares, kit, real, eco):
+    spare, pin = tied_input(design, spares, kit)
+    for register in sorted(real.registers):
+        macro = kit.macros.get(design.components[register].master)
+        outputs = [design.pin_net[(register, other)] for other in sorted(macro.signal_pins())
+                   if macro.direction(other) == "OUTPUT" and (register, other) in design.pin_net]
+        if spare and outputs:
+            return (move_pin(design, (spare.name, pin), outputs[0]), spares, eco, ("unlisted", spare.name)), \
+                f"input {spare.name} {pin} moved to net {outputs[0]} of register {register}"
+    return None, "no tied spare input or no register output"
+
+
+def moved_unused(design, spares, kit, real, eco):
+    spare, _ = tied_input(design, spares, kit)
+    if spare is None:
+        return None, "no unused spare"
+    damaged = design.copy()
+    damaged.components = dict(design.components)
+    component = design.components[spare.name]
+    damaged.components[spare.name] = component._replace(x=component.x + round(0.216 * design.units))
+    return (damaged, spares, eco, ("unchanged", spare.name)), f"spare {spare.name} moved 0.216 um east"
+
+
+def turned_tie(design, spares, kit, real, eco):
+    tie = next((spare for spare in sorted(spares, key=lambda spare: spare.name)
+                if spare.type in TIES and spare.name in design.components), None)
+    if tie is None:
+        return None, "no tie cell"
+    damaged = design.copy()
+    damaged.components = dict(design.components)
+    component = design.components[tie.name]
+    orient = "FN" if component.orient != "FN" else "N"
+    damaged.components[tie.name] = component._replace(orient=orient)
+    return (damaged, spares, eco, ("unchanged", tie.name)), f"tie {tie.name} turned from {component.orient} to {orient}"
+
+
+def floating_unused(design, spares, kit, real, eco):
+    spare, pin = tied_input(design, spares, kit)
+    if spare is None:
+        return None, "no tied spare input"
+    damaged = design.copy()
+    drop_pins(damaged, [(spare.name, pin)])
+    return (damaged, spares, eco, ("floating", (spare.name, pin))), \
+        f"input {spare.name} {pin} of an unused spare taken off net {design.pin_net[(spare.name, pin)]}"
+
+
+def floating_used(design, spares, kit, real, eco):
+    spare, pin = tied_input(design, eco.used, kit)
+    if spare is None:
+        return None, "no used spare has a connected input"
+    damaged = design.copy()
+    drop_pins(damaged, [(spare.name, pin)])
+    return (damaged, spares, eco, ("floating", (spare.name, pin))), \
+        f"input {spare.name} {pin} of a used spare taken off net {design.pin_net[(spare.name, pin)]}"
+
+
+def resized_used(design, spares, kit, real, eco):
+    for spare in sorted(eco.used, key=lambda spare: spare.name):
+        parts = CELL_NAME.match(spare.master)
+        if not parts or spare.name not in design.components:
+            continue
+        family, drive, vt = parts.group("family", "drive", "vt")
+        others = sorted(other for other in kit.drives[(family, vt)] if other != drive)
+        if not others:
+            continue
+        master = f"{family}x{others[0]}_ASAP7_75t_{vt}"
+        damaged = design.copy()
+        damaged.components = dict(design.components)
+        damaged.components[spare.name] = design.components[spare.name]._replace(master=master)
+        return (damaged, spares, eco, ("used", spare.name)), f"used spare {spare.name} resized to {master}"
+    return None, "no used spare with another drive in the kit"
+
+
+def relisted_used(design, spares, kit, real, eco):
+    if not eco.used:
+        return None, "the used list is empty"
+    spare = min(eco.used, key=lambda spare: spare.name)
+    other = next((base for base in sorted(eco.base_spares.values(), key=lambda base: cluster_key(base.cluster))
+                  if base.cluster != spare.cluster), None)
+    if other is None:
+        return None, "the base has one cluster only"
+    moved = spare._replace(cluster=other.cluster, site_x=other.site_x, site_y=other.site_y)
+    damaged = Eco([moved if item is spare else item for item in eco.used], eco.base, eco.base_spares.values())
+    return (design, spares, damaged, ("used", spare.name)), \
+        f"used spare {spare.name} listed in cluster {other.cluster} instead of {spare.cluster}"
+
+
+def idle_used(design, spares, kit, real, eco):
+    spare = next((spare for spare in sorted(spares, key=lambda spare: spare.name)
+                  if spare.type not in TIES and spare.type != "flop"), None)
+    if spare is None:
+        return None, "no unused spare gate"
+    damaged = Eco(eco.used + [Used(*spare, "self_test")], eco.base, eco.base_spares.values())
+    left = [other for other in spares if other is not spare]
+    return (design, left, damaged, ("used", spare.name)), f"unused spare {spare.name} moved to the used list"
+
+
+def lost_spare(design, spares, kit, real, eco):
+    spare = next((spare for spare in sorted(spares, key=lambda spare: spare.name)
+                  if spare.type not in TIES and spare.type != "flop"), None)
+    if spare is None:
+        return None, "no unused spare gate"
+    left = [other for other in spares if other is not spare]
+    return (design, left, eco, ("listed", spare.name)), f"spare {spare.name} left out of both lists"
+
+
+def self_test_eco(design, spares, kit, real, radius, eco):
+    problems = []
+    cases = [("use not listed", unlisted_use), ("unused spare moved", moved_unused), ("tie turned", turned_tie),
+             ("unused input floating", floating_unused), ("used input floating", floating_used),
+             ("used spare resized", resized_used), ("used spare in another cluster", relisted_used),
+             ("untouched spare listed as used", idle_used), ("spare in neither list", lost_spare)]
+    for number, (title, damage) in enumerate(cases, 1):
+        case, what = damage(design, spares, kit, real, eco)
+        if case is None:
+            print(f"self-test {number} ({title}): cannot be made, {what}")
+            problems.append(Problem("self-test", number, f"self-test {number} ({title}) cannot be made"))
+            continue
+        damaged, damaged_spares, damaged_eco, expected = case
+        if any((problem.kind, problem.subject) == expected for problem in real.problems):
+            print(f"self-test {number} ({title}), {what}: proves nothing, the real check fails there already")
+            problems.append(Problem("self-test", number, f"self-test {number} ({title}) proves nothing"))
+            continue
+        result = analyse(damaged, damaged_spares, kit, radius, damaged_eco)
+        caught = [problem for problem in result.problems if (problem.kind, problem.subject) == expected]
+        if caught:
+            print(f"self-test {number} ({title}), {what}: fails as it should, "
+                  f"{len(result.problems)} problems, such as: {caught[0].text}")
+        else:
+            print(f"self-test {number} ({title}), {what}: not caught, {len(result.problems)} other problems")
+            problems.append(Problem("self-test", number, f"self-test {number} ({title}) was not caught"))
+    return problems
+
+
 def main():
     flow = os.environ.get("FLOW_HOME")
     lefs = [f"{flow}/platforms/asap7/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")] if flow else []
@@ -821,8 +1222,15 @@ def main():
     parser.add_argument("--lef", action="append", help="cell LEF, repeated; the kit's L, SL and R cell LEFs by default")
     parser.add_argument("--radius", type=float, default=DEFAULT_RADIUS_UM, help="um from a register to each spare type")
     parser.add_argument("--level", help="name in the last line; the DEF's design by default")
+    parser.add_argument("--used", help="used spares of a metal-only ECO, with their function; the remaining "
+                        "coverage is then given as figures, and --spares lists the unused spares")
+    parser.add_argument("--base-def", help="with --used, the routed DEF that the ECO started from")
+    parser.add_argument("--base-spares", help="with --used, the spare list of the layout that the ECO started from")
+    parser.add_argument("--reach", help="CSV to write: every register's distance to the nearest spare of each type")
     parser.add_argument("--self-test", action="store_true", help="also damage copies of the inputs and expect failures")
     args = parser.parse_args()
+    if args.used and not (args.base_def and args.base_spares):
+        parser.error("--used needs --base-def and --base-spares")
 
     problems = []
     lef_files = args.lef or lefs
@@ -833,16 +1241,32 @@ def main():
     level = args.level or (design.name if design and design.name else Path(args.def_file).stem)
     spares = read_spares(args.spares, problems)
     synthesized = count_synthesized(args.synth, design.name if design and design.name else level, problems)
+    eco = None
+    if args.used:
+        used = read_spares(args.used, problems, used=True)
+        base = read_def(args.base_def, problems)
+        base_spares = read_spares(args.base_spares, problems)
+        if base and used and base_spares:
+            eco = Eco(used, base, base_spares)
 
     result = None
-    if design and design.units and design.die and spares and kit.macros:
-        result = analyse(design, spares, kit, args.radius)
-        print_report(result, spares, synthesized, args.radius)
+    if design and design.units and design.die and spares and kit.macros and (eco or not args.used):
+        result = analyse(design, spares, kit, args.radius, eco)
+        if eco is None:
+            print_report(result, spares, synthesized, args.radius)
+        else:
+            print_coverage(result, spares, synthesized, args.radius, eco)
         problems += result.problems
         try:
-            write_map(args.map, spares, result)
+            write_map(args.map, spares, result, eco)
         except OSError as error:
             problems.append(Problem("input", args.map, f"cannot write spare map {args.map}: {error.strerror}"))
+        try:
+            if args.reach:
+                write_reach(args.reach, result)
+        except OSError as error:
+            problems.append(Problem("input", args.reach, f"cannot write register reach {args.reach}: "
+                                    f"{error.strerror}"))
     else:
         print("the inputs could not be read, so nothing was checked")
 
@@ -851,6 +1275,8 @@ def main():
         if result is None:
             print("self-test: not run, the inputs could not be read")
             problems.append(Problem("self-test", 0, "self-test not run"))
+        elif eco is not None:
+            problems += self_test_eco(design, spares, kit, result, args.radius, eco)
         else:
             problems += self_test(design, spares, kit, result, args.radius)
 
