@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--check", action="store_true", help="hold the runs to the files and write nothing")
     parser.add_argument("--self-test", action="store_true",
                         help="also hold each run to a copy of its record with one input changed, which must fail")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="folder of the hand-off that another manifest covers, left out of this one")
     args = parser.parse_args()
 
     if args.self_test and not self_test(args.run):
@@ -114,6 +116,8 @@ def main():
 
     files = [f"{'bytes':>12}  {'sha256':64}  file"]
     for path in sorted(args.handoff.rglob("*")):
+        if path.relative_to(args.handoff).parts[0] in args.skip:
+            continue
         if path.is_file() and path.name != "MANIFEST.txt":
             files.append(f"{path.stat().st_size:12}  {digest(path)}  {path.relative_to(args.handoff)}")
     (args.handoff / "MANIFEST.txt").write_text("\n".join(lines + [""] + files) + "\n")
