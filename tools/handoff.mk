@@ -114,7 +114,8 @@ handoff-reports: handoff-views
 	@code=0; $(BLOCK_IR) --out $(HANDOFF)/block_ir > $(HANDOFF)/block_ir/log.txt 2>&1 || code=$$?; \
 	    grep -E '^(pass|fail|block IR)' $(HANDOFF)/block_ir/log.txt; \
 	    if [ $$code -gt 1 ]; then echo "handoff: the block IR analysis could not run"; exit 1; fi
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS))
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS)) \
+	    $(addprefix --skip ,$(HANDOFF_SKIP))
 
 # committed abstracts, which sign-off's rebuilt check holds to a fresh build
 update-views-pipe: $(PIPE_HANDOFF)/failover_pipe.lef $(HANDOFF_CORNERS:%=$(PIPE_HANDOFF)/failover_pipe_%.lib)

@@ -29,11 +29,17 @@ endef
 # Shift holds both resets inactive, and at the top scan_mode bypasses their
 # synchronizers. The partitions are hardened, so the top runs with the
 # partition's own final netlist.
+SCAN_TOP_OPTIONS = --clock clk_core --clock apb_clk --hold scan_en=1 --hold scan_mode=1 --hold rst_core_n=1 \
+	--hold apb_rst_n=1 --block failover_pipe=$(PIPE_BUILD)/final.v
 $(eval $(call scan-flush-level,pipe,$(PIPE_BUILD),failover_pipe,$(PIPE_BUILD)/final.v,\
 	--clock clk_core --hold scan_en=1 --hold rst_core_n=1 --spares $(PIPE_BUILD)/spares.txt,$(PIPE_BUILD)/spares.txt))
 $(eval $(call scan-flush-level,top,$(TOP_BUILD),failover_top,$(TOP_BUILD)/final.v,\
-	--clock clk_core --clock apb_clk --hold scan_en=1 --hold scan_mode=1 --hold rst_core_n=1 --hold apb_rst_n=1 \
-	--spares $(TOP_BUILD)/spares.txt --block failover_pipe=$(PIPE_BUILD)/final.v,$(PIPE_BUILD)/final.v $(TOP_BUILD)/spares.txt))
+	$(SCAN_TOP_OPTIONS) --spares $(TOP_BUILD)/spares.txt,$(PIPE_BUILD)/final.v $(TOP_BUILD)/spares.txt))
+
+# The ECO'd top: its used spare flip-flop is on a chain, and only the unused
+# ones are taken out.
+$(eval $(call scan-flush-level,eco,$(ECO_TOP_BUILD),failover_top,$(ECO_TOP_BUILD)/final.v,\
+	$(SCAN_TOP_OPTIONS) --spares $(ECO_SPARES),$(PIPE_BUILD)/final.v $(ECO_SPARES)))
 
 $(PIPE_BUILD)/final.v: $(PIPE_BUILD)/final.odb
 $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
