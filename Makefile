@@ -92,7 +92,7 @@ signoff-top: views-top
 
 # The ECO'd top is judged after the partition, whose whole run its levels
 # check reads.
-signoff-eco: views-pipe eco-src eco-top $(ECO_BUILD)/synth.v | signoff-pipe
+signoff-eco: views-pipe eco-src eco-top $(ECO_BUILD)/synth.v build/handoff/failover_top_eco/failover_top_eco.lef | signoff-pipe
 	$(SIGNOFF) run signoff/failover_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks-pipe: checks-pipe scan-flush-pipe eqcheck-pipe check-floorplan-pipe reset-x-check reset-x-self-test

@@ -32,3 +32,4 @@ eco-model-check: $(ECO_SRC)/designs/failover_top.json
 	$(PYTHON) $(ECO_SRC)/model/failover_cases.py --out $(ECO_BUILD)/cases
 	$(PYTHON) $(ECO_DIR)/cases_check.py --self-test tests/cases $(ECO_BUILD)/cases
 	$(PYTHON) $(ECO_DIR)/cases_check.py tests/cases $(ECO_BUILD)/cases
+CI_TARGETS += eco-model-check
