@@ -33,3 +33,10 @@ eco-model-check: $(ECO_SRC)/designs/failover_top.json
 	$(PYTHON) $(ECO_DIR)/cases_check.py --self-test tests/cases $(ECO_BUILD)/cases
 	$(PYTHON) $(ECO_DIR)/cases_check.py tests/cases $(ECO_BUILD)/cases
 CI_TARGETS += eco-model-check
+
+# picture of the ECO'd part of the top for the documents
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py $(ECO_BUILD)/final.def --changed $(ECO_BUILD)/changed_nets.txt \
+	    --spares $(ECO_BUILD)/spares.txt --used $(ECO_BUILD)/spares_used.txt --window 0,360,160,393.4 \
+	    -o doc/images/failover_top_eco_north.png
