@@ -6,11 +6,9 @@ ECO_VIEWS = $(ECO_BUILD)/views
 ECO_HANDOFF_NAME := failover_top_eco
 ECO_OUT = $(ECO_HANDOFF)/$(ECO_HANDOFF_NAME)
 
-# release 1.1's manifest lists its own folders only
-HANDOFF_SKIP += failover_top_eco
-
 .PHONY: handoff-eco views-eco
 handoff: handoff-eco
+handoff-reports: handoff-eco
 
 $(ECO_OUT).gds: $(ECO_BUILD)/final.odb
 	@mkdir -p $(@D)
