@@ -589,9 +589,10 @@ those of release 1.2 (*Release 1.2*).
        The clock leaf keeps its wiring and gains a branch. ``[frozen]``
        holds M8, M9, V7 and V8, the power grid, with M1 to M6 as the aim,
        and the record gives the layers changed and ``nets_rerouted`` beside
-       the number of nets rewired.
-     - the layer figures of the ECO configuration's ``[frozen]`` check, run
-       to be filled
+       the number of nets rewired. In the end nets with wires above M6 keep
+       them too, so ``[frozen]`` also holds M7 and V6.
+     - ``[frozen]`` of T5: M7 to M9 and V6 to V8 unchanged, 45 nets
+       rerouted of 45 rewired; the change list gives M1 to M6 and V1 to V5
      - None, a layout run
    * - E2
      - A new sink on a leaf, or a leaf routed again, moves the clock arrival
@@ -603,8 +604,9 @@ those of release 1.2 (*Release 1.2*).
        are timed at SS and FF. Hold is mended on new and existing paths
        alike, only with spare ``HB4xp67`` cells, and some of them stay free
        for existing endpoints.
-     - hold of the joined leaf's registers at FF, in the ECO's final stage
-       and its sign-off run, run to be filled
+     - hold of the joined leaf's registers at FF in the ECO's final stage
+       (worst +17.2 ps, 1.3 ps below release 1.1's; no repair needed, all
+       108 HB4 cells free), and the top's hold in T5
      - None, a layout run
    * - E3
      - The plan let the item on the reused masks stay pending and still
@@ -614,7 +616,7 @@ those of release 1.2 (*Release 1.2*).
      - Release 1.2 is declared only when every hard target is met and the
        pending list is empty. Otherwise it is not declared, and the README
        says so.
-     - release runs of release 1.2, to be filled
+     - release runs R5 and R6, with the pending list empty
      - None, the release runs
    * - E4
      - The patch, about 25 gates, takes whole types out of three or more
@@ -628,7 +630,9 @@ those of release 1.2 (*Release 1.2*).
        the coverage that remains as figures, and fails only on a used spare
        that the list does not name, a changed unused spare or tie, or a
        floating input.
-     - the own checks on the ECO'd top, run to be filled
+     - the own checks on the ECO'd top of T5 (spare report, scan flush,
+       flat timing, clock report, floorplan and scan check), each also
+       failing on release 1.1's spare list
      - None, the own checks
    * - E5
      - ``STATUS[5]`` is read through ``register_word[5]``, whose input cone
@@ -641,17 +645,18 @@ those of release 1.2 (*Release 1.2*).
        ``STATUS`` decode from the registered bus address serves the read
        and the clear, and the gates are counted by type and cluster before
        any routing.
-     - the gate table of the ECO's plan, and ``equiv`` against the
-       resynthesized netlist in the ECO's sign-off run, run to be filled
+     - the gate table of the ECO's plan (17 gates and one register, from the
+       read multiplexer's ``STATUS`` decode), and ``equiv`` against the
+       resynthesized netlist in T5
      - None, the equivalence check
 
 The review also raised smaller points, which the plan took in. A pulse wins
 over a clear of ``uncorrectable_seen`` in the same cycle, which the APB ports
 cannot show, so a unit test of the status registers (``make
 eco-status-unit``) holds the rule, and the ECO configuration's deliberate bug
-``clear_wins``, which lets the clear win, must fail it. The plan has CI run
-the ECO configuration's lock, design, bench, mutants and coverage checks, but
-not gatesim, which needs the layout. The base DEF is compared by its whole
+``clear_wins``, which lets the clear win, must fail it. CI runs the ECO
+configuration's lock, design, bench, mutants and coverage checks, but not
+gatesim, which needs the layout. The base DEF is compared by its whole
 SHA-256 digest, not by the 16 digits that the flat timing script prints. The
-ECO'd top's LEF is written again, and is either held by ``[[rebuilt]]`` or
-committed as a view of its own.
+ECO'd top's LEF is written again. Its supply pins come first, so it is
+committed as a view of its own and held by ``[[rebuilt]]``.

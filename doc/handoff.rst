@@ -40,6 +40,11 @@ the size and SHA-256 of every other file in the hand-off, 85 files in this
 set. The hand-off fails when a sign-off run read another layout or other
 constraints than the ones handed off.
 
+Release 1.2 changes the top alone, by the metal-only ECO of section
+Metal-only ECO. ``make handoff`` also writes the ECO'd top, in a folder of
+its own that the manifest leaves out (section Views). *Release 1.2* gives
+the sign-off runs of the ECO'd top and their figures.
+
 
 Views
 =====
@@ -140,6 +145,90 @@ partition's LEF and Liberty views are also committed in ``views/``, and the
 partition's sign-off compares them with each new build (its ``[[rebuilt]]``
 entries). The top's LEF is committed there as well and is compared in the
 same way by the top's sign-off. The top's Liberty views are not committed.
+
+The ECO'd top
+-------------
+
+``make handoff-eco``, which ``make handoff`` runs as well, writes the top of
+release 1.2 to ``build/handoff/failover_top_eco/``. Its files are named
+after the hand-off (``E`` below stands for ``failover_top_eco``), while the
+module in them is still ``failover_top``, with the top's ports and
+constraints. Layout views are copies of the ECO's final stage under
+``build/eco/`` (section Metal-only ECO, Stages).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``E.gds``
+     - merged GDS with the kit's cells and the partition's GDS, as for the
+       top
+     - ECO final stage (``make eco-top``)
+   * - ``E.def``
+     - routed DEF, release 1.1's with the ECO's wiring spliced in
+     - ECO splice, copied after the final stage
+   * - ``E.lef``
+     - abstract with the outline, pins and obstructions, written with the
+       slow view from the ECO'd database
+     - ``make views-eco``
+   * - ``E_slow.lib``, ``E_typical.lib``, ``E_fast.lib``
+     - timing model of each corner, each written in a session with that
+       corner alone loaded
+     - ``make views-eco``
+   * - ``E.v``
+     - final netlist without fill, decap and tap cells
+     - ECO final stage, filtered by ``make handoff-eco``
+   * - ``E.physical.v``
+     - final netlist with every placed cell
+     - ECO final stage
+   * - ``E.spef``
+     - parasitics of the layout's extraction, for every corner
+     - ECO final stage
+   * - ``sdc/E.MODE.sdc``
+     - the top's constraints of each mode as committed in ``constraints/``
+     - source
+   * - ``E.scan_chains.csv``, ``E.scan_order.csv``
+     - the chain files, as for the top, written again because the chain
+       that took the spare flip-flop is one longer and flips its polarity
+     - ``scripts/scan_chains.py`` on the ECO's final netlist
+   * - ``E.spares.csv``
+     - every spare and tie cell of release 1.1's top as in
+       ``failover_top.spares.csv``, with the column ``use`` (``used`` or
+       ``unused``) and, for a used spare, the ``function`` it now has
+       (``status_register`` or the gate of the patch, ``patch_...``)
+     - ``scripts/spare_report.py --used`` on the ECO's final DEF, its lists
+       of unused and used spares, and release 1.1's DEF and spare list
+   * - ``E.spare_reach.csv``
+     - every register with its distance to the nearest unused spare of each
+       type and that spare's name
+     - ``scripts/spare_report.py --used``
+   * - ``E.spare_report.txt``
+     - the spare report that wrote the map: used spares, the unused spares
+       of each type in every cluster, and the register farthest from an
+       unused spare of each type with the count beyond 20 um
+     - ``scripts/spare_report.py --used``
+   * - ``E.changes.csv``, ``E.changes.txt``
+     - the ECO's change list against release 1.1's routed top: the used
+       spares with their function and pins, the nets rewired and rerouted,
+       and the shapes added and removed on each layer, with the layers left
+       unchanged. It fails if any instance differs in cell, place or
+       orientation
+     - ``scripts/eco_changes.py`` on both DEFs, the changed nets and the
+       used spares
+
+The folder holds no sign-off reports, block IR results or pin and bump
+maps. The pins, the bumps and the power grid are those of release 1.1's top,
+which the ECO's sign-off holds frozen, and the reports of that sign-off stay
+in its run folder, ``build/signoff/failover_top_eco/``.
+
+The ECO'd top's LEF is committed as ``views/failover_top_eco.lef``, and the
+ECO's sign-off compares it with each new build. Its pins and obstructions
+equal those of ``views/failover_top.lef``, but it lists the supply pins
+first, because the ECO's final stage reads the layout from its DEF, so the
+top's committed LEF would not compare equal. Its Liberty views are not
+committed.
 
 
 Corners, modes and constraints
@@ -408,8 +497,10 @@ Spare cells
 Both levels carry clusters of spare cells, so that a functional fix after
 the masks are made can be made in metal only. Every register of a level lies
 within 20 um of a spare of every type, measured centre to centre on the
-routed layout. Each cluster holds the cells below, all LVT at the smallest
-drive of the kit, and its own tie cells.
+routed layouts of release 1.1. In the ECO'd top of release 1.2 this holds
+for the unused spares of every type but ``nand2`` (section Metal-only ECO,
+Spares left after the ECO). Each cluster holds the cells below, all LVT at
+the smallest drive of the kit, and its own tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -577,8 +668,15 @@ keeps its own files in ``eco/status_sticky/``.
    * - ``bind.tsv``
      - the pins of the released layout that the difference logic and the new
        register connect to
+   * - ``barred.txt``
+     - spares that the plan must not use, each with its reason
    * - ``edit.tcl``, ``route.tcl``, ``final.tcl``
      - the layout stages on the released database
+   * - ``status_unit_tb.sv``
+     - unit test of the patched status registers
+   * - ``cases_check.py``
+     - holds the patched model's bench programs to the committed
+       ``tests/cases``, which may differ in ``STATUS`` bit 5 alone
    * - ``faults/``
      - deliberate bugs of the ECO, which sign-off's ``faults`` check plants
 
@@ -621,10 +719,12 @@ runs the base check and stages 4 to 9.
      - ``plan.tcl``, ``gates.csv``, ``spares_used.txt``, ``spares.txt``
    * - 6, edit
      - ``edit.tcl``
-     - ``edit.def``, ``edit.odb``, ``changed_nets.txt``
+     - ``edit.def``, ``edit.odb``, ``changed_nets.txt``,
+       ``gained_pins.txt``
    * - 7, routing
      - ``route.tcl``
-     - ``routed_scratch.def``, ``branch.txt``
+     - ``routed_scratch.def``, ``branch.txt``,
+       ``reports/route_drc.rpt``
    * - 8, splice
      - ``scripts/eco_splice.py``
      - ``final.def``
@@ -645,8 +745,8 @@ runs the base check and stages 4 to 9.
    the partition as a black box, as for release 1.1. The netlist is the ECO
    configuration's ``files.synth``, against which sign-off's ``equiv``
    proves the final netlist. Compared with release 1.1's synthesized
-   netlist, it shows which registers' next state changed, and the record of
-   the release names them.
+   netlist, it shows which registers' next state changed
+   (``make eco-register-diff``), and the record of the release names them.
 #. Difference logic. The change is built at the points where the two
    netlists differ, not by copying whole cones. ``patch.v`` is a module
    whose inputs are nets of the released layout and whose outputs take over
@@ -667,17 +767,22 @@ runs the base check and stages 4 to 9.
 #. Placement on spares. ``scripts/eco_plan.py`` puts each gate of the
    mapped patch on a free spare of its type from release 1.1's spare list,
    and the new register on a spare ``SDFHx1``. Only clusters of the north
-   block are offered, those at 360 um or more from the die's south edge.
-   Each gate starts on the spare nearest the point that balances the pins
-   it joins, and an annealing from a fixed seed then moves and swaps gates
-   toward the least total wire, so the plan is the same on every run. Wire
-   on a net of the base counts eight times as much as wire on a new net,
-   because the base net already carries paths of its own. At most four used
-   spares stand in one cluster, and no two used spares stand side by side
-   in a row (origins less than 0.45 um apart), because the router then
-   finds too few tracks to their pins. The plan fails rather than break
-   either rule. A used spare beside a tied one costs as much as 40 um of
-   wire, since the tie wires crowd its pins. The stage writes the
+   block are offered, those at 360 um or more from the die's south edge
+   (``--min-y 360``), and no spare of ``barred.txt`` (``--bar``). That list
+   bars ``spare_c33_nand2_0``, at whose pins the router left end-of-line
+   spacing faults between the held wires around it. Each gate starts on
+   the spare nearest the point that balances the pins it joins, and an
+   annealing from a fixed seed then moves and swaps gates toward the least
+   total wire, so the plan is the same on every run. Wire on a net of the
+   base counts eight times as much as wire on a new net
+   (``--base-weight 8``), because the base net already carries paths of its
+   own. At most four used spares stand in one cluster
+   (``--max-per-cluster 4``), and no two used spares stand side by side in
+   a row (origins less than 0.45 um apart, ``--abut-um 0.45``), because the
+   router then finds too few tracks to their pins. The plan fails rather
+   than break either rule. A used spare beside a tied one costs as much as
+   40 um of wire (``--beside-um 40``), since the tie wires crowd its pins.
+   These values are the script's defaults. The stage writes the
    connection plan for the edit (``plan.tcl``), the gate table by cluster
    and type, counted before any routing (``gates.csv``), the used spares
    with the function each now has (``spares_used.txt``), and the spares
@@ -688,26 +793,39 @@ runs the base check and stages 4 to 9.
    that is rewired loses the attribute for the edit and has it set again
    afterwards. Every input of a used spare comes off its tie net, and the
    stage stops if one is left open or tied. The tie cell stays, since it
-   ties the cluster's other spares. Every net whose pins changed loses its
-   wires, except the clock leaf that the new register joins, which keeps its
-   wiring. ``changed_nets.txt`` lists each changed net as rewired, new or
-   clock.
+   ties the cluster's other spares. A net of release 1.1 that only gains
+   pins keeps its wires when they reach above M6, because routing it again
+   would change a layer that the ECO keeps, and the clock leaf that the new
+   register joins always keeps them. Such a net gains a branch from the pin
+   of a flip-flop, buffer or inverter on it that lies nearest its new pins
+   (by the distance between the cells' lower left corners), because the
+   router finds no access to the pins of denser cells under the held wires.
+   A net with no such pin is treated as rewired, and the stage stops if
+   that is the clock leaf or if the leaf loses a pin. Every other net whose
+   pins changed, new nets included, loses its wires and is routed again
+   whole, which leaves the router more room. ``changed_nets.txt`` lists
+   each changed net as new, rewired, grown (keeping its wires) or clock,
+   and ``gained_pins.txt`` gives each net that keeps its wires with the pin
+   its branch starts from and the pins it gains.
 #. Routing. On a routed database the router moves the wires of neighbouring
    nets and clock trunks, whatever their wire type. ``route.tcl`` therefore
-   routes in a scratch session read from ``edit.def``, in which every other
-   net is made special, with its wiring held as special wires. The clock
-   leaf is held the same way. The new register's clock pin is reached by a
-   branch, a net of its own from the nearest sink of the leaf (by the
-   distance between the cells' lower left corners) to that pin. The rewired
-   nets and the branch are routed on M2 to M6, by global routing and then up
-   to three calls of detailed routing, each going on from the wires of the
-   last, until no violation is left. The scratch DEF serves only the splice.
+   routes in a scratch session read from ``edit.def``, in which every net
+   that is not to be routed is made special, with its wiring held as
+   special wires. The nets that keep their wires, the clock leaf among
+   them, are held the same way. Each of them gains a branch, a net of its
+   own that takes the pin chosen by the edit stage and the pins that the
+   net gains. The rewired nets and the branches are routed on M2 to M6, by
+   global routing and then up to three calls of detailed routing, each
+   going on from the wires of the last, until no violation is left. The
+   scratch DEF serves only the splice. Its router faults where a branch
+   meets a pin of the net that it joins are none, since the two are one net
+   in the spliced layout.
 #. Splice. ``scripts/eco_splice.py`` copies ``edit.def``, gives each routed
-   net its wiring from the scratch DEF, and adds the branch's wiring to the
-   clock leaf's own. It stops when a routed net still has wires in
-   ``edit.def``, when the leaf has none, or when a net is missing from
-   either file. Every other line is copied unchanged, so each net that the
-   ECO did not rewire keeps its wiring exactly.
+   net its wiring from the scratch DEF, and adds each branch's wiring to
+   that of the net it joins. It stops when a routed net still has wires in
+   ``edit.def``, when a net that a branch joins has none, or when a net is
+   missing from either file. Every other line is copied unchanged, so each
+   net that the ECO did not rewire keeps its wiring exactly.
 #. Final stage. ``final.tcl`` reads the spliced DEF with the slow and fast
    libraries, checks the placement, the routing's DRC and the antennas, and
    times the layout on its extracted wires: setup at SS, hold at FF, and
@@ -717,10 +835,56 @@ runs the base check and stages 4 to 9.
    writes the netlist, SPEF, SDC, GDS (with the partition's GDS) and
    database that sign-off and the hand-off read.
 
-A hold miss on a new or an existing path is mended only with spare
-``HB4xp67`` cells, and some of the ``HB4xp67`` spares near the leaf are left
-free for existing endpoints. *Release 1.2* gives the hold of the joined
-leaf's registers at FF and any repair that it needed.
+The final stage has no repair step. In release 1.2 every register on the
+joined leaf and every path from the new register met hold at FF as routed,
+so no hold repair was needed and no spare ``HB4xp67`` was used; all 108
+remain. A later ECO whose change misses hold would mend it with spare
+``HB4xp67`` cells, instantiated in its ``patch.v``, which the plan places
+on spares of type ``hb`` as it places any gate. *Release 1.2* gives the
+hold of the joined leaf's registers at FF.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco-src``
+     - the patched sources under ``build/eco/src/``
+   * - ``make synth-eco``
+     - stage 2, ``build/eco/synth.v``
+   * - ``make eco-base``
+     - stage 1, the base's digest against that of run T4
+   * - ``make eco-top``
+     - stages 4 to 9, up to ``build/eco/final.odb``
+   * - ``make eco-register-diff``
+     - the registers whose next state changed, from the equivalence of
+       release 1.1's synthesized top with the patched one; it fails unless
+       they are ``register_word[5]`` and the new register
+       (``build/eco/register_diff/summary.txt``)
+   * - ``make eco-leaf-base``, ``make eco-leaf-table``
+     - the final stage's report of the joined leaf run on release 1.1's
+       routed top (``build/eco/base/``), and the table of the leaf's slack
+       before and after the ECO (``build/eco/leaf_timing.csv``)
+   * - ``make eco-status-unit``
+     - the unit test of the patched status registers in the simulator, also
+       run by ``make ci``
+   * - ``make eco-model-check``
+     - the patched model's own tests, and its bench programs against
+       ``tests/cases``, also run by ``make ci``
+   * - ``make signoff-eco``
+     - the whole sign-off of the ECO'd top, after that of the partition
+   * - ``make own-checks-eco``
+     - the project's own checks of the ECO'd top, each a target ending in
+       ``-eco`` (section Sign-off of the ECO)
+   * - ``make handoff-eco``
+     - the hand-off of the ECO'd top (section Views)
+   * - ``make eco-picture``
+     - ``doc/images/failover_top_eco_north.png``, the part of the north
+       block that the ECO changed, with the used and unused spares and the
+       rewired nets' wires by layer
 
 Release 1.2
 -----------
@@ -794,13 +958,17 @@ ECO's netlist (gatesim).
 Its ``[frozen]`` table starts from release 1.1's ``build/top/final.def``. It
 keeps ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``
 and ``clock_tree``, with the new register under ``except`` and its reason,
-and the layers M8, M9, V7 and V8, so that the power grid's masks are reused.
-The aim is to confine the change to M1 to M6 and V1 to V5 as well. The
-record of the release gives the layers on which shapes changed, and
-``nets_rerouted`` beside the number of nets that the ECO rewired. The
-configuration's goals hold ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``cells_resized`` to 0. The partition's own sign-off
-stands unchanged.
+and the layers M7, M8, M9, V6, V7 and V8, so that the masks of the power
+grid and of every wire above M6 are reused and the change stays on M1 to M6
+and V1 to V5. The record of the release gives the layers on which shapes
+changed, and ``nets_rerouted`` beside the number of nets that the ECO
+rewired. The configuration's goals hold ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` to 0. Its ``[[rebuilt]]`` entry holds
+``views/failover_top_eco.lef`` to the hand-off's LEF, and its
+``[[fault]]`` entries plant the bugs of ``faults/``: a clear that wins over
+a pulse in its cycle, which the unit test of the status registers must
+catch, and a set from pipe 0's pulse alone, which ``equiv`` must refuse.
+The partition's own sign-off stands unchanged.
 
 The own checks of the ECO'd top (scan flush, clock report, flat timing,
 floorplan and scan check, SLVT share, spare report, block IR and IR
@@ -809,8 +977,56 @@ estimate) read the ECO's lists of unused and used spares in place of release
 remains as figures, per cluster, per type and for every register the
 distance to the nearest unused spare of each type. It fails on a used spare
 that the list does not name, on a changed unused spare or tie, and on a
-floating input. For the ECO'd top this coverage replaces the 20 um statement
-of section Spare cells, and *Release 1.2* gives it.
+floating input, but not on a register beyond 20 um.
+
+Spares left after the ECO
+-------------------------
+
+For the ECO'd top the coverage below takes the place of the 20 um statement
+of section Spare cells. The figures come from ``make spare-report-eco``
+(``scripts/spare_report.py --used``) on the ECO'd top, and *Release 1.2*
+records them.
+
+After the ECO, 18 of the top's 1,080 spare and tie cells are used, all in
+clusters 33, 34, 37, 38, 40, 41 and 42 of the north block. No tie cell is
+used, and 900 spare cells stay unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - used
+     - left
+     - clusters with none left
+   * - ``nand2``
+     - 7
+     - 101
+     - 34, 38
+   * - ``nor2``
+     - 8
+     - 100
+     - 33
+   * - ``inv``
+     - 1
+     - 107
+     -
+   * - ``ao22``
+     - 1
+     - 53
+     - 40
+   * - ``flop``, ``SDFHx1``
+     - 1
+     - 107
+     -
+
+No spare of another type is used, and all 108 ``HB4xp67`` remain. Every
+register lies within 20 um of an unused spare of every type but ``nand2``.
+For ``nand2`` the farthest register,
+``u_north.u_master.held_mask[10]``, lies 26.95 um from the nearest unused
+one, and 179 registers lie beyond 20 um, all in the west end of the north
+block (``u_north.u_master``, ``u_status`` and ``u_bridge``, less than 33 um
+from the die's west edge). A further fix there that needs a ``nand2`` takes
+longer wires or builds the gate from other types.
 
 A further metal-only fix follows the same stages with a folder of its own
 under ``eco/``, its own sign-off configuration, the digest of the DEF it
@@ -858,6 +1074,9 @@ Known weaknesses and open items
 * The partition's spare cells have never been used, so the way of using a
   spare given in section Spare cells has been tried only on the top, by the
   ECO of release 1.2 (section Metal-only ECO).
+* After that ECO, 179 registers in the west end of the north block lie
+  beyond 20 um of an unused ``nand2``, the farthest 26.95 um (section
+  Metal-only ECO, Spares left after the ECO).
 * The block holds 143,858 cells (T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.
@@ -875,16 +1094,23 @@ and their versions are listed in ``tools/README.rst``.
    * - command
      - result
    * - ``make signoff``
-     - both levels from the RTL to GDS, the partition's views, the whole
-       sign-off of the partition and then of the top, the project's own
-       checks and the hand-off, run with ``-k``
+     - both levels of release 1.1 from the RTL to GDS, the partition's
+       views, the ECO of release 1.2 on the routed top, the whole sign-off
+       of the partition and then of the ECO'd top, the project's own checks
+       of both and the hand-off, run with ``-k``
+   * - ``make signoff-top``, ``make own-checks``
+     - the sign-off of release 1.1's top, and the own checks of the
+       partition and of release 1.1's top
    * - ``make handoff-views``
      - the layout views of both levels under ``build/handoff/``, building
        what they need
    * - ``make handoff``
      - the same, with the reports of both sign-off runs, the block IR
        analysis and the manifest, which need a whole sign-off run of each level
-       on the layouts handed off
+       on the layouts handed off, and the hand-off of the ECO'd top
+   * - ``make handoff-eco``
+     - the hand-off of the ECO'd top under
+       ``build/handoff/failover_top_eco/``, building what it needs
    * - ``make block-ir``, ``make block-ir-self-test``
      - the block's IR drop in ``build/checks/block_ir/``, and the check seen
        to fail on a missing, an unparsed and a sunken report

@@ -3,10 +3,12 @@
 
 Reads the patch as synthesis mapped it onto the spare types, the binding of
 its ports to pins of the base layout, the base DEF's placement and the spare
-list. Each gate goes to the nearest free spare of its type, from a place
-that balances the pins it joins; the new register goes to a spare scan
-flip-flop. Writes the connection plan for the layout stage, the gate table
-by type and cluster, and the lists of used and unused spares.
+list. Each gate, and the new register as a spare scan flip-flop, goes to a
+free spare of its type: first the nearest to a place that balances the pins
+it joins, then by annealing to the least weighted wire, under limits that
+keep the router able to reach the pins. Writes the connection plan for the
+layout stage, the gate table by type and cluster, and the lists of used and
+unused spares.
 """
 import argparse
 import collections

@@ -1,7 +1,8 @@
 # Rewires spare cells of release 1.1's routed top as the plan says. No cell
-# is added, removed, moved or resized. A net of the base that only gains pins
-# keeps its wires and gains a branch in the routing stage; every other net
-# whose pins change loses its wires there.
+# is added, removed, moved or resized. The clock leaf, and a net of the base
+# that only gains pins and has wires above M6, keep their wires and gain a
+# branch in the routing stage; every other net whose pins change loses its
+# wires here.
 read_db $::env(ECO_BASE_DB)
 source $::env(ECO_PLAN)
 set block [ord::get_db_block]
