@@ -32,3 +32,20 @@ failover_top,setup_slack_ns,0.073955
 failover_top,synth_cells,31258
 failover_top,timed_endpoints,40567
 failover_top,wire_length_um,1.04416e+06
+failover_top_eco,bench_cycles_per_beat,1
+failover_top_eco,bench_event_latency_cycles,4
+failover_top_eco,bench_lookup_latency_cycles,7
+failover_top_eco,bench_lookups_per_cycle,7
+failover_top_eco,cell_area_um2,6732.42
+failover_top_eco,core_area_um2,117007
+failover_top_eco,die_area_um2,117007
+failover_top_eco,excepted_endpoints,396
+failover_top_eco,exceptions,20
+failover_top_eco,hold_slack_ns,0.006054
+failover_top_eco,max_delays_ns,10.941
+failover_top_eco,period_ns,0.941
+failover_top_eco,power_mw,167.119
+failover_top_eco,setup_slack_ns,0.074003
+failover_top_eco,synth_cells,31961
+failover_top_eco,timed_endpoints,40571
+failover_top_eco,wire_length_um,1.04483e+06
