@@ -29,9 +29,9 @@ Runs
      - commit
      - options
      - verdict
-   * - P1
+   * - Q1
      - ``failover_top_eco``
-     - a834e3b
+     - 5f838b2, with the bench's patches not yet committed
      - ``--only`` the logic, timing, layout and deck groups, rebuilt,
        levels and goals
      - SIGNOFF FAIL, 24 passed; goals failed for want of the bench's
@@ -48,22 +48,22 @@ Runs
      - SIGNOFF PASS, 32 passed
    * - R5
      - ``failover_pipe``
-     - @REL@
+     - a3803bf
      - ``--release``
-     - @R5@
+     - SIGNOFF PASS, 31 passed
    * - R6
      - ``failover_top_eco``
-     - @REL@
+     - a3803bf
      - ``--release``
-     - @R6@
+     - SIGNOFF PASS, 33 passed
 
 W6 and T5 ran one after the other on commit a834e3b, on the layouts that
 the ECO stages built from release 1.1's routed top (itself built by
 ``make`` from release 1.1's scripts in an earlier session, and equal by its
 digest). W6's figures equal W5's, so its record left ``runs/signoff.csv``
 unchanged. T5 wrote the 17 figures of ``failover_top_eco``. The partial
-run P1, on the same layout, found the faults that the whole run would have
-met before the record was taken, and none came up.
+run Q1 judged the same layout before the record runs, and failed only on
+goals, whose bench figures it left out.
 
 Run T5 of the ECO'd top, the checks that decide the ECO::
 
@@ -85,7 +85,25 @@ Run T5 of the ECO'd top, the checks that decide the ECO::
    PASS  faults       2 of 2 items passed, 310 s
    SIGNOFF PASS failover_top_eco: 32 passed; not applicable: antenna, record
 
-Its ``frozen`` figures are ``cells_added``, ``cells_removed``,
+Release 1.2 is commit a3803bf, which carries the record of W6 and T5 and
+on which the release runs R5 and R6 passed. A release run applies the
+release bars: an item on the pending list fails, and the figures are
+compared with the record. The pending list is empty.
+
+Release run R6 of the ECO'd top::
+
+   signoff 1.6d: failover_top_eco (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3828 s
+   PASS  faults       2 of 2 items passed, 305 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS failover_top_eco: 33 passed; not applicable: antenna
+
+Release run R5 of the partition ended in SIGNOFF PASS with 31 passed (not
+applicable: frozen, antenna, levels).
+
+T5's ``frozen`` figures are ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` all 0 (the four goals) and
 ``nets_rerouted`` 45.
 
@@ -234,7 +252,7 @@ table before any routing (``build/eco/gates.csv``):
      - 18
 
 No cell was added, removed, moved or resized (sign-off's ``frozen``
-figures of P1 and T5). The new register is ``spare_c33_flop_0``, clocked
+figures of Q1 and T5). The new register is ``spare_c33_flop_0``, clocked
 from ``clknet_leaf_25_clk_core``, the ungated leaf that clocks
 ``register_word[5]`` and eight more registers of the north block, and
 spliced into chain 34 between ``register_word[5]`` and
@@ -261,7 +279,7 @@ wiring differs. The clock leaf keeps all 59 of its shapes and gains 7.
    * - M1 to M6, V1 to V5
      - wires and vias of the 45 nets
    * - M7, M8, M9, V6, V7, V8
-     - none; ``[frozen]`` holds them, and its check passed (P1, T5)
+     - none; ``[frozen]`` holds them, and its check passed (Q1, T5)
 
 The first patch, with six used gates abutting in cluster 42, left 25 DRC
 faults there: the router reached no pins of so many neighbours under the
@@ -298,7 +316,7 @@ this patch were each judged on the final stage's DRC check:
 The scratch routing session leaves 8 router faults that are none: each lies
 where a branch meets a pin of the net that it joins, which are two nets
 only in that session. The spliced layout has none (final stage's check, and
-sign-off's ``routing`` and ``drc`` of P1 and T5).
+sign-off's ``routing`` and ``drc`` of Q1 and T5).
 
 Timing of the joined leaf
 -------------------------
@@ -372,17 +390,168 @@ The worst hold on the leaf fell by 1.3 ps, at ``live_word_value[5]``, and
 ``register_word[5]`` lost 118 ps of setup to the ``AO22`` and its wires.
 No hold repair was needed, and no spare ``HB4xp67`` was used: all 108
 remain. The top's worst slacks at sign-off are those of release 1.1, +74.0
-ps setup and +6.1 ps hold, on the same west-strip scan hop (P1).
+ps setup and +6.1 ps hold, on the same west-strip scan hop (Q1).
 
 Targets
 -------
 
-@TARGETS@
+Every target of the requirements is met by the ECO'd top, with release
+1.1's figures where the ECO could move them. The partition's figures of W6
+equal W5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1
+     - release 1.2
+     - run
+   * - top setup at SS and hold at FF, every mode, 28 and 8 ps uncertainty,
+       5% derates
+     - +74.0 ps, +6.1 ps
+     - +74.0 ps, +6.1 ps, on the same west-strip scan hop
+     - T4, T5
+   * - partition setup and hold, the same
+     - +129.2 ps, +8.9 ps
+     - the same
+     - W5, W6
+   * - flat timing across both levels, SS setup and FF hold, on sign-off's
+       extraction
+     - +87.5 ps, +5.8 ps
+     - +87.6 ps, +5.8 ps (``u_pipe7/p5_payload[50]`` to the walker)
+     - own check on R5 and T5
+   * - partitions' edge registers against the top's, at most 30 ps
+     - 27.7 ps, margin 2.3 ps
+     - 27.7 ps (``u_pipe4``, FF), margin 2.3 ps
+     - own check on R5 and T5
+   * - top IR drop at virus power, 1.5% share
+     - 1.18% VDD, 0.90% VSS
+     - 1.18% VDD, 0.90% VSS
+     - T4, T5
+   * - block IR drop at 1.2 times the virus power, 3% per rail
+     - 1.94% VDD, 1.63% VSS
+     - 1.94% VDD, 1.63% VSS
+     - ``make block-ir-eco`` on R5 and T5
+   * - SLVT share, at most 28%
+     - 4.1% top
+     - 4.1% top
+     - own check on the T5 layout
+   * - DRC and the layer rules
+     - 0 router faults, the deck clean on 240 windows
+     - the same
+     - T4, T5
+   * - port budgets, clocks, electrical limits, crossings
+     - met
+     - met (``sdc``, ``clocks``, ``electrical``, ``crossings``)
+     - T5
+   * - power on the virus workload (estimate)
+     - 167.1 mW the block
+     - 167.1 mW the block
+     - T5
+   * - cells at synthesis
+     - 31,258 top
+     - 31,961 top (the patched RTL's netlist, which equivalence reads); the
+       layout's cells are release 1.1's
+     - T5
+   * - scan chains of at most about 2,000
+     - 38 chains, longest 1,664, all flush
+     - 38 chains, chain 34 from 1,663 to 1,664 with the new register, its
+       output now true where it was inverted; all flush
+     - own check on T5
+
+The placement IR estimate of the layout tool (``make ir-estimate-eco``),
+run on the ECO'd routed database, reads 1.23% VDD and 0.92% VSS, 4% and 2%
+above T5's figures, where on release 1.1's placed database it read 30% and
+15% low; the routed database holds the clock tree and the repair buffers
+that the placed one lacks.
 
 Own checks on the ECO'd top
 ---------------------------
 
-@OWN@
+Each own check that reads a spare list reads the ECO's lists of unused
+(``build/eco/spares.txt``) and used spares (``build/eco/spares_used.txt``)
+for the ECO'd top (``make own-checks-eco``). All passed on the layout of T5,
+and each also failed its self-test on a damaged input in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - spare report (``make spare-report-eco``)
+     - PASS: 18 of 1,080 spare and tie cells used, each as listed, every
+       unused spare and tie as release 1.1 left it, no floating input; its
+       nine damaged cases failed
+   * - scan flush (``make scan-flush-eco``)
+     - PASS through all 38 chains
+   * - flat timing and clock report
+     - PASS, figures above
+   * - floorplan and scan check (``make check-floorplan-eco``)
+     - PASS, on the routed DEF
+   * - SLVT share
+     - PASS, 4.1%
+   * - block IR at 1.2 times the virus power
+     - PASS, 1.94% VDD, 1.63% VSS
+   * - ECO change list (``make handoff-eco``)
+     - PASS: no instance differs in cell, place or orientation among
+       1,067,534; 45 nets rerouted, all of them rewired
+
+Release 1.1's own checks fail on the ECO'd top, as the review expected
+(E4): the spare report with release 1.1's list found 96 faults (a used
+spare's input off its tie, among them), and the scan flush with release
+1.1's list failed on ``spare_c33_flop_0``, which now lies on a chain.
+
+The coverage that the spares leave, from the spare report on T5's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - release 1.1
+     - used
+     - left
+     - clusters with none left
+     - farthest register from an unused one
+   * - nand2
+     - 108
+     - 7
+     - 101
+     - 2 (34, 38)
+     - 26.95 um, 179 registers beyond 20 um
+   * - nor2
+     - 108
+     - 8
+     - 100
+     - 1 (33)
+     - 17.12 um
+   * - inv
+     - 108
+     - 1
+     - 107
+     - 0
+     - 17.03 um
+   * - ao22
+     - 54
+     - 1
+     - 53
+     - 1 (40)
+     - 17.71 um
+   * - flop ``SDFHx1``
+     - 108
+     - 1
+     - 107
+     - 0
+     - 17.00 um
+   * - hb, buf, aoi22, oai22, xor2, ``DFFASRHQN``
+     - as in release 1.1
+     - 0
+     - all
+     - 0
+     - 16.39 to 17.61 um
+
+The hand-off's spare map marks the used spares with their function, and
+its reach file gives every register's distance to the nearest unused spare
+of each type.
 
 Tests of the new bit
 --------------------
@@ -426,4 +595,23 @@ project's review table gives each with the run or check that shows its fix.
 Open and weak points
 --------------------
 
-@OPEN@
+- 179 registers of the north block's west end lie more than 20 um from an
+  unused NAND2 (26.95 um at most), as clusters 34 and 38 have none left. A
+  further ECO there takes its NAND2 gates from farther away or builds them
+  from other types.
+- ``register_word[5]`` lost 118 ps of setup to the ``AO22`` and its wires in
+  the final stage's timing, and keeps +89.1 ps.
+- The bound nets were picked by reading their cones, and a scratch script
+  that is not kept simulated them; ``equiv`` and ``rtl`` prove the result.
+- The same-cycle rule is held by the unit test alone, and the hand-made
+  mutants of the new register ran in the simulator, not in sign-off's
+  mutant check.
+- One spare is barred from the plan, and the scratch routing leaves
+  router faults where branches meet their nets, which the spliced layout
+  does not have; both are stated in the procedure.
+- CI took 25 minutes on commit a3803bf beside the release run R5, against
+  16 minutes for release 1.1; it now also runs the ECO configuration's
+  function checks.
+
+Closed: every target of section 4 of the ECO's plan is met, the pending
+list is empty, and both levels pass their whole and release runs.

@@ -274,3 +274,58 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,732
      - *Release 1.1*
+   * - Q1
+     - ECO'd top
+     - 5f838b2
+     - partial sign-off, all but function, faults and record; FAIL on goals only
+     - +74.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,732
+     - *Release 1.2*
+   * - W6
+     - partition
+     - a834e3b
+     - whole sign-off, PASS
+     - +129.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,710
+     - *Release 1.2*
+   * - T5
+     - ECO'd top
+     - a834e3b
+     - whole sign-off, PASS
+     - +74.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,732
+     - *Release 1.2*
+   * - R5
+     - partition
+     - a3803bf
+     - release run, PASS
+     - +129.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,710
+     - *Release 1.2*
+   * - R6
+     - ECO'd top
+     - a3803bf
+     - release run, PASS
+     - +74.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,732
+     - *Release 1.2*

@@ -11,55 +11,84 @@ placed copies of the partition `failover_pipe` under the top `failover_top`.
 
 ![The routed top of run T4, eight partitions along the spine](doc/images/failover_top.png)
 
-Both levels are signed off with spare cells in their layouts (release 1.1):
-the whole sign-off runs W5 of `failover_pipe` and T4 of `failover_top`, both
-on commit e7f599f with layouts that `make` built from the committed files in
-an empty build folder, end in SIGNOFF PASS, and so do the release runs R3
-and R4 of release 1.1 (commit c0a5c18). See [Status](#status) and
-`runs/release_1_1.rst`.
+Release 1.2 adds `STATUS[5]` `uncorrectable_seen` to the top as a
+metal-only ECO on release 1.1's routed top: 17 spare gates and one spare
+flip-flop now carry the bit, no cell was added, removed, moved or resized,
+and only M1 to M6 and V1 to V5 changed. The whole sign-off runs W6 of
+`failover_pipe` and T5 of the ECO'd top (`signoff/failover_top_eco.toml`),
+both on commit a834e3b, end in SIGNOFF PASS, and the record of both is
+commit a3803bf, on which the release runs R5 and R6 ran (see
+[Status](#status) and `runs/release_1_2.rst`). Release 1.1 (commit c0a5c18,
+runs W5, T4, R3 and R4) stays buildable: its RTL, bench, model and layout
+scripts are unchanged, and the ECO lives in `eco/status_sticky/`.
 
 ## Targets and results
 
 Figures come from the run named in the last column; runs are recorded in
-`runs/runs.rst`. W5 and T4 are the whole sign-off runs of commit e7f599f,
-and the own checks ran on the same layouts.
+`runs/runs.rst`. W6 and T5 are the whole sign-off runs of release 1.2
+(commit a834e3b), W5 and T4 those of release 1.1 (commit e7f599f), and the
+own checks ran on the same layouts. The partition's layout and figures are
+the same in both releases.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk_core` at SS, 0.63 V, 100 C | 941 ps, uncertainty 28 ps setup and 8 ps hold, 5% derates | met at both levels | W5, T4 |
-| partition setup / hold slack | at least 0 at every corner and mode | +129.2 ps (SS) / +8.9 ps (FF) | W5 |
-| top setup / hold slack | at least 0 at every corner and mode | +74.0 ps (SS) / +6.1 ps (FF); flat across both levels +87.5 / +5.8 ps on the extractions of W5 and T4 | T4, `scripts/flat_timing.py` |
-| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | up to 27.7 ps (`u_pipe4`, FF), 2.3 ps of margin | `scripts/clock_report.py` on W5 and T4 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks; release bars 31 checks | W5, R3 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks; release bars 32 checks | T4, R4 |
+| clock `clk_core` at SS, 0.63 V, 100 C | 941 ps, uncertainty 28 ps setup and 8 ps hold, 5% derates | met at both levels | W6, T5 |
+| partition setup / hold slack | at least 0 at every corner and mode | +129.2 ps (SS) / +8.9 ps (FF) | W6 (equal to W5) |
+| top setup / hold slack | at least 0 at every corner and mode | ECO'd top +74.0 ps (SS) / +6.1 ps (FF), as release 1.1's; flat across both levels +87.6 / +5.8 ps on the extractions of R5 and T5 | T5, `scripts/flat_timing.py` |
+| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | up to 27.7 ps (`u_pipe4`, FF), 2.3 ps of margin | `scripts/clock_report.py` on R5 and T5 |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks; release bars 31 checks | W6, R5 |
+| top sign-off | SIGNOFF PASS | ECO'd top PASS, 32 checks; release bars 33 checks (release 1.1's top: 31 and 32, T4 and R4) | T5, R6 |
 | lookups per cycle, all pipes | at least 7.0 | 7.000 | bench `virus_workload` |
 | cycles per event beat | at most 1.0 | 1.000 | bench `virus_workload` |
 | lookup latency | at most 10 cycles | 7 | bench `virus_workload` |
 | event latency | at most 5 cycles | 4 | bench `virus_workload` |
-| static IR drop at virus power, partition | 1.0% share of the 2.5% | 0.44% VDD, 0.62% VSS (estimate) | W5 |
-| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 0.90% VSS (estimate); placement estimate 0.83% and 0.76% | T4, `make ir-estimate-top` |
-| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.94% VDD, 1.63% VSS (estimate) | `make block-ir` on W5 and T4 |
-| SLVT share | at most 28% per level | 0.0% partition, 4.1% top | `scripts/vt_share.py`, W5 and T4 layouts |
+| static IR drop at virus power, partition | 1.0% share of the 2.5% | 0.44% VDD, 0.62% VSS (estimate) | W6 |
+| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 0.90% VSS (estimate); the layout tool's estimate on the ECO'd routed top 1.23% and 0.92% | T5, `make ir-estimate-eco` |
+| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.94% VDD, 1.63% VSS (estimate) | `make block-ir-eco` on R5 and T5 |
+| SLVT share | at most 28% per level | 0.0% partition, 4.1% top | `scripts/vt_share.py`, W6 and T5 layouts |
 | partition outline | about 1.6:1 at 56% starting utilization; die at most 9,835 um2 | 124.74 x 78.84 um die (9,834.5 um2), core 1.599:1, 56.4% at floorplan, 59.2% routed | W5 |
 | top outline | about 1.3:1, plain channels at most 12 um; die at most 117,010 um2 | 297.4 x 393.4 um (117,007 um2, 1.323:1), strips and channels 11.90 to 11.99 um | T4 |
-| cells | partition about 22,000, block about 192,000 (plan) | partition 14,085 and top 31,258 at synthesis, 143,858 in all | W5, T4 |
-| spare cells | about 1 to 2.5% of each level's synthesized cells, every register within 20 um of each spare type | partition 225 in 15 clusters (1.60%), top 918 in 54 clusters (2.94%); farthest register 17.80 um and 17.61 um | `scripts/spare_report.py` on W5 and T4 layouts |
-| scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664, 1 of 97; all flush, spare flip-flops on none | `scripts/scan_flush.py` on T4 |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 top | W5, T4 |
-| coverage | 90% of lines and branches | 100% and 100% partition, 100% and 99.6% top | W5, T4 |
+| cells | partition about 22,000, block about 192,000 (plan) | partition 14,085 and top 31,258 at synthesis, 143,858 in all; the layout's cells are unchanged by the ECO, whose resynthesized reference has 31,961 | W5, T4, T5 |
+| spare cells | about 1 to 2.5% of each level's synthesized cells, every register within 20 um of each spare type | partition 225 in 15 clusters (1.60%), top 918 in 54 clusters (2.94%), release 1.1; the ECO uses 18 of the top's, and every register stays within 17.71 um of an unused spare of each type but NAND2 (26.95 um, 179 registers beyond 20 um) | `scripts/spare_report.py` on W5, T4 and T5 layouts |
+| scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 (chain 34 one longer with the ECO's register), 1 of 97; all flush, and of the spare flip-flops only the ECO's register is on a chain | `scripts/scan_flush.py` on T5 |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 ECO'd top | W6, T5 |
+| coverage | 90% of lines and branches | 100% and 100% partition, 100% and 99.6% ECO'd top | W6, T5 |
+| metal-only ECO | cells added, removed, moved, resized 0; M7 to M9 and V6 to V8 unchanged | all 0; 45 nets rewired and the same 45 rerouted, on M1 to M6 and V1 to V5 | `frozen` of T5, `make handoff-eco` |
 
 The power and IR figures rest on the SRAMs' estimated 1.5 mW each and are
 estimates.
 
 ## Status
 
-Both levels are signed off with their spares. The whole sign-off runs of
-the partition (W5) and of the top (T4), both on commit e7f599f, end in
-SIGNOFF PASS, and `signoff/pending` is empty. The layouts were built by
-`make` in an empty build folder on this machine, and both flows gave the
-same figures as the layouts on which the spare stage was judged. The
-committed views (the partition's LEF and Liberty, the top's LEF) equal
-those written from the new layouts, which the rebuilt check holds.
+Release 1.2 is signed off at both levels, and `signoff/pending` is empty.
+The partition's whole run W6 and the ECO'd top's whole run T5, both on
+commit a834e3b, end in SIGNOFF PASS (30 and 32 checks), and the record of
+both is in commit a3803bf, on which the release runs R5 and R6 apply the
+release bars (`runs/release_1_2.rst`, section Runs). `make signoff` builds
+release 1.1's databases from the committed scripts, applies the ECO to the
+routed top (whose DEF must have release 1.1's SHA-256, that of run T4),
+and runs the whole sign-off of the partition and of the ECO'd top, the own
+checks of both and the hand-off. The sign-off of release 1.1's own top
+stays the target `signoff-top`.
+
+The ECO (`eco/status_sticky/`, procedure in `doc/handoff.rst`, section
+Metal-only ECO) patches a copy of the RTL, bench and model under
+`build/eco/src`, synthesizes the patched RTL as the reference for
+equivalence, and maps a small difference logic (`patch.v`) onto the spare
+types. That logic reads nets of release 1.1's layout: the read
+multiplexer's `STATUS` decode serves both the read term and the clear, and
+one `AO22` ORs the read term into the D input of `register_word[5]`. Its 17
+gates and the new register sit on spares of seven north-block clusters,
+chosen for the least wire; the register joins the ungated clock leaf of
+`register_word[5]` and chain 34 of the scan. 45 nets were rewired and the
+same 45 rerouted, in a scratch session that held every other net; the clock
+leaf and the two rewired nets with wires on M7 kept their wires and gained
+a branch. Sign-off's `frozen` check of T5 finds no cell added, removed,
+moved or resized and no change on M7, M8, M9, V6, V7 or V8, `equiv` proves
+the layout against the resynthesized RTL and `rtl` against the patched RTL,
+and two planted faults (a clear that wins over a pulse in its cycle, and
+the bit set from pipe 0 alone) each fail a check. Every target of the
+requirements is met by the ECO'd top with the slacks of release 1.1.
 
 Release 1.1 is commit c0a5c18, which carries the record of W5 and T4. Its
 release runs R3 (partition, 31 passed) and R4 (top, 32 passed) apply the
@@ -126,8 +155,30 @@ Open and weak points:
   partition's 104 and 240 of the top's 1,200 per draw.
 - The handed-off SPEF is the flow's; sign-off's own extraction has less
   capacitance (`doc/handoff.rst`).
-- No spare has been used yet. The metal-only ECO that uses them, and its
-  hold repair from the spare HB4 cells, is the next release.
+- After the ECO, 179 registers of the north block's west end lie more than
+  20 um from an unused NAND2 spare (the farthest 26.95 um), since clusters
+  34 and 38 have none left; every other type still reaches every register
+  within 20 um (`make spare-report-eco` on T5's layout). Cluster 33 has no
+  NOR2 left and cluster 40 no AO22. All 108 HB4 cells are free, as the ECO
+  needed no hold repair.
+- The ECO's `register_word[5]` lost 118 ps of setup to the added `AO22`
+  and its wires (+207.2 to +89.1 ps in the layout tool's final stage), and
+  the worst hold on the joined clock leaf fell by 1.3 ps, to +17.2 ps.
+- The nets that the ECO's difference logic reads were picked by reading
+  their cones, and their functions were simulated by a scratch script that
+  is not kept; sign-off's `equiv` and `rtl` checks prove the result.
+- The rule that a pulse wins over a clearing `STATUS` write in its cycle is
+  held by the unit test of the status registers alone, as the APB ports
+  cannot show it. The random draw of mutants put none on the new register;
+  eight hand-made mutants of it were caught by the new bench run in the
+  simulator, not by sign-off's mutant check.
+- One spare, `spare_c33_nand2_0`, is barred from the ECO's plan because the
+  router left end-of-line faults at its pins beside held wires. Rewired
+  nets without wires above M6 are routed again whole rather than branched.
+- The ECO'd top's LEF lists its supply pins first, as its final stage reads
+  the layout from DEF, so it is committed as `views/failover_top_eco.lef`
+  beside `views/failover_top.lef`, whose pins and obstructions it equals.
+- The partition's spares are still unused.
 
 The routed partition is in `doc/images/failover_pipe.png`. The static IR
 maps of both rails at both levels are in `doc/images/*_ir_*.png` (runs W5
@@ -135,6 +186,11 @@ and T4; blue 0, red at the level's share, magenta beyond), those of the
 whole block at 1.2 times the virus power in `doc/images/block_ir_*.png`
 (red at 3%, the worst cell crossed), and the placement estimate of the top
 with the spare sites marked in `doc/images/failover_top_ir_estimate_*.png`.
+The ECO's part of the top, the west half of the north block with the used
+spares in red and the rewired nets' wires coloured by layer, is in
+`doc/images/failover_top_eco_north.png` (`make eco-picture`, layout of T5).
+
+![The ECO of release 1.2 in the north block](doc/images/failover_top_eco_north.png)
 
 ## Building and testing
 
@@ -146,11 +202,14 @@ the installed flow's platform folder and is never copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the partition through global placement and its spare stage, with the floorplan and scan check and the spare report, equivalence of that netlist with the RTL, the function checks of both levels (design, bench, mutants, coverage), the early constraint checks of both levels, the crossing's jitter bench in both simulators, the reference model and the four-state reset check. This is the test command. |
-| `make signoff` | rebuilds both levels from the sources to GDS, runs the whole sign-off of the partition and then of the top, the project's own checks and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` |
+| `make ci` | the landing checks: the partition through global placement and its spare stage, with the floorplan and scan check and the spare report, equivalence of that netlist with the RTL, the function checks (design, bench, mutants, coverage) of both levels and of the ECO'd top on the patched sources, the ECO's unit test of the status registers and its patched model's tests, the early constraint checks of both levels, the crossing's jitter bench in both simulators, the reference model and the four-state reset check. This is the test command. |
+| `make signoff` | release 1.2: rebuilds both levels of release 1.1 from the sources to GDS, applies the ECO to the routed top, runs the whole sign-off of the partition and then of the ECO'd top, the own checks of both and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff-top`, `make own-checks` | the whole sign-off of release 1.1's top and its own checks |
+| `make eco-top` | the ECO on release 1.1's routed top, under `build/eco/` (stages in `doc/handoff.rst`, section Metal-only ECO) |
+| `make own-checks-eco` | the own checks of the ECO'd top, with the ECO's lists of used and unused spares |
+| `make handoff` | the hand-off views of the partition, of release 1.1's top and of the ECO'd top under `build/handoff/`, with the reports of the partition's and the ECO'd top's sign-off runs |
 | `make model` | the two protocol models (outside CI) |
-| `make -f tools/sim.mk bench` | the seven bench runs |
+| `make -f tools/sim.mk bench` | the seven bench runs of release 1.1 |
 | `make -f tools/sim.mk crossing-jitter` | the crossing's synchronizer-jitter bench, 50 seeds (also `crossing-jitter-verilator`) |
 | `make block-ir` | the block's IR drop at 1.2 times the virus power, from both levels' sign-off runs |
 | `make checks FLAT_EXTRACTION=signoff` | flat timing, clock report, SLVT share, IR maps and spare report of both levels on the routed layouts, demanding sign-off's extraction of the same layouts |
