@@ -551,7 +551,10 @@ The coverage that the spares leave, from the spare report on T5's layout:
 
 The hand-off's spare map marks the used spares with their function, and
 its reach file gives every register's distance to the nearest unused spare
-of each type.
+of each type. ``make handoff`` on the layouts and runs of R5 and R6 ended in
+hand-off PASS with 127 files in its manifest: those of release 1.1's
+partition and top, and the ECO'd top's views, spare map, change list and
+sign-off reports, each run having read the layouts that are handed off.
 
 Tests of the new bit
 --------------------

@@ -69,7 +69,9 @@ release 1.1's databases from the committed scripts, applies the ECO to the
 routed top (whose DEF must have release 1.1's SHA-256, that of run T4),
 and runs the whole sign-off of the partition and of the ECO'd top, the own
 checks of both and the hand-off. The sign-off of release 1.1's own top
-stays the target `signoff-top`.
+stays the target `signoff-top`. `make handoff` on the layouts and runs of
+R5 and R6 ends in hand-off PASS with 127 files, the ECO'd top's views,
+spare map and change list among them (`doc/handoff.rst`).
 
 The ECO (`eco/status_sticky/`, procedure in `doc/handoff.rst`, section
 Metal-only ECO) patches a copy of the RTL, bench and model under
