@@ -612,9 +612,9 @@ Open and weak points
 - One spare is barred from the plan, and the scratch routing leaves
   router faults where branches meet their nets, which the spliced layout
   does not have; both are stated in the procedure.
-- CI took 25 minutes on commit a3803bf beside the release run R5, against
-  16 minutes for release 1.1; it now also runs the ECO configuration's
-  function checks.
+- CI took 24 minutes on commit 82aff00, against 16 minutes for release
+  1.1, since it now also runs the ECO configuration's function checks
+  beside those of both levels.
 
 Closed: every target of section 4 of the ECO's plan is met, the pending
 list is empty, and both levels pass their whole and release runs.
