@@ -24,25 +24,28 @@ define update-signature
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
--include eco/*.mk
 -include tools/*.mk
 -include formal/model.mk
 
-.PHONY: help ci signoff signoff-pipe signoff-top signoff-eco own-checks own-checks-pipe clean-pipe clean-top FORCE
+.PHONY: help ci signoff signoff-pipe signoff-top own-checks own-checks-pipe clean-pipe clean-top FORCE
 help:
 	@echo "targets: ci signoff handoff model, and the stages of each level (tools/README.rst)"
 
 ci: ci-flow $(CI_TARGETS) ci-signoff
 
-# sign-off groups that need no layout, and the early checks of each level
+# sign-off groups that need no layout, and the early checks of each level.
+# The 941 ps configurations run the whole function group, the 1,200 MHz
+# grade's the lock, the design and the bench at 833 ps: mutants and coverage
+# judge the same RTL and bench, whatever the clock.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS_1200 ?= lock,design,bench
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-signoff function-pipe function-top function-eco early-pipe early-top model-selftest
+.PHONY: ci-signoff function-pipe function-top function-pipe-1200 function-top-1200 early-pipe early-top model-selftest
 ci-signoff: model-selftest
-	$(MAKE) --no-print-directory -k -j 3 function-pipe function-top function-eco SIGNOFF_JOBS=5
+	$(MAKE) --no-print-directory -k -j 4 function-pipe function-top function-pipe-1200 function-top-1200 SIGNOFF_JOBS=4
 	$(MAKE) --no-print-directory -k early-pipe early-top
 
 function-pipe:
@@ -51,9 +54,11 @@ function-pipe:
 function-top:
 	$(SIGNOFF) run signoff/failover_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_function
 
-# the ECO'd top of release 1.2, on the patched sources
-function-eco: eco-src
-	$(SIGNOFF) run signoff/failover_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco_function
+function-pipe-1200:
+	$(SIGNOFF) run signoff/failover_pipe_1200.toml --only $(CI_CHECKS_1200) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_1200_function
+
+function-top-1200:
+	$(SIGNOFF) run signoff/failover_top_1200.toml --only $(CI_CHECKS_1200) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_1200_function
 
 early-pipe: $(PIPE_BUILD)/place.def
 	$(SIGNOFF) run signoff/failover_pipe.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_early
@@ -73,12 +78,10 @@ clean-top:
 FORCE:
 
 
-# Release 1.2: both levels of release 1.1 from the sources to GDS, the ECO
-# on the routed top, the whole sign-off of the partition and of the ECO'd
-# top, the project's own checks of both, and the hand-off. Run with -k, so
-# that every check runs. The sign-off of release 1.1's top stays the target
-# signoff-top, and own-checks its own checks.
-signoff: signoff-pipe signoff-eco own-checks-pipe own-checks-eco handoff
+# Both levels from the sources to GDS, the whole sign-off of each level in
+# both grades, partitions first, the project's own checks, and the hand-off,
+# which takes the reports of the runs. Run with -k, so that every check runs.
+signoff: signoff-pipe signoff-top signoff-pipe-1200 signoff-top-1200 own-checks handoff
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -87,13 +90,14 @@ SIGNOFF_FLAGS ?=
 signoff-pipe: views-pipe
 	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: views-top
+signoff-top: views-top | signoff-pipe
 	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The ECO'd top is judged after the partition, whose whole run its levels
-# check reads.
-signoff-eco: views-pipe eco-src eco-top $(ECO_BUILD)/synth.v build/handoff/failover_top_eco/failover_top_eco.lef | signoff-pipe
-	$(SIGNOFF) run signoff/failover_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-pipe-1200: views-pipe | signoff-top
+	$(SIGNOFF) run signoff/failover_pipe_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-1200: views-top | signoff-pipe-1200
+	$(SIGNOFF) run signoff/failover_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks-pipe: checks-pipe scan-flush-pipe eqcheck-pipe check-floorplan-pipe reset-x-check reset-x-self-test
 own-checks: own-checks-pipe checks-top scan-flush-top check-floorplan-top block-ir block-ir-self-test

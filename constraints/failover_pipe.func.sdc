@@ -18,17 +18,21 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets. Every input of the partition is captured by a register at its
-# spine edge, and every output leaves a register there. The launching and
-# capturing registers of the top stand in the spine banks or in the west and
-# east strips, at most about 180 um of buffered channel wire away. That side
-# takes a clock-to-output of about 60 ps, about 200 ps of repeated wire, 30 ps
-# of skew between the two trees and the capturing setup, so 60% of the period
-# (565 ps) is given to the top and the partition keeps 348 ps after the
-# uncertainty for its pin-to-register and register-to-pin paths. Hold is
-# closed inside the partition against an arrival at the edge itself.
+# spine edge, and every output leaves a register there. The partition keeps
+# one absolute share of 348 ps of each port path, after the uncertainty, for
+# its pin-to-register and register-to-pin paths, in both speed grades, so
+# that a port path inside it that passes at one clock passes at the other on
+# the same layout. The top takes the rest of the period: 565 ps at 941 ps and
+# 457 ps at 833 ps. Its longest side, from the walker and the counter pulses
+# over about 330 um to the north block, needs about 60 ps of clock-to-output,
+# 290 ps of repeated wire, the 30 ps of clock offset between the two trees
+# and the capturing setup (Failover engine specification, section Timing
+# budgets). Hold is closed inside the partition against an arrival at the
+# edge itself.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget [expr {round(0.60 * $period)}]
+set share 348
+set budget [expr {$period - 28 - $share}]
 set inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$outside -max $budget $inputs

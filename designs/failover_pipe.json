@@ -60,7 +60,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=walker",
-      "+test=liveness_reads"
+      "+test=liveness_reads",
+      "+test=uncorrectable_status"
     ]
   },
   "spec": "doc/spec.rst",

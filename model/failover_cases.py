@@ -250,10 +250,7 @@ class Stream:
                 if codeword is None:
                     raise ValueError(f"{program.name} line {line}: entry {index} never written")
                 adjacency, no_live, status = fm.choose(codeword, live, program.paths)
-                if status == fm.CORRECTED:
-                    engine.counters[fm.ECC_CORRECTED + 8 * pipe] += 1
-                elif status == fm.UNCORRECTABLE:
-                    engine.counters[fm.ECC_UNCORRECTABLE + 8 * pipe] += 1
+                engine.count_result(pipe, status)
                 care = 1
                 if unsure_after is not None and line >= unsure_after:
                     others = []

@@ -232,6 +232,7 @@ STATUS_FILL_BUSY = 1 << 1
 STATUS_RESTORE_PENDING = 1 << 2
 STATUS_SWEEP_ACTIVE = 1 << 3
 STATUS_RESTORE_TRIMMED = 1 << 4
+STATUS_UNCORRECTABLE_SEEN = 1 << 5
 
 RW_MASKS = {
     CONTROL: 0x3, TABLE_INDEX: 0x3FF, TABLE_DATA_LO: 0xFFFFFFFF, TABLE_DATA_HI: 0xFFFFFF,
@@ -269,6 +270,7 @@ class Engine:
     events: EventPath = None
     registers: dict = None
     counters: dict = None
+    uncorrectable_seen: bool = False
     last_read: tuple = (0, 0)
 
     def __post_init__(self):
@@ -280,6 +282,7 @@ class Engine:
         self.registers = {address: 0 for address in RW_MASKS}
         self.registers[CONTROL] = 1
         self.counters = {address: 0 for address in counter_addresses()}
+        self.uncorrectable_seen = False
         self.last_read = (0, 0)
 
     # table operations
@@ -312,11 +315,15 @@ class Engine:
 
     def lookup(self, pipe, index):
         adjacency, no_live, status = choose(self.table[index][pipe], self.events.live, self.paths)
+        self.count_result(pipe, status)
+        return adjacency, no_live
+
+    def count_result(self, pipe, status):
         if status == CORRECTED:
             self.counters[ECC_CORRECTED + 8 * pipe] += 1
         elif status == UNCORRECTABLE:
             self.counters[ECC_UNCORRECTABLE + 8 * pipe] += 1
-        return adjacency, no_live
+            self.uncorrectable_seen = True
 
     def beat(self, mask, last):
         outcome = self.events.beat(mask, last)
@@ -330,6 +337,8 @@ class Engine:
             value |= STATUS_RESTORE_PENDING
         if self.events.restore_trimmed:
             value |= STATUS_RESTORE_TRIMMED
+        if self.uncorrectable_seen:
+            value |= STATUS_UNCORRECTABLE_SEEN
         return value
 
     def read(self, address):
@@ -378,6 +387,8 @@ class Engine:
         elif address == STATUS:
             if data & STATUS_RESTORE_TRIMMED:
                 self.events.restore_trimmed = False
+            if data & STATUS_UNCORRECTABLE_SEEN:
+                self.uncorrectable_seen = False
         elif address in self.counters:
             self.counters[address] = 0
         elif address == TABLE_COMMAND:

@@ -87,6 +87,77 @@ class Events(unittest.TestCase):
         self.assertEqual(events.restore.mask, 0b1101)
 
 
+class UncorrectableSeen(unittest.TestCase):
+    entry = fm.Entry(0x1111, 0x2222, 10, 20, True, True)
+
+    def engine(self, inject_mask, pattern):
+        engine = fm.Engine(1024)
+        engine.write_entry(5, self.entry.pack(), inject_mask, pattern)
+        return engine
+
+    def seen(self, engine):
+        data, slverr = engine.read(fm.STATUS)
+        self.assertEqual(slverr, 0)
+        return bool(data & fm.STATUS_UNCORRECTABLE_SEEN)
+
+    def test_set_by_each_pipe_alone(self):
+        for pipe in range(fm.PIPES):
+            engine = self.engine(1 << pipe, 0b11)
+            for other in range(fm.PIPES):
+                if other != pipe:
+                    engine.lookup(other, 5)
+            self.assertFalse(self.seen(engine))
+            self.assertEqual(engine.lookup(pipe, 5), (0, 1))
+            self.assertTrue(self.seen(engine))
+            self.assertEqual(engine.read(fm.ECC_UNCORRECTABLE + 8 * pipe), (1, 0))
+
+    def test_corrected_result_leaves_it(self):
+        engine = self.engine(0xFF, 0b1)
+        for pipe in range(fm.PIPES):
+            self.assertEqual(engine.lookup(pipe, 5), (0x1111, 0))
+        self.assertFalse(self.seen(engine))
+        self.assertEqual(engine.read(fm.ECC_CORRECTED + 8 * 7), (1, 0))
+
+    def test_set_with_the_counter_saturated(self):
+        engine = self.engine(0x01, 0b11)
+        engine.counters[fm.ECC_UNCORRECTABLE] = 0xFFFF
+        engine.lookup(0, 5)
+        self.assertEqual(engine.read(fm.ECC_UNCORRECTABLE), (0xFFFF, 0))
+        self.assertTrue(self.seen(engine))
+
+    def trim(self, engine):
+        engine.events.post_restore(engine.events.count, 0b1)
+        engine.events.beat(0b1, False)
+
+    def test_each_clear_leaves_the_other_bit(self):
+        both = fm.STATUS_RESTORE_TRIMMED | fm.STATUS_UNCORRECTABLE_SEEN
+        engine = self.engine(0x01, 0b11)
+        engine.lookup(0, 5)
+        self.trim(engine)
+        self.assertEqual(engine.status() & both, both)
+        self.assertEqual(engine.write(fm.STATUS, fm.STATUS_RESTORE_TRIMMED), 0)
+        self.assertEqual(engine.status() & both, fm.STATUS_UNCORRECTABLE_SEEN)
+        self.trim(engine)
+        self.assertEqual(engine.write(fm.STATUS, fm.STATUS_UNCORRECTABLE_SEEN), 0)
+        self.assertEqual(engine.status() & both, fm.STATUS_RESTORE_TRIMMED)
+
+    def test_other_writes_leave_it(self):
+        engine = self.engine(0x01, 0b11)
+        engine.lookup(0, 5)
+        for address in (fm.ECC_UNCORRECTABLE, fm.TABLE_INDEX, fm.CONTROL):
+            engine.write(address, fm.STATUS_UNCORRECTABLE_SEEN)
+        engine.read(fm.STATUS)
+        self.assertTrue(self.seen(engine))
+
+    def test_core_reset_clears_it(self):
+        engine = self.engine(0x01, 0b11)
+        engine.lookup(0, 5)
+        engine.reset_registers()
+        self.assertFalse(self.seen(engine))
+        engine.lookup(0, 5)
+        self.assertTrue(self.seen(engine))
+
+
 class Coverage(unittest.TestCase):
     cases = failover_cases.coverage_entries(1536)
 

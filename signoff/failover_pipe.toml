@@ -29,7 +29,8 @@ workload = "test=virus_workload"
 # the targets are at the slow corner
 corner = "SS"
 
-# port budgets of the partition, derived from the top in the specification
+# port budgets of the partition, derived from the top in the specification:
+# the partition keeps 348 ps of each port path in both grades
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -635,6 +635,7 @@ module failover_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit slverr, output bit completed);
     int waits;
+    logic [31:0] known;
     completed = 0;
     read_data = '0;
     slverr = 0;
@@ -691,7 +692,13 @@ module failover_tb;
     if (completed && slverr && read_data !== 32'h0 && !write) begin
       fail($sformatf("APB error response to %03h with prdata %08h", address, read_data));
     end
-    if (completed && (^read_data === 1'bx || ^slverr === 1'bx)) begin
+    // A lookup of an entry that was never written leaves uncorrectable_seen unknown in a
+    // four-state simulation, until the next clear or core reset.
+    known = read_data;
+    if (!write && address == STATUS && model.uncorrectable_may_be_unknown()) begin
+      known[UNCORRECTABLE_SEEN] = 1'b0;
+    end
+    if (completed && (^known === 1'bx || ^slverr === 1'bx)) begin
       fail($sformatf("APB response to %03h is unknown", address));
     end
   endtask
@@ -728,6 +735,9 @@ module failover_tb;
     end
     apb_access(1, address, data, read_data, slverr, completed);
     start_edge = apb_start_edge;
+    if (address == STATUS && data[UNCORRECTABLE_SEEN] && (!completed || slverr)) begin
+      model.uncorrectable_unsure();
+    end
     if (!completed) begin
       if (address == RESTORE_COMMAND && model.restore_state == RESTORE_FLIGHT) begin
         model.bench_error("a restore command was cut off by a reset");
@@ -1073,6 +1083,11 @@ module failover_tb;
         0: break;
         1: apb_write(address, data, slverr);
         2: begin
+          // The programs read STATUS bit 5 as a reserved bit, as it was before release 1.2, so
+          // the reference model alone judges it.
+          if (address == STATUS) begin
+            mask[UNCORRECTABLE_SEEN] = 1'b0;
+          end
           if (slverr) begin
             apb_read(address, value);
           end else begin
@@ -1894,6 +1909,124 @@ module failover_tb;
     wait_cycles(8);
   endtask
 
+  // STATUS.uncorrectable_seen from the APB ports
+  localparam logic [31:0] SEEN = 32'h1 << UNCORRECTABLE_SEEN;
+  localparam logic [31:0] TRIMMED = 32'h1 << RESTORE_TRIMMED;
+
+  task automatic run_uncorrectable_status();
+    logic [31:0] value;
+    max_cycles = 60000;
+    apb_write(CONTROL, 0);
+    apb_read_expect(STATUS, 32'h0, SEEN);
+
+    // entry 0 clean, entry 8 corrected in every pipe, entry 16 + p uncorrectable in pipe p alone
+    table_write(0, make_entry(16'h0A0A, 16'h0B0B, 3, 4, 1, 1));
+    table_write(8, make_entry(16'h0C0C, 16'h0D0D, 5, 6, 1, 1), 8'hFF, 64'h1);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      table_write(16 + pipe, make_entry(16'h1000 + pipe, 16'h2000 + pipe, 7, 8, 1, 1), 8'h1 << pipe, 64'h3);
+    end
+
+    $display("phase: each pipe in turn at cycle %0d", cycle);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      look_up(0, 4);
+      look_up(8, 6);
+      apb_read_expect(STATUS, 32'h0, SEEN);
+      apb_read(ECC_CORRECTED + 8 * pipe, value);
+      look_up(16 + pipe, 4);
+      apb_read_expect(STATUS, SEEN, SEEN);
+      apb_read(ECC_UNCORRECTABLE + 8 * pipe, value);
+      apb_read_expect(STATUS, SEEN, SEEN);
+      apb_write(STATUS, TRIMMED);
+      apb_read_expect(STATUS, SEEN, SEEN);
+      apb_write(STATUS, SEEN);
+      apb_read_expect(STATUS, 32'h0, SEEN);
+    end
+
+    // only a STATUS write with bit 5 clears it, not a read with apb_pwdata bit 5
+    $display("phase: writes that leave the bit at cycle %0d", cycle);
+    look_up(16 + 2, 4);
+    apb_write(STATUS, ~SEEN);
+    apb_write(TABLE_INDEX, SEEN);
+    apb_write(INJECT_PATTERN_LO, 32'hFFFF_FFFF);
+    apb_write(ECC_UNCORRECTABLE + 8 * 2, SEEN);
+    apb_access(0, STATUS, SEEN, value, slverr_seen, completed_seen);
+    if (!completed_seen || slverr_seen || !value[UNCORRECTABLE_SEEN]) begin
+      fail($sformatf("STATUS read with apb_pwdata bit 5: completed %b slverr %b prdata %08h",
+                     completed_seen, slverr_seen, value));
+    end
+    apb_read_expect(STATUS, SEEN, SEEN);
+    apb_write(INJECT_PATTERN_LO, 0);
+
+    // a clear among uncorrectable results: those after it set the bit again
+    $display("phase: a clear under uncorrectable results at cycle %0d", cycle);
+    fork
+      look_up(16 + 5, 160);
+      begin
+        wait_cycles(20);
+        apb_write(STATUS, SEEN);
+      end
+    join
+    apb_read_expect(STATUS, SEEN, SEEN);
+
+    // each clear leaves the other bit
+    $display("phase: restore_trimmed beside it at cycle %0d", cycle);
+    trimmed_restore(BEAT_BITS + 5);
+    apb_read_expect(STATUS, SEEN | TRIMMED, SEEN | TRIMMED);
+    apb_write(STATUS, SEEN);
+    apb_read_expect(STATUS, TRIMMED, SEEN | TRIMMED);
+    look_up(16 + 6, 4);
+    apb_write(STATUS, TRIMMED);
+    apb_read_expect(STATUS, SEEN, SEEN | TRIMMED);
+
+    $display("phase: APB reset at cycle %0d", cycle);
+    apb_reset_idle(4);
+    apb_read_retry(STATUS, value);
+    if (!value[UNCORRECTABLE_SEEN]) begin
+      fail($sformatf("STATUS reads %08h after an APB reset, uncorrectable_seen lost", value));
+    end
+
+    $display("phase: core reset at cycle %0d", cycle);
+    core_reset_pulse(20 * period_ns);
+    wait_core_ready();
+    apb_read_retry(STATUS, value);
+    if (value[UNCORRECTABLE_SEEN]) begin
+      fail($sformatf("STATUS reads %08h after a core reset, uncorrectable_seen kept", value));
+    end
+    look_up(8, 6);
+    apb_read_expect(STATUS, 32'h0, SEEN);
+    look_up(16 + 7, 4);
+    apb_read_expect(STATUS, SEEN, SEEN);
+  endtask
+
+  // lookups of one entry in every pipe, then the results drain
+  task automatic look_up(input int index, input int cycles);
+    lookup_list = '{index};
+    lookup_mode = LOOKUP_SPREAD;
+    wait_cycles(cycles);
+    lookup_mode = LOOKUP_OFF;
+    wait_cycles(12);
+  endtask
+
+  // a restore of one path, trimmed by a beat of the event that is open when it is posted
+  task automatic trimmed_restore(input int path);
+    int segment;
+    segment = path / BEAT_BITS;
+    apb_write(RESTORE_SEGMENT, segment);
+    apb_write(RESTORE_MASK + 4 * ((path % BEAT_BITS) / 32), 32'h1 << (path % 32));
+    event_mode = EVENTS_SCHEDULED;
+    scheduled_beats.push_back('{cycle + 4, '0, 1'b0});
+    wait (scheduled_beats.size() == 0);
+    apb_write(RESTORE_COMMAND, 1);
+    for (int beat = 1; beat < BEATS; beat++) begin
+      scheduled_beats.push_back('{cycle + 2 + beat, beat == segment ? BEAT_BITS'(1) << (path % BEAT_BITS) : '0,
+                                  beat == BEATS - 1});
+    end
+    wait (scheduled_beats.size() == 0);
+    wait_cycles(2);
+    event_mode = EVENTS_OFF;
+    apb_poll(STATUS, 32'h4, 32'h0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "virus_workload";
@@ -1907,6 +2040,7 @@ module failover_tb;
       "apb_reset": run_apb_reset();
       "walker": run_walker();
       "liveness_reads": run_liveness_reads();
+      "uncorrectable_status": run_uncorrectable_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -53,6 +53,7 @@ package failover_tb_pkg;
   localparam int RESTORE_PENDING = 2;
   localparam int SWEEP_ACTIVE = 3;
   localparam int RESTORE_TRIMMED = 4;
+  localparam int UNCORRECTABLE_SEEN = 5;
 
   typedef struct packed {
     logic unknown;
@@ -206,6 +207,15 @@ package failover_tb_pkg;
     int read_variants = 0;
     int ecc_low [PIPES][2];
     int ecc_high [PIPES][2];
+
+    // STATUS.uncorrectable_seen: a result at or after may_from can have set it, and the first
+    // certain one after must_after sets it for every read that starts later
+    longint uncorrectable_possible = -1;
+    longint uncorrectable_unknown = -1;
+    longint uncorrectable_certain = NEVER;
+    longint uncorrectable_may_from = 0;
+    longint uncorrectable_must_after = 0;
+
     int event_latency_max = -1;
     int event_latency_measured = 0;
 
@@ -696,6 +706,7 @@ package failover_tb_pkg;
           ecc_high[pipe][kind] += possible;
         end
       end
+      uncorrectable_result(pipe, entry);
 
       // liveness: every pipe in one cycle on one version, and never back
       cycle_versions &= version_ok;
@@ -732,6 +743,47 @@ package failover_tb_pkg;
           end
         end
       end
+    endfunction
+
+    function void uncorrectable_result(input int pipe, input int entry);
+      bit possible;
+      bit certain;
+      possible = 0;
+      certain = 1;
+      for (int index = 0; index < state_count[entry]; index++) begin
+        if (states[entry][index].unknown) begin
+          uncorrectable_unknown = now;
+        end
+        if (states[entry][index].unknown || states[entry][index].status[pipe] == STATUS_UNCORRECTABLE) begin
+          possible = 1;
+        end
+        if (states[entry][index].unknown || states[entry][index].status[pipe] != STATUS_UNCORRECTABLE) begin
+          certain = 0;
+        end
+      end
+      if (possible) begin
+        uncorrectable_possible = now;
+      end
+      if (certain && now > uncorrectable_must_after && uncorrectable_certain == NEVER) begin
+        uncorrectable_certain = now;
+      end
+    endfunction
+
+    function bit uncorrectable_may_be_unknown();
+      return uncorrectable_unknown >= uncorrectable_may_from;
+    endfunction
+
+    // a clear between start_edge and now; pulses a few cycles before it may still land after it
+    function void uncorrectable_clear(input longint start_edge);
+      uncorrectable_may_from = start_edge - 8;
+      uncorrectable_must_after = now;
+      uncorrectable_certain = NEVER;
+    endfunction
+
+    // a clearing write that a reset cut off was carried out once or not at all
+    function void uncorrectable_unsure();
+      uncorrectable_must_after = now;
+      uncorrectable_certain = NEVER;
     endfunction
 
     // event model
@@ -862,6 +914,9 @@ package failover_tb_pkg;
         ecc_low[pipe] = '{0, 0};
         ecc_high[pipe] = '{0, 0};
       end
+      uncorrectable_may_from = now + 12;
+      uncorrectable_must_after = now + 12;
+      uncorrectable_certain = NEVER;
       reset_registers();
     endfunction
     function bit is_mapped(input logic [11:0] address);
@@ -934,6 +989,9 @@ package failover_tb_pkg;
         STATUS: begin
           if (data[RESTORE_TRIMMED]) begin
             restore_trimmed = 0;
+          end
+          if (data[UNCORRECTABLE_SEEN]) begin
+            uncorrectable_clear(start_edge);
           end
         end
         TABLE_COMMAND: begin
@@ -1079,7 +1137,13 @@ package failover_tb_pkg;
         if (data[RESTORE_PENDING] && restore_state == RESTORE_IDLE && start_edge > restore_command_end + 16) begin
           fail("STATUS restore_pending with no restore command");
         end
-        if (data[31:12] != 0 || data[7:5] != 0) begin
+        if (data[UNCORRECTABLE_SEEN] && uncorrectable_possible < uncorrectable_may_from) begin
+          fail("STATUS uncorrectable_seen set with no uncorrectable result since its clear");
+        end
+        if (!data[UNCORRECTABLE_SEEN] && uncorrectable_certain < start_edge) begin
+          fail($sformatf("STATUS uncorrectable_seen clear after an uncorrectable result at %0d", uncorrectable_certain));
+        end
+        if (data[31:12] != 0 || data[7:6] != 0) begin
           fail($sformatf("STATUS reserved bits set: %08h", data));
         end
       end else if (address == TABLE_RDATA_LO || address == TABLE_RDATA_HI || address == TABLE_RSTATUS) begin

@@ -1,0 +1,87 @@
+{
+  "top": "failover_pipe",
+  "files": [
+    "rtl/failover_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/ecc_decode.sv",
+    "rtl/pipe_liveness.sv",
+    "rtl/pipe_table.sv",
+    "rtl/pipe_maint_buffer.sv",
+    "rtl/failover_pipe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "failover_tb",
+    "files": [
+      "rtl/apb_bridge.sv",
+      "rtl/apb_slave.sv",
+      "rtl/east_strip.sv",
+      "rtl/ecc_encode.sv",
+      "rtl/failover_top.sv",
+      "rtl/master_liveness.sv",
+      "rtl/north_block.sv",
+      "rtl/reset_distribution.sv",
+      "rtl/reset_handshake.sv",
+      "rtl/reset_sync.sv",
+      "rtl/restore_path.sv",
+      "rtl/saturating_counter.sv",
+      "rtl/south_strip.sv",
+      "rtl/spine_row.sv",
+      "rtl/status_registers.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/walker.sv",
+      "rtl/west_strip.sv",
+      "tb/failover_tb_pkg.sv",
+      "tb/failover_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_pipe0",
+    "plusargs": [
+      "+test=virus_workload",
+      "+test=model_table",
+      "+test=model_events",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=walker",
+      "+test=liveness_reads",
+      "+test=uncorrectable_status"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/failover_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pipe/settings.tcl",
+    "sdc": [
+      "constraints/failover_pipe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
