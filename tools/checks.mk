@@ -19,25 +19,13 @@ CLOCK_OFFSET_PS := 30
 # IR drop shares are counted of the slow corner's supply.
 IR_REFERENCE_VOLTS := 0.63
 
-# The ECO'd top of release 1.2 (tools/eco.mk), its lists of unused and used
-# spares, and its sign-off run. The checks of the ECO'd top are the targets
-# named -eco, which take the partition of release 1.1.
-ECO_TOP_BUILD ?= $(ECO_BUILD)
-ECO_SPARES ?= $(ECO_TOP_BUILD)/spares.txt
-ECO_SPARES_USED ?= $(ECO_TOP_BUILD)/spares_used.txt
-ECO_SIGNOFF_RUN ?= $(SIGNOFF_BUILD)/failover_top_eco
-
-.PHONY: own-checks-eco
-own-checks-eco: spare-report-eco scan-flush-eco flat-timing-eco clock-report-eco check-floorplan-eco vt-share-eco \
-	block-ir-eco block-ir-self-test-eco ir-estimate-eco
-
 .PHONY: checks checks-pipe checks-top
 checks: checks-pipe checks-top
 checks-pipe: flat-timing-pipe clock-report-pipe vt-share-pipe ir-map-pipe
 checks-top: flat-timing-top clock-report-top vt-share-top ir-map-top
 
 # flat timing
-.PHONY: flat-timing-pipe flat-timing-top flat-timing-eco
+.PHONY: flat-timing-pipe flat-timing-top
 flat-timing-pipe:
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --top failover_pipe --level failover_pipe=$(PIPE_BUILD) \
@@ -57,12 +45,9 @@ flat-timing-top:
 	@mkdir -p $(CHECKS_BUILD)
 	$(call flat-timing-top-run,$(TOP_BUILD),$(TOP_BUILD)/spares.txt,top)
 
-flat-timing-eco: $(ECO_TOP_BUILD)/final.def $(ECO_SPARES)
-	@mkdir -p $(CHECKS_BUILD)
-	$(call flat-timing-top-run,$(ECO_TOP_BUILD),$(ECO_SPARES),top_eco,--run failover_top=$(ECO_SIGNOFF_RUN))
 
 # clock arrival, from the flat timing sessions
-.PHONY: clock-report-pipe clock-report-top clock-report-eco
+.PHONY: clock-report-pipe clock-report-top
 clock-report-pipe: flat-timing-pipe
 	$(PYTHON) scripts/clock_report.py $(CHECKS_BUILD)/flat_pipe --offset-ps $(CLOCK_OFFSET_PS) --self-test \
 	    2>&1 | tee $(CHECKS_BUILD)/clock_report_pipe.log
@@ -71,12 +56,9 @@ clock-report-top: flat-timing-top
 	$(PYTHON) scripts/clock_report.py $(CHECKS_BUILD)/flat_top --offset-ps $(CLOCK_OFFSET_PS) --self-test \
 	    2>&1 | tee $(CHECKS_BUILD)/clock_report_top.log
 
-clock-report-eco: flat-timing-eco
-	$(PYTHON) scripts/clock_report.py $(CHECKS_BUILD)/flat_top_eco --offset-ps $(CLOCK_OFFSET_PS) --self-test \
-	    2>&1 | tee $(CHECKS_BUILD)/clock_report_top_eco.log
 
 # threshold voltage mix
-.PHONY: vt-share-pipe vt-share-top vt-share-eco
+.PHONY: vt-share-pipe vt-share-top
 vt-share-pipe:
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/vt_share.py failover_pipe=$(PIPE_BUILD)/final.v --self-test 2>&1 | tee $(CHECKS_BUILD)/vt_share_pipe.log
@@ -85,10 +67,6 @@ vt-share-top:
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/vt_share.py failover_top=$(TOP_BUILD)/final.v --self-test 2>&1 | tee $(CHECKS_BUILD)/vt_share_top.log
 
-vt-share-eco: $(ECO_TOP_BUILD)/final.v
-	@mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) scripts/vt_share.py failover_top=$(ECO_TOP_BUILD)/final.v --self-test 2>&1 \
-	    | tee $(CHECKS_BUILD)/vt_share_top_eco.log
 
 # static IR drop maps, from the sign-off run of each level
 .PHONY: ir-map-pipe ir-map-top
@@ -115,7 +93,7 @@ BLOCK_IR = $(PYTHON) scripts/block_ir.py --top-run $(BLOCK_IR_TOP_RUN) \
 	--top-limits signoff/failover_top.limits.toml --block-limits signoff/failover_pipe.limits.toml \
 	--reference-volts $(IR_REFERENCE_VOLTS) --limit-pct $(BLOCK_IR_LIMIT_PCT) --scale $(BLOCK_IR_SCALE)
 
-.PHONY: block-ir block-ir-self-test block-ir-eco block-ir-self-test-eco
+.PHONY: block-ir block-ir-self-test
 block-ir:
 	@mkdir -p $(CHECKS_BUILD)/block_ir
 	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir 2>&1 | tee $(CHECKS_BUILD)/block_ir/log.txt
@@ -124,21 +102,13 @@ block-ir-self-test:
 	@mkdir -p $(CHECKS_BUILD)/block_ir
 	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir --self-test 2>&1 | tee $(CHECKS_BUILD)/block_ir/self_test.log
 
-block-ir-eco block-ir-self-test-eco: BLOCK_IR_TOP_RUN = $(ECO_SIGNOFF_RUN)
-block-ir-eco:
-	@mkdir -p $(CHECKS_BUILD)/block_ir_eco
-	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir_eco 2>&1 | tee $(CHECKS_BUILD)/block_ir_eco/log.txt
-
-block-ir-self-test-eco:
-	@mkdir -p $(CHECKS_BUILD)/block_ir_eco
-	$(BLOCK_IR) --out $(CHECKS_BUILD)/block_ir_eco --self-test 2>&1 | tee $(CHECKS_BUILD)/block_ir_eco/self_test.log
 
 # Spare cells: their types, ties and places, and every register's distance to
 # the nearest spare of each type, on the routed layout of each level.
 SPARE_RADIUS_UM := 20
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --radius $(SPARE_RADIUS_UM) --self-test
 
-.PHONY: spare-report-pipe spare-report-top spare-report-placed-pipe spare-report-eco
+.PHONY: spare-report-pipe spare-report-top spare-report-placed-pipe
 checks-pipe: spare-report-pipe
 checks-top: spare-report-top
 
@@ -151,15 +121,6 @@ spare-report-top:
 	@mkdir -p $(CHECKS_BUILD)
 	$(SPARE_REPORT) --level failover_top --def $(TOP_BUILD)/final.def --spares $(TOP_BUILD)/spares.txt \
 	    --synth $(TOP_BUILD)/synth.v --map $(CHECKS_BUILD)/spares_top.csv 2>&1 | tee $(CHECKS_BUILD)/spare_report_top.log
-
-# After the ECO the used spares are judged against release 1.1's layout and
-# list, and the coverage that is left is given as figures, not judged.
-spare-report-eco: $(ECO_TOP_BUILD)/final.def $(ECO_SPARES) $(ECO_SPARES_USED)
-	@mkdir -p $(CHECKS_BUILD)
-	$(SPARE_REPORT) --level failover_top --def $(ECO_TOP_BUILD)/final.def --spares $(ECO_SPARES) \
-	    --used $(ECO_SPARES_USED) --base-def $(TOP_BUILD)/final.def --base-spares $(TOP_BUILD)/spares.txt \
-	    --synth $(ECO_TOP_BUILD)/synth.v --map $(CHECKS_BUILD)/spares_top_eco.csv \
-	    --reach $(CHECKS_BUILD)/spares_top_eco_reach.csv 2>&1 | tee $(CHECKS_BUILD)/spare_report_top_eco.log
 
 # the partition's placement with its spares, in CI
 spare-report-placed-pipe: $(PIPE_BUILD)/spares.odb

@@ -8,9 +8,7 @@ HANDOFF_PROCESSES := SS TT FF
 TOP_VIEWS := $(TOP_BUILD)/views
 PIPE_HANDOFF := $(HANDOFF)/failover_pipe
 TOP_HANDOFF := $(HANDOFF)/failover_top
-# Release 1.2 hands off the partition and the ECO'd top with their sign-off
-# runs; release 1.1's top, the ECO's base, goes with its views alone.
-HANDOFF_RUNS := failover_pipe=$(SIGNOFF_BUILD)/failover_pipe failover_top_eco=$(SIGNOFF_BUILD)/failover_top_eco
+HANDOFF_RUNS := failover_pipe=$(SIGNOFF_BUILD)/failover_pipe failover_top=$(SIGNOFF_BUILD)/failover_top
 
 # fill, decap and tap cells, which the logical netlist leaves out
 PHYSICAL_ONLY := ^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$
@@ -96,7 +94,6 @@ handoff-views: views-pipe views-top $(failover_pipe_HANDOFF_FILES) $(failover_to
 # reports of the sign-off runs, then the block's IR drop and the manifest
 handoff: handoff-views handoff-reports
 
-handoff-reports: BLOCK_IR_TOP_RUN = $(SIGNOFF_BUILD)/failover_top_eco
 handoff-reports: handoff-views
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --check --self-test $(addprefix --run ,$(HANDOFF_RUNS))
 	@for run in $(HANDOFF_RUNS); do \

@@ -16,7 +16,7 @@ IR_ESTIMATE_ENV = $(TOP_ENV) BUILD=$(patsubst %/,%,$(dir $(IR_ESTIMATE_DB))) COR
 	IR_PARTITION_RUN=$(IR_ESTIMATE_PARTITION) IR_ACTIVITY=$(IR_ESTIMATE_ACTIVITY) \
 	IR_DEFAULT_ACTIVITY=$(IR_DEFAULT_ACTIVITY) IR_SOURCES=signoff/failover_top.toml
 
-.PHONY: ir-estimate-top ir-estimate-eco
+.PHONY: ir-estimate-top
 ir-estimate-top:
 	@mkdir -p $(IR_ESTIMATE_OUT)
 	$(IR_ESTIMATE_ENV) $(LAYPNR) -exit flow/top/ir_estimate.tcl > $(IR_ESTIMATE_OUT)/stage.log 2>&1 \
@@ -25,12 +25,3 @@ ir-estimate-top:
 	    --limits signoff/failover_top.limits.toml $(if $(IR_ESTIMATE_SPARES),--spares $(IR_ESTIMATE_SPARES)) \
 	    $(if $(IR_ESTIMATE_SIGNOFF),--signoff $(IR_ESTIMATE_SIGNOFF)) --self-test 2>&1 \
 	    | tee $(IR_ESTIMATE_OUT)/summary.txt
-
-# The ECO'd top has no placed database of its own, so the estimate runs on
-# its routed one, with the activity and drop of its own sign-off run. The
-# clock tree and repair buffers draw power there, so its figures lie above
-# those of release 1.1's placement estimate.
-ir-estimate-eco: $(ECO_TOP_BUILD)/final.odb $(ECO_SPARES)
-	$(MAKE) --no-print-directory ir-estimate-top IR_ESTIMATE_DB=$(ECO_TOP_BUILD)/final.odb \
-	    IR_ESTIMATE_OUT=$(CHECKS_BUILD)/ir_estimate_eco IR_ESTIMATE_SPARES=$(ECO_SPARES) \
-	    IR_ESTIMATE_ACTIVITY=$(ECO_SIGNOFF_RUN)/activity/activity.tcl IR_ESTIMATE_SIGNOFF=$(ECO_SIGNOFF_RUN)/ir

@@ -36,10 +36,6 @@ $(eval $(call scan-flush-level,pipe,$(PIPE_BUILD),failover_pipe,$(PIPE_BUILD)/fi
 $(eval $(call scan-flush-level,top,$(TOP_BUILD),failover_top,$(TOP_BUILD)/final.v,\
 	$(SCAN_TOP_OPTIONS) --spares $(TOP_BUILD)/spares.txt,$(PIPE_BUILD)/final.v $(TOP_BUILD)/spares.txt))
 
-# The ECO'd top: its used spare flip-flop is on a chain, and only the unused
-# ones are taken out.
-$(eval $(call scan-flush-level,eco,$(ECO_TOP_BUILD),failover_top,$(ECO_TOP_BUILD)/final.v,\
-	$(SCAN_TOP_OPTIONS) --spares $(ECO_SPARES),$(PIPE_BUILD)/final.v $(ECO_SPARES)))
 
 $(PIPE_BUILD)/final.v: $(PIPE_BUILD)/final.odb
 $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

@@ -1,5 +1,5 @@
 # testbench runs, the reference model and the four-state reset check
-# usage: make -f tools/sim.mk bench | bench-poppy | cases | model-check | reset-x-check | crossing-jitter
+# usage: make -f tools/sim.mk bench | bench-poppy | cases | model-check | reset-x-check | crossing-jitter | status-unit
 
 SIM_BUILD ?= build/bench
 PYTHON ?= python3
@@ -8,7 +8,7 @@ PERIOD_NS ?= 0.941
 
 RTL_FILES := rtl/failover_pkg.sv $(filter-out rtl/failover_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
 BENCH_FILES := tb/failover_tb_pkg.sv tb/failover_tb.sv
-BENCH_RUNS := virus_workload model_table model_events core_reset apb_reset walker liveness_reads
+BENCH_RUNS := virus_workload model_table model_events core_reset apb_reset walker liveness_reads uncorrectable_status
 CASE_FILES := $(foreach name,model_table model_events,tests/cases/$(name)_program.hex tests/cases/$(name)_stream.hex)
 
 VERILATOR_BENCH := $(SIM_BUILD)/verilator/failover_tb
@@ -127,3 +127,23 @@ crossing-jitter-verilator: crossing-files
 	     > $(CROSSING_BUILD)/verilator_seed{}.log 2>&1; \
 	   echo $$? > $(CROSSING_BUILD)/verilator_seed{}.rc'; \
 	$(call crossing-summary,verilator)
+
+# Unit test of the status registers: STATUS.uncorrectable_seen against a
+# clear and a pulse in the same clk_core cycle, which the APB ports cannot
+# show. STATUS_RTL points it at a copy of the RTL.
+STATUS_UNIT_BUILD ?= build/status_unit
+STATUS_RTL ?= rtl
+STATUS_UNIT_FILES = $(STATUS_RTL)/failover_pkg.sv $(STATUS_RTL)/clock_gate.sv $(STATUS_RTL)/saturating_counter.sv \
+  $(STATUS_RTL)/status_registers.sv tb/models/ICGx1_ASAP7_75t_L.v tb/status_unit_tb.sv
+
+.PHONY: status-unit
+CI_TARGETS += status-unit
+status-unit:
+	@mkdir -p $(STATUS_UNIT_BUILD)
+	@printf '%s\n' $(STATUS_UNIT_FILES) > $(STATUS_UNIT_BUILD)/files.f
+	@status=0; \
+	poppy sim -f $(STATUS_UNIT_BUILD)/files.f --top status_unit_tb --threads 1 > $(STATUS_UNIT_BUILD)/unit.log 2>&1 || status=$$?; \
+	grep -h '^ERROR' $(STATUS_UNIT_BUILD)/unit.log | head -n 20 || true; \
+	last=$$(grep '^UNIT ' $(STATUS_UNIT_BUILD)/unit.log | tail -n 1 || true); \
+	echo "$${last:-UNIT FAIL: no verdict, see $(STATUS_UNIT_BUILD)/unit.log}"; \
+	[ $$status = 0 ] && [ "$$last" = "UNIT PASS" ]
