@@ -16,9 +16,10 @@ models*.
 Each case is covered by a testbench run (``+test=NAME``, run by
 ``make bench``), a check script, the models (``make model``) or a layout or
 sign-off run. The testbench has the runs ``virus_workload``, ``model_table``,
-``model_events``, ``core_reset``, ``apb_reset``, ``walker`` and
-``liveness_reads``, and every run checks each result of every pipe. A case
-that nothing covers yet says so.
+``model_events``, ``core_reset``, ``apb_reset``, ``walker``,
+``liveness_reads`` and, from release 1.3, ``uncorrectable_status``, and every
+run checks each result of every pipe. A case that nothing covers yet says
+so.
 
 A case that a testbench run can show also has a deliberate bug, the patch
 ``tests/faults/NAME.patch`` named in the column *fault*, which brings the
@@ -660,3 +661,129 @@ gatesim, which needs the layout. The base DEF is compared by its whole
 SHA-256 digest, not by the 16 digits that the flat timing script prints. The
 ECO'd top's LEF is written again. Its supply pins come first, so it is
 committed as a view of its own and held by ``[[rebuilt]]``.
+
+From release 1.3 the bit is in the RTL (*Failover engine hand-off*, section
+Metal-only ECO). The unit test of the status registers is
+``make status-unit``. The top's configuration plants ``e1_clear_wins``,
+which the unit test must catch, and ``e2_set_from_pipe0``, a set from pipe
+0's pulse alone, which the run ``uncorrectable_status`` must catch.
+
+
+Review of the speed-grade plan for release 1.3
+==============================================
+
+Release 1.3 adds a 1,200 MHz grade, ``clk_core`` at 833 ps, beside the
+941 ps grade, with one layout of each level signed off in both grades
+(configurations ``failover_pipe_1200`` and ``failover_top_1200``), and takes
+release 1.2's ``STATUS.uncorrectable_seen`` into the RTL. Its plan was
+reviewed before it was issued, against the released constraints, floorplan
+scripts, configurations, testbench and run records, and against the
+sign-off command's notes. Its faults G1 to G4 were fixed in the plan. The
+fixes of G2 and G3 are applied in release 1.3's first part, and those of G1
+and G4 come with the closure of the grade. No layout of release 1.3 has
+been built yet, so every case below is still to be covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 17 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - G1
+     - The top's ``levels`` check and its partition power take the newest
+       whole run of any configuration on the same partition GDS whose top is
+       ``failover_pipe``. With two partition configurations,
+       ``failover_top_1200`` can pass on the 941 ps run and load each
+       partition with 20.2 mW (W5) in place of about 22.8 mW, so that the
+       top's drop reads about 1.18% where it should read about 1.33% (the
+       review's estimates). A newer open run at 833 ps fails the 941 ps
+       top's release run, and the recorded power follows the order of the
+       runs.
+     - serious
+     - Each top configuration names its own grade's partition run with the
+       macro's ``report`` key. The configurations already do so
+       (``build/signoff/failover_pipe/report.json`` in ``failover_top``,
+       ``build/signoff/failover_pipe_1200/report.json`` in
+       ``failover_top_1200``). Flat timing, block IR and the edge offset of
+       each grade are to read that grade's two runs, which comes with the
+       closure.
+     - the ``levels`` check and partition power of the first whole runs of
+       both top configurations, and the own checks of each grade, to come
+     - None, the configurations
+   * - G2
+     - The partition's floorplan derives its core from the synthesized cell
+       area at 56%, and the top's die from the partition's size. The
+       die-area goals hold by 0.5 um2 in the partition (9,834.5 of
+       9,835 um2, W5) and by 3 um2 in the top (T4). Synthesis at 833 ps
+       upsizes cells, so one more site column (0.054 um) fails both goals in
+       both grades.
+     - serious
+     - The die of each level is fixed at release 1.1's size,
+       124.74 x 78.84 um for the partition and 297.4 x 393.4 um for the
+       top, not derived, and the documents give the starting utilization
+       that results. Applied in release 1.3's first part.
+     - the die-area goals of the first whole runs of each level in both
+       grades, to come
+     - None, the die-area goals
+   * - G3
+     - The 941 ps partition keeps 348 ps of each port path
+       (941 - 28 - 565 ps). Budgets derived afresh at 833 ps would give the
+       partition more, about 500 ps if the top side took the plan's 305 ps,
+       so a partition port path between 348 and 500 ps passes
+       ``failover_pipe_1200`` and fails ``failover_pipe`` on the same GDS.
+       The plan's top side also left out its longest path, from the walker
+       and counter outputs to the north block (about 330 um, about 300 ps).
+     - serious
+     - One absolute partition share for both grades, derived at 833 ps and
+       no larger than 348 ps. The partition keeps 348 ps of each port path
+       after the uncertainty in both grades, and the top side takes the
+       rest, 565 ps at 941 ps and 457 ps at 833 ps, from which its longest
+       paths, the walker and counter outputs included, are budgeted.
+       Applied in release 1.3's first part, in the partition's functional
+       constraints of both grades.
+     - the port budgets of both partition configurations on one GDS, and
+       flat timing of each grade, to come
+     - None, the port budgets
+   * - G4
+     - The plan allowed an RTL change within the latencies, but the locked
+       testbench expects every result exactly seven cycles after acceptance
+       and measures the event latency from the liveness read at the fifth
+       edge. An added lookup stage fails every lookup and moves the event
+       figure, and the testbench cannot be changed during this work.
+     - serious
+     - An RTL change may only retime logic between existing stages, so the
+       lookup keeps its seven cycles and the liveness read its edge. A path
+       that needs a new stage is listed as a miss with its best figure once
+       three well-founded attempts have missed it. Comes with the closure.
+     - every testbench run of all four configurations on the closed RTL,
+       to come
+     - None, every testbench run checks the latencies
+
+The review also raised smaller points, which the plan took in. The scan
+ports' functional budget and the partition's port entries in the
+configurations follow the grade. The 1,200 MHz design descriptions run the
+bench and the power workload at 833 ps. The SRAM power is the SRAM model's
+own plus the added estimate, and only the estimate is scaled with the clock,
+to 1.7 mW a macro at 833 ps. The crossing and reset benches, written for
+941 ps, are to take the period as a parameter before the testbench is
+locked, so that the crossing is also simulated at the 833 ps clock ratio.
+The fold changes the reference model's cases, and the ECO's patch steps
+leave CI. Release 1.2 stays buildable from its commit, where its
+configurations fail the lock check against the newer locked limits
+(*Failover engine hand-off*, section Metal-only ECO). The top's grid may
+change on M1 to M7 as well as on M8 and M9, since the M7 straps feed the
+partitions' pins.
+
+The review left three points to the designers, to be measured in the
+closure:
+
+* the reset path from ``rst_core_n`` to ``lookup_ready[7]``, about 500 um
+  long by the review's estimate, against its bound of one period at 833 ps
+* the ``event_mask`` input path at 833 ps with its hold delay kept
+* the time that CI takes with four configurations, against its aim of
+  20 minutes (CI took 24 minutes with three on commit 82aff00, *Release
+  1.2*)

@@ -12,8 +12,9 @@ integration notes*.
 
 ``make handoff`` writes every view under ``build/handoff/``, one folder for
 each level, from the routed layouts and from the whole sign-off run of each
-level. The current set is that of release 1.1, whose layouts carry spare
-cells at both levels (section Spare cells), and comes from these runs:
+level at 941 ps. The figures below are those of release 1.1, whose layouts
+carry spare cells at both levels (section Spare cells), and come from these
+runs:
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +41,13 @@ the size and SHA-256 of every other file in the hand-off, 85 files in this
 set. The hand-off fails when a sign-off run read another layout or other
 constraints than the ones handed off.
 
-Release 1.2 changes the top alone, by the metal-only ECO of section
-Metal-only ECO. ``make handoff`` also writes the ECO'd top, in a folder of
-its own that the manifest leaves out (section Views). *Release 1.2* gives
-the sign-off runs of the ECO'd top and their figures.
+Release 1.2 changed the top alone, by the metal-only ECO ``status_sticky``
+that adds ``STATUS.uncorrectable_seen``. It is built and handed off from its
+commit a3803bf, as section Metal-only ECO describes, and *Release 1.2* gives
+its sign-off runs and their figures. From release 1.3 the bit is in the RTL.
+The sources of the main line therefore have release 1.2's function but are
+not yet laid out or signed off, and ``make handoff`` on them hands off the
+partition and the top, each with its own sign-off run, as for release 1.1.
 
 
 Views
@@ -145,90 +149,6 @@ partition's LEF and Liberty views are also committed in ``views/``, and the
 partition's sign-off compares them with each new build (its ``[[rebuilt]]``
 entries). The top's LEF is committed there as well and is compared in the
 same way by the top's sign-off. The top's Liberty views are not committed.
-
-The ECO'd top
--------------
-
-``make handoff-eco``, which ``make handoff`` runs as well, writes the top of
-release 1.2 to ``build/handoff/failover_top_eco/``. Its files are named
-after the hand-off (``E`` below stands for ``failover_top_eco``), while the
-module in them is still ``failover_top``, with the top's ports and
-constraints. Layout views are copies of the ECO's final stage under
-``build/eco/`` (section Metal-only ECO, Stages).
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-     - made by
-   * - ``E.gds``
-     - merged GDS with the kit's cells and the partition's GDS, as for the
-       top
-     - ECO final stage (``make eco-top``)
-   * - ``E.def``
-     - routed DEF, release 1.1's with the ECO's wiring spliced in
-     - ECO splice, copied after the final stage
-   * - ``E.lef``
-     - abstract with the outline, pins and obstructions, written with the
-       slow view from the ECO'd database
-     - ``make views-eco``
-   * - ``E_slow.lib``, ``E_typical.lib``, ``E_fast.lib``
-     - timing model of each corner, each written in a session with that
-       corner alone loaded
-     - ``make views-eco``
-   * - ``E.v``
-     - final netlist without fill, decap and tap cells
-     - ECO final stage, filtered by ``make handoff-eco``
-   * - ``E.physical.v``
-     - final netlist with every placed cell
-     - ECO final stage
-   * - ``E.spef``
-     - parasitics of the layout's extraction, for every corner
-     - ECO final stage
-   * - ``sdc/E.MODE.sdc``
-     - the top's constraints of each mode as committed in ``constraints/``
-     - source
-   * - ``E.scan_chains.csv``, ``E.scan_order.csv``
-     - the chain files, as for the top, written again because the chain
-       that took the spare flip-flop is one longer and flips its polarity
-     - ``scripts/scan_chains.py`` on the ECO's final netlist
-   * - ``E.spares.csv``
-     - every spare and tie cell of release 1.1's top as in
-       ``failover_top.spares.csv``, with the column ``use`` (``used`` or
-       ``unused``) and, for a used spare, the ``function`` it now has
-       (``status_register`` or the gate of the patch, ``patch_...``)
-     - ``scripts/spare_report.py --used`` on the ECO's final DEF, its lists
-       of unused and used spares, and release 1.1's DEF and spare list
-   * - ``E.spare_reach.csv``
-     - every register with its distance to the nearest unused spare of each
-       type and that spare's name
-     - ``scripts/spare_report.py --used``
-   * - ``E.spare_report.txt``
-     - the spare report that wrote the map: used spares, the unused spares
-       of each type in every cluster, and the register farthest from an
-       unused spare of each type with the count beyond 20 um
-     - ``scripts/spare_report.py --used``
-   * - ``E.changes.csv``, ``E.changes.txt``
-     - the ECO's change list against release 1.1's routed top: the used
-       spares with their function and pins, the nets rewired and rerouted,
-       and the shapes added and removed on each layer, with the layers left
-       unchanged. It fails if any instance differs in cell, place or
-       orientation
-     - ``scripts/eco_changes.py`` on both DEFs, the changed nets and the
-       used spares
-
-The folder holds no sign-off reports, block IR results or pin and bump
-maps. The pins, the bumps and the power grid are those of release 1.1's top,
-which the ECO's sign-off holds frozen, and the reports of that sign-off stay
-in its run folder, ``build/signoff/failover_top_eco/``.
-
-The ECO'd top's LEF is committed as ``views/failover_top_eco.lef``, and the
-ECO's sign-off compares it with each new build. Its pins and obstructions
-equal those of ``views/failover_top.lef``, but it lists the supply pins
-first, because the ECO's final stage reads the layout from its DEF, so the
-top's committed LEF would not compare equal. Its Liberty views are not
-committed.
 
 
 Corners, modes and constraints
@@ -499,8 +419,9 @@ the masks are made can be made in metal only. Every register of a level lies
 within 20 um of a spare of every type, measured centre to centre on the
 routed layouts of release 1.1. In the ECO'd top of release 1.2 this holds
 for the unused spares of every type but ``nand2`` (section Metal-only ECO,
-Spares left after the ECO). Each cluster holds the cells below, all LVT at
-the smallest drive of the kit, and its own tie cells.
+Spares left after the ECO). The next layout, built from the sources of
+release 1.3, carries every spare unused. Each cluster holds the cells below,
+all LVT at the smallest drive of the kit, and its own tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -640,20 +561,64 @@ Metal-only ECO
 A functional fix after the masks are made is applied as a metal-only ECO to
 the routed database of a released level. Every cell, with its place and
 orientation, fill included, stays as released, and only wiring changes, so
-that the masks of the base layers can be reused. Release 1.2 is the first
-such change. Its ECO ``status_sticky`` adds ``STATUS.uncorrectable_seen``
-(*Failover engine interface*, section Registers) to release 1.1's top from
-the top's spare cells, and the partition does not change. This section gives
-the procedure as that ECO follows it. The figures of the ECO (the gate table,
-the nets rewired and rerouted, the layers changed and the timing of the
-joined clock leaf) are in *Release 1.2*.
+that the masks of the base layers can be reused. This section gives the
+procedure, with release 1.2's ECO ``status_sticky`` as its worked example.
+That ECO adds ``STATUS.uncorrectable_seen`` (*Failover engine interface*,
+section Registers) to release 1.1's top from the top's spare cells, and the
+partition does not change. The figures of the ECO (the gate table, the nets
+rewired and rerouted, the layers changed and the timing of the joined clock
+leaf) are in *Release 1.2*.
+
+The ECO's files, scripts, make rules and sign-off configuration stand in
+commit a3803bf, on which release 1.2 was signed off, and every path and make
+target in this section is given as it is there. The main line no longer
+holds them, because from release 1.3 the bit is in the RTL (section The bit
+in the RTL below). A later metal-only ECO starts from the commit of the
+release that it changes, takes these scripts and make rules from commit
+a3803bf, and has a folder of its own under ``eco/``, its own sign-off
+configuration, the digest of the DEF that it starts from, and the spare list
+of that layout less any spares that an earlier ECO of the same layout used.
+
+Building release 1.2
+--------------------
+
+Release 1.2 is built from its own commit (``git checkout a3803bf``) with the
+make targets of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command at a3803bf
+     - result
+   * - ``make final-top``
+     - release 1.1's partition and top from the sources to the routed top,
+       ``build/top/final.def``, the ECO's base
+   * - ``make eco-src synth-eco eco-top``
+     - the patched sources, their synthesis, and the ECO's stages on the
+       routed top up to ``build/eco/final.odb`` (section Stages)
+   * - ``make signoff-pipe signoff-eco``
+     - the whole sign-off of the partition and then of the ECO'd top
+   * - ``make own-checks-pipe own-checks-eco``
+     - the project's own checks of the partition and of the ECO'd top
+   * - ``make handoff``
+     - the hand-off of release 1.2 (section Hand-off of the ECO'd top)
+   * - ``make signoff``
+     - all of the above from a clean checkout, run with ``-k``
+
+At commit a3803bf and every earlier commit, each sign-off configuration now
+fails its ``lock`` check, which is expected. The locked limit files gained
+those of the 1,200 MHz grade (``signoff/failover_pipe_1200.limits.toml`` and
+``signoff/failover_top_1200.limits.toml``) after release 1.2, and those
+commits do not hold them. A sign-off run there therefore ends in SIGNOFF
+FAIL, and the verdicts of release 1.2 remain those of its release runs R5
+and R6, which passed ``lock`` before the grade's limits were added.
 
 Sources
 -------
 
-The RTL, testbench, reference model and layout scripts of release 1.1 stay
-as they are, so that ``make`` still builds release 1.1's databases. The ECO
-keeps its own files in ``eco/status_sticky/``.
+At commit a3803bf the RTL, testbench, reference model and layout scripts are
+those of release 1.1, so that ``make`` builds release 1.1's databases there.
+The ECO keeps its own files in ``eco/status_sticky/``.
 
 .. list-table::
    :header-rows: 1
@@ -680,14 +645,15 @@ keeps its own files in ``eco/status_sticky/``.
    * - ``faults/``
      - deliberate bugs of the ECO, which sign-off's ``faults`` check plants
 
-``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``designs/`` to
-``build/eco/src/``, applies every patch of the folder there in the order of
-their names, and writes ``build/eco/src/designs/failover_top.json``, which
-names the patched files. The scripts ``scripts/eco_plan.py`` and
-``scripts/eco_splice.py`` do not depend on the ECO. ``eco/eco.mk`` names the
-ECO's folder, and the make rules of the stages hold the base's digest, the
-cell types that the patch may be mapped onto and the part of the layout whose
-spare clusters the plan may use.
+At that commit ``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and
+``designs/`` to ``build/eco/src/``, applies every patch of the folder there
+in the order of their names, and writes
+``build/eco/src/designs/failover_top.json``, which names the patched files.
+The scripts ``scripts/eco_plan.py`` and ``scripts/eco_splice.py`` do not
+depend on the ECO. ``eco/eco.mk`` names the ECO's folder, and the make rules
+of the stages hold the base's digest, the cell types that the patch may be
+mapped onto and the part of the layout whose spare clusters the plan may
+use.
 
 Stages
 ------
@@ -846,6 +812,8 @@ hold of the joined leaf's registers at FF.
 Make targets
 ------------
 
+These are the ECO's make targets at commit a3803bf.
+
 .. list-table::
    :header-rows: 1
 
@@ -870,24 +838,24 @@ Make targets
        before and after the ECO (``build/eco/leaf_timing.csv``)
    * - ``make eco-status-unit``
      - the unit test of the patched status registers in the simulator, also
-       run by ``make ci``
+       run by ``make ci`` at that commit
    * - ``make eco-model-check``
      - the patched model's own tests, and its bench programs against
-       ``tests/cases``, also run by ``make ci``
+       ``tests/cases``, also run by ``make ci`` at that commit
    * - ``make signoff-eco``
      - the whole sign-off of the ECO'd top, after that of the partition
    * - ``make own-checks-eco``
      - the project's own checks of the ECO'd top, each a target ending in
        ``-eco`` (section Sign-off of the ECO)
    * - ``make handoff-eco``
-     - the hand-off of the ECO'd top (section Views)
+     - the hand-off of the ECO'd top (section Hand-off of the ECO'd top)
    * - ``make eco-picture``
      - ``doc/images/failover_top_eco_north.png``, the part of the north
        block that the ECO changed, with the used and unused spares and the
        rewired nets' wires by layer
 
-Release 1.2
------------
+The change of release 1.2
+-------------------------
 
 The difference logic of ``status_sticky`` reads these nets of release 1.1's
 north block, each through the pin that ``bind.tsv`` names.
@@ -965,10 +933,10 @@ changed, and ``nets_rerouted`` beside the number of nets that the ECO
 rewired. The configuration's goals hold ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` to 0. Its ``[[rebuilt]]`` entry holds
 ``views/failover_top_eco.lef`` to the hand-off's LEF, and its
-``[[fault]]`` entries plant the bugs of ``faults/``: a clear that wins over
-a pulse in its cycle, which the unit test of the status registers must
-catch, and a set from pipe 0's pulse alone, which ``equiv`` must refuse.
-The partition's own sign-off stands unchanged.
+``[[fault]]`` entries plant the bugs of ``eco/status_sticky/faults/``: a
+clear that wins over a pulse in its cycle, which the unit test of the status
+registers must catch, and a set from pipe 0's pulse alone, which ``equiv``
+must refuse. The partition's own sign-off stands unchanged.
 
 The own checks of the ECO'd top (scan flush, clock report, flat timing,
 floorplan and scan check, SLVT share, spare report, block IR and IR
@@ -979,13 +947,103 @@ distance to the nearest unused spare of each type. It fails on a used spare
 that the list does not name, on a changed unused spare or tie, and on a
 floating input, but not on a register beyond 20 um.
 
+Hand-off of the ECO'd top
+-------------------------
+
+At commit a3803bf, ``make handoff`` hands off the partition and the ECO'd
+top, each with its sign-off run, and release 1.1's top, the ECO's base, with
+its layout views alone. ``make handoff-eco``, which ``make handoff`` runs
+there as well, writes the ECO'd top to ``build/handoff/failover_top_eco/``.
+Its files are named after the hand-off (``E`` below stands for
+``failover_top_eco``), while the module in them is still ``failover_top``,
+with the top's ports and constraints. Layout views are copies of the ECO's
+final stage under ``build/eco/`` (section Stages).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``E.gds``
+     - merged GDS with the kit's cells and the partition's GDS, as for the
+       top
+     - ECO final stage (``make eco-top``)
+   * - ``E.def``
+     - routed DEF, release 1.1's with the ECO's wiring spliced in
+     - ECO splice, copied after the final stage
+   * - ``E.lef``
+     - abstract with the outline, pins and obstructions, written with the
+       slow view from the ECO'd database
+     - ``make views-eco``
+   * - ``E_slow.lib``, ``E_typical.lib``, ``E_fast.lib``
+     - timing model of each corner, each written in a session with that
+       corner alone loaded
+     - ``make views-eco``
+   * - ``E.v``
+     - final netlist without fill, decap and tap cells
+     - ECO final stage, filtered by ``make handoff-eco``
+   * - ``E.physical.v``
+     - final netlist with every placed cell
+     - ECO final stage
+   * - ``E.spef``
+     - parasitics of the layout's extraction, for every corner
+     - ECO final stage
+   * - ``sdc/E.MODE.sdc``
+     - the top's constraints of each mode as committed in ``constraints/``
+     - source
+   * - ``E.scan_chains.csv``, ``E.scan_order.csv``
+     - the chain files, as for the top, written again because the chain
+       that took the spare flip-flop is one longer and flips its polarity
+     - ``scripts/scan_chains.py`` on the ECO's final netlist
+   * - ``E.spares.csv``
+     - every spare and tie cell of release 1.1's top as in
+       ``failover_top.spares.csv``, with the column ``use`` (``used`` or
+       ``unused``) and, for a used spare, the ``function`` it now has
+       (``status_register`` or the gate of the patch, ``patch_...``)
+     - ``scripts/spare_report.py --used`` on the ECO's final DEF, its lists
+       of unused and used spares, and release 1.1's DEF and spare list
+   * - ``E.spare_reach.csv``
+     - every register with its distance to the nearest unused spare of each
+       type and that spare's name
+     - ``scripts/spare_report.py --used``
+   * - ``E.spare_report.txt``
+     - the spare report that wrote the map: used spares, the unused spares
+       of each type in every cluster, and the register farthest from an
+       unused spare of each type with the count beyond 20 um
+     - ``scripts/spare_report.py --used``
+   * - ``E.changes.csv``, ``E.changes.txt``
+     - the ECO's change list against release 1.1's routed top: the used
+       spares with their function and pins, the nets rewired and rerouted,
+       and the shapes added and removed on each layer, with the layers left
+       unchanged. It fails if any instance differs in cell, place or
+       orientation
+     - ``scripts/eco_changes.py`` on both DEFs, the changed nets and the
+       used spares
+
+The reports of the ECO's sign-off run, and the constraints as that run
+resolved them, are copied into the folder as for the other levels (section
+Views), and the block IR analysis reads that run. The folder holds no pin or
+bump map, since the pins, the bumps and the power grid are those of release
+1.1's top, which the ECO's sign-off holds frozen. The manifest covers all
+three folders. On the layouts and runs of R5 and R6 it held 127 files
+(*Release 1.2*).
+
+At that commit the ECO'd top's LEF is committed as
+``views/failover_top_eco.lef``, and the ECO's sign-off compares it with each
+new build. Its pins and obstructions equal those of
+``views/failover_top.lef``, but it lists the supply pins first, because the
+ECO's final stage reads the layout from its DEF, so the top's committed LEF
+would not compare equal. Its Liberty views are not committed.
+
 Spares left after the ECO
 -------------------------
 
-For the ECO'd top the coverage below takes the place of the 20 um statement
-of section Spare cells. The figures come from ``make spare-report-eco``
-(``scripts/spare_report.py --used``) on the ECO'd top, and *Release 1.2*
-records them.
+For release 1.2's ECO'd top the coverage below takes the place of the 20 um
+statement of section Spare cells. The figures come from
+``make spare-report-eco`` (``scripts/spare_report.py --used``) at commit
+a3803bf on the ECO'd top of T5, and *Release 1.2* records them. They apply
+to release 1.2's top alone.
 
 After the ECO, 18 of the top's 1,080 spare and tie cells are used, all in
 clusters 33, 34, 37, 38, 40, 41 and 42 of the north block. No tie cell is
@@ -1025,12 +1083,30 @@ For ``nand2`` the farthest register,
 ``u_north.u_master.held_mask[10]``, lies 26.95 um from the nearest unused
 one, and 179 registers lie beyond 20 um, all in the west end of the north
 block (``u_north.u_master``, ``u_status`` and ``u_bridge``, less than 33 um
-from the die's west edge). A further fix there that needs a ``nand2`` takes
-longer wires or builds the gate from other types.
+from the die's west edge). A further fix of release 1.2's top there that
+needs a ``nand2`` takes longer wires or builds the gate from other types.
 
-A further metal-only fix follows the same stages with a folder of its own
-under ``eco/``, its own sign-off configuration, the digest of the DEF it
-starts from, and the spare list of that layout less the spares used so far.
+The bit in the RTL
+------------------
+
+From release 1.3 the bit is in the RTL. ``rtl/status_registers.sv`` holds
+the register ``uncorrectable_sticky`` with its set, its clear and its place
+in the ``STATUS`` read value exactly as the ECO's ``rtl.patch`` gave them,
+and the testbench, the reference model and the cases in ``tests/cases`` hold
+the bit as the ECO's other patches gave it. The bench run
+``uncorrectable_status`` is one of the testbench's runs. The next layout is
+built from these sources by the ordinary flow, with the bit as an ordinary
+register, so the ECO's stages, configuration and views do not apply to it,
+and its spare cells are all unused, as in release 1.1. These sources are not
+yet laid out or signed off.
+
+The unit test of the status registers is ``tb/status_unit_tb.sv``, run by
+``make status-unit`` and in CI. The ECO's two deliberate bugs are now faults
+of the top's configuration ``signoff/failover_top.toml``:
+``tests/faults/e1_clear_wins.patch``, a clear that wins over a pulse in its
+cycle, which the unit test must catch, and
+``tests/faults/e2_set_from_pipe0.patch``, a set from pipe 0's pulse alone,
+which the bench run ``uncorrectable_status`` must catch.
 
 
 Known weaknesses and open items
@@ -1074,9 +1150,10 @@ Known weaknesses and open items
 * The partition's spare cells have never been used, so the way of using a
   spare given in section Spare cells has been tried only on the top, by the
   ECO of release 1.2 (section Metal-only ECO).
-* After that ECO, 179 registers in the west end of the north block lie
-  beyond 20 um of an unused ``nand2``, the farthest 26.95 um (section
-  Metal-only ECO, Spares left after the ECO).
+* In release 1.2's ECO'd top, 179 registers in the west end of the north
+  block lie beyond 20 um of an unused ``nand2``, the farthest 26.95 um
+  (section Metal-only ECO, Spares left after the ECO). This holds for that
+  top alone, since the next layout carries every spare unused.
 * The block holds 143,858 cells (T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.
@@ -1094,23 +1171,24 @@ and their versions are listed in ``tools/README.rst``.
    * - command
      - result
    * - ``make signoff``
-     - both levels of release 1.1 from the RTL to GDS, the partition's
-       views, the ECO of release 1.2 on the routed top, the whole sign-off
-       of the partition and then of the ECO'd top, the project's own checks
-       of both and the hand-off, run with ``-k``
-   * - ``make signoff-top``, ``make own-checks``
-     - the sign-off of release 1.1's top, and the own checks of the
-       partition and of release 1.1's top
+     - both levels from the RTL to GDS, the partition's and the top's
+       views, the whole sign-off of each level at 941 ps and then at
+       833 ps, the partition before the top, the project's own checks of
+       both levels and the hand-off, run with ``-k``
+   * - ``make signoff-pipe``, ``make signoff-top``
+     - the whole sign-off of the partition and of the top at 941 ps
+   * - ``make signoff-pipe-1200``, ``make signoff-top-1200``
+     - the whole sign-off of the same layouts at 833 ps, the 1,200 MHz
+       grade
+   * - ``make own-checks``
+     - the own checks of the partition and of the top
    * - ``make handoff-views``
      - the layout views of both levels under ``build/handoff/``, building
        what they need
    * - ``make handoff``
-     - the same, with the reports of both sign-off runs, the block IR
-       analysis and the manifest, which need a whole sign-off run of each level
-       on the layouts handed off, and the hand-off of the ECO'd top
-   * - ``make handoff-eco``
-     - the hand-off of the ECO'd top under
-       ``build/handoff/failover_top_eco/``, building what it needs
+     - the same, with the reports of the sign-off runs of both levels at
+       941 ps, the block IR analysis and the manifest, which need a whole
+       sign-off run of each level on the layouts handed off
    * - ``make block-ir``, ``make block-ir-self-test``
      - the block's IR drop in ``build/checks/block_ir/``, and the check seen
        to fail on a missing, an unparsed and a sunken report

@@ -18,7 +18,9 @@ project's own checks (flat timing across both levels, scan flush, block IR
 drop, spare report, floorplan checks) pass on the same layouts. The figures
 below come from those runs. They are those of release 1.1, in which both
 levels carry spare cells for fixes made in metal only (section Spare
-cells).
+cells). Release 1.2 added ``STATUS.uncorrectable_seen`` to the top of
+release 1.1 by a metal-only ECO, and from release 1.3 the bit is in the
+RTL, whose layout is still to come.
 
 
 Clocks and resets
@@ -324,7 +326,10 @@ In release 1.2 a spare flip-flop of the top holds
 ``STATUS.uncorrectable_seen`` and stands on one of the top's chains in
 ``clk_core`` (bits 32 to 36). That chain is one flip-flop longer than in
 release 1.1, and its data arrive at ``scan_out`` with the opposite polarity.
-The chain files of the hand-off give its length and polarity.
+The chain files of release 1.2's hand-off give its length and polarity.
+From release 1.3 the bit is an ordinary register of the RTL, stitched like
+every other, and the chain lengths are those that the scan flush of the next
+layout gives.
 
 
 Spare cells
@@ -340,13 +345,15 @@ are outside both clock trees. The spare map of each level in the hand-off
 gives the cell, cluster and place of every spare, and *Failover engine
 hand-off*, section Spare cells, gives the types and how a spare is used.
 
-Release 1.2 uses some of the top's spares for the metal-only ECO that adds
+Release 1.2 used some of the top's spares for the metal-only ECO that adds
 ``STATUS.uncorrectable_seen``. The used gates take their inputs from the
 design in place of their ties, and one spare ``SDFHx1`` in the north block
 joins a leaf of the ``clk_core`` tree and a scan chain. The top's outline,
 pins and cells do not change. The coverage that the unused spares leave is
 given in *Release 1.2*, and the procedure in *Failover engine hand-off*,
-section Metal-only ECO.
+section Metal-only ECO. These used spares belong to release 1.2's top
+alone. From release 1.3 the bit is in the RTL, and the next layout carries
+every spare of both levels unused.
 
 
 Known limitations

@@ -436,13 +436,14 @@ one of its replicas was not clean or differed from the good copy, whether the
 walker then repaired or promoted it. ``PROMOTIONS_DROPPED`` counts each
 dropped promotion once, although all eight pipes drop it.
 
-``STATUS.uncorrectable_seen`` exists from release 1.2. In release 1.1 bit 5
-of ``STATUS`` reads 0 and ignores writes, and ``ID`` is the same in both
-releases. The bit serves a fault handler, which reads ``STATUS`` anyway. It
-shows whether any pipe has answered a lookup from an uncorrectable entry
-since the bit was last cleared or the core was reset. Without it the handler
-has to read the eight ``ECC_UNCORRECTABLE`` counters, each an access through
-the crossing.
+``STATUS.uncorrectable_seen`` exists from release 1.2, in which a metal-only
+ECO of the top built it from spare cells. From release 1.3 it comes from the
+RTL, with the same function. In release 1.1 bit 5 of ``STATUS`` reads 0 and
+ignores writes. ``ID`` does not change between these releases. The bit
+serves a fault handler, which reads ``STATUS`` anyway. It shows whether any
+pipe has answered a lookup from an uncorrectable entry since the bit was
+last cleared or the core was reset. Without it the handler has to read the
+eight ``ECC_UNCORRECTABLE`` counters, each an access through the crossing.
 
 Commands
 --------

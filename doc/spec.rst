@@ -270,15 +270,17 @@ each pipe.
 
 The status registers in the north block register these pulses on arrival
 and count the registered pulses in ``ECC_CORRECTED`` and
-``ECC_UNCORRECTABLE``. From release 1.2 the registered uncorrectable pulses of
-all eight pipes also set the sticky bit ``STATUS.uncorrectable_seen`` at the
-edge at which the counters count them, whether or not a counter is
-saturated. A fault handler reads ``STATUS`` anyway, and the bit spares it
-eight counter reads through the crossing. A ``STATUS`` write with bit 5 at 1
-clears it, and a pulse in the cycle of the clearing write wins, as for the
-counters and ``restore_trimmed``. Like every register, the bit is cleared by
-the core reset and kept through an APB reset. In release 1.1 bit 5 reads 0.
-The bit is given in *Failover engine interface*, section Registers, and the
+``ECC_UNCORRECTABLE``. The registered uncorrectable pulses of all eight pipes
+also set the sticky bit ``STATUS.uncorrectable_seen`` at the edge at which
+the counters count them, whether or not a counter is saturated. The bit is
+in the RTL from release 1.3, and was added to release 1.2 by a metal-only
+ECO (*Failover engine hand-off*, section Metal-only ECO). A fault handler
+reads ``STATUS`` anyway, and the bit spares it eight counter reads through
+the crossing. A ``STATUS`` write with bit 5 at 1 clears it, and a pulse in
+the cycle of the clearing write wins, as for the counters and
+``restore_trimmed``. Like every register, the bit is cleared by the core
+reset and kept through an APB reset. In release 1.1 bit 5 reads 0. The bit
+is given in *Failover engine interface*, section Registers, and the
 same-cycle rule in its section Counters and clears.
 
 The lookup path could take two more register stages in the channels if
@@ -811,11 +813,14 @@ flip-flops are on no chain and outside the clock tree. No cluster stands in
 the spine's channel corners. *Failover engine hand-off*, section Spare
 cells, gives the count and how a spare is used.
 
-Release 1.2 adds ``STATUS.uncorrectable_seen`` to the top as a metal-only
-ECO on the routed top of release 1.1. Every cell keeps its place and
-orientation, the new logic and register are made from spare cells of the
-north block, and only wiring changes. The partition does not change.
-*Failover engine hand-off*, section Metal-only ECO, gives the procedure.
+``STATUS.uncorrectable_seen`` is in the RTL from release 1.3. Release 1.2
+added it to the routed top of release 1.1 by a metal-only ECO, in which
+every cell kept its place and orientation, the new logic and register were
+made from spare cells of the north block, and only wiring changed. The
+partition did not change. That ECO used spare cells of release 1.2's top
+alone, and the next layout carries every spare unused. *Failover engine
+hand-off*, section Metal-only ECO, gives the procedure with that ECO as its
+example.
 
 
 Timing budgets
