@@ -64,9 +64,11 @@ def main():
         code, lines, log = run(arguments.level, arguments.layout.resolve(), True, arguments.block_lef, spares)
         failed = {line.split(":")[0].split()[1] for line in lines if line.startswith("fail ")}
         expected = {"macro_row" if arguments.level == "pipe" else "partition_columns", "pin_sides", "keep_outs",
-                    "scan_chains", "routing_layers", "supply_pins"}
+                    "scan_chains", "routing_layers", "supply_pins", "die"}
         print("self-test on a damaged copy:")
         print("\n".join(lines) if lines else log)
+        if arguments.level == "pipe":
+            expected.add("utilization")
         if code == 0 or not expected <= failed:
             print(f"self-test: the damaged copy should fail {', '.join(sorted(expected - failed)) or 'as a whole'}")
             return 1

@@ -93,9 +93,14 @@ proc layer_number {name} {
 }
 
 # damage for the self-test: a turned macro, a pin on the wrong edge, a cell
-# in a keep-out, a broken chain, a wire above the top layer and a supply
-# without its feed pins
+# in a keep-out, a broken chain, a wire above the top layer, a supply
+# without its feed pins, and a die one site column off its fixed width with
+# a fuller core than allowed
 proc damage {} {
+    set ::die_width [expr {$::die_width + 0.054}]
+    if {[info exists ::max_utilization]} {
+        set ::max_utilization 0.40
+    }
     set macro [lindex [macros] 0]
     $macro setPlacementStatus PLACED
     $macro setOrient R180
@@ -153,17 +158,17 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-if {[info exists target_utilization]} {
-    set target [expr {100.0 * $target_utilization}]
-    check utilization [expr {$utilization >= $target - 2.0 && $utilization <= $target + $utilization_growth}] \
-        "[format %.1f $utilization]% of the core, target [format %.0f $target]% plus at most $utilization_growth points"
+if {[info exists max_utilization]} {
+    set most [expr {100.0 * $max_utilization}]
+    check utilization [expr {$utilization <= $most}] "[format %.1f $utilization]% of the core, at most [format %.0f $most]%"
 } else {
-    puts "note utilization: [format %.1f $utilization]% of the core, no target"
+    puts "note utilization: [format %.1f $utilization]% of the core, no bound"
 }
 
-set aspect [expr {$level eq "pipe" ? $core_width / $core_height : $core_height / $core_width}]
-check aspect [expr {abs($aspect - $aspect_ratio) <= 0.05}] \
-    "[format %.3f $aspect]:1 ([format %.2f $core_width] x [format %.2f $core_height] um), target $aspect_ratio:1"
+set die [$block getDieArea]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+check die [expr {abs([lindex $die_size 0] - $die_width) < 1e-3 && abs([lindex $die_size 1] - $die_height) < 1e-3}] \
+    "[format %.3f [lindex $die_size 0]] x [format %.3f [lindex $die_size 1]] um, fixed at $die_width x $die_height um"
 
 # macros legal: inside the core, on the grid, apart
 set die [$block getDieArea]

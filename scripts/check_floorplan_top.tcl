@@ -2,7 +2,8 @@
 # taller than wide, signals up to M7, M8 and M9 for the supply only, fed on
 # M9.
 foreach {name value} {
-    aspect_ratio 1.3
+    die_width 297.432
+    die_height 393.39
     macro_halo 0.54
     pin_layers {M4 M5 M6 M7}
     supply_pin_layer M9

@@ -29,19 +29,18 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
 # outline
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+if {$utilization > $max_utilization} {
+    error "outline: the netlist fills [format %.1f [expr {100 * $utilization}]]% of the fixed core, above [expr {100 * $max_utilization}]%"
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
-puts "outline: cells [format %.1f $cell_area] um2 with scan, SRAMs [format %.1f $sram_area] um2"
+puts "outline: cells [format %.1f $cell_area] um2 with scan, SRAMs [format %.1f $sram_area] um2, [format %.1f [expr {100 * $utilization}]]% of the core"
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

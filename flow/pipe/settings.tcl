@@ -1,8 +1,10 @@
 # floorplan
-set target_utilization 0.56
-set utilization_growth 8.0
-set aspect_ratio 1.6
+# The die stays at release 1.1's size, which the die-area goal allows by
+# 0.5 um2, so a larger netlist raises the utilization instead of the die.
+set die_width 124.74
+set die_height 78.84
 set core_margin 1.08
+set max_utilization 0.66
 set pin_channel 7.02
 set macro_halo 1.0
 

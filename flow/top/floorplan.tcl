@@ -3,8 +3,10 @@ set stage_input netlist
 source [file join [file dirname [info script]] .. common open.tcl]
 
 # outline
-# The die is built up from the partition's own size, so that the strips,
-# channels and spine keep their widths when the partition changes.
+# The strips, channels and spine are laid out from the partition's size, and
+# the die that results must stay at release 1.1's size, which the die-area
+# goal allows by 3 um2.
+set fixed_die {297.432 393.39}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_step [expr {round($site_width * $dbu)}]
@@ -54,6 +56,10 @@ set die_height [expr {int(ceil(double($north_y0 + $north) / $row_step)) * $row_s
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
+}
+
+if {abs([um $die_width] - [lindex $fixed_die 0]) > 1e-3 || abs([um $die_height] - [lindex $fixed_die 1]) > 1e-3} {
+  error "outline: the partitions need a die of [um $die_width] x [um $die_height] um, not [join $fixed_die { x }] um"
 }
 
 initialize_floorplan -site $site \
