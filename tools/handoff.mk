@@ -130,7 +130,7 @@ update-views-top: $(TOP_HANDOFF)/failover_top.lef
 # cells, as the partition's are, one corner a session. Their signature holds
 # the view script, the scripts it sources, the constraints, the database, the
 # partition's views and the router's version.
-$(TOP_BUILD)/hash/views.sig: flow/top/views.tcl $(wildcard flow/common/*.tcl) constraints/failover_top.func.sdc \
+$(TOP_BUILD)/hash/views.sig: flow/top/views.tcl $(wildcard flow/common/*.tcl) $(TOP_SDC) \
 	$(TOP_BUILD)/final.odb $(PIPE_BUILD)/views/failover_pipe.lef \
 	$(HANDOFF_CORNERS:%=$(PIPE_BUILD)/views/failover_pipe_%.lib) FORCE
 	$(update-signature)
@@ -138,7 +138,7 @@ $(TOP_BUILD)/hash/views.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
 $(TOP_VIEWS)/failover_top_%.lib: $(TOP_BUILD)/hash/views.sig
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/failover_top.func.sdc > $(TOP_VIEWS)/failover_top.views.sdc
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/failover_top.views.sdc
 	$(TOP_ENV) SDC=$(TOP_VIEWS)/failover_top.views.sdc CORNERS=$* VIEWS=$(TOP_VIEWS) \
 	    $(LAYPNR) -exit flow/top/views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/views_$*.log; exit 1; }

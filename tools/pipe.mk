@@ -2,7 +2,10 @@ LAYPNR ?= laypnr
 LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -1)
 OPENROAD ?= openroad
 
-PIPE_SDC := constraints/failover_pipe.func.sdc
+# One layout serves both grades, so the flow closes the 833 ps constraints,
+# which are those of 941 ps with a shorter period.
+PIPE_SDC := constraints/failover_pipe_1200.func.sdc
+TOP_SDC := constraints/failover_top_1200.func.sdc
 PIPE_FLOW_COMMON := $(filter-out flow/common/write_netlist.tcl,$(wildcard flow/common/*.tcl)) flow/pipe/settings.tcl
 PIPE_ENV := DESIGN=failover_pipe BUILD=$(PIPE_BUILD) THREADS=$(THREADS) SDC=$(PIPE_SDC)
 

@@ -9,7 +9,7 @@ TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/regions.tcl $(wildcard tool
 # corner. They are named in full, so that make builds them first and the
 # stages' signatures read the same from an empty build folder on.
 TOP_ENV = LEVEL=top DESIGN=failover_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
-	SDC=constraints/failover_top.func.sdc \
+	SDC=$(TOP_SDC) \
 	BLOCK_LEFS=$(PIPE_VIEWS)/failover_pipe.lef \
 	BLOCK_LIBS_SLOW=$(PIPE_VIEWS)/failover_pipe_slow.lib \
 	BLOCK_LIBS_FAST=$(PIPE_VIEWS)/failover_pipe_fast.lib \
@@ -45,7 +45,7 @@ picture-final-top: $(TOP_BUILD)/final.png
 bump-sources-top: $(TOP_BUILD)/bump_sources.toml
 
 $(TOP_BUILD)/hash/floorplan.sig: flow/top/floorplan.tcl flow/top/grid.tcl $(TOP_COMMON) \
-	$(TOP_BUILD)/synth.v constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/floorplan.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
@@ -53,7 +53,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/hash/floorplan.sig
 	$(call top-stage,floorplan)
 
 $(TOP_BUILD)/hash/place.sig: flow/top/place.tcl flow/top/scan_ports.tcl $(TOP_COMMON) \
-	$(TOP_BUILD)/floorplan.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/place.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
@@ -61,7 +61,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/hash/place.sig
 	$(call top-stage,place)
 
 $(TOP_BUILD)/hash/spares.sig: flow/top/spares.tcl scripts/spare_sites.py $(TOP_COMMON) \
-	$(TOP_BUILD)/place.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/spares.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
@@ -69,7 +69,7 @@ $(TOP_BUILD)/spares.odb: $(TOP_BUILD)/hash/spares.sig
 	$(call top-stage,spares)
 
 $(TOP_BUILD)/hash/cts.sig: flow/top/cts.tcl $(TOP_COMMON) \
-	$(TOP_BUILD)/spares.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(TOP_BUILD)/spares.odb $(TOP_SDC) $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/cts.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
@@ -77,7 +77,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/hash/cts.sig
 	$(call top-stage,cts)
 
 $(TOP_BUILD)/hash/route.sig: flow/top/route.tcl $(TOP_COMMON) \
-	$(TOP_BUILD)/cts.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) FORCE
+	$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_VIEW_FILES) FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/route.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
@@ -87,7 +87,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/hash/route.sig
 # The final stage also writes the netlist, the parasitics and the merged GDS,
 # which takes in the partition's own.
 $(TOP_BUILD)/hash/final.sig: flow/top/final.tcl $(TOP_COMMON) \
-	$(TOP_BUILD)/route.odb constraints/failover_top.func.sdc $(TOP_VIEW_FILES) $(PIPE_BUILD)/final.gds FORCE
+	$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(PIPE_BUILD)/final.gds FORCE
 	$(update-signature)
 $(TOP_BUILD)/hash/final.sig: SIGNATURE_EXTRA = $(LAYPNR_VERSION)
 
