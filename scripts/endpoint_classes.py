@@ -7,31 +7,35 @@ import tempfile
 from pathlib import Path
 
 # Classes of each level, first match wins. Each rule names the class and
-# regular expressions on the startpoint and the endpoint.
+# regular expressions on the startpoint and the endpoint. A port has no
+# slash in its name.
+PORT = r"^[^/]+$"
 CLASSES = {
     "failover_pipe": [
-        ("port to register", r"^[a-z_]+(\[\d+\])?$", r"/D$|/SE$|/SI$"),
-        ("register to port", r"/(Q|QN)$|/CLK$", r"^[a-z_]+(\[\d+\])?$"),
+        ("port to register", PORT, r""),
+        ("register to port", r"", PORT),
         ("SRAM read", r"u_sram\.u_macro/", r""),
         ("SRAM write", r"", r"u_sram\.u_macro/"),
-        ("table and ECC decode", r"u_table\.", r""),
-        ("liveness", r"u_liveness\.", r""),
-        ("maintenance buffer", r"u_maint", r""),
-        ("pipe control", r"", r""),
+        ("table and ECC decode", r"^u_table\.", r""),
+        ("liveness", r"^u_liveness\.", r""),
+        ("maintenance buffer", r"^u_maint", r""),
+        ("pipe, other", r"", r""),
     ],
     "failover_top": [
-        ("reset to ready gates", r"^rst_core_n$", r""),
-        ("lookup and event inputs", r"^(lookup_|event_)", r""),
-        ("lookup, result and event outputs", r"", r"^(lookup_ready|result_|event_ready)"),
-        ("into a partition", r"", r"^u_pipe\d*(\[\d+\]|_\d+)?\.|^u_pipe.*/"),
-        ("out of a partition", r"^u_pipe\d*(\[\d+\]|_\d+)?\.|^u_pipe.*/", r""),
-        ("walker", r"u_walker", r""),
-        ("into the walker", r"", r"u_walker"),
-        ("spine", r"u_spine|spine_row", r""),
-        ("into the spine", r"", r"u_spine|spine_row"),
-        ("south strip", r"", r"u_south"),
-        ("west and east strips", r"", r"u_west|u_east"),
-        ("north block", r"", r"u_north"),
+        ("event inputs", r"^event_", r""),
+        ("lookup inputs", r"^lookup_", r""),
+        ("reset to synchronizers and ready gates", r"^(rst_core_n|apb_rst_n)$", r""),
+        ("ready gates to outputs", r"u_gate\.", PORT),
+        ("scan ports", r"^scan_", r""),
+        ("to scan outputs", r"", r"^scan_out"),
+        ("results and ready to outputs", r"", PORT),
+        ("into a partition", r"", r"^u_pipe\d+(/|$)"),
+        ("out of a partition", r"^u_pipe\d+(/|$)", r""),
+        ("walker to the spine", r"^u_north\.u_walker\.", r"^u_spine_row"),
+        ("walker", r"^u_north\.u_walker\.", r""),
+        ("spine broadcast and commit", r"^(u_spine_row|u_south\.held_)", r""),
+        ("master liveness", r"^u_north\.(u_master\.|master_)", r""),
+        ("status registers and APB", r"^(u_north\.u_status|u_north\.u_bridge|u_apb|u_south\.u_restore)", r""),
         ("top, other", r"", r""),
     ],
 }
@@ -39,7 +43,7 @@ CLASSES = {
 HEADER = ["slack_ps", "startpoint", "endpoint", "start_clock", "end_clock"]
 
 
-def read(path):
+def read(path, margin):
     rows = []
     with open(path, newline="") as text:
         reader = csv.reader(text)
@@ -53,8 +57,8 @@ def read(path):
                 slack = float(row[0])
             except ValueError:
                 raise ValueError(f"{path}:{number}: slack {row[0]!r} is not a number")
-            if slack > 0:
-                raise ValueError(f"{path}:{number}: slack {slack} is not failing")
+            if slack > margin:
+                raise ValueError(f"{path}:{number}: slack {slack} is above the margin of {margin} ps")
             rows.append((slack, row[1], row[2]))
     return rows
 
@@ -64,24 +68,26 @@ def classify(level, rows):
     for slack, start, end in rows:
         for name, start_rule, end_rule in CLASSES[level]:
             if re.search(start_rule, start) and re.search(end_rule, end):
-                entry = table.setdefault(name, {"count": 0, "worst": 0.0, "start": start, "end": end})
+                entry = table.setdefault(name, {"count": 0, "failing": 0, "worst": slack, "start": start, "end": end})
                 entry["count"] += 1
+                entry["failing"] += slack < 0
                 if slack < entry["worst"]:
                     entry.update(worst=slack, start=start, end=end)
                 break
     return table
 
 
-def show(level, rows, table):
-    print(f"{level}: {len(rows)} failing setup endpoints")
+def show(level, rows, table, margin):
+    failing = sum(slack < 0 for slack, _, _ in rows)
+    print(f"{level}: {failing} failing setup endpoints, {len(rows)} below {margin:g} ps")
     if not rows:
         return
-    print(f"{'class':36} {'count':>6} {'worst ps':>9}  worst path")
-    order = [name for name, _, _ in CLASSES[level]]
-    for name in order:
+    print(f"{'class':40} {'below':>6} {'failing':>7} {'worst ps':>9}  worst path")
+    for name, _, _ in CLASSES[level]:
         if name in table:
             entry = table[name]
-            print(f"{name:36} {entry['count']:6} {entry['worst']:9.1f}  {entry['start']} -> {entry['end']}")
+            print(f"{name:40} {entry['count']:6} {entry['failing']:7} {entry['worst']:9.1f}  "
+                  f"{entry['start']} -> {entry['end']}")
 
 
 def self_test(level):
@@ -89,37 +95,38 @@ def self_test(level):
         bad = Path(folder) / "bad.csv"
         bad.write_text(",".join(HEADER) + "\n-3.0,a/QN,b/D,clk_core\n")
         try:
-            read(bad)
+            read(bad, 100.0)
         except ValueError as error:
             print(f"self-test: a short line is refused ({error.args[0].split(': ', 1)[1]})")
         else:
             print("self-test: a short line was read")
             return False
-        bad.write_text(",".join(HEADER) + "\n3.0,a/QN,b/D,clk_core,clk_core\n")
+        bad.write_text(",".join(HEADER) + "\n130.0,a/QN,b/D,clk_core,clk_core\n")
         try:
-            read(bad)
+            read(bad, 100.0)
         except ValueError:
-            print("self-test: a passing endpoint is refused")
+            print("self-test: an endpoint above the margin is refused")
         else:
-            print("self-test: a passing endpoint was read")
+            print("self-test: an endpoint above the margin was read")
             return False
     return True
 
 
 def main():
-    parser = argparse.ArgumentParser(description="failing setup endpoints by class")
+    parser = argparse.ArgumentParser(description="setup endpoints below a margin, by class")
     parser.add_argument("endpoints", type=Path)
     parser.add_argument("--level", choices=sorted(CLASSES), required=True)
+    parser.add_argument("--margin", type=float, required=True, help="slack bound of the listing, ps")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test and not self_test(arguments.level):
         return 1
     try:
-        rows = read(arguments.endpoints)
+        rows = read(arguments.endpoints, arguments.margin)
     except (OSError, ValueError) as error:
         print(f"fail: {error}")
         return 1
-    show(arguments.level, rows, classify(arguments.level, rows))
+    show(arguments.level, rows, classify(arguments.level, rows), arguments.margin)
     return 0
 
 

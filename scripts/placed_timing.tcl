@@ -11,12 +11,13 @@ if {$stage_input ne "place"} {
 }
 estimate_parasitics -placement
 
-# every failing setup endpoint at the slow corner, one path each
+# every setup endpoint below the margin at the slow corner, one path each
+set margin $::env(SLACK_MARGIN)
 set out [open $::env(ENDPOINTS) w]
 puts $out "slack_ps,startpoint,endpoint,start_clock,end_clock"
 set count 0
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
     set start_clock [get_property $path_end startpoint_clock]
@@ -27,10 +28,10 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     incr count
 }
 close $out
-puts "placed timing: $count failing setup endpoints at the slow corner after $stage_input"
+puts "placed timing: $count setup endpoints below $margin ps at the slow corner after $stage_input"
 puts "setup_wns [format %.1f [worst_slack -max]]"
 puts "setup_tns [format %.1f [total_negative_slack -max]]"
 
-# the worst path of each failing endpoint's group, in full
-report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
+# the worst path of each endpoint below the path margin, in full
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(PATH_MARGIN) \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(PATHS)
