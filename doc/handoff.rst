@@ -192,11 +192,12 @@ the handed-off SPEF is the heavier one.
      - held inputs
      - port budgets
    * - ``func``
-     - ``clk_core`` 941 ps, ``apb_clk`` 10 ns asynchronous, setup
-       uncertainty 28 ps, hold 8 ps
+     - ``clk_core`` 941 ps (833 ps in the 1,200 MHz grade), ``apb_clk``
+       10 ns asynchronous, setup uncertainty 28 ps, hold 8 ps
      - ``scan_en`` 0, ``scan_mode`` 0
      - the top's as in *Failover engine integration notes*, section Port
-       timing, and 565 ps in and out on every port of the partition
+       timing, and 565 ps (457 ps at 833 ps) in and out on every port of
+       the partition
    * - ``shift``
      - both clocks 10 ns
      - ``scan_en`` 1, ``scan_mode`` 1 (top)
@@ -288,7 +289,7 @@ Boundary budgets
 The top's port budgets, loads and drivers are those of *Failover engine
 integration notes*, section Port timing, and count from the mean arrival at
 the top's registers. Each partition port has 565 ps outside the partition in
-``func`` and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
+``func`` at 941 ps, 457 ps at 833 ps, and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
 views carry. Flat timing over both levels (``scripts/flat_timing.py`` on
 the extractions of runs T4 and W5) gave +87.5 ps of setup at SS and +5.8 ps
 of hold at FF. The worst hold crosses the edge of ``u_pipe7``, from its

@@ -97,8 +97,8 @@ every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
    * - ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` bits 0 to
        36
      - func
-     - 94 ps
-     - 94 ps
+     - 94 ps (83 ps at 833 ps)
+     - 94 ps (83 ps at 833 ps)
    * - ``scan_in`` and ``scan_out`` bit 37
      - func
      - 1.0 ns
@@ -108,7 +108,9 @@ every input is driven by ``BUFx2_ASAP7_75t_L`` and every output is loaded with
      - 4.0 ns
      - 4.0 ns
 
-The lookup budgets assume the parser beside the west edge, and the event
+The budgets hold in both speed grades, with ``clk_core`` at 941 ps and at
+833 ps, and only the scan ports' functional budgets follow the period. The
+lookup budgets assume the parser beside the west edge, and the event
 budgets the fault monitor across the die. Scan data do not move in ``func``
 mode, and their budgets are those of ``shift``. In ``func`` the scan ports
 keep a tenth of their clock's period outside the block, so that every path

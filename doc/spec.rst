@@ -830,8 +830,10 @@ Budgets count from the mean clock arrival at the registers. The top's port
 budgets come from the requirements and are listed in *Failover engine
 integration notes*, section Port timing. Each top port has its register in
 the strip next to it, so the top keeps most of the cycle on each of them. The
-tightest is ``event_ready``, whose 510 ps output budget leaves 403 ps for the
-register, its reset gate and the output buffer.
+budgets are absolute and the same in both speed grades, so the part of the
+cycle left inside the block shrinks by 108 ps at 833 ps. The tightest is
+``event_ready``, whose 510 ps output budget leaves 403 ps at 941 ps and
+295 ps at 833 ps for the register, its reset gate and the output buffer.
 
 The ready gates need care. ``lookup_ready`` is gated by ``core_gate_n``, whose
 release is a clocked path. From a single synchronizer under the spine it would
@@ -863,39 +865,52 @@ clock-to-output is 62 ps.
      - wire
      - estimate
      - margin in 565 ps
+     - margin in 457 ps
    * - ``lookup_*`` inputs (with ``lookup_slot``)
      - L0, west strip
      - 160 um to the east column's pins
      - 188 ps
      - 377 ps
+     - 269 ps
    * - ``event_*``, ``maint_*`` inputs and ``rst_core_n``
      - E1, M1 and reset registers of the row
      - 40 um, two partitions
      - 106 ps
      - 459 ps
+     - 351 ps
    * - ``result_*`` outputs
      - R0, east strip
      - 160 um from the west column's pins
      - 155 ps
      - 410 ps
+     - 302 ps
    * - ``maint_r*``, ``ecc_*`` and ``maint_dropped`` outputs
      - walker and counters, north block
      - 330 um from the south row
      - 300 ps
      - 265 ps
+     - 157 ps
 
-All partition ports get one budget, 60% of the period (565 ps), in and out.
-It covers the longest estimate with 265 ps to spare, which also holds the
-skew between the top's tree and the partition's (about 30 ps), detours around
-the SRAMs and coupling on the long buses. The partition keeps 913 ps less
-565 ps, or 348 ps, for each path between a pin and its edge register. An
-input needs about 60 ps there (an input buffer and the setup time) and an
-output about 90 ps (the clock-to-output and an output buffer), so both levels
-have margin, and most of it lies on the top's side, where the wires are. The
+The partition keeps one absolute share of 348 ps of each port path, after
+the 28 ps uncertainty, for the path between a pin and its edge register, and
+the top gets the rest of the period on every partition port, in and out.
+That is 565 ps at 941 ps and 457 ps at 833 ps. The share is the same in both
+grades because one layout is signed off in both. A port path inside the
+partition between two different shares would pass one grade and fail the
+other. The share is set at 833 ps, where the top's side is shortest. The
+longest top-side estimate, the walker and counter outputs to the north block,
+needs 300 ps, and with the 30 ps allowed between the top's tree and the
+partition's it leaves 127 ps of the 457 ps for detours around the SRAMs and
+coupling on the long buses. A share above 348 ps would tighten the 941 ps
+budgets, which release 1.1 met, so the share stays at the 348 ps that they
+already leave. An input needs about 60 ps of it (an input buffer and the
+setup time) and an output about 90 ps (the clock-to-output and an output
+buffer), so both levels have margin in both grades. The
 minimum delays are 0 on all partition ports, so the partition closes hold at
 its edge registers against an arrival at the clock edge itself.
 
-In ``shift`` mode all partition ports have the top's scan budget of 4.0 ns,
+In ``shift`` mode all partition ports have the top's scan budget of 4.0 ns in
+both grades,
 in and out. The top's own wiring and the ``scan_en`` buffer tree add up to
 about 0.5 ns (estimate), which the 6 ns left of the 10 ns period covers, and
 the flat timing checks the sum. In ``func`` mode the top's scan ports get no
