@@ -24,34 +24,36 @@ Runs
      - result
    * - P1
      - partition
-     - COMMIT
+     - 32c1516
      - ``make views-pipe THREADS=8``, then ``make placed-timing-pipe``
        with ``TIMED_STAGE=place`` and ``cts``
      - routed by the flow and its views written, +82.0 ps setup and
        +10.7 ps hold in the flow's final report
    * - P2
      - top
-     - COMMIT
+     - 32c1516
      - ``make cts-top THREADS=8``, then ``make placed-timing-top`` with
        ``TIMED_STAGE=place`` and ``cts``; ``make final-top THREADS=8``
      - placed and clock tree built; global routing stopped with overflow
        (GRT-0116)
    * - U1
      - ``failover_pipe_1200``
-     - COMMIT
+     - 9154d2b
      - ``signoff run --only slack,clocks,electrical,power,ir`` on P1's
        layout
      - 5 passed (SIGNOFF PARTIAL)
    * - P3
      - top
-     - COMMIT
+     - 32c1516
      - ``make ir-estimate-top`` on P2's placed database, with the
        partitions' power of U1 and the activity of release 1.2's run R6
      - 185.7 mW, 0.93% VDD and 1.00% VSS (estimate)
 
-Every stage ran with 8 threads. The flow's stages repeat exactly at a fixed
-thread count, and the signatures of the stages follow the content of their
-inputs.
+Every stage ran with 8 threads. P1 and P2 ran twice, first on the flow of
+commit 9154d2b and then from an empty build folder on commit 32c1516, whose
+flow is the same. Both times gave the same partition DEF and views, the same
+placed and clock-tree DEFs of the top, the same class tables and the same
+routing stop, so U1, which read the first build, judged the same layout.
 
 Size and utilization
 --------------------

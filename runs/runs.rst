@@ -329,3 +329,47 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,732
      - *Release 1.2*
+   * - P1
+     - partition at 833 ps
+     - 32c1516
+     - placement, tree and the flow's routing
+     - -2.3 placed, +84.0 after the tree
+     - -2.3 placed, 0 after the tree
+     -
+     - 0
+     -
+     -
+     - *Placed timing at 833 ps*
+   * - P2
+     - top at 833 ps
+     - 32c1516
+     - clock tree; global routing stopped with overflow
+     - +55.7 placed, +0.8 after the tree
+     - 0
+     -
+     - 5% of the die over capacity
+     -
+     -
+     - *Placed timing at 833 ps*
+   * - U1
+     - ``failover_pipe_1200`` on P1's layout
+     - 9154d2b
+     - ``--only slack,clocks,electrical,power,ir``, 5 passed
+     - +102.9
+     - 0
+     - +10.1
+     -
+     -
+     -
+     - *Placed timing at 833 ps*
+   * - P3
+     - top at 833 ps, power and IR estimate on P2's placement
+     - 32c1516
+     - 185.7 mW, 0.93% VDD, 1.00% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Placed timing at 833 ps*

@@ -11,24 +11,42 @@ placed copies of the partition `failover_pipe` under the top `failover_top`.
 
 ![The routed top of run T4, eight partitions along the spine](doc/images/failover_top.png)
 
-Release 1.2 adds `STATUS[5]` `uncorrectable_seen` to the top as a
-metal-only ECO on release 1.1's routed top: 17 spare gates and one spare
-flip-flop now carry the bit, no cell was added, removed, moved or resized,
-and only M1 to M6 and V1 to V5 changed. The whole sign-off runs W6 of
-`failover_pipe` and T5 of the ECO'd top (`signoff/failover_top_eco.toml`),
-both on commit a834e3b, end in SIGNOFF PASS, and the record of both is
-commit a3803bf, on which the release runs R5 and R6 ran (see
-[Status](#status) and `runs/release_1_2.rst`). Release 1.1 (commit c0a5c18,
-runs W5, T4, R3 and R4) stays buildable: its RTL, bench, model and layout
-scripts are unchanged, and the ECO lives in `eco/status_sticky/`.
+Release 1.2 is the block that is signed off. It adds `STATUS[5]`
+`uncorrectable_seen` to release 1.1's routed top as a metal-only ECO, and
+its whole sign-off runs W6 of `failover_pipe` and T5 of the ECO'd top end
+in SIGNOFF PASS. Its record and release runs R5 and R6 are on commit
+a3803bf, from which it is built (*Failover engine hand-off*, section
+Metal-only ECO). Releases 1.1 (c0a5c18) and 1.0 (1376f15) are built from
+their commits. At those commits and at a3803bf every configuration now
+fails `lock`, because the locked limits of the 1,200 MHz grade were added
+later.
+
+The main line holds the first part of release 1.3, a 1,200 MHz grade of the
+same block. One layout of each level is to be signed off in two grades:
+
+| grade | `clk_core` | configurations | locked limits |
+|---|---|---|---|
+| 1,063 MHz, the requirements' | 941 ps | `failover_pipe`, `failover_top` | `signoff/failover_pipe.limits.toml`, `signoff/failover_top.limits.toml` |
+| 1,200 MHz | 833 ps | `failover_pipe_1200`, `failover_top_1200` | `signoff/failover_pipe_1200.limits.toml`, `signoff/failover_top_1200.limits.toml` |
+
+Release 1.2's patches are folded into the sources, so `STATUS[5]` is now
+part of the RTL, the bench, the reference model and its cases. The flow
+synthesizes and lays out both levels against the 833 ps constraints, with
+the dies fixed at release 1.1's size, and the partition keeps one absolute
+share of 348 ps of each port path in both grades (*Failover engine
+specification*, section Timing budgets). The main line is not yet laid out
+and signed off: the first placed timing at 833 ps is in
+`runs/release_1_3_placed.rst`, and the top's global routing still
+overflows in the north block (see [Status](#status)).
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs are recorded in
+The table gives release 1.2, the signed-off block, at 941 ps. Figures come
+from the run named in the last column; runs are recorded in
 `runs/runs.rst`. W6 and T5 are the whole sign-off runs of release 1.2
 (commit a834e3b), W5 and T4 those of release 1.1 (commit e7f599f), and the
-own checks ran on the same layouts. The partition's layout and figures are
-the same in both releases.
+own checks ran on the same layouts, with the make targets of commit
+a3803bf. The partition's layout and figures are the same in both releases.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,8 +61,8 @@ the same in both releases.
 | lookup latency | at most 10 cycles | 7 | bench `virus_workload` |
 | event latency | at most 5 cycles | 4 | bench `virus_workload` |
 | static IR drop at virus power, partition | 1.0% share of the 2.5% | 0.44% VDD, 0.62% VSS (estimate) | W6 |
-| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 0.90% VSS (estimate); the layout tool's estimate on the ECO'd routed top 1.23% and 0.92% | T5, `make ir-estimate-eco` |
-| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.94% VDD, 1.63% VSS (estimate) | `make block-ir-eco` on R5 and T5 |
+| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 0.90% VSS (estimate); the layout tool's estimate on the ECO'd routed top 1.23% and 0.92% | T5, `make ir-estimate-eco` at a3803bf |
+| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.94% VDD, 1.63% VSS (estimate) | `make block-ir-eco` on R5 and T5, at a3803bf |
 | SLVT share | at most 28% per level | 0.0% partition, 4.1% top | `scripts/vt_share.py`, W6 and T5 layouts |
 | partition outline | about 1.6:1 at 56% starting utilization; die at most 9,835 um2 | 124.74 x 78.84 um die (9,834.5 um2), core 1.599:1, 56.4% at floorplan, 59.2% routed | W5 |
 | top outline | about 1.3:1, plain channels at most 12 um; die at most 117,010 um2 | 297.4 x 393.4 um (117,007 um2, 1.323:1), strips and channels 11.90 to 11.99 um | T4 |
@@ -53,77 +71,94 @@ the same in both releases.
 | scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 (chain 34 one longer with the ECO's register), 1 of 97; all flush, and of the spare flip-flops only the ECO's register is on a chain | `scripts/scan_flush.py` on T5 |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 ECO'd top | W6, T5 |
 | coverage | 90% of lines and branches | 100% and 100% partition, 100% and 99.6% ECO'd top | W6, T5 |
-| metal-only ECO | cells added, removed, moved, resized 0; M7 to M9 and V6 to V8 unchanged | all 0; 45 nets rewired and the same 45 rerouted, on M1 to M6 and V1 to V5 | `frozen` of T5, `make handoff-eco` |
+| metal-only ECO | cells added, removed, moved, resized 0; M7 to M9 and V6 to V8 unchanged | all 0; 45 nets rewired and the same 45 rerouted, on M1 to M6 and V1 to V5 | `frozen` of T5, `make handoff-eco` at a3803bf |
 
 The power and IR figures rest on the SRAMs' estimated 1.5 mW each and are
 estimates.
 
 ## Status
 
-Release 1.2 is signed off at both levels, and `signoff/pending` is empty.
-The partition's whole run W6 and the ECO'd top's whole run T5, both on
-commit a834e3b, end in SIGNOFF PASS (30 and 32 checks), and the record of
-both is in commit a3803bf, on which the release runs R5 and R6 apply the
-release bars (`runs/release_1_2.rst`, section Runs). `make signoff` builds
-release 1.1's databases from the committed scripts, applies the ECO to the
-routed top (whose DEF must have release 1.1's SHA-256, that of run T4),
-and runs the whole sign-off of the partition and of the ECO'd top, the own
-checks of both and the hand-off. The sign-off of release 1.1's own top
-stays the target `signoff-top`. `make handoff` on the layouts and runs of
-R5 and R6 ends in hand-off PASS with 127 files, the ECO'd top's views,
-spare map and change list among them (`doc/handoff.rst`).
+### Release 1.3 on the main line
 
-The ECO (`eco/status_sticky/`, procedure in `doc/handoff.rst`, section
-Metal-only ECO) patches a copy of the RTL, bench and model under
-`build/eco/src`, synthesizes the patched RTL as the reference for
-equivalence, and maps a small difference logic (`patch.v`) onto the spare
-types. That logic reads nets of release 1.1's layout: the read
-multiplexer's `STATUS` decode serves both the read term and the clear, and
-one `AO22` ORs the read term into the D input of `register_word[5]`. Its 17
-gates and the new register sit on spares of seven north-block clusters,
-chosen for the least wire; the register joins the ungated clock leaf of
-`register_word[5]` and chain 34 of the scan. 45 nets were rewired and the
-same 45 rerouted, in a scratch session that held every other net; the clock
-leaf and the two rewired nets with wires on M7 kept their wires and gained
-a branch. Sign-off's `frozen` check of T5 finds no cell added, removed,
-moved or resized and no change on M7, M8, M9, V6, V7 or V8, `equiv` proves
-the layout against the resynthesized RTL and `rtl` against the patched RTL,
-and two planted faults (a clear that wins over a pulse in its cycle, and
-the bit set from pipe 0 alone) each fail a check. Every target of the
-requirements is met by the ECO'd top with the slacks of release 1.1.
+The main line is not signed off. It holds release 1.2's function in the
+sources, the 1,200 MHz grade's configurations, constraints and design
+descriptions, and a flow that synthesizes and lays out both levels against
+the 833 ps constraints on release 1.1's floorplans, with the dies fixed at
+release 1.1's size (124.74 x 78.84 um and 297.432 x 393.39 um). All four
+configurations pass `lock` and `design`; `bench` and the crossing and
+reset benches run at both clocks (BENCH_STATUS). `signoff/pending` is
+empty.
 
-Release 1.1 is commit c0a5c18, which carries the record of W5 and T4. Its
-release runs R3 (partition, 31 passed) and R4 (top, 32 passed) apply the
-release bars and end in SIGNOFF PASS. `runs/release_1_1.rst` gives them
-with the spare cells by type and level, the routing closure of the top with
-its spares, the placement IR estimate and the review findings S1 to S5, F1
-and F2 (`doc/design_review.rst`). Release 1.0 (commit 1376f15) stays buildable
-from its commit. The hand-off views, the spare map of each level among
-them, are built by `make handoff` and described in `doc/handoff.rst`.
+The first placed timing at 833 ps (`runs/release_1_3_placed.rst`, runs P1
+to P3 and U1, commit 32c1516) finds the partition already meeting the
+1,200 MHz grade: sign-off's timing of its routed layout reads +102.9 ps of
+setup at SS and +10.1 ps of hold at FF, 22.72 mW and 0.35% of IR drop
+(U1). The top has no failing endpoint at SS after placement (+55.7 ps) or
+after the tree (+0.8 ps, `event_mask` into `u_south.held_mask` behind a
+hold delay), but its global routing overflows in the north block at the
+walker, where release 1.1's netlist routed. The block's power estimate at
+833 ps is 185.7 mW (P3). The starting utilizations at the fixed dies are
+56.5% (partition) and 72.1% (top, partitions included), within 0.1 point
+of release 1.1's.
 
-The spares are placed by the layout stage `spares` after scan stitching
-and before the clock tree. Each cluster holds two NAND2, two NOR2, two
-inverters, a buffer, an AOI22, an OAI22, an AO22 (with an inverter on its
-select it forms the multiplexer that the kit lacks), an XOR2, two HB4
-hold-delay cells and two flip-flops of each register type of the level,
-all LVT at the smallest drive, with their inputs on tie cells of their own
-cluster. Spare gates and ties are don't-touch. Spare flip-flops are left
-free, off the scan chains and the clock tree with their clock pins tied,
-and the spare report finds them unchanged in the routed layouts.
+`make signoff` builds both levels of the main line and runs the whole
+sign-off of all four configurations, the own checks and the hand-off. It
+stops at the top's global routing until the closure.
 
-The project's own checks pass on the same layouts: flat timing across both
-levels at SS and FF on sign-off's extraction, picked by the layouts'
-content (worst FF hold +5.8 ps, from `u_pipe7/p5_payload[50]` to the
-walker's capture register), the clock report, the scan flush through all
-38 chains, the floorplan and scan check of both levels, the spare report of
-both levels, the SLVT share, the four-state reset check, the equivalence of
-the partition's placed netlist with its spares, and the block's IR drop at
-1.2 times the virus power. Each also failed its self-test on a damaged
-input in the same run; those of the checks that count registers fail on an
-ordinary register left off its chain or without its clock, and on a spare
-flip-flop that the spare list leaves out.
+### Release 1.2, signed off
 
-Open and weak points:
+Release 1.2 is signed off at both levels. The partition's whole run W6 and
+the ECO'd top's whole run T5, both on commit a834e3b, end in SIGNOFF PASS
+(30 and 32 checks), and the record of both is in commit a3803bf, on which
+the release runs R5 and R6 apply the release bars (`runs/release_1_2.rst`,
+section Runs). At that commit `make signoff` builds release 1.1's
+databases, applies the ECO to the routed top and runs the whole sign-off of
+the partition and of the ECO'd top, the own checks of both and the
+hand-off, which ended in hand-off PASS with 127 files. The ECO's procedure,
+with release 1.2 as its worked example, is in *Failover engine hand-off*,
+section Metal-only ECO. Its 17 spare gates and one spare flip-flop carry the
+bit, sign-off's `frozen` check of T5 finds no cell added, removed, moved or
+resized and no change on M7 to M9 or V6 to V8, and `equiv` and `rtl` prove
+the layout against the patched RTL. Every target of the requirements is met
+by the ECO'd top with the slacks of release 1.1.
+
+Release 1.1 is commit c0a5c18 (runs W5, T4, R3 and R4,
+`runs/release_1_1.rst`), and release 1.0 is commit 1376f15.
+
+Each level keeps spare clusters from release 1.1 on, placed by the layout
+stage `spares` after scan stitching and before the clock tree. Each cluster
+holds two NAND2, two NOR2, two inverters, a buffer, an AOI22, an OAI22, an
+AO22, an XOR2, two HB4 hold-delay cells and two flip-flops of each register
+type of the level, all LVT at the smallest drive, with their inputs on tie
+cells of their own cluster. The project's own checks (flat timing, clock
+report, scan flush, floorplan and scan check, spare report, SLVT share,
+four-state reset check, the partition's equivalence and the block's IR
+drop) passed on release 1.2's layouts, and each failed its self-test on a
+damaged input in the same run.
+
+### Open and weak points
+
+Of release 1.3's first part:
+
+- The top's global routing at 833 ps overflows around the walker where the
+  spine opens into the north block (5% of the die over capacity, up to
+  134% near (175.6, 361.4) um, P2).
+- The reset's assertion path from `rst_core_n` through the clear pin of the
+  west strip's gate synchronizer to `lookup_ready` is timed by neither the
+  flow nor the sign-off command, which leave a flip-flop's clear arc
+  untimed. With the arc enabled it takes 606.8 ps on P2 after the tree
+  against the 363 ps that the one-period bound leaves after the output
+  budget, and 518.7 to 567.5 ps against 471 ps on release 1.1's routed top
+  (`runs/release_1_3_placed.rst`, section The reset's assertion path).
+- `event_mask` into `u_south.held_mask` has +0.8 ps after the tree at
+  833 ps, with a 169 ps hold delay in the path.
+- The 1,200 MHz configurations carry no faults and no rebuilt views of
+  their own; the faults and views of the 941 ps configurations serve the
+  same RTL and layout.
+- The top's power at 833 ps is a placement estimate of its own cells
+  without the clock tree.
+
+Of release 1.2 and earlier:
 
 - Power and IR figures rest on the SRAMs' estimated 1.5 mW each.
 - The top's spare share is 2.94%, above the 2.5% that was expected. Its
@@ -160,7 +195,7 @@ Open and weak points:
 - After the ECO, 179 registers of the north block's west end lie more than
   20 um from an unused NAND2 spare (the farthest 26.95 um), since clusters
   34 and 38 have none left; every other type still reaches every register
-  within 20 um (`make spare-report-eco` on T5's layout). Cluster 33 has no
+  within 20 um (`make spare-report-eco` at a3803bf on T5's layout). Cluster 33 has no
   NOR2 left and cluster 40 no AO22. All 108 HB4 cells are free, as the ECO
   needed no hold repair.
 - The ECO's `register_word[5]` lost 118 ps of setup to the added `AO22`
@@ -170,16 +205,17 @@ Open and weak points:
   their cones, and their functions were simulated by a scratch script that
   is not kept; sign-off's `equiv` and `rtl` checks prove the result.
 - The rule that a pulse wins over a clearing `STATUS` write in its cycle is
-  held by the unit test of the status registers alone, as the APB ports
-  cannot show it. The random draw of mutants put none on the new register;
+  held by the unit test of the status registers alone (`make status-unit`),
+  as the APB ports cannot show it. The random draw of mutants put none on the new register;
   eight hand-made mutants of it were caught by the new bench run in the
   simulator, not by sign-off's mutant check.
 - One spare, `spare_c33_nand2_0`, is barred from the ECO's plan because the
   router left end-of-line faults at its pins beside held wires. Rewired
   nets without wires above M6 are routed again whole rather than branched.
 - The ECO'd top's LEF lists its supply pins first, as its final stage reads
-  the layout from DEF, so it is committed as `views/failover_top_eco.lef`
-  beside `views/failover_top.lef`, whose pins and obstructions it equals.
+  the layout from DEF, so it stands as `views/failover_top_eco.lef` at
+  a3803bf beside `views/failover_top.lef`, whose pins and obstructions it
+  equals.
 - The partition's spares are still unused.
 
 The routed partition is in `doc/images/failover_pipe.png`. The static IR
@@ -188,11 +224,8 @@ and T4; blue 0, red at the level's share, magenta beyond), those of the
 whole block at 1.2 times the virus power in `doc/images/block_ir_*.png`
 (red at 3%, the worst cell crossed), and the placement estimate of the top
 with the spare sites marked in `doc/images/failover_top_ir_estimate_*.png`.
-The ECO's part of the top, the west half of the north block with the used
-spares in red and the rewired nets' wires coloured by layer, is in
-`doc/images/failover_top_eco_north.png` (`make eco-picture`, layout of T5).
-
-![The ECO of release 1.2 in the north block](doc/images/failover_top_eco_north.png)
+The picture of the ECO's part of the top is at commit a3803bf
+(`doc/images/failover_top_eco_north.png`).
 
 ## Building and testing
 
@@ -204,19 +237,24 @@ the installed flow's platform folder and is never copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the partition through global placement and its spare stage, with the floorplan and scan check and the spare report, equivalence of that netlist with the RTL, the function checks (design, bench, mutants, coverage) of both levels and of the ECO'd top on the patched sources, the ECO's unit test of the status registers and its patched model's tests, the early constraint checks of both levels, the crossing's jitter bench in both simulators, the reference model and the four-state reset check. This is the test command. |
-| `make signoff` | release 1.2: rebuilds both levels of release 1.1 from the sources to GDS, applies the ECO to the routed top, runs the whole sign-off of the partition and then of the ECO'd top, the own checks of both and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make signoff-top`, `make own-checks` | the whole sign-off of release 1.1's top and its own checks |
-| `make eco-top` | the ECO on release 1.1's routed top, under `build/eco/` (stages in `doc/handoff.rst`, section Metal-only ECO) |
-| `make own-checks-eco` | the own checks of the ECO'd top, with the ECO's lists of used and unused spares |
-| `make handoff` | the hand-off views of the partition, of release 1.1's top and of the ECO'd top under `build/handoff/`, with the reports of the partition's and the ECO'd top's sign-off runs |
+| `make ci` | the landing checks: the partition through global placement and its spare stage, with the floorplan and scan check and the spare report, equivalence of that netlist with the RTL, the function checks (lock, design, bench, mutants, coverage) of both 941 ps configurations and the lock, design and bench at 833 ps of both 1,200 MHz configurations, the unit test of the status registers, the early constraint checks of both levels, the crossing's jitter bench in both simulators and the four-state reset check at both clocks, and the reference model. This is the test command. |
+| `make signoff` | both levels of the main line from the sources to GDS, the whole sign-off of all four configurations, partitions first, the own checks and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff-pipe`, `signoff-top`, `signoff-pipe-1200`, `signoff-top-1200` | the whole sign-off of one configuration |
+| `make own-checks` | the own checks of both levels |
+| `make placed-timing-pipe`, `make placed-timing-top` | every setup endpoint within 400 ps at SS by class, on the placed database or, with `TIMED_STAGE=cts`, after the tree |
+| `make handoff` | the hand-off views of both levels under `build/handoff/`, with the reports of both levels' sign-off runs |
 | `make model` | the two protocol models (outside CI) |
-| `make -f tools/sim.mk bench` | the seven bench runs of release 1.1 |
+| `make -f tools/sim.mk bench` | every bench run at `PERIOD_NS` (0.941 by default) |
+| `make status-unit` | the unit test of the status registers |
 | `make -f tools/sim.mk crossing-jitter` | the crossing's synchronizer-jitter bench, 50 seeds (also `crossing-jitter-verilator`) |
 | `make block-ir` | the block's IR drop at 1.2 times the virus power, from both levels' sign-off runs |
 | `make checks FLAT_EXTRACTION=signoff` | flat timing, clock report, SLVT share, IR maps and spare report of both levels on the routed layouts, demanding sign-off's extraction of the same layouts |
 | `make spare-report-pipe`, `make spare-report-top` | the spare report of each level's routed layout, with its spare map |
 | `make ir-estimate-top` | the placement IR estimate of the top with the drop at every spare cluster, beside the top's sign-off run |
+
+Release 1.2 is built from its commit: `git checkout a3803bf`, then that
+commit's `make signoff` (*Failover engine hand-off*, section Metal-only
+ECO). Its configurations fail `lock` there against the newer locked limits.
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -234,6 +272,6 @@ the installed flow's platform folder and is never copied here.
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, integration notes, hand-off, review and protocol models |
 | `views/` | the committed abstract views that integration reads first |
-| `tests/faults/` | deliberate bugs from the review, planted by sign-off's faults check |
+| `tests/faults/` | deliberate bugs from the reviews, planted by sign-off's faults check |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools, and their notes |
