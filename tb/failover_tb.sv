@@ -29,6 +29,10 @@ module failover_tb;
     end
   end
 
+  // A rise of apb_clk can be put off until apb_rise_ns, which an
+  // asynchronous clock allows, to place it against the core frame.
+  realtime apb_rise_ns = 0.0;
+
   initial begin
     #1.7;
     forever begin
@@ -36,6 +40,9 @@ module failover_tb;
       #5.0;
       apb_clk = 1'b0;
       #5.0;
+      if (apb_rise_ns > $realtime) begin
+        #(apb_rise_ns - $realtime);
+      end
     end
   end
 
@@ -99,6 +106,8 @@ module failover_tb;
   reference_model model = new();
   string test_name;
   longint cycle = 0;
+  realtime core_edge_ns = 0.0;
+  realtime core_period_ns = 1.0;
   int errors = 0;
   int notes_printed = 0;
   longint max_cycles = 400000;
@@ -384,6 +393,8 @@ module failover_tb;
     logic [639:0] line;
     bit line_driven;
     cycle = cycle + 1;
+    core_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
     model.now = cycle;
 
     // outputs are judged once the first reset has acted
@@ -1635,6 +1646,26 @@ module failover_tb;
     wait_cycles(cycles);
   endtask
 
+  // Puts the next apb_clk rise 0.4 of a period after a core edge, at least one
+  // APB period ahead, where that edge's count plus delay falls on frame_edge
+  // (any edge for -1), and waits for it. Every placed rise has the same phase
+  // against clk_core, so a restore started there always takes the same delay.
+  task automatic place_apb_edge(input longint delay, input int frame_edge);
+    realtime phase_ns;
+    longint count;
+    phase_ns = $floor(0.4 * core_period_ns * 1000.0 + 0.5) / 1000.0;
+    @(posedge apb_clk);
+    count = cycle + longint'($ceil((10.0 + ($realtime - core_edge_ns) - phase_ns) / core_period_ns));
+    if (frame_edge >= 0) begin
+      count += ((frame_edge - (count + delay - model.slot_phase)) % 8 + 8) % 8;
+    end
+    apb_rise_ns = core_edge_ns + (count - cycle) * core_period_ns + phase_ns;
+    @(posedge apb_clk);
+    if (cycle != count) begin
+      bench_error($sformatf("apb_clk placed after core edge %0d rose after edge %0d", count, cycle));
+    end
+  endtask
+
   // walker: restores landing at every phase of the promotions, and promotions under events back to back
   task automatic run_walker();
     logic [31:0] promotions_before;
@@ -1653,6 +1684,9 @@ module failover_tb;
     longint update_edge;
     int delay;
     int aimed;
+    bit unsure;
+    string edge_text;
+    bit [7:0] edges_met;
     primary = 20;
     backup = 30;
     max_cycles = 60000;
@@ -1671,6 +1705,7 @@ module failover_tb;
     kill_edge = model.version_from[model.slot_of(model.newest)];
     lookup_mode = LOOKUP_TARGET;
     wait_cycles(800);
+    place_apb_edge(0, -1);
     start_edge = cycle;
     apb_write(RESTORE_COMMAND, 1);
     apb_poll(STATUS, 32'h4, 32'h0);
@@ -1692,6 +1727,7 @@ module failover_tb;
 
     // restores updating the pipes at every edge of the frame, next to the entry being promoted
     aimed = 0;
+    edges_met = '0;
     for (int attempt = 0; attempt < 12; attempt++) begin
       int previous_entry;
       longint previous_edge;
@@ -1700,14 +1736,8 @@ module failover_tb;
       kill_edge = model.version_from[model.slot_of(model.newest)];
       kill_entry = reference_entry + int'(real'(kill_edge - reference_edge) / passing_cycles);
       look_at(kill_entry - 2, 8, 24);
-      // the first APB edge whose restore would update at this attempt's edge of the frame
-      forever begin
-        @(posedge apb_clk);
-        target_edge = cycle + delay;
-        if ((target_edge - model.slot_phase + 64) % 8 == attempt % 8) begin
-          break;
-        end
-      end
+      place_apb_edge(delay, attempt % 8);
+      target_edge = cycle + delay;
       target_entry = kill_entry + int'(real'(target_edge - kill_edge) / promoting_cycles);
       start_edge = cycle;
       fork
@@ -1715,18 +1745,30 @@ module failover_tb;
         look_at(target_entry - 5, 11, delay + 30);
       join
       update_edge = clock_seen_live > start_edge ? clock_seen_live + 4 : -1;
+      // No lookup is taken in the maintenance slot, so an update seen at frame
+      // edge 3 may have come at edge 2. The delay is kept, being the same for
+      // every restore from a placed edge.
+      unsure = update_edge >= 0 && (update_edge - model.slot_phase + 64) % 8 == 3;
+      if (unsure && update_edge == target_edge + 1) begin
+        update_edge = target_edge;
+      end
+      edge_text = unsure ? ", seen at edge 3" : "";
       look_at(kill_entry - 12, target_entry - kill_entry + 36, 40);
       promoted_run(kill_entry - 12, target_entry - kill_entry + 36, run_start, run_end);
-      $display("restore %0d: updated at %0d (aimed at %0d), promoted run %0d..%0d, aimed at entry %0d",
-               attempt, update_edge, target_edge, run_start, run_end - 1, target_entry);
+      $display("restore %0d: updated at %0d (aimed at %0d), frame edge %0d%s, promoted run %0d..%0d, aimed at entry %0d",
+               attempt, update_edge, target_edge, (update_edge - model.slot_phase + 64) % 8, edge_text,
+               run_start, run_end - 1, target_entry);
       if (update_edge < 0 || run_start < 0 || run_end <= run_start) begin
         $display("restore %0d: the walker was not found near entry %0d", attempt, target_entry);
         continue;
       end
       if (run_end >= target_entry - 2 && run_end <= target_entry + 2) begin
         aimed++;
+        edges_met[(update_edge - model.slot_phase + 64) % 8] = 1'b1;
       end
-      delay = int'(update_edge - start_edge);
+      if (!unsure) begin
+        delay = int'(update_edge - start_edge);
+      end
       previous_entry = reference_entry;
       previous_edge = reference_edge;
       promoting_cycles = real'(update_edge - kill_edge) / real'(run_end - run_start);
@@ -1735,6 +1777,9 @@ module failover_tb;
     end
     $display("walker: %0.1f cycles an entry while promoting; %0d of 12 restores within two entries of the walker",
              promoting_cycles, aimed);
+    if (edges_met != '1) begin
+      fail($sformatf("restores within two entries of the walker updated at frame edges %b only", edges_met));
+    end
 
     // events back to back: every promotion decided meanwhile is dropped
     $display("phase: promotions under events back to back at cycle %0d", cycle);
