@@ -35,6 +35,11 @@ module crossing_tb;
   } reset_t;
 
   // run settings
+  real period_ns = 0.941;
+  real half_high_ns;
+  real half_low_ns;
+  // window of the synchronizer models, read through SYNC_WINDOW
+  real sync_window_ns;
   int seed = 1;
   longint run_cycles = 4000;
   bit trace = 0;
@@ -203,9 +208,9 @@ module crossing_tb;
     #(phase_ps * 0.001);
     forever begin
       clk_core = 1'b1;
-      #0.470;
+      #(half_high_ns);
       clk_core = 1'b0;
-      #0.471;
+      #(half_low_ns);
     end
   endtask
 
@@ -278,14 +283,16 @@ module crossing_tb;
   endfunction
 
   // The core half raises its hold five to seven clk_core cycles after the
-  // reset is asserted. An aimed reset puts that change, and the toggle
-  // cleared two cycles later, just ahead of the apb_clk edge at which an
-  // access starts, where the synchronizers can settle them on different
-  // edges.
+  // reset is asserted. An aimed reset, asserted 6.7 to 8.2 cycles ahead of
+  // the apb_clk edge at which an access starts, puts that change and the
+  // toggle cleared two cycles later just ahead of that edge, where the
+  // synchronizers can settle them on different edges.
   task automatic aimed_core(input int length_ps);
+    int offset_ps;
     wait (master_state == SETUP);
     @(posedge apb_clk);
-    #($urandom_range(2300, 3700) * 0.001 + 0.0005);
+    offset_ps = 10000 - int'($urandom_range(6700, 8200) * period_ns);
+    #(offset_ps * 0.001 + 0.0005);
     pulse_core(length_ps);
   endtask
 
@@ -722,6 +729,10 @@ module crossing_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    half_low_ns = period_ns - half_high_ns;
+    sync_window_ns = 1.9 * period_ns;
     trace = $test$plusargs("trace");
     short_apb_pulses = !$test$plusargs("no_short_apb_pulses");
     $timeformat(-9, 3, " ns", 0);
@@ -729,12 +740,14 @@ module crossing_tb;
     tag_base = $urandom;
     clear_contents(0);
     clear_contents(1);
-    core_phase = $urandom_range(940);
+    core_phase = $urandom_range(int'(period_ns * 1000.0) - 1);
     apb_phase = $urandom_range(9999);
 `ifdef SYNC_JITTER
-    $display("crossing run: seed %0d, %0d apb_clk cycles, synchronizer jitter on", seed, run_cycles);
+    $display("crossing run: seed %0d, %0d apb_clk cycles, clk_core %0.3f ns, synchronizer jitter on", seed, run_cycles,
+             period_ns);
 `else
-    $display("crossing run: seed %0d, %0d apb_clk cycles, synchronizer jitter off", seed, run_cycles);
+    $display("crossing run: seed %0d, %0d apb_clk cycles, clk_core %0.3f ns, synchronizer jitter off", seed, run_cycles,
+             period_ns);
 `endif
 
     // Reset edges fall half a picosecond off the clock grid, so that no

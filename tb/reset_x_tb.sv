@@ -35,7 +35,24 @@ module reset_x_tb;
   bit apb_checked = 0;
   longint cycle = 0;
 
-  always #0.4705 clk_core = ~clk_core;
+  real period_ns;
+  real half_high_ns;
+  real half_low_ns;
+
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    half_low_ns = period_ns - half_high_ns;
+    $display("reset check at clk_core %0.3f ns", period_ns);
+    forever begin
+      #(half_low_ns);
+      clk_core = 1'b1;
+      #(half_high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
   always #5.0 apb_clk = ~apb_clk;
 
   failover_top dut (
