@@ -63,27 +63,43 @@ model-check:
 	done
 	@echo "tests/cases matches the reference model"
 
-reset-x-check:
-	$(PYTHON) scripts/reset_x_check --simulator "poppy sim" --build $(SIM_BUILD)/reset_x
+# the four-state check and its self-test at each clk_core period of RESET_X_PERIODS
+RESET_X_PERIODS ?= 0.941 0.833
+.PHONY: $(RESET_X_PERIODS:%=reset-x-check-%) $(RESET_X_PERIODS:%=reset-x-self-test-%)
+reset-x-check: $(RESET_X_PERIODS:%=reset-x-check-%)
+reset-x-self-test: $(RESET_X_PERIODS:%=reset-x-self-test-%)
 
-reset-x-self-test:
-	$(PYTHON) scripts/reset_x_check --simulator "poppy sim" --build $(SIM_BUILD)/reset_x --self-test
+$(RESET_X_PERIODS:%=reset-x-check-%): reset-x-check-%:
+	$(PYTHON) scripts/reset_x_check --simulator "poppy sim" --build $(SIM_BUILD)/reset_x_$* --period-ns $*
+
+$(RESET_X_PERIODS:%=reset-x-self-test-%): reset-x-self-test-%:
+	$(PYTHON) scripts/reset_x_check --simulator "poppy sim" --build $(SIM_BUILD)/reset_x_self_test_$* --period-ns $* --self-test
 
 # The crossing under synchronizer jitter: bench models take the place of
 # sync_2ff and reset_sync, and each seed is one run of poppy or of the
-# Verilator build. CROSSING_RTL points the runs at a copy of the RTL.
+# Verilator build, at each clk_core period of CROSSING_PERIODS. The models
+# take their window from the bench, 1.9 periods, because the crossing paths
+# are bounded by one period. CROSSING_RTL points the runs at a copy of the RTL.
 CROSSING_BUILD ?= build/xjitter
 CROSSING_RTL ?= rtl
+CROSSING_PERIODS ?= 0.941 0.833
 CROSSING_SEEDS ?= $(shell seq 1 50)
 CROSSING_CYCLES ?= 4000
 CROSSING_ARGS ?=
 CROSSING_FILES = $(CROSSING_RTL)/failover_pkg.sv \
   $(filter-out %/failover_pkg.sv %/sync_2ff.sv %/reset_sync.sv,$(sort $(wildcard $(CROSSING_RTL)/*.sv))) \
   $(sort $(wildcard tb/models/*.v)) tb/crossing_sync_2ff.sv tb/crossing_reset_sync.sv tb/crossing_tb.sv
+CROSSING_WINDOW = SYNC_WINDOW=crossing_tb.sync_window_ns
 CROSSING_VERILATOR = $(CROSSING_BUILD)/verilator/crossing_tb
+CROSSING_POPPY_TARGETS = $(CROSSING_PERIODS:%=crossing-jitter-%)
+CROSSING_VERILATOR_TARGETS = $(CROSSING_PERIODS:%=crossing-jitter-verilator-%)
 
-.PHONY: crossing-jitter crossing-jitter-verilator crossing-files
+.PHONY: crossing-jitter crossing-jitter-verilator crossing-files crossing-verilator-build
+.PHONY: $(CROSSING_POPPY_TARGETS) $(CROSSING_VERILATOR_TARGETS)
 CI_TARGETS += crossing-jitter crossing-jitter-verilator
+
+crossing-jitter: $(CROSSING_POPPY_TARGETS)
+crossing-jitter-verilator: $(CROSSING_VERILATOR_TARGETS)
 
 # rewritten only when the list changes, so that the Verilator build is kept
 crossing-files:
@@ -92,41 +108,52 @@ crossing-files:
 	@cmp -s $(CROSSING_BUILD)/files.f.new $(CROSSING_BUILD)/files.f && rm $(CROSSING_BUILD)/files.f.new \
 	  || mv $(CROSSING_BUILD)/files.f.new $(CROSSING_BUILD)/files.f
 
-# seed logs, then one line for each failing seed and the total
+# seed logs of one simulator and period, then one line for each failing seed and the total
 define crossing-summary
 failed=0; \
 for seed in $(CROSSING_SEEDS); do \
-  log=$(CROSSING_BUILD)/$(1)_seed$$seed.log; \
-  if [ "$$(cat $(CROSSING_BUILD)/$(1)_seed$$seed.rc)" = 0 ] && grep -qx 'BENCH PASS' $$log; then continue; fi; \
+  log=$(CROSSING_BUILD)/$(1)_$(2)_seed$$seed.log; \
+  if [ "$$(cat $(CROSSING_BUILD)/$(1)_$(2)_seed$$seed.rc)" = 0 ] && grep -qx 'BENCH PASS' $$log; then continue; fi; \
   failed=$$((failed + 1)); \
   printf 'seed %-4s %s\n' $$seed "$$(grep -m 1 '^ERROR' $$log || tail -n 1 $$log)"; \
 done; \
-printf '%s: %d of %d seeds failed, %d apb_clk cycles each, %.1f s\n' $(1) $$failed $(words $(CROSSING_SEEDS)) \
-  $(CROSSING_CYCLES) $$(echo "$$(date +%s.%N) - $$start" | bc); \
+printf '%s at %s ns: %d of %d seeds failed, %d apb_clk cycles each, %.1f s\n' $(1) $(2) $$failed \
+  $(words $(CROSSING_SEEDS)) $(CROSSING_CYCLES) $$(echo "$$(date +%s.%N) - $$start" | bc); \
 [ $$failed = 0 ]
 endef
 
-crossing-jitter: crossing-files
+# one seed in poppy at period $(1); the cache keeps the build between seeds
+define crossing-poppy-seed
+poppy sim --cache $(CROSSING_BUILD)/cache_$(1) --threads 1 --build-threads 1 -f $(CROSSING_BUILD)/files.f \
+  +define+SYNC_JITTER +define+$(CROSSING_WINDOW) --top crossing_tb --seed $(2) +seed=$(2) +period_ns=$(1) \
+  +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) > $(CROSSING_BUILD)/poppy_$(1)_seed$(2).log 2>&1; \
+echo $$? > $(CROSSING_BUILD)/poppy_$(1)_seed$(2).rc
+endef
+
+# the first seed fills the cache alone, the others run side by side
+$(CROSSING_POPPY_TARGETS): crossing-jitter-%: crossing-files
+	@mkdir -p $(CROSSING_BUILD)/cache_$*
 	@start=$$(date +%s.%N); \
-	printf '%s\n' $(CROSSING_SEEDS) | xargs -P $(SIM_THREADS) -I {} sh -c \
-	  'poppy sim -f $(CROSSING_BUILD)/files.f +define+SYNC_JITTER --top crossing_tb --seed {} +seed={} \
-	     +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) > $(CROSSING_BUILD)/poppy_seed{}.log 2>&1; \
-	   echo $$? > $(CROSSING_BUILD)/poppy_seed{}.rc'; \
-	$(call crossing-summary,poppy)
+	$(call crossing-poppy-seed,$*,$(firstword $(CROSSING_SEEDS))); \
+	printf '%s\n' $(wordlist 2,$(words $(CROSSING_SEEDS)),$(CROSSING_SEEDS)) | xargs -r -P $(SIM_THREADS) -I {} \
+	  sh -c '$(call crossing-poppy-seed,$*,{})'; \
+	$(call crossing-summary,poppy,$*)
 
 $(CROSSING_VERILATOR): $(CROSSING_BUILD)/files.f $(CROSSING_FILES)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSYNC_JITTER --top-module crossing_tb \
-	  --Mdir $(CROSSING_BUILD)/verilator -j $(SIM_THREADS) -o crossing_tb -f $(CROSSING_BUILD)/files.f \
-	  > $(CROSSING_BUILD)/verilator_build.log 2>&1
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSYNC_JITTER -D$(CROSSING_WINDOW) \
+	  --top-module crossing_tb --Mdir $(CROSSING_BUILD)/verilator -j $(SIM_THREADS) -o crossing_tb \
+	  -f $(CROSSING_BUILD)/files.f > $(CROSSING_BUILD)/verilator_build.log 2>&1
 
-crossing-jitter-verilator: crossing-files
+crossing-verilator-build: crossing-files
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CROSSING_VERILATOR)
+
+$(CROSSING_VERILATOR_TARGETS): crossing-jitter-verilator-%: crossing-verilator-build
 	@start=$$(date +%s.%N); \
 	printf '%s\n' $(CROSSING_SEEDS) | xargs -P $(SIM_THREADS) -I {} sh -c \
-	  '$(CROSSING_VERILATOR) +verilator+seed+{} +seed={} +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) \
-	     > $(CROSSING_BUILD)/verilator_seed{}.log 2>&1; \
-	   echo $$? > $(CROSSING_BUILD)/verilator_seed{}.rc'; \
-	$(call crossing-summary,verilator)
+	  '$(CROSSING_VERILATOR) +verilator+seed+{} +seed={} +period_ns=$* +cycles=$(CROSSING_CYCLES) $(CROSSING_ARGS) \
+	     > $(CROSSING_BUILD)/verilator_$*_seed{}.log 2>&1; \
+	   echo $$? > $(CROSSING_BUILD)/verilator_$*_seed{}.rc'; \
+	$(call crossing-summary,verilator,$*)
 
 # Unit test of the status registers: STATUS.uncorrectable_seen against a
 # clear and a pulse in the same clk_core cycle, which the APB ports cannot
