@@ -360,7 +360,8 @@ settles, which an RTL simulation fixes. The bench ``tb/crossing_tb.sv``
 checks it by simulation. It instantiates ``failover_top`` with bench models
 of ``sync_2ff`` and ``reset_sync`` in place of the design's, compiled with the
 define ``SYNC_JITTER``. A change that reaches a synchronizer less than 1.8 ns
-before an edge is taken at that edge or at the next one, drawn afresh for
+at 941 ps before an edge, 1.913 ``clk_core`` periods at any clock (1.59 ns at
+833 ps), is taken at that edge or at the next one, drawn afresh for
 each change of each synchronizer, and the release of ``reset_sync`` is
 treated the same way. The crossing's paths may take up to one ``clk_core``
 period, so this window lets changes launched one ``clk_core`` cycle apart
@@ -369,8 +370,11 @@ Every change toward ``clk_core`` can settle late, and a change toward
 ``apb_clk`` can when it arrives within the window.
 
 ``make crossing-jitter`` runs 50 seeds of 4,000 ``apb_clk`` cycles with the
-clocks at random phases, and ``make crossing-jitter-verilator`` runs the same
-seeds in two states. An APB master keeps up back-to-back reads and writes of
+clocks at random phases at each of the two ``clk_core`` periods, 941 ps and
+833 ps, and ``make crossing-jitter-verilator`` runs the same seeds in two
+states. With a window of 1.8 ns at 833 ps, more than two periods, 5 of 50
+seeds let changes launched two cycles apart swap, which the one-period
+bound on the crossing paths rules out, so the window follows the period. An APB master keeps up back-to-back reads and writes of
 scratch registers in both register blocks and reads of an unmapped address,
 and each access carries its own word in ``apb_pwdata``. Core resets of 50 ps
 to 600 ns and APB resets of 0.5 ns to 600 ns are asserted alone, overlapping
@@ -446,8 +450,7 @@ slave then started the same access again, so a write was carried out twice.
 *Failover engine interface*, section Resets, lets a short pulse leave the
 domain running but never reset part of it. Since commit 04bf14e the slave
 holds an answer that the gate hides until the gate opens, and both simulators
-pass all 50 seeds with every kind of reset (``make crossing-jitter`` 12 s,
-``make crossing-jitter-verilator`` 7 s after its build). CI runs both.
+pass all 50 seeds with every kind of reset at both periods. CI runs both.
 
 Some of the argument still rests on reasoning. The window holds only while
 the routed crossing paths meet their one-period maximum delay. With a window

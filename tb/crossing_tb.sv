@@ -732,7 +732,10 @@ module crossing_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     half_low_ns = period_ns - half_high_ns;
-    sync_window_ns = 1.9 * period_ns;
+    // The models' 1.8 ns at 941 ps stays just under two periods at any clock,
+    // since the one-period bound on the crossing paths keeps changes launched
+    // two cycles apart in order.
+    sync_window_ns = 1.8 * period_ns / 0.941;
     trace = $test$plusargs("trace");
     short_apb_pulses = !$test$plusargs("no_short_apb_pulses");
     $timeformat(-9, 3, " ns", 0);

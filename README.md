@@ -246,7 +246,7 @@ the installed flow's platform folder and is never copied here.
 | `make model` | the two protocol models (outside CI) |
 | `make -f tools/sim.mk bench` | every bench run at `PERIOD_NS` (0.941 by default) |
 | `make status-unit` | the unit test of the status registers |
-| `make -f tools/sim.mk crossing-jitter` | the crossing's synchronizer-jitter bench, 50 seeds (also `crossing-jitter-verilator`) |
+| `make -f tools/sim.mk crossing-jitter` | the crossing's synchronizer-jitter bench, 50 seeds at 941 ps and at 833 ps (also `crossing-jitter-verilator`) |
 | `make block-ir` | the block's IR drop at 1.2 times the virus power, from both levels' sign-off runs |
 | `make checks FLAT_EXTRACTION=signoff` | flat timing, clock report, SLVT share, IR maps and spare report of both levels on the routed layouts, demanding sign-off's extraction of the same layouts |
 | `make spare-report-pipe`, `make spare-report-top` | the spare report of each level's routed layout, with its spare map |
