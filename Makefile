@@ -31,7 +31,15 @@ endef
 help:
 	@echo "targets: ci signoff handoff model, and the stages of each level (tools/README.rst)"
 
-ci: ci-flow $(CI_TARGETS) ci-signoff
+# The sign-off function checks need only the sources, so they run beside the
+# layout checks, which share the build folders and run one after another.
+.PHONY: ci-layout ci-function
+ci:
+	$(MAKE) --no-print-directory -k -j 2 ci-layout ci-function
+
+ci-layout:
+	$(MAKE) --no-print-directory -k ci-flow $(CI_TARGETS) model-selftest early-pipe early-top early-pipe-1200 \
+	    early-top-1200 SIGNOFF_JOBS=4
 
 # sign-off groups that need no layout, and the early checks of each level.
 # The 941 ps configurations run the whole function group, the 1,200 MHz
@@ -43,22 +51,26 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CHECKS_1200 ?= lock,design,bench
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-signoff function-pipe function-top function-pipe-1200 function-top-1200 early-pipe early-top model-selftest
-ci-signoff: model-selftest
-	$(MAKE) --no-print-directory -k -j 4 function-pipe function-top function-pipe-1200 function-top-1200 SIGNOFF_JOBS=4
-	$(MAKE) --no-print-directory -k early-pipe early-top
+.PHONY: function-pipe function-top function-pipe-1200 function-top-1200 early-pipe early-top early-pipe-1200 \
+	early-top-1200 model-selftest
+# The 941 ps top's mutants take the longest and get the most jobs.
+ci-function:
+	$(MAKE) --no-print-directory -k -j 4 function-pipe function-top function-pipe-1200 function-top-1200 \
+	    JOBS_function-top=5 JOBS_function-pipe=4 JOBS_function-pipe-1200=2 JOBS_function-top-1200=2
+
+function_jobs = $(or $(JOBS_$@),$(SIGNOFF_JOBS))
 
 function-pipe:
-	$(SIGNOFF) run signoff/failover_pipe.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_function
+	$(SIGNOFF) run signoff/failover_pipe.toml --only $(CI_CHECKS) -j $(function_jobs) --out $(SIGNOFF_OUT)/ci_pipe_function
 
 function-top:
-	$(SIGNOFF) run signoff/failover_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/failover_top.toml --only $(CI_CHECKS) -j $(function_jobs) --out $(SIGNOFF_OUT)/ci_top_function
 
 function-pipe-1200:
-	$(SIGNOFF) run signoff/failover_pipe_1200.toml --only $(CI_CHECKS_1200) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_1200_function
+	$(SIGNOFF) run signoff/failover_pipe_1200.toml --only $(CI_CHECKS_1200) -j $(function_jobs) --out $(SIGNOFF_OUT)/ci_pipe_1200_function
 
 function-top-1200:
-	$(SIGNOFF) run signoff/failover_top_1200.toml --only $(CI_CHECKS_1200) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_1200_function
+	$(SIGNOFF) run signoff/failover_top_1200.toml --only $(CI_CHECKS_1200) -j $(function_jobs) --out $(SIGNOFF_OUT)/ci_top_1200_function
 
 early-pipe: $(PIPE_BUILD)/place.def
 	$(SIGNOFF) run signoff/failover_pipe.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_pipe_early
@@ -66,6 +78,14 @@ early-pipe: $(PIPE_BUILD)/place.def
 # The top's early run reads the partition's Liberty view of every corner.
 early-top: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/failover_top.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top_early
+
+early-pipe-1200: $(PIPE_BUILD)/place.def
+	$(SIGNOFF) run signoff/failover_pipe_1200.toml --early $(PIPE_BUILD)/place.def -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci_pipe_1200_early
+
+early-top-1200: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
+	$(SIGNOFF) run signoff/failover_top_1200.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci_top_1200_early
 
 model-selftest: model-check reset-x-check reset-x-self-test
 

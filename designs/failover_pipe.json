@@ -73,7 +73,7 @@
   "flow": {
     "config": "flow/pipe/settings.tcl",
     "sdc": [
-      "constraints/failover_pipe.func.sdc"
+      "constraints/failover_pipe_1200.func.sdc"
     ]
   },
   "goal": {

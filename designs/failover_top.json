@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/top/floorplan.tcl",
     "sdc": [
-      "constraints/failover_top.func.sdc"
+      "constraints/failover_top_1200.func.sdc"
     ]
   },
   "goal": {
