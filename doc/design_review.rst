@@ -726,9 +726,11 @@ been built yet, so every case below is still to be covered.
        both grades.
      - serious
      - The die of each level is fixed at release 1.1's size,
-       124.74 x 78.84 um for the partition and 297.4 x 393.4 um for the
+       124.74 x 78.84 um for the partition and 297.432 x 393.39 um for the
        top, not derived, and the documents give the starting utilization
-       that results. Applied in release 1.3's first part.
+       that results (56.5% and 72.1%, *Placed timing at 833 ps*). Applied
+       in release 1.3's first part; the floorplan check fails a die one
+       site column off.
      - the die-area goals of the first whole runs of each level in both
        grades, to come
      - None, the die-area goals
@@ -781,12 +783,19 @@ configurations fail the lock check against the newer locked limits
 change on M1 to M7 as well as on M8 and M9, since the M7 straps feed the
 partitions' pins.
 
-The review left three points to the designers, to be measured in the
-closure:
+The review left three points to the designers. The first placed timing
+at 833 ps (*Placed timing at 833 ps*) measured the first two.
 
-* the reset path from ``rst_core_n`` to ``lookup_ready[7]``, about 500 um
-  long by the review's estimate, against its bound of one period at 833 ps
-* the ``event_mask`` input path at 833 ps with its hold delay kept
-* the time that CI takes with four configurations, against its aim of
+* The reset path from ``rst_core_n`` to ``lookup_ready[7]``. The recovery
+  checks into the gate synchronizers pass by 493 ps at placement, but the
+  assertion's fall through the synchronizer's clear pin to the port is timed
+  by neither the flow nor sign-off, which leave clear arcs untimed. With the
+  arc enabled it takes 606.8 ps after the tree against the 363 ps that the
+  one-period bound leaves after the output budget, and it was 47.7 to
+  96.5 ps over its 471 ps bound at 941 ps on release 1.1's routed top. It is
+  open for the closure.
+* The ``event_mask`` input path, with its hold delay kept, has +0.8 ps after
+  the tree at 833 ps.
+* The time that CI takes with four configurations, against its aim of
   20 minutes (CI took 24 minutes with three on commit 82aff00, *Release
-  1.2*)
+  1.2*), is given in *Release 1.3*.

@@ -85,8 +85,14 @@ sources, the 1,200 MHz grade's configurations, constraints and design
 descriptions, and a flow that synthesizes and lays out both levels against
 the 833 ps constraints on release 1.1's floorplans, with the dies fixed at
 release 1.1's size (124.74 x 78.84 um and 297.432 x 393.39 um). All four
-configurations pass `lock` and `design`; `bench` and the crossing and
-reset benches run at both clocks (BENCH_STATUS). `signoff/pending` is
+configurations pass `lock` and `design`, and `bench` passes with every
+run at each configuration's own clock. The walker run's failure at 833 ps
+was the bench's: its restore aiming waited for APB edges that, at 12.005
+core cycles an APB cycle, reached only two of the eight frame edges, so it
+now places the APB edge that starts each restore and checks that all eight
+frame edges are met (`runs/release_1_3_bench.rst`). The crossing's jitter
+bench and the four-state reset check pass at 941 ps and at 833 ps. The
+testbench is locked for the closure from here on. `signoff/pending` is
 empty.
 
 The first placed timing at 833 ps (`runs/release_1_3_placed.rst`, runs P1
@@ -187,7 +193,9 @@ Of release 1.2 and earlier:
 - The jitter bench leaves metastability past the second stage, the held
   buses and scan mode unmodelled, and its window holds only while the
   crossing paths meet their one-period bound, which timing sign-off checks.
-- The bench catches the D6 fault at two of the eight restore offsets only.
+- The bench caught the D6 fault at two of the eight restore offsets only
+  before the walker run's aiming was reworked; it now catches it in the
+  aimed restores at cycle 7,211, and at how many offsets was not measured.
 - DRC is sampled by the sign-off command over 36 windows of the
   partition's 104 and 240 of the top's 1,200 per draw.
 - The handed-off SPEF is the flow's; sign-off's own extraction has less
