@@ -92,8 +92,7 @@ core cycles an APB cycle, reached only two of the eight frame edges, so it
 now places the APB edge that starts each restore and checks that all eight
 frame edges are met (`runs/release_1_3_bench.rst`). The crossing's jitter
 bench and the four-state reset check pass at 941 ps and at 833 ps. The
-testbench is locked for the closure from here on. `signoff/pending` is
-empty.
+testbench stays as it is through the closure. `signoff/pending` is empty.
 
 The first placed timing at 833 ps (`runs/release_1_3_placed.rst`, runs P1
 to P3 and U1, commit 32c1516) finds the partition already meeting the
@@ -106,6 +105,11 @@ walker, where release 1.1's netlist routed. The block's power estimate at
 833 ps is 185.7 mW (P3). The starting utilizations at the fixed dies are
 56.5% (partition) and 72.1% (top, partitions included), within 0.1 point
 of release 1.1's.
+
+CI (`.ci/run`, the command `make ci`) passed in a clean clone with an empty
+`HOME` in 18 minutes on commit 674c71b (run C1 of `runs/release_1_3.rst`),
+against 24 minutes at release 1.2, with the function checks of all four
+configurations beside the layout checks.
 
 `make signoff` builds both levels of the main line and runs the whole
 sign-off of all four configurations, the own checks and the hand-off. It
@@ -163,6 +167,10 @@ Of release 1.3's first part:
   same RTL and layout.
 - The top's power at 833 ps is a placement estimate of its own cells
   without the clock tree.
+- The project's own checks that need a routed top (flat timing, clock
+  report, scan flush, spare report, block IR) have not run on the main
+  line, which has no routed top yet; the partition's placed checks run in
+  CI.
 
 Of release 1.2 and earlier:
 
