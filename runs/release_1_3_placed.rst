@@ -48,6 +48,23 @@ Runs
      - ``make ir-estimate-top`` on P2's placed database, with the
        partitions' power of U1 and the activity of release 1.2's run R6
      - 185.7 mW, 0.93% VDD and 1.00% VSS (estimate)
+   * - A1
+     - top
+     - f2218c3
+     - ``make reset-assertion-top TIMED_STAGE=cts`` on P2
+     - ``lookup_ready[7]`` 243.8 ps over its bound
+   * - A2
+     - top of release 1.1
+     - f2218c3
+     - ``make reset-assertion-top TIMED_STAGE=final`` on T4's layout with
+       the 941 ps constraints
+     - ``lookup_ready[7]`` 96.5 ps over its bound
+   * - X1
+     - top
+     - 45752d6 with the walker's padding at three sites, not landed
+     - ``make route-top THREADS=6``
+     - global routing without overflow; setup -77.3 ps on the global
+       routes, so detailed routing did not start
 
 Every stage ran with 8 threads. P1 and P2 ran twice, first on the flow of
 commit 9154d2b and then from an empty build folder on commit 32c1516, whose
@@ -237,6 +254,22 @@ north block, not in the floorplan: more padding or a lower density on the
 walker's cells near the spine's mouth, whose horizontal tracks the walker's
 wires were the last to fill at 941 ps as well.
 
+One experiment, X1, tried that fix: commit 45752d6 with the walker's
+padding in ``flow/top/place.tcl`` raised from two sites to three on each
+side, built from the placement on (``make route-top THREADS=6`` in a scratch
+checkout, not landed). Global routing then ended without overflow (the
+worst gcell at 131%, no gcell edge short of free tracks), but the route
+stage stopped before detailed routing, as it must when the global routes
+leave setup more than 20 ps short: setup read -77.3 ps at SS on the global
+routes, hold +13.9 ps. The worst path runs inside the walker, from
+``backup_group[15]`` to ``write_waiting``, where two repeaters and the last
+gate drive 33 and 41 fF with edges of 227 to 305 ps, wires that detour
+round the crowded rows, and the capture register's gated clock arrives
+58 ps before the launch. After the tree in P2 the same path had +56.4 ps,
+so the closure has to win the walker's wires back, in placement
+(its cells closer to the rows it reads) and by a later clock on its
+capture gates, not only by making room.
+
 ``event_mask`` into ``u_south.held_mask`` (+0.8 ps after the tree) has the
 least margin. Its 510 ps input budget leaves 295 ps at 833 ps. The path
 takes an input buffer (42 ps), a hold delay of HB4 and BUFx2 (169 ps) and
@@ -271,16 +304,18 @@ period, which at an output leaves the period less the output budget:
 recovery checks into the synchronizers are timed and pass (+493.1 ps into
 ``u_west.u_gate`` at placement), but a flip-flop's clear-to-output arc is
 timed neither by the flow's timer nor by the sign-off command's, which
-enables recovery and removal checks only. Timed with those arcs enabled in
-a session of the layout tool, the path from ``rst_core_n`` to
-``lookup_ready[7]`` takes 606.8 ps on P2's database after the tree, 243.8 ps
-over its bound, and ``event_ready`` meets its bound by 111.1 ps. On release
-1.1's routed top (the layout of T4 with the flow's SPEF, at 941 ps) the
-eight ``lookup_ready`` paths take 518.7 to 567.5 ps against 471 ps, from
-47.7 to 96.5 ps over. On P2 the reset takes 348 ps from the port to the
+enables recovery and removal checks only. ``make reset-assertion-top``
+times it with those arcs enabled (``scripts/reset_assertion.tcl``). In run
+A1, on P2's database after the tree (``TIMED_STAGE=cts``), the path from
+``rst_core_n`` to ``lookup_ready[7]`` takes 606.8 ps, 243.8 ps over its
+bound, and ``event_ready`` meets its bound by 111.1 ps. In run A2, on
+release 1.1's routed top at 941 ps (T4's layout, rebuilt with its DEF's
+digest, with the flow's SPEF, ``TIMED_STAGE=final`` and the 941 ps
+constraints), the eight ``lookup_ready`` paths take 518.7 to 567.5 ps
+against 471 ps, from 47.7 to 96.5 ps over. On P2 the reset takes 348 ps from the port to the
 synchronizer's clear pin, through six repeaters, 94 ps through the clear
-arc and 164 ps from there to the port. No check has judged this path since release
-1.0. The closure must either time it, in the flat timing of the project's
+arc and 164 ps from there to the port. Neither the project's checks nor
+sign-off's judge this path. The closure must either time it, in the flat timing of the project's
 own checks with clear arcs enabled, and meet it with a gate synchronizer
 nearer the north rows, or state in the specification that the outputs'
 fall on an asserted reset is bounded by the reset synchronizer's period

@@ -373,3 +373,14 @@ the standard-cell area without fill, the SRAMs and the partitions.
      -
      -
      - *Placed timing at 833 ps*
+   * - X1
+     - top at 833 ps, walker padded by three sites (not landed)
+     - 45752d6 and the padding
+     - global routing, no overflow; stopped before detailed routing
+     - -77.3 on the global routes
+     -
+     - +13.9
+     - 0
+     -
+     -
+     - *Placed timing at 833 ps*

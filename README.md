@@ -152,14 +152,18 @@ Of release 1.3's first part:
 
 - The top's global routing at 833 ps overflows around the walker where the
   spine opens into the north block (5% of the die over capacity, up to
-  134% near (175.6, 361.4) um, P2).
+  134% near (175.6, 361.4) um, P2). With the walker's padding at three
+  sites (experiment X1, not landed) it routes globally without overflow,
+  but the walker's own paths then read -77.3 ps of setup on the global
+  routes.
 - The reset's assertion path from `rst_core_n` through the clear pin of the
   west strip's gate synchronizer to `lookup_ready` is timed by neither the
   flow nor the sign-off command, which leave a flip-flop's clear arc
   untimed. With the arc enabled it takes 606.8 ps on P2 after the tree
   against the 363 ps that the one-period bound leaves after the output
   budget, and 518.7 to 567.5 ps against 471 ps on release 1.1's routed top
-  (`runs/release_1_3_placed.rst`, section The reset's assertion path).
+  (runs A1 and A2 of `make reset-assertion-top`,
+  `runs/release_1_3_placed.rst`, section The reset's assertion path).
 - `event_mask` into `u_south.held_mask` has +0.8 ps after the tree at
   833 ps, with a 169 ps hold delay in the path.
 - The 1,200 MHz configurations carry no faults and no rebuilt views of
@@ -258,6 +262,7 @@ the installed flow's platform folder and is never copied here.
 | `make signoff-pipe`, `signoff-top`, `signoff-pipe-1200`, `signoff-top-1200` | the whole sign-off of one configuration |
 | `make own-checks` | the own checks of both levels |
 | `make placed-timing-pipe`, `make placed-timing-top` | every setup endpoint within 400 ps at SS by class, on the placed database or, with `TIMED_STAGE=cts`, after the tree |
+| `make reset-assertion-top` | the reset's assertion through the gate synchronizers' clear pins to the top's outputs, on `TIMED_STAGE`'s database, which neither the flow nor sign-off times |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with the reports of both levels' sign-off runs |
 | `make model` | the two protocol models (outside CI) |
 | `make -f tools/sim.mk bench` | every bench run at `PERIOD_NS` (0.941 by default) |
