@@ -65,6 +65,11 @@ Runs
      - ``make route-top THREADS=6``
      - global routing without overflow; setup -77.3 ps on the global
        routes, so detailed routing did not start
+   * - X2
+     - top
+     - 45752d6 with the walker's padding at four sites, not landed
+     - ``make route-top THREADS=6``
+     - global routing stopped with overflow, 297 gcell edges short
 
 Every stage ran with 8 threads. P1 and P2 ran twice, first on the flow of
 commit 9154d2b and then from an empty build folder on commit 32c1516, whose
@@ -265,10 +270,12 @@ routes, hold +13.9 ps. The worst path runs inside the walker, from
 ``backup_group[15]`` to ``write_waiting``, where two repeaters and the last
 gate drive 33 and 41 fF with edges of 227 to 305 ps, wires that detour
 round the crowded rows, and the capture register's gated clock arrives
-58 ps before the launch. After the tree in P2 the same path had +56.4 ps,
-so the closure has to win the walker's wires back, in placement
-(its cells closer to the rows it reads) and by a later clock on its
-capture gates, not only by making room.
+58 ps before the launch. After the tree in P2 the same path had +56.4 ps.
+A second experiment, X2, with four sites of padding, overflowed worse than
+P2 (6% of the die over capacity, 297 gcell edges short), as the padded
+walker then crowds the rest of the north block. The closure has to win the
+walker's wires back, in placement (its cells closer to the rows it reads)
+and by a later clock on its capture gates, not only by making room.
 
 ``event_mask`` into ``u_south.held_mask`` (+0.8 ps after the tree) has the
 least margin. Its 510 ps input budget leaves 295 ps at 833 ps. The path

@@ -384,3 +384,14 @@ the standard-cell area without fill, the SRAMs and the partitions.
      -
      -
      - *Placed timing at 833 ps*
+   * - X2
+     - top at 833 ps, walker padded by four sites (not landed)
+     - 45752d6 and the padding
+     - global routing, stopped with overflow
+     -
+     -
+     -
+     - 6% of the die over capacity
+     -
+     -
+     - *Placed timing at 833 ps*
