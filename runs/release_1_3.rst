@@ -58,15 +58,17 @@ Runs
    * - F2
      - ``failover_pipe --only faults``
      - 8700261
-     - F2_RESULT
+     - 5 of 5 faults caught, the walker's three among them
    * - F3
      - ``failover_top --only faults``
      - 8700261
-     - F3_RESULT
+     - 14 of 14 faults caught, ``e1_clear_wins`` and
+       ``e2_set_from_pipe0`` among them
    * - G1
      - ``failover_pipe_1200 --only gatesim`` on P1's layout
      - 8700261
-     - G1_RESULT
+     - 16 of 16 items pass: every bench run at 833 ps on the synthesized
+       and the routed netlist
 
 C1 ran the layout checks and the sign-off function checks side by side.
 The layout side (the partition through its spare stage with the floorplan
