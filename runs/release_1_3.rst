@@ -51,6 +51,10 @@ Runs
        otherwise idle
      - 674c71b
      - exit 0 in 1,080 s (18 min)
+   * - C2
+     - ``.ci/run`` as C1, the machine otherwise idle
+     - 4d48aab
+     - exit 0 in 1,198 s (20 min)
    * - F1
      - ``failover_top --only faults``
      - 46657ff
@@ -76,7 +80,9 @@ and scan check, the spare report, equivalence of the placed partition,
 the crossing's jitter bench and the four-state reset check at both clocks,
 the unit test, the reference model, and the early constraint checks of all
 four configurations) ended after 14 minutes. The function side ended
-after 18, with the 941 ps top's mutants last. Release 1.2's CI took 24
+after 18, with the 941 ps top's mutants last. C2 ran the same checks on the
+commit that closes the first part, whose later changes are documents,
+records and a reset report outside CI, and took 20 minutes. Release 1.2's CI took 24
 minutes with three configurations. Figures of C1:
 
 .. list-table::

@@ -107,8 +107,8 @@ walker, where release 1.1's netlist routed. The block's power estimate at
 of release 1.1's.
 
 CI (`.ci/run`, the command `make ci`) passed in a clean clone with an empty
-`HOME` in 18 minutes on commit 674c71b (run C1 of `runs/release_1_3.rst`),
-against 24 minutes at release 1.2, with the function checks of all four
+`HOME` in 18 minutes on commit 674c71b and in 20 minutes on 4d48aab (runs
+C1 and C2 of `runs/release_1_3.rst`), against 24 minutes at release 1.2, with the function checks of all four
 configurations beside the layout checks.
 
 `make signoff` builds both levels of the main line and runs the whole
