@@ -33,6 +33,7 @@ module south_strip
   logic                       reset_n;
   logic                       ready;
   logic                       core_gate_n;
+  logic                       reset_port_n;
   logic                       accept;
   logic                       data_clk;
   logic                       held_valid;
@@ -66,8 +67,15 @@ module south_strip
     .reset_out_n (core_gate_n)
   );
 
+  // The reset port also gates the ready outputs directly, so that they fall
+  // on its assertion through a plain path, which the constraints bound to
+  // one period, and not only through the gate's clear pins, whose arcs the
+  // timers leave out. While the reset is low the gate is cleared, so the
+  // outputs' values are those of the gate alone; scan mode bypasses both.
+  assign reset_port_n = reset_async_n | scan_mode;
+
   // E0 port register
-  assign event_ready = ready & core_gate_n;
+  assign event_ready = ready & core_gate_n & reset_port_n;
   assign accept = event_valid & reset_n;
 
   always_ff @(posedge clk) begin

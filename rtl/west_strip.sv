@@ -22,6 +22,7 @@ module west_strip
 
   logic                  reset_n;
   logic                  core_gate_n;
+  logic                  reset_port_n;
   logic [COUNT_BITS-1:0] slot_count;
   logic                  next_ready;
   logic                  next_slot;
@@ -44,6 +45,13 @@ module west_strip
     .scan_mode   (scan_mode),
     .reset_out_n (core_gate_n)
   );
+
+  // The reset port also gates the ready outputs directly, so that they fall
+  // on its assertion through a plain path, which the constraints bound to
+  // one period, and not only through the gate's clear pins, whose arcs the
+  // timers leave out. While the reset is low the gate is cleared, so the
+  // outputs' values are those of the gate alone; scan mode bypasses both.
+  assign reset_port_n = reset_async_n | scan_mode;
 
   // slot counter
   always_ff @(posedge clk) begin
@@ -71,7 +79,7 @@ module west_strip
       ready <= next_ready;
     end
 
-    assign lookup_ready[p] = ready & core_gate_n;
+    assign lookup_ready[p] = ready & core_gate_n & reset_port_n;
     assign accept = lookup_valid[p] & ready;
 
     always_ff @(posedge clk) begin
