@@ -144,6 +144,16 @@ def check_ir_ran(report, run):
         raise ReportError(f"{run}: the sign-off run has no finished ir check")
 
 
+# A run of the other grade draws another power, so both runs must have
+# timed clk_core at the grade's period.
+def check_period(report, run, period_ns):
+    period = report.get("figures", {}).get("period_clk_core_ns", report.get("figures", {}).get("period_ns"))
+    if period is None:
+        raise ReportError(f"{run}: the sign-off run gives no clk_core period")
+    if abs(period - period_ns) > 0.0005:
+        raise ReportError(f"{run}: the sign-off run timed clk_core at {period:g} ns, not at the grade's {period_ns:g} ns")
+
+
 def partition_power(top_report, block):
     for note in top_report.get("checks", {}).get("power", {}).get("notes", []):
         match = re.search(rf"each {re.escape(block)} counts with the ([\d.]+) mW", note)
@@ -164,6 +174,9 @@ def analyse(args):
     block_report = read_json(block_run / "report.json")
     check_ir_ran(top_report, top_run)
     check_ir_ran(block_report, block_run)
+    if args.period_ns is not None:
+        check_period(top_report, top_run, args.period_ns)
+        check_period(block_report, block_run, args.period_ns)
     top_limits = read_limits(args.top_limits)
     block_limits = read_limits(args.block_limits)
 
@@ -192,6 +205,8 @@ def analyse(args):
         f"from the bumps to every cell")
     say(f"runs: {top_run} ({args.top_name}) and {block_run} ({block}), "
         f"power {top_report['figures'].get('power_mw', float('nan')):.1f} mW and {own:.1f} mW each")
+    if args.period_ns is not None:
+        say(f"grade: clk_core at {args.period_ns * 1e3:g} ps in both runs")
     say(f"limit {args.limit_pct:g}% of {reference:g} V ({limit_volts * 1e3:.2f} mV) at {args.scale:g} times "
         f"the virus power; static drop is linear in the current, so each drop below is the analysed one "
         f"times {args.scale:g}")
@@ -371,12 +386,21 @@ def self_test(args):
             return ",".join(words) + "\n"
         return line
 
+    def other_grade(number, line):
+        match = re.match(r'(\s*"period(?:_clk_core)?_ns":\s*)([\d.eE+-]+)(.*)', line, re.DOTALL)
+        if match:
+            return f"{match.group(1)}{float(match.group(2)) * 1.13:.3f}{match.group(3)}"
+        return line
+
     cases = [
         ("the top's VSS report is missing", "top", "ir/VSS.voltage.csv", None, "is missing"),
         (f"one row of {args.block}'s VDD report is unparsed", "block", "ir/VDD.voltage.csv", garbled, "unparsed"),
         (f"the top's VDD at {victim}'s pins sinks by {sink * 1e3:.2f} mV", "top", "ir/VDD.voltage.csv",
          sunk_pins, f"worst at {victim}/"),
     ]
+    if args.period_ns is not None:
+        cases.append((f"{args.block}'s run timed clk_core at another period", "block", "report.json",
+                      other_grade, "not at the grade's"))
     passed = True
     for title, level, name, change, expected in cases:
         with tempfile.TemporaryDirectory() as scratch:
@@ -394,6 +418,8 @@ def self_test(args):
                        "--top-limits", str(args.top_limits), "--block-limits", str(args.block_limits),
                        "--reference-volts", str(args.reference_volts), "--limit-pct", str(args.limit_pct),
                        "--scale", str(args.scale), "--out", str(args.out / "self_test")]
+            if args.period_ns is not None:
+                command += ["--period-ns", str(args.period_ns)]
             result = subprocess.run(command, capture_output=True, text=True)
             output = result.stdout + result.stderr
             failed = result.returncode != 0 and expected in output and "block IR drop PASS" not in output
@@ -417,6 +443,8 @@ def main():
     parser.add_argument("--reference-volts", type=float, required=True, help="supply that the limit is counted of")
     parser.add_argument("--limit-pct", type=float, required=True, help="limit at the scaled power")
     parser.add_argument("--scale", type=float, required=True, help="times the analysed virus power")
+    parser.add_argument("--period-ns", type=float,
+                        help="clk_core period of the grade, at which both runs must have been timed")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--self-test", action="store_true",
                         help="run damaged copies of the reports instead, each of which must fail")

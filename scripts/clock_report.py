@@ -76,7 +76,7 @@ def spare_lists_changed(run):
     return changed
 
 
-def judge(run, folder, offset_ps, quiet=False):
+def judge(run, folder, offset_ps, quiet=False, grade=""):
     top, blocks = run["top"], run["blocks"]
     lines = [f"{'corner':6} {'clock':10} {'registers':16} {'count':>7} {'min':>8} {'mean':>8} {'max':>8} {'skew':>8}"]
     offsets = {}
@@ -121,8 +121,8 @@ def judge(run, folder, offset_ps, quiet=False):
             offset, block, clock, corner = max((abs(offset), block, clock, corner)
                                                for (clock, block), values in offsets.items()
                                                for corner, offset in values.items())
-            print(f"largest offset {offset:.1f} ps ({block} on {clock} at {corner}), "
-                  f"a margin of {offset_ps - offset:.1f} ps to the {offset_ps:g} ps limit")
+            print(f"{grade}largest offset {offset:.1f} ps ({block} on {clock} at {corner}), "
+                  f"a margin of {offset_ps - offset:.1f} ps to the {offset_ps:g} ps that the port budgets leave")
     if faults:
         print("\n".join(faults))
     return not faults
@@ -192,6 +192,7 @@ def main():
     parser.add_argument("--offset-ps", type=float, required=True,
                         help="largest difference of the mean arrival at a partition's edge registers "
                              "from that at the top's registers across the edge")
+    parser.add_argument("--grade", help="speed grade whose constraints the flat timing read, named in the margin")
     parser.add_argument("--self-test", action="store_true",
                         help="also time a copy with some clock pins left open and expect it to fail")
     arguments = parser.parse_args()
@@ -201,7 +202,10 @@ def main():
         print(f"fail: {run_file} is missing; run the flat timing first")
         return 1
     run = json.loads(run_file.read_text())
-    code = 0 if judge(run, arguments.folder, arguments.offset_ps) else 1
+    grade = f"grade {arguments.grade}: " if arguments.grade else ""
+    if grade:
+        print(f"{grade}{run['top']} timed with {run['sdc']}")
+    code = 0 if judge(run, arguments.folder, arguments.offset_ps, grade=grade) else 1
     if arguments.self_test and not self_test(run, arguments.folder, arguments.offset_ps):
         code = 1
     return code

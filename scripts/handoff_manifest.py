@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the sign-off runs to the files handed off, and list every hand-off file with its hash."""
+"""Hold the sign-off runs of each grade to the files handed off, and list every hand-off file with its hash."""
 import argparse
 import hashlib
 import json
@@ -21,46 +21,105 @@ def digest(path):
     return sha.hexdigest()
 
 
-def check_run(name, folder):
+def parse_run(entry):
+    # GRADE:LEVEL=FOLDER
+    label, folder = entry.split("=", 1)
+    grade, name = label.split(":", 1)
+    return grade, name, Path(folder)
+
+
+def check_run(grade, name, folder, period_ns=None):
+    label = f"{name} in grade {grade}"
     report_path = folder / "report.json"
     if not report_path.is_file():
-        return None, [f"{name}: {report_path} is missing; the level has no sign-off run"], []
+        return None, [f"{label}: {report_path} is missing; the level has no sign-off run"], []
     try:
         report = json.loads(report_path.read_text())
         inputs = report["inputs"]
     except (json.JSONDecodeError, KeyError) as error:
-        return None, [f"{name}: {report_path} is unreadable ({error})"], []
+        return None, [f"{label}: {report_path} is unreadable ({error})"], []
     faults, notes = [], []
     for path, recorded in sorted(inputs.items()):
         current = digest(path) if Path(path).is_file() else "missing"
         if current == recorded:
             continue
         if path.startswith(BINDING):
-            faults.append(f"{name}: the sign-off run read another {path} than the one handed off")
+            faults.append(f"{label}: the sign-off run read another {path} than the one handed off")
         else:
-            notes.append(f"{name}: {path} has changed since the sign-off run")
+            notes.append(f"{label}: {path} has changed since the sign-off run")
+    if period_ns is not None:
+        figures = report.get("figures", {})
+        period = figures.get("period_clk_core_ns", figures.get("period_ns"))
+        if period is None or abs(period - period_ns) > 0.0005:
+            timed = "no period" if period is None else f"{period:.4g} ns"
+            faults.append(f"{label}: the sign-off run timed clk_core at {timed}, not at the grade's {period_ns:g} ns")
     return report, faults, notes
 
 
-def self_test(runs):
+def check_contents(handoff, grade, name, folder, report):
+    """The run's record and the constraints that it read, as the hand-off holds them."""
+    faults = []
+    level = handoff / name
+    copy = level / "reports" / grade / "signoff.json"
+    if not copy.is_file():
+        faults.append(f"{name} in grade {grade}: {copy} is missing")
+    elif digest(copy) != digest(folder / "report.json"):
+        faults.append(f"{name} in grade {grade}: {copy} is not the record of {folder}")
+    for path, recorded in sorted(report["inputs"].items()):
+        if not (path.startswith("constraints/") and path.endswith(".sdc")):
+            continue
+        handed = level / "sdc" / Path(path).name
+        if not handed.is_file():
+            faults.append(f"{name} in grade {grade}: the run read {path}, which {level / 'sdc'} lacks")
+        elif digest(handed) != recorded:
+            faults.append(f"{name} in grade {grade}: {handed} is not the {path} that the run read")
+    return faults
+
+
+def self_test(runs, periods):
     passed = True
-    for entry in runs:
-        name, folder = entry.split("=", 1)
-        report = json.loads((Path(folder) / "report.json").read_text())
+
+    def expect(faults, title, needle):
+        nonlocal passed
+        found = [fault for fault in faults if needle in fault]
+        if found:
+            print(f"self-test: {title} fails, as it should ({found[0]})")
+        else:
+            print(f"self-test: {title} gave no fault with '{needle}', but it should")
+            passed = False
+
+    for grade, name, folder in runs:
+        report = json.loads((folder / "report.json").read_text())
         binding = sorted(path for path in report["inputs"] if path.startswith(BINDING))
         if not binding:
-            print(f"self-test: {name} records no layout or constraint input")
+            print(f"self-test: {name} in grade {grade} records no layout or constraint input")
             passed = False
             continue
-        report["inputs"][binding[0]] = "0" * 64
         with tempfile.TemporaryDirectory() as scratch:
-            (Path(scratch) / "report.json").write_text(json.dumps(report))
-            _, faults, _ = check_run(name, Path(scratch))
-        if faults:
-            print(f"self-test: a record of {name} with another {binding[0]} fails, as it should")
-        else:
-            print(f"self-test: a record of {name} with another {binding[0]} passed, but it should fail")
-            passed = False
+            scratch = Path(scratch)
+            changed = json.loads(json.dumps(report))
+            changed["inputs"][binding[0]] = "0" * 64
+            (scratch / "report.json").write_text(json.dumps(changed))
+            _, faults, _ = check_run(grade, name, scratch)
+            expect(faults, f"a record of {name} in grade {grade} with another {binding[0]}",
+                   f"another {binding[0]} than")
+
+            if grade in periods:
+                other = json.loads(json.dumps(report))
+                other.setdefault("figures", {})["period_clk_core_ns"] = periods[grade] * 1.13
+                other["figures"]["period_ns"] = periods[grade] * 1.13
+                (scratch / "report.json").write_text(json.dumps(other))
+                _, faults, _ = check_run(grade, name, scratch, periods[grade])
+                expect(faults, f"a record of {name} at another period than grade {grade}'s", "not at the grade's")
+
+            # a hand-off whose copy of the record is another run's and whose
+            # constraints are missing
+            handoff = scratch / "handoff"
+            (handoff / name / "reports" / grade).mkdir(parents=True)
+            (handoff / name / "reports" / grade / "signoff.json").write_text(json.dumps(changed))
+            faults = check_contents(handoff, grade, name, folder, report)
+            expect(faults, f"a hand-off of {name} in grade {grade} with another record", "is not the record of")
+            expect(faults, f"a hand-off of {name} in grade {grade} without its constraints", "lacks")
     return passed
 
 
@@ -78,35 +137,48 @@ def commit():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff", type=Path)
-    parser.add_argument("--run", action="append", default=[], help="NAME=FOLDER of a level's sign-off run")
+    parser.add_argument("--run", action="append", default=[], metavar="GRADE:LEVEL=FOLDER",
+                        help="sign-off run of a level in a grade")
+    parser.add_argument("--grade", action="append", default=[], metavar="GRADE=PERIOD_NS",
+                        help="clk_core period at which every run of the grade must have been timed")
+    parser.add_argument("--expect", action="append", default=[],
+                        help="file of the hand-off, relative to it, that must exist")
     parser.add_argument("--check", action="store_true", help="hold the runs to the files and write nothing")
     parser.add_argument("--self-test", action="store_true",
-                        help="also hold each run to a copy of its record with one input changed, which must fail")
+                        help="also hold each run to damaged copies of its record, each of which must fail")
     parser.add_argument("--skip", action="append", default=[],
                         help="folder of the hand-off that another manifest covers, left out of this one")
     args = parser.parse_args()
 
-    if args.self_test and not self_test(args.run):
+    runs = [parse_run(entry) for entry in args.run]
+    periods = {grade: float(period) for grade, period in (entry.split("=", 1) for entry in args.grade)}
+    if args.self_test and not self_test(runs, periods):
         return 1
 
     lines = [f"hand-off of commit {commit()}", ""]
     failed = []
-    for entry in args.run:
-        name, folder = entry.split("=", 1)
-        report, faults, notes = check_run(name, Path(folder))
+    for grade, name, folder in runs:
+        report, faults, notes = check_run(grade, name, folder, periods.get(grade))
+        if report is not None and not args.check:
+            faults += check_contents(args.handoff, grade, name, folder, report)
         failed += faults
         if report is not None:
             figures = report.get("figures", {})
-            lines.append(f"{name}: sign-off {report.get('version', '?')} in {folder}, verdict {report.get('verdict')}, "
+            lines.append(f"{name} in grade {grade}: sign-off {report.get('version', '?')} in {folder}, "
+                         f"verdict {report.get('verdict')}, "
+                         f"clk_core {figures.get('period_clk_core_ns', float('nan')) * 1e3:.0f} ps, "
                          f"setup {figures.get('setup_slack_ns', float('nan')) * 1e3:.1f} ps, "
                          f"hold {figures.get('hold_slack_ns', float('nan')) * 1e3:.1f} ps, "
                          f"power {figures.get('power_mw', float('nan')):.1f} mW, "
                          f"IR {figures.get('ir_drop_pct', float('nan')):.2f}%")
         lines += [f"  note: {note}" for note in notes]
+    if not args.check:
+        failed += [f"{args.handoff / name} is missing" for name in args.expect if not (args.handoff / name).is_file()]
     for fault in failed:
         print(f"fail {fault}")
     if failed:
-        print("hand-off FAIL: rerun the sign-off of each level on the layout that is handed off")
+        print("hand-off FAIL: rerun the sign-off of each level on the layout that is handed off, "
+              "and write the hand-off again")
         return 1
 
     if args.check:
