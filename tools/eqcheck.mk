@@ -46,6 +46,7 @@ $(2)/eqcheck/%.yaml: tools/eqcheck.job tools/eqcheck.mk
 
 .PHONY: eqcheck-$(1) eqcheck-selftest-$(1)
 eqcheck-$(1): $(2)/eqcheck/in/ref.v $(2)/eqcheck/in/layout.v $(2)/eqcheck/in/stages/ladder.txt $(2)/eqcheck/job.yaml
+	@echo "$$(call both_grades,equivalence of $(3))"
 	@cd "$$$$(readlink -f $(2)/eqcheck)"; \
 	start=$$$$(date +%s); code=0; \
 	$$(EQCHECK) --config job.yaml > job.out 2>&1 || code=$$$$?; \

@@ -5,5 +5,6 @@ check-floorplan-top-run = $(PYTHON) scripts/check_floorplan.py top $(1) \
 
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/spares.odb
+	@echo "$(call both_grades,floorplan and scan check of failover_top)"
 	$(call check-floorplan-top-run,$(TOP_BUILD)/spares.def,$(TOP_BUILD)/spares.txt,$(TOP_BUILD)/logs/check_floorplan.log)
 	@cat $(TOP_BUILD)/logs/check_floorplan.log

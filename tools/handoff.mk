@@ -1,6 +1,7 @@
 # Hand-off views of both levels under build/handoff. handoff-views needs only
-# the layouts; handoff also takes the reports of both sign-off runs, which
-# must have read the layouts and constraints that are handed off.
+# the layouts; handoff also takes the reports of the sign-off runs of both
+# levels in every grade, which must have read the layouts and constraints
+# that are handed off.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -8,7 +9,6 @@ HANDOFF_PROCESSES := SS TT FF
 TOP_VIEWS := $(TOP_BUILD)/views
 PIPE_HANDOFF := $(HANDOFF)/failover_pipe
 TOP_HANDOFF := $(HANDOFF)/failover_top
-HANDOFF_RUNS := failover_pipe=$(SIGNOFF_BUILD)/failover_pipe failover_top=$(SIGNOFF_BUILD)/failover_top
 
 # fill, decap and tap cells, which the logical netlist leaves out
 PHYSICAL_ONLY := ^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$
@@ -48,7 +48,7 @@ $(4)/$(1)_%.lib: $(3)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	sed '1{/generated-by/d}' $$< > $$@
 
-$(4)/sdc/$(1).%.sdc: constraints/$(1).%.sdc
+$(4)/sdc/$(1)%.sdc: constraints/$(1)%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -65,8 +65,10 @@ $(4)/$(1).spares.csv: $(2)/final.odb $(2)/spares.txt scripts/spare_report.py
 	    --synth $(2)/synth.v --radius $$(SPARE_RADIUS_UM) --map $$@ > $(4)/$(1).spare_report.txt \
 	    || { cat $(4)/$(1).spare_report.txt; rm -f $$@; exit 1; }
 
+# the shift mode's constraints and each grade's functional ones
 $(1)_HANDOFF_FILES := $(addprefix $(4)/$(1),.gds .def .spef .physical.v .v .lef .pins.csv .scan_chains.csv .spares.csv) \
-	$(HANDOFF_CORNERS:%=$(4)/$(1)_%.lib) $(HANDOFF_MODES:%=$(4)/sdc/$(1).%.sdc)
+	$(HANDOFF_CORNERS:%=$(4)/$(1)_%.lib) $(4)/sdc/$(1).shift.sdc \
+	$(foreach grade,$(GRADES),$(4)/sdc/$(1)$(GRADE_SUFFIX_$(grade)).func.sdc)
 endef
 
 $(eval $(call handoff-level,failover_pipe,$(PIPE_BUILD),$(PIPE_BUILD)/views,$(PIPE_HANDOFF),,))
@@ -91,31 +93,47 @@ handoff-views: views-pipe views-top $(failover_pipe_HANDOFF_FILES) $(failover_to
 	$(TOP_HANDOFF)/failover_top.bumps.csv
 	@ls -l $(PIPE_HANDOFF) $(TOP_HANDOFF)
 
-# reports of the sign-off runs, then the block's IR drop and the manifest
+# Reports of each grade's sign-off runs under reports/<grade>/ of each level,
+# the resolved constraints that they read under sdc/, named as their
+# configuration, and the block's IR drop of each grade, then the manifest.
+HANDOFF_GRADES = $(foreach grade,$(GRADES),--grade $(grade)=$(GRADE_PERIOD_$(grade)))
+handoff_runs = $(foreach grade,$(GRADES),$(addprefix --run $(grade):,$(HANDOFF_RUNS_$(grade))))
+
 handoff: handoff-views handoff-reports
 
-handoff-reports: handoff-views
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --check --self-test $(addprefix --run ,$(HANDOFF_RUNS))
-	@for run in $(HANDOFF_RUNS); do \
-	    level=$${run%%=*}; folder=$${run#*=}; target=$(HANDOFF)/$$level; \
-	    mkdir -p $$target/reports/ir $$target/reports/timing $$target/sdc; \
-	    cp $$folder/report.json $$target/reports/signoff.json; \
-	    cp $$folder/power/instances.tsv $$target/reports/power_instances.tsv; \
-	    for net in VDD VSS; do cp $$folder/ir/$$net.log $$folder/ir/$$net.voltage.csv $$target/reports/ir/; done; \
-	    for mode in $(HANDOFF_MODES); do for process in $(HANDOFF_PROCESSES); do \
-	        timing=$$folder/timing/$$mode/$$process; \
-	        cp $$timing/effective.sdc $$target/sdc/$$level.$$mode.$$process.sdc; \
-	        cp $$timing/setup.rpt $$target/reports/timing/$$mode.$$process.setup.rpt; \
-	        cp $$timing/hold.rpt $$target/reports/timing/$$mode.$$process.hold.rpt; \
+# $(1) grade, $(2) suffix of its configurations
+define handoff-grade
+HANDOFF_RUNS_$(1) ?= failover_pipe=$$(PIPE_RUN_$(1)) failover_top=$$(TOP_RUN_$(1))
+
+.PHONY: handoff-reports-$(1)
+handoff-reports-$(1): handoff-views
+	$$(PYTHON) scripts/handoff_manifest.py $$(HANDOFF) --check --self-test $$(HANDOFF_GRADES) \
+	    $$(addprefix --run $(1):,$$(HANDOFF_RUNS_$(1)))
+	@for run in $$(HANDOFF_RUNS_$(1)); do \
+	    level=$$$${run%%=*}; folder=$$$${run#*=}; target=$$(HANDOFF)/$$$$level; reports=$$$$target/reports/$(1); \
+	    mkdir -p $$$$reports/ir $$$$reports/timing $$$$target/sdc; \
+	    cp $$$$folder/report.json $$$$reports/signoff.json; \
+	    cp $$$$folder/power/instances.tsv $$$$reports/power_instances.tsv; \
+	    for net in VDD VSS; do cp $$$$folder/ir/$$$$net.log $$$$folder/ir/$$$$net.voltage.csv $$$$reports/ir/; done; \
+	    for mode in $$(HANDOFF_MODES); do for process in $$(HANDOFF_PROCESSES); do \
+	        timing=$$$$folder/timing/$$$$mode/$$$$process; \
+	        cp $$$$timing/effective.sdc $$$$target/sdc/$$$$level$(2).$$$$mode.$$$$process.sdc; \
+	        cp $$$$timing/setup.rpt $$$$reports/timing/$$$$mode.$$$$process.setup.rpt; \
+	        cp $$$$timing/hold.rpt $$$$reports/timing/$$$$mode.$$$$process.hold.rpt; \
 	    done; done; \
-	    echo "$$level: reports of $$folder copied"; \
+	    echo "$$$$level in grade $(1): reports of $$$$folder copied"; \
 	done
-	@mkdir -p $(HANDOFF)/block_ir
-	@code=0; $(BLOCK_IR) --out $(HANDOFF)/block_ir > $(HANDOFF)/block_ir/log.txt 2>&1 || code=$$?; \
-	    grep -E '^(pass|fail|block IR)' $(HANDOFF)/block_ir/log.txt; \
-	    if [ $$code -gt 1 ]; then echo "handoff: the block IR analysis could not run"; exit 1; fi
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS)) \
-	    $(addprefix --skip ,$(HANDOFF_SKIP))
+	@mkdir -p $$(HANDOFF)/block_ir/$(1)
+	@code=0; $$(call block_ir,$(1)) --out $$(HANDOFF)/block_ir/$(1) > $$(HANDOFF)/block_ir/$(1)/log.txt 2>&1 || code=$$$$?; \
+	    grep -E '^(pass|fail|block IR|grade)' $$(HANDOFF)/block_ir/$(1)/log.txt; \
+	    if [ $$$$code -gt 1 ]; then echo "handoff: the block IR analysis of grade $(1) could not run"; exit 1; fi
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call handoff-grade,$(grade),$(GRADE_SUFFIX_$(grade)))))
+
+handoff-reports: $(GRADES:%=handoff-reports-%)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_GRADES) $(handoff_runs) \
+	    $(foreach grade,$(GRADES),--expect block_ir/$(grade)/report.txt) $(addprefix --skip ,$(HANDOFF_SKIP))
 
 # committed abstracts, which sign-off's rebuilt check holds to a fresh build
 update-views-pipe: $(PIPE_HANDOFF)/failover_pipe.lef $(HANDOFF_CORNERS:%=$(PIPE_HANDOFF)/failover_pipe_%.lib)

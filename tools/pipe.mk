@@ -36,6 +36,7 @@ $(eval $(call pipe-stage,spares,$(PIPE_BUILD)/place.odb flow/common/spares.tcl s
 $(eval $(call pipe-stage,cts,$(PIPE_BUILD)/spares.odb))
 $(eval $(call pipe-stage,route,$(PIPE_BUILD)/cts.odb))
 $(eval $(call pipe-stage,final,$(PIPE_BUILD)/route.odb))
+$(PIPE_BUILD)/final.def $(PIPE_BUILD)/final.gds: $(PIPE_BUILD)/final.odb
 
 # Messages of the constraint reader and of check_setup that CI refuses: a
 # name that matches nothing, an exception left empty, an unconstrained end.
@@ -48,6 +49,7 @@ ci-flow: $(PIPE_BUILD)/spares.odb check-floorplan-pipe
 	@echo "ci-flow: failover_pipe placed with its spares and checked"
 
 check-floorplan-pipe: $(PIPE_BUILD)/spares.odb
+	@echo "$(call both_grades,floorplan and scan check of failover_pipe)"
 	$(PYTHON) scripts/check_floorplan.py pipe $(PIPE_BUILD)/spares.def --spares $(PIPE_BUILD)/spares.txt --self-test > $(PIPE_BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { cat $(PIPE_BUILD)/logs/check_floorplan.log; exit 1; }
 	@cat $(PIPE_BUILD)/logs/check_floorplan.log

@@ -20,7 +20,7 @@ SCAN_RUN := {folder}/obj/{top}
 define scan-flush-level
 .PHONY: scan-flush-$(1)
 scan-flush-$(1): $(4) $(6) $(call SCAN_MODELS,$(2)) scripts/scan_flush.py
-	@echo "scan flush of $(3)"
+	@echo "$$(call both_grades,scan flush of $(3))"
 	@$$(PYTHON) scripts/scan_flush.py $(4) --top $(3) $$(addprefix --models ,$(call SCAN_MODELS,$(2))) $(5) \
 	    --work $(2)/scan_flush --build-command '$$(SCAN_BUILD)' --run-command '$$(SCAN_RUN)' --self-test \
 	    | tee $(2)/scan_flush/report.txt
