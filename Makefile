@@ -8,6 +8,15 @@ PYTHON ?= python3
 PIPE_BUILD := build/pipe
 TOP_BUILD := build/top
 
+# One layout of each level is signed off in two speed grades. A grade's
+# configurations and functional constraints carry its suffix, and its own
+# checks read its sign-off runs and its clk_core period.
+GRADES := 941 1200
+GRADE_SUFFIX_941 :=
+GRADE_SUFFIX_1200 := _1200
+GRADE_PERIOD_941 := 0.941
+GRADE_PERIOD_1200 := 0.833
+
 # rtl file lists come from the design descriptions, package first
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 PIPE_UNITS := failover_pipe pipe_liveness pipe_maint_buffer pipe_table ecc_decode sram_256x64 clock_gate
@@ -27,9 +36,10 @@ endef
 -include tools/*.mk
 -include formal/model.mk
 
-.PHONY: help ci signoff signoff-pipe signoff-top own-checks own-checks-pipe clean-pipe clean-top FORCE
+.PHONY: help ci signoff signoff-pipe signoff-top signoff-pipe-1200 signoff-top-1200 own-checks clean-pipe clean-top \
+	FORCE
 help:
-	@echo "targets: ci signoff handoff model, and the stages of each level (tools/README.rst)"
+	@echo "targets: ci signoff own-checks handoff model, and the stages of each level (tools/README.rst)"
 
 # The sign-off function checks need only the sources, so they run beside the
 # layout checks, which share the build folders and run one after another.
@@ -99,9 +109,11 @@ FORCE:
 
 
 # Both levels from the sources to GDS, the whole sign-off of each level in
-# both grades, partitions first, the project's own checks, and the hand-off,
-# which takes the reports of the runs. Run with -k, so that every check runs.
-signoff: signoff-pipe signoff-top signoff-pipe-1200 signoff-top-1200 own-checks handoff
+# both grades, partitions first, the project's own checks of both grades, and
+# the hand-off, which takes the reports of the runs. The runs share the build
+# folders and the checks read the runs, so run it without -j, and with -k, so
+# that every check runs.
+signoff: signoff-pipe signoff-pipe-1200 signoff-top signoff-top-1200 own-checks handoff
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -110,14 +122,27 @@ SIGNOFF_FLAGS ?=
 signoff-pipe: views-pipe
 	$(SIGNOFF) run signoff/failover_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: views-top | signoff-pipe
-	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-pipe-1200: views-pipe | signoff-top
+signoff-pipe-1200: views-pipe | signoff-pipe
 	$(SIGNOFF) run signoff/failover_pipe_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-1200: views-top | signoff-pipe-1200
+signoff-top: views-top | signoff-pipe-1200
+	$(SIGNOFF) run signoff/failover_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-1200: views-top | signoff-top
 	$(SIGNOFF) run signoff/failover_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks-pipe: checks-pipe scan-flush-pipe eqcheck-pipe check-floorplan-pipe reset-x-check reset-x-self-test
-own-checks: own-checks-pipe checks-top scan-flush-top check-floorplan-top block-ir block-ir-self-test
+# The own checks of one grade. Those that judge the netlist or the layout
+# alone are the same targets in both grades, so make runs them once.
+define own-checks-grade
+.PHONY: own-checks-$(1) own-checks-pipe-$(1) own-checks-top-$(1)
+own-checks-pipe-$(1): checks-pipe-$(1) scan-flush-pipe eqcheck-pipe check-floorplan-pipe \
+	reset-x-check-$(GRADE_PERIOD_$(1)) reset-x-self-test-$(GRADE_PERIOD_$(1))
+own-checks-top-$(1): checks-top-$(1) scan-flush-top check-floorplan-top reset-assertion-top-$(1)
+own-checks-$(1): own-checks-pipe-$(1) own-checks-top-$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call own-checks-grade,$(grade))))
+
+.PHONY: own-checks-pipe own-checks-top
+own-checks: $(GRADES:%=own-checks-%)
+own-checks-pipe: $(GRADES:%=own-checks-pipe-%)
+own-checks-top: $(GRADES:%=own-checks-top-%)
