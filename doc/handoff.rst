@@ -1155,7 +1155,7 @@ Known weaknesses and open items
   block lie beyond 20 um of an unused ``nand2``, the farthest 26.95 um
   (section Metal-only ECO, Spares left after the ECO). This holds for that
   top alone, since the next layout carries every spare unused.
-* The block holds 143,858 cells (T4) against the plan's 192,000, with
+* The block holds 143,938 cells (W5 and T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.
 

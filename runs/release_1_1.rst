@@ -168,6 +168,9 @@ from its runs W3 and T3.
      - 14,085 partition, 31,258 top, 143,858 in all
      - W5, T4
 
+The total of 143,858 cells in the last row is 80 short of the sum of its
+parts, 8 x 14,085 partition cells and 31,258 top cells, which is 143,938.
+
 The partition's hold figure of W5 is the same as W4's and is reached on a
 scan hop in the liveness shadow (``u_liveness.segment_state[5]``), as
 release 1.0's was on a scan hop of the lookup pipeline.

@@ -66,7 +66,7 @@ a3803bf. The partition's layout and figures are the same in both releases.
 | SLVT share | at most 28% per level | 0.0% partition, 4.1% top | `scripts/vt_share.py`, W6 and T5 layouts |
 | partition outline | about 1.6:1 at 56% starting utilization; die at most 9,835 um2 | 124.74 x 78.84 um die (9,834.5 um2), core 1.599:1, 56.4% at floorplan, 59.2% routed | W5 |
 | top outline | about 1.3:1, plain channels at most 12 um; die at most 117,010 um2 | 297.4 x 393.4 um (117,007 um2, 1.323:1), strips and channels 11.90 to 11.99 um | T4 |
-| cells | partition about 22,000, block about 192,000 (plan) | partition 14,085 and top 31,258 at synthesis, 143,858 in all; the layout's cells are unchanged by the ECO, whose resynthesized reference has 31,961 | W5, T4, T5 |
+| cells | partition about 22,000, block about 192,000 (plan) | partition 14,085 and top 31,258 at synthesis, 143,938 in all; the layout's cells are unchanged by the ECO, whose resynthesized reference has 31,961 | W5, T4, T5 |
 | spare cells | about 1 to 2.5% of each level's synthesized cells, every register within 20 um of each spare type | partition 225 in 15 clusters (1.60%), top 918 in 54 clusters (2.94%), release 1.1; the ECO uses 18 of the top's, and every register stays within 17.71 um of an unused spare of each type but NAND2 (26.95 um, 179 registers beyond 20 um) | `scripts/spare_report.py` on W5, T4 and T5 layouts |
 | scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 (chain 34 one longer with the ECO's register), 1 of 97; all flush, and of the spare flip-flops only the ECO's register is on a chain | `scripts/scan_flush.py` on T5 |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 ECO'd top | W6, T5 |
