@@ -681,10 +681,10 @@ Release 1.3 adds a 1,200 MHz grade, ``clk_core`` at 833 ps, beside the
 release 1.2's ``STATUS.uncorrectable_seen`` into the RTL. Its plan was
 reviewed before it was issued, against the released constraints, floorplan
 scripts, configurations, testbench and run records, and against the
-sign-off command's notes. Its faults G1 to G4 were fixed in the plan. The
-fixes of G2 and G3 are applied in release 1.3's first part, and those of G1
-and G4 come with the closure of the grade. No layout of release 1.3 has
-been built yet, so every case below is still to be covered.
+sign-off command's notes. Its faults G1 to G4 were fixed in the plan, and
+the fixes of G1 to G3 are applied in the sources. No whole sign-off run of
+release 1.3 has been made yet, so the last column names the run or check
+that will show each case.
 
 .. list-table::
    :header-rows: 1
@@ -712,10 +712,12 @@ been built yet, so every case below is still to be covered.
        (``build/signoff/failover_pipe/report.json`` in ``failover_top``,
        ``build/signoff/failover_pipe_1200/report.json`` in
        ``failover_top_1200``). Flat timing, block IR and the edge offset of
-       each grade are to read that grade's two runs, which comes with the
-       closure.
-     - the ``levels`` check and partition power of the first whole runs of
-       both top configurations, and the own checks of each grade, to come
+       each grade read that grade's two runs (``make own-checks-941`` and
+       ``own-checks-1200``).
+     - the ``levels`` item and the partition power of the whole run of each
+       top configuration, each naming its own grade's partition run, and
+       the block IR of each grade, which refuses a run that timed
+       ``clk_core`` at another period (its self-test plants one), to come
      - None, the configurations
    * - G2
      - The partition's floorplan derives its core from the synthesized cell
@@ -731,8 +733,9 @@ been built yet, so every case below is still to be covered.
        that results (56.5% and 72.1%, *Placed timing at 833 ps*). Applied
        in release 1.3's first part; the floorplan check fails a die one
        site column off.
-     - the die-area goals of the first whole runs of each level in both
-       grades, to come
+     - the die-area goals (partition at most 9,835 um2, top at most
+       117,010 um2) of the whole runs of both levels in both grades, to
+       come
      - None, the die-area goals
    * - G3
      - The 941 ps partition keeps 348 ps of each port path
@@ -750,8 +753,9 @@ been built yet, so every case below is still to be covered.
        paths, the walker and counter outputs included, are budgeted.
        Applied in release 1.3's first part, in the partition's functional
        constraints of both grades.
-     - the port budgets of both partition configurations on one GDS, and
-       flat timing of each grade, to come
+     - both partition grades passing on one GDS (whole runs of
+       ``failover_pipe`` and ``failover_pipe_1200``), and the flat timing
+       of each grade, to come
      - None, the port budgets
    * - G4
      - The plan allowed an RTL change within the latencies, but the locked
@@ -763,9 +767,13 @@ been built yet, so every case below is still to be covered.
      - An RTL change may only retime logic between existing stages, so the
        lookup keeps its seven cycles and the liveness read its edge. A path
        that needs a new stage is listed as a miss with its best figure once
-       three well-founded attempts have missed it. Comes with the closure.
-     - every testbench run of all four configurations on the closed RTL,
-       to come
+       three well-founded attempts have missed it. The gate that release
+       1.3 adds on the ready outputs is not a retiming. It changes only the
+       reset's assertion path, as the release asked (section Reset
+       assertion of the ready outputs), and adds no register.
+     - the locked testbench's runs of all four configurations on the
+       retimed RTL, if any logic is retimed, and otherwise on the RTL of
+       the closure, to come
      - None, every testbench run checks the latencies
 
 The review also raised smaller points, which the plan took in. The scan
@@ -786,16 +794,56 @@ partitions' pins.
 The review left three points to the designers. The first placed timing
 at 833 ps (*Placed timing at 833 ps*) measured the first two.
 
-* The reset path from ``rst_core_n`` to ``lookup_ready[7]``. The recovery
-  checks into the gate synchronizers pass by 493 ps at placement, but the
-  assertion's fall through the synchronizer's clear pin to the port is timed
-  by neither the flow nor sign-off, which leave clear arcs untimed. With the
-  arc enabled it takes 606.8 ps after the tree against the 363 ps that the
-  one-period bound leaves after the output budget, and it was 47.7 to
-  96.5 ps over its 471 ps bound at 941 ps on release 1.1's routed top. It is
-  open for the closure.
+* The reset path from ``rst_core_n`` to ``lookup_ready[7]``. It is the
+  finding of section Reset assertion of the ready outputs.
 * The ``event_mask`` input path, with its hold delay kept, has +0.8 ps after
   the tree at 833 ps.
 * The time that CI takes with four configurations, against its aim of
   20 minutes (CI took 24 minutes with three on commit 82aff00, *Release
   1.2*), is given in *Release 1.3*.
+
+
+Reset assertion of the ready outputs
+====================================
+
+The first placed timing at 833 ps measured the reset path that the
+speed-grade review had left to the designers, and found that it missed its
+bound in release 1.1's layout too. The runs named are those of *Placed
+timing at 833 ps*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 17 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - A1, A2
+     - ``lookup_ready`` and ``event_ready`` fell on an asserted
+       ``rst_core_n`` only through the clear pin of each strip's gate
+       synchronizer. The timers of the flow and of sign-off leave a
+       flip-flop's clear arc out, so the one-period bound was judged by
+       nothing. Timed with the arcs enabled, ``rst_core_n`` to
+       ``lookup_ready[7]`` took 606.8 ps against 363 ps at 833 ps on the
+       placed top after the tree (A1), and the eight ``lookup_ready`` paths
+       of release 1.1's routed top, which release 1.2 keeps, took 518.7 to
+       567.5 ps against 471 ps at 941 ps (A2). A receiver could then take a
+       lookup as accepted at an edge where the core had already sampled the
+       reset, and the lookup was lost.
+     - minor
+     - The reset port gates both ready outputs directly (``reset_port_n``,
+       held high by ``scan_mode``), so that the fall is a plain
+       combinational path, which the constraints bound to one period less
+       the output budget and sign-off times in each grade. The clear-pin
+       path stays but does not set the fall (*Failover engine
+       specification*, section Timing budgets).
+     - ``make reset-assertion-top-941`` and ``reset-assertion-top-1200`` on
+       the routed top, which fail on a missing or late plain path and
+       whose self-test disables the driver of ``event_ready`` and cuts the
+       bound of the latest output, and the timing of the whole runs of both
+       top configurations, to come
+     - None, a timing case. ``r5_registered_ready`` (top) removes both gates
+       for the functional case R5.

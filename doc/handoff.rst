@@ -11,10 +11,10 @@ chip-level requirements on clocks, resets and pins in *Failover engine
 integration notes*.
 
 ``make handoff`` writes every view under ``build/handoff/``, one folder for
-each level, from the routed layouts and from the whole sign-off run of each
-level at 941 ps. The figures below are those of release 1.1, whose layouts
-carry spare cells at both levels (section Spare cells), and come from these
-runs:
+each level, from the routed layouts and from the whole sign-off runs of each
+level in both speed grades (section Speed grades). The figures below are
+those of release 1.1 at 941 ps, whose layouts carry spare cells at both
+levels (section Spare cells), and come from these runs:
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +37,10 @@ drop, spare report, SLVT share and the floorplan checks) pass on the same
 layouts.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
-the size and SHA-256 of every other file in the hand-off, 85 files in this
-set. The hand-off fails when a sign-off run read another layout or other
-constraints than the ones handed off.
+the size and SHA-256 of every other file in the hand-off, 85 files in release
+1.1's set, which had one grade. The hand-off fails when a sign-off run read
+another layout or other constraints than the ones handed off, or timed
+``clk_core`` at another period than its grade's.
 
 Release 1.2 changed the top alone, by the metal-only ECO ``status_sticky``
 that adds ``STATUS.uncorrectable_seen``. It is built and handed off from its
@@ -47,7 +48,57 @@ commit a3803bf, as section Metal-only ECO describes, and *Release 1.2* gives
 its sign-off runs and their figures. From release 1.3 the bit is in the RTL.
 The sources of the main line therefore have release 1.2's function but are
 not yet laid out or signed off, and ``make handoff`` on them hands off the
-partition and the top, each with its own sign-off run, as for release 1.1.
+partition and the top, each with its sign-off runs of both grades.
+
+
+Speed grades
+============
+
+The block comes in two speed grades from one layout. Each level has one
+GDS, one netlist and one set of abstracts, and two sets of functional
+constraints, which differ only in the period of ``clk_core``. The flow
+closes the 833 ps constraints, and each grade is signed off on the same
+layout by its own two configurations, the partition before the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - functional constraints
+     - sign-off configurations
+     - own checks
+   * - the requirements' grade
+     - 941 ps (1.0627 GHz)
+     - ``failover_pipe.func.sdc``, ``failover_top.func.sdc``
+     - ``failover_pipe``, ``failover_top``
+     - ``make own-checks-941``
+   * - 1,200 MHz
+     - 833 ps
+     - ``failover_pipe_1200.func.sdc``, ``failover_top_1200.func.sdc``
+     - ``failover_pipe_1200``, ``failover_top_1200``
+     - ``make own-checks-1200``
+
+The shift constraints serve both grades. The top's port budgets and the
+partition's share of 348 ps of each port path are absolute and the same in
+both grades, so only the part of the cycle left inside the block changes
+(*Failover engine specification*, section Timing budgets). Each top
+configuration takes its ``levels`` item and the partitions' power from its
+own grade's partition run, and the own checks of a grade read that grade's
+two runs.
+
+The 1,200 MHz grade is defined by the 833 ps constraints. A part that
+meets them is sold in the 1,200 MHz grade, and any other part
+in the requirements' grade at 941 ps. A chip that uses the block in the
+1,200 MHz grade times it with the 833 ps constraints.
+
+The hand-off holds the layout views of each level once, and the
+constraints and reports of each grade beside them. ``sdc/`` of each level
+holds both grades' functional constraints, the shift constraints, and the
+constraints as each sign-off run resolved them, named after its
+configuration. ``reports/941/`` and ``reports/1200/`` of each level hold
+the reports of that grade's sign-off run, and ``block_ir/941/`` and
+``block_ir/1200/`` the block's IR drop of each grade.
 
 
 Views
@@ -91,12 +142,14 @@ Reports are copies from the level's sign-off run under
    * - ``L.spef``
      - parasitics of the layout's extraction, for every corner
      - final stage
-   * - ``sdc/L.MODE.sdc``
-     - constraints of each mode as committed in ``constraints/``
+   * - ``sdc/L.func.sdc``, ``sdc/L_1200.func.sdc``, ``sdc/L.shift.sdc``
+     - functional constraints of each grade and the shift constraints of
+       both, as committed in ``constraints/``
      - source
-   * - ``sdc/L.MODE.PROCESS.sdc``
-     - constraints of each mode as sign-off read them at SS, TT and FF, with
-       each port delay counted from a named register clock pin
+   * - ``sdc/C.MODE.PROCESS.sdc``
+     - constraints of each mode as the sign-off run of configuration ``C``
+       (``L`` or ``L_1200``) read them at SS, TT and FF, with each port
+       delay counted from a named register clock pin
      - sign-off run, ``timing/MODE/PROCESS/effective.sdc``
    * - ``L.scan_chains.csv``
      - each chain's scan input and output, clock, length, output polarity
@@ -124,25 +177,26 @@ Reports are copies from the level's sign-off run under
        count of each type in every cluster, the tie cells, and the register
        farthest from a spare of each type
      - ``scripts/spare_report.py``
-   * - ``reports/signoff.json``
-     - the sign-off run's verdict, figures, checks and input hashes
+   * - ``reports/G/signoff.json``
+     - the verdict, figures, checks and input hashes of the sign-off run of
+       grade ``G`` (``941`` or ``1200``)
      - sign-off run
-   * - ``reports/timing/MODE.PROCESS.setup.rpt``, ``.hold.rpt``
+   * - ``reports/G/timing/MODE.PROCESS.setup.rpt``, ``.hold.rpt``
      - worst paths of each mode and corner
      - sign-off run
-   * - ``reports/power_instances.tsv``
+   * - ``reports/G/power_instances.tsv``
      - power of every instance on the virus workload at SS
      - sign-off run
-   * - ``reports/ir/NET.log``, ``NET.voltage.csv``
+   * - ``reports/G/ir/NET.log``, ``NET.voltage.csv``
      - static IR analysis of the level and the voltage at every cell's
        supply pin
      - sign-off run
-   * - ``block_ir/report.txt``, ``log.txt``, ``VDD.png``, ``VSS.png`` (in
+   * - ``block_ir/G/report.txt``, ``log.txt``, ``VDD.png``, ``VSS.png`` (in
        ``build/handoff/``)
      - static drop of the whole block from the bumps to every cell at 1.2
-       times the virus power, with a map of each rail (``log.txt`` holds
-       the same report as the analysis printed it)
-     - ``scripts/block_ir.py`` on both sign-off runs
+       times the virus power of grade ``G``, with a map of each rail
+       (``log.txt`` holds the same report as the analysis printed it)
+     - ``scripts/block_ir.py`` on the grade's two sign-off runs
 
 The LEF and Liberty files lose the writer's first comment line. The
 partition's LEF and Liberty views are also committed in ``views/``, and the
@@ -280,8 +334,15 @@ A partition's port budgets leave 30 ps for the offset between its tree and
 the top's at its edge. In the flat timing each partition's edge registers
 were clocked 6.2 to 21.7 ps before the top's registers across that edge at
 SS, and 6.8 to 27.7 ps before them at FF. The largest offset is that of
-``u_pipe4`` at FF. A chip that times the partitions flat must hold the same
-offset.
+``u_pipe4`` at FF, a margin of 2.3 ps. A chip that times the partitions
+flat must hold the same offset.
+
+Both grades leave the same 30 ps for this offset, because the partition
+keeps the same share of each port path in both. The clock report of each
+grade (``make clock-report-top-941`` and ``clock-report-top-1200``) prints
+the largest offset and its margin to the 30 ps, in
+``build/checks/<grade>/clock_report_top.log``. The figures above are those
+of release 1.1 at 941 ps.
 
 Boundary budgets
 ----------------
@@ -410,6 +471,12 @@ with ``apb_pslverr`` from the core reset until about 10 ``apb_clk`` cycles
 after it ends. *Failover engine interface*, section Resets, gives the edge
 counts and what each reset leaves behind. In shift mode ``scan_mode`` holds
 both resets inactive.
+
+``lookup_ready`` and ``event_ready`` fall on an asserted ``rst_core_n``
+through a combinational path from the port, within one ``clk_core`` period
+less their output budget in each grade (*Failover engine specification*,
+section Timing budgets). Release 1.1's top misses this bound at 941 ps
+(section Known weaknesses and open items).
 
 
 Spare cells
@@ -1155,6 +1222,14 @@ Known weaknesses and open items
   block lie beyond 20 um of an unused ``nand2``, the farthest 26.95 um
   (section Metal-only ECO, Spares left after the ECO). This holds for that
   top alone, since the next layout carries every spare unused.
+* The ready outputs of release 1.1's top, whose cells release 1.2's ECO'd
+  top keeps, fall on an asserted ``rst_core_n`` only through the clear pins
+  of the gate synchronizers, which neither the flow nor sign-off times.
+  With the clear arcs enabled, the eight ``lookup_ready`` paths take 518.7
+  to 567.5 ps against the 471 ps that the one-period bound leaves at
+  941 ps (run A2 of *Placed timing at 833 ps*). A lookup that a receiver
+  takes as accepted at the edge where the reset takes hold is then lost.
+  From release 1.3 a plain path from the reset port sets the fall.
 * The block holds 143,938 cells (W5 and T4) against the plan's 192,000, with
   ``PATHS`` at the end of its range, as the run record *First synthesis and
   the choice of PATHS* explains.
@@ -1181,18 +1256,28 @@ and their versions are listed in ``tools/README.rst``.
    * - ``make signoff-pipe-1200``, ``make signoff-top-1200``
      - the whole sign-off of the same layouts at 833 ps, the 1,200 MHz
        grade
+   * - ``make own-checks-941``, ``make own-checks-1200``
+     - the own checks of the partition and of the top in one grade, on
+       that grade's sign-off runs and constraints, with the reset
+       assertion on the routed top. The checks of the layout or netlist
+       alone run once for both grades.
    * - ``make own-checks``
-     - the own checks of the partition and of the top
+     - the own checks of both grades
    * - ``make handoff-views``
      - the layout views of both levels under ``build/handoff/``, building
        what they need
    * - ``make handoff``
-     - the same, with the reports of the sign-off runs of both levels at
-       941 ps, the block IR analysis and the manifest, which need a whole
-       sign-off run of each level on the layouts handed off
-   * - ``make block-ir``, ``make block-ir-self-test``
-     - the block's IR drop in ``build/checks/block_ir/``, and the check seen
-       to fail on a missing, an unparsed and a sunken report
+     - the same, with both grades' constraints, the reports of the sign-off
+       runs of both levels in each grade, the block IR analysis of each
+       grade and the manifest, which need a whole sign-off run of each
+       level in each grade on the layouts handed off
+   * - ``make block-ir-941``, ``make block-ir-1200``,
+       ``make block-ir-self-test-941``, ``make block-ir-self-test-1200``
+     - the block's IR drop of one grade in
+       ``build/checks/<grade>/block_ir/``, and the check seen to fail on a
+       missing, an unparsed and a sunken report and on a run timed at
+       another period (``block-ir`` and ``block-ir-self-test`` run both
+       grades)
    * - ``make update-views-pipe``, ``make update-views-top``
      - the committed abstracts in ``views/``, from the hand-off
 

@@ -119,7 +119,8 @@ the south edge. Bit 37 of the scan buses belongs to the chain clocked by
 ``apb_clk``. ``rst_core_n`` and ``apb_rst_n`` are asynchronous, and each is
 bounded to one period of its own clock from its port to the reset
 synchronizers and ready gates, with no hold check. ``lookup_ready`` and
-``event_ready`` also fall combinationally when ``rst_core_n`` is asserted.
+``event_ready`` also fall combinationally when ``rst_core_n`` is asserted,
+within that period less their output budget.
 
 Results cannot be held back. The receiver takes one result for each pipe in
 any cycle. ``event_ready`` is high whenever the core is out of reset, so the

@@ -549,6 +549,16 @@ an edge can be sampled one edge later.
   the cycle after edge 5. No result appears after that until new lookups are
   accepted.
 
+The fall of ``lookup_ready`` and ``event_ready`` is combinational from the
+``rst_core_n`` port. It reaches each output within one ``clk_core`` period
+of the assertion less that output's budget, and sign-off times it against
+that bound in each grade (*Failover engine specification*, section Timing
+budgets, gives the figures). A receiver that keeps to the output budgets
+therefore sees both outputs low at every edge that comes one period or more
+after the assertion. An earlier edge is edge 1 at the latest, and a lookup
+or a beat that the receiver takes as accepted there is lost, like the
+lookups of the two edges before edge 1.
+
 Release works the same way. Counting the first edge that samples
 ``rst_core_n`` high as edge 1, the release reaches every register at edge 5.
 ``lookup_ready`` and ``event_ready`` rise together after edge 5, and a lookup

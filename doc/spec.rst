@@ -130,10 +130,14 @@ its own.
 * Two reset synchronizers, one in the west strip beside the lookup ports and
   one in the south strip beside the event port, assert their output
   ``core_gate_n`` asynchronously and release it two ``clk_core`` edges after
-  the reset is released. ``core_gate_n`` gates ``lookup_ready`` and
-  ``event_ready`` and nothing else. The ready outputs therefore fall as soon
-  as the reset is asserted, and no transfer completes at the edge where the
-  reset takes hold.
+  the reset is released. In each strip the ready outputs are the AND of the
+  ready register, ``core_gate_n`` and the reset port itself
+  (``reset_port_n``, which is ``rst_core_n`` held high by ``scan_mode``).
+  These gates drive the ready outputs and nothing else. The ready outputs
+  therefore fall as soon as the reset is asserted, through the reset port's
+  gate, and no transfer completes at the edge where the reset takes hold
+  (see `Timing budgets`_). On release the port's gate opens at once, and
+  ``core_gate_n`` and the ready registers hold the outputs low.
 * A two-stage synchronizer (``sync_2ff``) samples ``rst_core_n`` for assertion
   and for release. A root register follows it, then one distribution register
   for each partition row and each region of the top, then one reset register
@@ -179,7 +183,8 @@ Modes
      - 1
 
 ``scan_mode`` bypasses the reset synchronizers, holds both synchronized resets
-inactive and opens both reset gates, in shift and in capture. Scan is full.
+inactive and opens every reset gate of the ready outputs, in shift and in
+capture. Scan is full.
 No chain mixes clock domains, so no lockup latch is needed.
 
 
@@ -844,6 +849,46 @@ to the one in the south strip for ``event_ready``. Both are released by the
 same reset, and the ready registers stay low until the distributed reset ends,
 so the two gates need not release in the same cycle.
 
+The ready outputs' fall on an asserted reset is a plain combinational path,
+from the ``rst_core_n`` port through the gate of ``reset_port_n`` in each
+strip to the output. The constraints bound every path from ``rst_core_n`` to
+one period (``set_max_delay -ignore_clock_latency``), the paths into the
+synchronizers included, so that every stage sees the assertion in the same
+cycle. At an output the output budget comes off that bound, which leaves the
+times below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - output budget
+     - fall at 941 ps
+     - fall at 833 ps
+   * - ``lookup_ready``, all eight bits
+     - 470 ps
+     - 471 ps
+     - 363 ps
+   * - ``event_ready``
+     - 510 ps
+     - 431 ps
+     - 323 ps
+
+A receiver that keeps to its budget thus sees the outputs low from the first
+edge at which the core is sure to have sampled the reset. The layout flow
+times the path like any other under the 833 ps constraints, which it closes
+for both grades, and sign-off times it under each grade's constraints.
+The reset also reaches the outputs through the clear pin of each gate
+synchronizer's last stage, but that path is slower, and an AND output falls
+with its first falling input, so it does not set the fall. The timers leave
+a flip-flop's clear arc out in any case. The project's reset assertion check
+times ``rst_core_n`` to the nine ready outputs on the routed top in each
+grade with the clear arcs left out, as sign-off does. It fails when an
+output misses its bound or has no timed path, and it lists the slower
+clear-pin paths for information. Releases 1.1 and 1.2 had no gate on the
+reset port, and their fall through the clear pins alone was timed by
+neither the flow nor sign-off (*Failover engine design review*, section
+Reset assertion of the ready outputs).
+
 Partition ports
 ---------------
 
@@ -1078,10 +1123,13 @@ own scripts cover them: a scan shift simulation through each chain, a short
 four-state simulation in which no control output is unknown after reset, the
 flat timing across the hierarchy, the clock arrival at the port registers,
 the SLVT share, the IR maps, the spare report (types, ties and every
-register's reach to each spare type), and a check of the placed design
+register's reach to each spare type), the reset's assertion to the ready
+outputs (section `Timing budgets`_), and a check of the placed design
 against this floorplan (utilization, channel widths, keep-outs, pin sides,
 macro orientation, routing layers and chains). SLVT cells are at most 28% of each
-level.
+level. The checks that time, the IR checks and the four-state simulation run
+in each grade on that grade's sign-off runs and constraints. Those that judge
+the netlist or the layout alone run once, since both grades share them.
 
 
 Special cases

@@ -71,6 +71,7 @@ a3803bf. The partition's layout and figures are the same in both releases.
 | scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 (chain 34 one longer with the ECO's register), 1 of 97; all flush, and of the spare flip-flops only the ECO's register is on a chain | `scripts/scan_flush.py` on T5 |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 ECO'd top | W6, T5 |
 | coverage | 90% of lines and branches | 100% and 100% partition, 100% and 99.6% ECO'd top | W6, T5 |
+| ready outputs' fall on an asserted `rst_core_n` | within one period less the output budget, 471 ps for `lookup_ready` | missed, 518.7 to 567.5 ps through the gate synchronizers' clear pins, which neither the flow nor sign-off times (see [Open and weak points](#open-and-weak-points)) | A2 on T4's layout |
 | metal-only ECO | cells added, removed, moved, resized 0; M7 to M9 and V6 to V8 unchanged | all 0; 45 nets rewired and the same 45 rerouted, on M1 to M6 and V1 to V5 | `frozen` of T5, `make handoff-eco` at a3803bf |
 
 The power and IR figures rest on the SRAMs' estimated 1.5 mW each and are
@@ -112,8 +113,9 @@ C1 and C2 of `runs/release_1_3.rst`), against 24 minutes at release 1.2, with th
 configurations beside the layout checks.
 
 `make signoff` builds both levels of the main line and runs the whole
-sign-off of all four configurations, the own checks and the hand-off. It
-stops at the top's global routing until the closure.
+sign-off of all four configurations, the own checks of both grades and the
+hand-off of both grades. It stops at the top's global routing until the
+closure.
 
 ### Release 1.2, signed off
 
@@ -130,7 +132,9 @@ section Metal-only ECO. Its 17 spare gates and one spare flip-flop carry the
 bit, sign-off's `frozen` check of T5 finds no cell added, removed, moved or
 resized and no change on M7 to M9 or V6 to V8, and `equiv` and `rtl` prove
 the layout against the patched RTL. Every target of the requirements is met
-by the ECO'd top with the slacks of release 1.1.
+by the ECO'd top with the slacks of release 1.1. The one-period bound on the
+ready outputs' fall on an asserted reset, which sign-off does not judge on
+this layout, is missed (see [Open and weak points](#open-and-weak-points)).
 
 Release 1.1 is commit c0a5c18 (runs W5, T4, R3 and R4,
 `runs/release_1_1.rst`), and release 1.0 is commit 1376f15.
@@ -156,14 +160,17 @@ Of release 1.3's first part:
   sites (experiment X1, not landed) it routes globally without overflow,
   but the walker's own paths then read -77.3 ps of setup on the global
   routes.
-- The reset's assertion path from `rst_core_n` through the clear pin of the
-  west strip's gate synchronizer to `lookup_ready` is timed by neither the
-  flow nor the sign-off command, which leave a flip-flop's clear arc
-  untimed. With the arc enabled it takes 606.8 ps on P2 after the tree
-  against the 363 ps that the one-period bound leaves after the output
-  budget, and 518.7 to 567.5 ps against 471 ps on release 1.1's routed top
-  (runs A1 and A2 of `make reset-assertion-top`,
-  `runs/release_1_3_placed.rst`, section The reset's assertion path).
+- The ready outputs fell on an asserted `rst_core_n` only through the
+  clear pins of the gate synchronizers, which neither the flow nor the
+  sign-off command times. With the clear arc enabled, `lookup_ready[7]`
+  took 606.8 ps on P2 after the tree against the 363 ps that the
+  one-period bound leaves after the output budget at 833 ps (run A1,
+  `runs/release_1_3_placed.rst`, section The reset's assertion path). The
+  reset port now gates both ready outputs directly, so that their fall is
+  a plain path that the constraints bound and sign-off times (*Failover
+  engine specification*, section Timing budgets), and
+  `make reset-assertion-top-941` and `-1200` judge it on the routed top.
+  No routed top of release 1.3 has been judged by them yet.
 - `event_mask` into `u_south.held_mask` has +0.8 ps after the tree at
   833 ps, with a 169 ps hold delay in the path.
 - The 1,200 MHz configurations carry no faults and no rebuilt views of
@@ -172,12 +179,23 @@ Of release 1.3's first part:
 - The top's power at 833 ps is a placement estimate of its own cells
   without the clock tree.
 - The project's own checks that need a routed top (flat timing, clock
-  report, scan flush, spare report, block IR) have not run on the main
-  line, which has no routed top yet; the partition's placed checks run in
-  CI.
+  report, scan flush, spare report, block IR, reset assertion) have not run
+  on the main line, which has no routed top yet; the partition's placed
+  checks run in CI.
 
 Of release 1.2 and earlier:
 
+- Release 1.2 misses the one-period bound on the ready outputs' fall on an
+  asserted `rst_core_n`. Its ready outputs fall only through the clear pins
+  of the gate synchronizers, which neither the flow nor sign-off times, so
+  SIGNOFF PASS does not cover them. Timed with the clear arcs enabled on
+  release 1.1's routed top (T4's layout, whose cells the ECO left in
+  place), the eight `lookup_ready` paths take 518.7 to 567.5 ps against the
+  471 ps that the bound leaves at 941 ps, 47.7 to 96.5 ps over (run A2,
+  `runs/release_1_3_placed.rst`, section The reset's assertion path). A
+  lookup that a receiver takes as accepted at the edge where the reset
+  takes hold is then lost. Release 1.3 removes the miss with a plain path
+  from the reset port to the ready outputs.
 - Power and IR figures rest on the SRAMs' estimated 1.5 mW each.
 - The top's spare share is 2.94%, above the 2.5% that was expected. Its
   8,427 registers stand in a spine 24 um wide, a north block 30 um tall and
@@ -258,18 +276,19 @@ the installed flow's platform folder and is never copied here.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: the partition through global placement and its spare stage, with the floorplan and scan check and the spare report, equivalence of that netlist with the RTL, the function checks (lock, design, bench, mutants, coverage) of both 941 ps configurations and the lock, design and bench at 833 ps of both 1,200 MHz configurations, the unit test of the status registers, the early constraint checks of both levels, the crossing's jitter bench in both simulators and the four-state reset check at both clocks, and the reference model. This is the test command. |
-| `make signoff` | both levels of the main line from the sources to GDS, the whole sign-off of all four configurations, partitions first, the own checks and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | both levels of the main line from the sources to GDS, the whole sign-off of all four configurations, partitions first, the own checks of both grades and the hand-off (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make signoff-pipe`, `signoff-top`, `signoff-pipe-1200`, `signoff-top-1200` | the whole sign-off of one configuration |
-| `make own-checks` | the own checks of both levels |
+| `make own-checks-941`, `make own-checks-1200` | the own checks of both levels in one grade, on that grade's sign-off runs and constraints (flat timing, clock report, IR maps, block IR, the reset assertion, and the four-state reset check at the grade's period). The scan flush, the floorplan and scan check, the spare report, the SLVT share and the partition's equivalence judge the layout or netlist alone and run once for both grades. |
+| `make own-checks` | the own checks of both grades |
 | `make placed-timing-pipe`, `make placed-timing-top` | every setup endpoint within 400 ps at SS by class, on the placed database or, with `TIMED_STAGE=cts`, after the tree |
-| `make reset-assertion-top` | the reset's assertion through the gate synchronizers' clear pins to the top's outputs, on `TIMED_STAGE`'s database, which neither the flow nor sign-off times |
-| `make handoff` | the hand-off views of both levels under `build/handoff/`, with the reports of both levels' sign-off runs |
+| `make reset-assertion-top-941`, `make reset-assertion-top-1200` | `rst_core_n` to the nine ready outputs on the routed top with the grade's constraints and clear arcs off, failing on a missing path or one over its bound (471 and 431 ps at 941 ps, 363 and 323 ps at 833 ps), with the clear-pin paths printed for information. `TIMED_STAGE=cts` or `place` times an earlier database. |
+| `make handoff` | the hand-off views of both levels under `build/handoff/`, with both grades' constraints in `sdc/`, each grade's sign-off reports in `reports/<grade>/` and its block IR in `block_ir/<grade>/` |
 | `make model` | the two protocol models (outside CI) |
 | `make -f tools/sim.mk bench` | every bench run at `PERIOD_NS` (0.941 by default) |
 | `make status-unit` | the unit test of the status registers |
 | `make -f tools/sim.mk crossing-jitter` | the crossing's synchronizer-jitter bench, 50 seeds at 941 ps and at 833 ps (also `crossing-jitter-verilator`) |
-| `make block-ir` | the block's IR drop at 1.2 times the virus power, from both levels' sign-off runs |
-| `make checks FLAT_EXTRACTION=signoff` | flat timing, clock report, SLVT share, IR maps and spare report of both levels on the routed layouts, demanding sign-off's extraction of the same layouts |
+| `make block-ir-941`, `make block-ir-1200` | the block's IR drop at 1.2 times the virus power, from the grade's sign-off runs of both levels, which must both have timed `clk_core` at the grade's period (`make block-ir` runs both grades) |
+| `make checks FLAT_EXTRACTION=signoff` | flat timing, clock report, SLVT share, IR maps and spare report of both levels in both grades on the routed layouts, demanding sign-off's extraction of the same layouts (`checks-pipe-<grade>`, `checks-top-<grade>` for one grade) |
 | `make spare-report-pipe`, `make spare-report-top` | the spare report of each level's routed layout, with its spare map |
 | `make ir-estimate-top` | the placement IR estimate of the top with the drop at every spare cluster, beside the top's sign-off run |
 
