@@ -21,6 +21,30 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
 set_dont_use $hold_cells
+
+# The hold cells were sized after the tree on the placement's estimate, and
+# on the event inputs they hold 30 ps more at FF than they need, at the cost
+# of setup at SS. Where a hold cell's load is short of setup, it takes the
+# low-Vt twin of its cell, whose footprint and pins are the same, so no wire
+# moves, and keeps it if its hold still meets the margin at FF.
+extract_parasitics -for_timing
+set twin_setup_below 40
+set twin_hold_margin 12
+set twins 0
+foreach inst [get_cells hold*] {
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set master [get_property $inst ref_name]
+  if {[llength $out] != 1 || ![string match *_ASAP7_75t_R $master]} continue
+  if {[get_property $out slack_max] >= $twin_setup_below} continue
+  set cell [[ord::get_db_block] findInst [get_full_name $inst]]
+  $cell swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+  if {[get_property $out slack_min] < $twin_hold_margin} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    incr twins
+  }
+}
+puts "hold cells on low Vt: $twins"
 filler_placement [lsearch -all -inline $fill_cells FILLER*]
 
 # checks
