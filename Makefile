@@ -146,3 +146,16 @@ $(foreach grade,$(GRADES),$(eval $(call own-checks-grade,$(grade))))
 own-checks: $(GRADES:%=own-checks-%)
 own-checks-pipe: $(GRADES:%=own-checks-pipe-%)
 own-checks-top: $(GRADES:%=own-checks-top-%)
+
+# Pictures of the routed levels for the documents, the cells coloured by
+# unit, drawn by scripts/cell_map.py from the final DEFs.
+CELL_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+.PHONY: pictures
+pictures: $(PIPE_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	$(PYTHON) scripts/cell_map.py $(PIPE_BUILD)/final.def doc/images/failover_pipe.png $(CELL_LEFS) --scale 0.125 \
+	    --colour 'u_liveness=2060e0' --colour 'u_table=20a020' --colour 'u_maint_buffer=e00000'
+	$(PYTHON) scripts/cell_map.py $(TOP_BUILD)/final.def doc/images/failover_top.png $(CELL_LEFS) \
+	    --lef $(PIPE_BUILD)/views/failover_pipe.lef --scale 0.5 --colour 'u_north\.u_walker=e00000' \
+	    --colour 'u_north\.u_master=2060e0' --colour 'u_north=f0a000' --colour 'u_spine_row=20a020' \
+	    --colour 'u_south|u_apb=a040c0' --colour 'u_west|u_east=00a0a0'
