@@ -122,3 +122,212 @@ minutes with three configurations. Figures of C1:
 In C1's clone the ``lock`` check had no lock to compare with and read not
 applicable. On the project's checkout ``signoff lock`` passes, and the
 ``lock`` check of all four configurations passed on commit a772bbc.
+
+Closure at 833 ps
+-----------------
+
+The closure lays out one partition and one top against the 833 ps
+constraints on the fixed dies and signs both off in both grades. The
+partition is P1's layout, unchanged. The top changes in three places: the
+reset port gates the ready outputs (RTL), the final stage gives hold cells
+that are short of setup their low-Vt twins, and the record keeps the
+walker placement of P2's flow, since none of three placements of the
+walker's vote that were tried routed better.
+
+Runs of the closure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+   * - K1
+     - ``make final-top THREADS=8`` from synthesis, the RTL with the
+       reset port gating the ready outputs
+     - c0ef639
+     - global routing with 1 gcell edge short of free tracks and no
+       overflow, setup -1.3 ps and hold +12.9 ps on the global routes;
+       detailed routing clean in its first call; +18.0 ps setup and
+       +13.5 ps hold in the flow's final report, 55,448 cells
+   * - E1
+     - ``failover_top_1200 --only slack,clocks,electrical,power,ir`` on K1
+     - c0ef639
+     - slack and electrical pass, setup +6.9 ps at SS on
+       ``event_mask[55]`` into ``u_south.held_mask[55]``, +30.0 ps on
+       ``rst_core_n`` to ``lookup_ready[7]``, hold +15.3 ps at FF; power
+       and IR could not run without the partition's run of the grade
+   * - V1
+     - K1 with the walker's vote fenced into the top 38.1 um of the spine,
+       below the north block, during global placement (not landed)
+     - c0ef639 and a scratch change
+     - global routing with no gcell edge short, setup +4.8 ps on the
+       global routes, 1,644 fewer cells after the tree; detailed routing
+       left 182 violations after 11 iterations and was stopped
+   * - V2
+     - K1 with the vote fenced on the spine's mouth in the north block,
+       48.0 x 19.2 um (not landed)
+     - c0ef639 and a scratch change
+     - global routing overflowed: 5% of the die over capacity, up to
+       136% near (156.2, 361.4) um
+   * - V3
+     - K1 with the vote fenced to the whole spine band of row 3, which it
+       shares with the row's own spine cells (not landed)
+     - 720fde7 and a scratch change
+     - global routing with no gcell edge short; setup -107.9 ps on the
+       global routes at ``scan_in[36]``, whose chain now starts in the
+       north block, so detailed routing did not start
+   * - H1
+     - K1 with hold buffers that drive one load taken out on the global
+       routes where the load still holds 12 ps at FF without them
+       (not landed)
+     - 720fde7 and a scratch change
+     - 239 taken out, 47 put back by the hold repair as slower BUFx4;
+       flow's final setup +6.6 ps
+   * - H2
+     - H1 at 16 ps (not landed)
+     - 720fde7 and a scratch change
+     - 76 taken out, 23 put back; flow's final setup +14.9 ps
+   * - K2
+     - ``make final-top THREADS=8``: K1 with hold cells short of setup on
+       their low-Vt twins in the final stage
+     - 4a57e43
+     - route stage identical to K1's; 292 hold cells on LVT; +40.1 ps
+       setup and +13.5 ps hold in the flow's final report
+   * - E2
+     - ``failover_top_1200 --only slack,clocks,electrical`` on K2
+     - 4a57e43
+     - slack and electrical pass; setup +30.0 ps at SS (``rst_core_n`` to
+       ``lookup_ready[7]``), then ``event_valid`` into the data gate
+       +34.4 ps and ``lookup_tag`` +35.3 ps; hold +11.0 ps at FF
+   * - E3
+     - ``failover_top --only faults``
+     - 720fde7
+     - 14 of 14 faults caught, ``r5_registered_ready`` with its new lines
+   * - E4
+     - ``failover_pipe_1200`` whole run on P1's layout
+     - c0ef639
+     - 28 checks pass, ``record`` fails with no row for the
+       configuration, ``levels``, ``faults``, ``frozen``, ``rebuilt`` and
+       ``antenna`` not applicable; 51 minutes at ``-j 4`` beside other runs
+   * - K3
+     - ``make placed-timing-top TIMED_STAGE=final`` on K2, the flow's
+       extraction at SS with the 833 ps constraints
+     - 3d7c488
+     - 9,490 endpoints within 400 ps, none failing, worst +40.1 ps
+   * - N1 to N4
+     - ``signoff run CONFIG --only size,placement,routing,power,slack,constrained,exceptions,bench --record``
+       of ``failover_pipe_1200``, ``failover_pipe``, ``failover_top_1200``
+       and ``failover_top``, in that order, the checks whose figures the
+       record holds
+     - 3d7c488
+     - 8 of 8 pass in each; the figures in ``runs/signoff.csv``
+
+K1 differs from P2 only in the RTL of the ready outputs, four cells and
+their wires, and its global routes had room where P2's overflowed: the
+walker's placement is that close to the limit of the north block's
+horizontal tracks. Three placements of the walker's vote were tried to win
+its wires back, each judged at global route. The vote (the capture
+registers of the eight replicas, the compare of every pair and the select,
+3,654 cells and 545.8 um2) takes 448 read-data wires up the spine and
+gives out a 56-bit good copy and its flags. In V1 it stood in the top of
+the spine below the north block. Global routing improved on every count,
+but row 3's own spine cells, pushed below the vote's box, had to reach the
+maintenance and event pins of pipes 6 and 7 at 308 to 352 um across it,
+and detailed routing left 203 of its 232 violations in the three 10 um
+squares at the box's lower edge (x 130 to 160 um, y 320 to 340 um). In V2
+it stood on the mouth, where the event beats to the master liveness turn,
+and global routing overflowed at the mouth as P2 did. In V3 it shared the
+whole spine band of row 3 with the row's cells: global routing had room,
+but the scan stitch, which follows placement, started chain 36 in the
+north block, whose path from the south edge missed by 107.9 ps on the
+global routes. None was landed. The closure keeps K1's placement, whose
+detailed routing was clean in one call, and the walker's paths meet with
++47.4 ps of setup (K3) and +11.0 ps of hold at FF (E2).
+
+The event inputs' hold cells were sized after the tree on the placement's
+estimate and held 33 ps at FF in E1, where 10 ps is the flow's margin,
+while their setup had +6.9 ps. Taking hold buffers out on the global routes
+(H1, H2) put slower ones back where the estimate then read under the
+margin, and lost the worst paths more than it won. The final stage of K2
+instead gives each hold cell whose load has under 40 ps of setup the
+low-Vt twin of its cell, which has the same footprint and pins, so no wire
+moves, and keeps it only where hold at FF still meets 12 ps on the
+extracted wires: 292 cells. Sign-off's timing at 833 ps then reads the
+event inputs at +34.4 ps (``event_valid``) and above, with hold at FF
++11.0 ps at its worst, inside the walker (E2).
+
+Classes at SS with the 833 ps constraints, before (P2 after the tree, the
+placement's wire estimate) and after (K3, the routed top with the flow's
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - P2 after the tree
+     - K2 routed (K3)
+     - worst path of K3
+   * - event inputs
+     - +0.8 ps
+     - +45.8 ps
+     - ``event_valid`` to the data gate's enable
+   * - lookup inputs
+     - +107.0 ps
+     - +40.1 ps
+     - ``lookup_tag[118]`` to ``u_west.g_pipe[7].tag[6]``
+   * - reset to the ready outputs
+     - untimed (606.8 ps through the clear pin, A1)
+     - +51.4 ps
+     - ``rst_core_n`` to ``lookup_ready[7]``
+   * - ready gates to the outputs
+     - +61.8 ps
+     - +53.1 ps
+     - the west gate's last stage to ``lookup_ready[1]``
+   * - results and ready to the outputs
+     - +98.0 ps
+     - +107.3 ps
+     - ``u_east.result_valid[0]`` to ``result_valid[0]``
+   * - into a partition
+     - +171.1 ps
+     - +163.6 ps
+     - the west strip's index registers to ``u_pipe6/lookup_index``
+   * - out of a partition
+     - +115.6 ps
+     - +88.2 ps
+     - ``u_pipe0/maint_rdata`` to the walker's capture registers
+   * - walker to the spine
+     - +79.6 ps
+     - +67.7 ps
+     - ``maint_flip[56]`` to ``u_spine_row0.maint_data[56]``
+   * - walker
+     - +30.1 ps
+     - +47.4 ps
+     - ``table_write_pending`` to ``maint_codeword[58]``
+   * - spine broadcast and commit
+     - +81.0 ps
+     - +93.2 ps
+     - ``u_south.held_valid`` to ``u_spine_row3.event_mask[88]``
+   * - master liveness
+     - +55.0 ps
+     - +73.8 ps
+     - ``u_north.u_master.live[656]`` to a status read word
+   * - status registers and APB
+     - +69.0 ps
+     - +78.9 ps
+     - ``u_north.u_status.bus_address[7]`` to a status read word
+   * - the rest of the top
+     - +138.7 ps
+     - +119.8 ps
+     - ``u_south.beat_count[1]`` to ``u_status.framing_seen``
+
+The flow's extraction and its choice of the mean-arrival reference read the
+port classes up to 12 ps better than sign-off: E2 reads the reset path at
++30.0 ps where K3 reads +51.4 ps (the own check, on the flow's extraction,
+311.6 ps of 363 ps), and the event inputs at +34.4 ps where K3 reads
++45.8 ps. The lookup inputs lost 67 ps from P2 because their hold cells,
+sized on the placement's estimate after the tree, now hold at FF with the
+routes, and ``lookup_tag`` has +35.3 ps in E2. The reset's assertion is now
+a timed path with +30.0 ps at SS in sign-off, where release 1.2 misses its
+bound.

@@ -9,7 +9,11 @@ set_wire_rc -clock -layer M5
 if {$stage_input ne "place"} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage_input eq "final"} {
+    read_spef -corner slow $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # every setup endpoint below the margin at the slow corner, one path each
 set margin $::env(SLACK_MARGIN)
