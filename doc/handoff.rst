@@ -5,50 +5,65 @@ Failover engine hand-off
 The failover engine is handed to chip integration as the hardened top
 ``failover_top``, which holds eight placed copies of the hardened partition
 ``failover_pipe`` (``u_pipe0`` to ``u_pipe7``). Both levels are built in
-ASAP7 for the slow corner (SS, 0.63 V, 100 C) at a 941 ps clock. Ports,
-protocols and registers are given in *Failover engine interface*, and the
-chip-level requirements on clocks, resets and pins in *Failover engine
-integration notes*.
+ASAP7 and judged at the slow corner (SS, 0.63 V, 100 C). Ports, protocols
+and registers are given in *Failover engine interface*, and the chip-level
+requirements on clocks, resets and pins in *Failover engine integration
+notes*.
 
-``make handoff`` writes every view under ``build/handoff/``, one folder for
-each level, from the routed layouts and from the whole sign-off runs of each
-level in both speed grades (section Speed grades). The figures below are
-those of release 1.1 at 941 ps, whose layouts carry spare cells at both
-levels (section Spare cells), and come from these runs:
+Release 1.3 is handed off. It has release 1.2's function, with
+``STATUS.uncorrectable_seen`` in the RTL, and comes in two speed grades
+(section Speed grades). Each level is laid out once against the 833 ps
+constraints, and its one GDS is signed off at 941 ps and at 833 ps. The
+partition is the layout of run P1 and the top that of run K2, and the
+figures below are those of these two layouts. ``make handoff`` writes every
+view under ``build/handoff/``, one folder for each level, from the routed
+layouts and from the whole sign-off runs of each level in both grades. The
+release runs are these, all on commit 3e7cb32:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - grade
+     - level
+     - configuration
      - run
-     - commit
-     - verdict
-   * - ``failover_pipe``
-     - W5
-     - e7f599f
-     - SIGNOFF PASS, 30 checks passed
-   * - ``failover_top``
-     - T4
-     - e7f599f
-     - SIGNOFF PASS, 31 checks passed
+   * - 1,200 MHz (833 ps)
+     - partition
+     - ``failover_pipe_1200``
+     - Z1
+   * - 941 ps
+     - partition
+     - ``failover_pipe``
+     - Z2
+   * - 1,200 MHz (833 ps)
+     - top
+     - ``failover_top_1200``
+     - Z3
+   * - 941 ps
+     - top
+     - ``failover_top``
+     - Z4
 
-The project's own checks (flat timing, clock report, scan flush, block IR
-drop, spare report, SLVT share and the floorplan checks) pass on the same
-layouts.
+Z1 and Z2 end in SIGNOFF PASS, with 29 and 31 checks passed. The checks
+``frozen``, ``antenna`` and ``levels`` do not apply to either partition
+configuration, and ``rebuilt`` and ``faults`` do not apply to
+``failover_pipe_1200``. The project's own checks of each grade (flat
+timing, the clock offset at the partitions' edges, the reset assertion of
+the ready outputs, the scan flush and the SLVT share) pass on the same
+layouts, with the figures given in the sections below. The SLVT share is
+0.3% in the partition and 6.0% in the top, against at most 28%.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
-the size and SHA-256 of every other file in the hand-off, 85 files in release
-1.1's set, which had one grade. The hand-off fails when a sign-off run read
-another layout or other constraints than the ones handed off, or timed
-``clk_core`` at another period than its grade's.
+the size and SHA-256 of every other file in the hand-off. The hand-off fails
+when a sign-off run read another layout or other constraints than the ones
+handed off, or timed ``clk_core`` at another period than its grade's.
 
 Release 1.2 changed the top alone, by the metal-only ECO ``status_sticky``
-that adds ``STATUS.uncorrectable_seen``. It is built and handed off from its
-commit a3803bf, as section Metal-only ECO describes, and *Release 1.2* gives
-its sign-off runs and their figures. From release 1.3 the bit is in the RTL.
-The sources of the main line therefore have release 1.2's function but are
-not yet laid out or signed off, and ``make handoff`` on them hands off the
-partition and the top, each with its sign-off runs of both grades.
+that adds ``STATUS.uncorrectable_seen`` to release 1.1's top. It remains
+built and handed off from its commit a3803bf, as section Metal-only ECO
+describes, and *Release 1.2* gives its sign-off runs and their figures.
+Release 1.3 folds the bit into the RTL, so the ECO does not apply to its
+layouts.
 
 
 Speed grades
@@ -232,11 +247,14 @@ The targets stand at the slow corner. Sign-off times setup and hold at all
 three corners with 5% derates (10% on the SRAM, whose only timing view is a
 typical one), and takes power and IR drop at SS. ASAP7 has one set of
 extraction rules, so one SPEF serves every corner. Sign-off extracts the
-layout again with via resistances of its own. Its extraction, which it times
-with and which stays in ``parasitics/`` of its run folder, holds 28.3 pF of
-net capacitance in the partition and 198.4 pF in the top, against 30.8 pF and
-210.8 pF in the handed-off SPEF (runs W5 and T4, the same nets in both), so
-the handed-off SPEF is the heavier one.
+layout again with via resistances of its own, and times with that
+extraction, which stays in ``parasitics/`` of its run folder. On release
+1.1's layouts it held 28.3 pF of net capacitance in the partition and
+198.4 pF in the top, against 30.8 pF and 210.8 pF in the handed-off SPEF
+(runs W5 and T4, the same nets in both). With its own extraction and its
+own choice of the mean-arrival reference, the flow reads the port paths of
+release 1.3's top up to 21.4 ps better than sign-off does (K3 against E2,
+section Known weaknesses and open items).
 
 .. list-table::
    :header-rows: 1
@@ -275,91 +293,114 @@ Clocks
 
 Both clocks enter the top on its south edge under the spine. The top's tree
 balances the partitions' registers to its own. The figures below come from
-the flat timing of T4 with the partition of W5 (``make clock-report-top``
-with ``FLAT_EXTRACTION=signoff``), which read both levels as their sign-off
-runs extracted them, and from the sign-off runs themselves. The spare
-flip-flops (30 in each partition and 216 in the top) have no clock and are
-left out.
+the flat timing of the own check of the 833 ps grade
+(``make clock-report-top-1200``), which reads the layouts of K2 and P1 as
+sign-off extracted them in run N3. The spare flip-flops have no clock and
+are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - SS
-     - TT
      - FF
      - run
    * - ``clk_core`` insertion, mean at the top's registers
-     - 412 ps
-     -
-     - 261 ps
-     - T4 with W5, flat
-   * - the same, as the top's sign-off measures it
-     - 412 ps
-     - 315 ps
-     - 261 ps
-     - T4
-   * - ``clk_core`` skew over the top's registers
-     - 54 ps
-     -
-     - 46 ps
-     - T4 with W5, flat
-   * - ``clk_core`` mean at each partition's registers
-     - 388 to 397 ps
-     -
-     - 233 to 247 ps
-     - T4 with W5, flat
-   * - partition's own insertion from its ``clk_core`` pin
-     - 180 ps
-     - 132 ps
-     - 106 ps
-     - W5
-   * - arrival at the partitions' ``clk_core`` pins (the two rows above)
-     - 208 to 217 ps
-     -
-     - 128 to 141 ps
-     - T4 and W5
-   * - skew inside a partition
-     - 17 ps
-     -
-     - 12 ps
-     - W5, and its clock report at FF
-   * - ``apb_clk`` insertion, mean
-     - 216 ps
-     -
-     - 124 ps
-     - T4 with W5, flat
+     - 465.6 ps
+     - 292.8 ps
+     - own check at 833 ps, flat
+   * - ``clk_core`` insertion, mean at each partition's registers
+     - 445.7 to 458.5 ps
+     - 278.7 to 290.6 ps
+     - own check at 833 ps, flat
 
 A partition's port budgets leave 30 ps for the offset between its tree and
-the top's at its edge. In the flat timing each partition's edge registers
-were clocked 6.2 to 21.7 ps before the top's registers across that edge at
-SS, and 6.8 to 27.7 ps before them at FF. The largest offset is that of
-``u_pipe4`` at FF, a margin of 2.3 ps. A chip that times the partitions
-flat must hold the same offset.
+the top's at its edge. Both grades leave the same 30 ps, because the
+partition keeps the same share of each port path in both. The offset is the
+mean arrival at a partition's edge registers less that at the top's
+registers across the edge. The clock report of each grade
+(``make clock-report-top-941`` and ``clock-report-top-1200``) prints the
+largest offset and its margin to the 30 ps, in
+``build/checks/<grade>/clock_report_top.log``.
 
-Both grades leave the same 30 ps for this offset, because the partition
-keeps the same share of each port path in both. The clock report of each
-grade (``make clock-report-top-941`` and ``clock-report-top-1200``) prints
-the largest offset and its margin to the 30 ps, in
-``build/checks/<grade>/clock_report_top.log``. The figures above are those
-of release 1.1 at 941 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - largest offset
+     - margin
+     - run
+   * - 833 ps
+     - 15.7 ps (``u_pipe0``, SS)
+     - 14.3 ps
+     - own check at 833 ps
+   * - 941 ps
+     - 16.5 ps (``u_pipe0``, SS)
+     - 13.5 ps
+     - own check at 941 ps
+
+Release 1.1's top took up to 27.7 ps of the 30 ps, a margin of 2.3 ps (T4
+with W5). A chip that times the partitions flat must hold the offset within
+the 30 ps.
 
 Boundary budgets
 ----------------
 
 The top's port budgets, loads and drivers are those of *Failover engine
 integration notes*, section Port timing, and count from the mean arrival at
-the top's registers. Each partition port has 565 ps outside the partition in
-``func`` at 941 ps, 457 ps at 833 ps, and 4.0 ns in ``shift``, with a minimum of 0, which the partition's
-views carry. Flat timing over both levels (``scripts/flat_timing.py`` on
-the extractions of runs T4 and W5) gave +87.5 ps of setup at SS and +5.8 ps
-of hold at FF. The worst hold crosses the edge of ``u_pipe7``, from its
-register ``p5_payload[50]`` to the walker's capture register
-``u_north.u_walker.captured_data[7][50]``. The worst setup across a
-partition edge was +130.7 ps at SS, from ``u_pipe5`` to ``scan_out[22]``.
-The top's sign-off (T4), which times the partitions by their Liberty views,
-found no hold slack below +6.1 ps at FF, so on the path above the views
-read at least 0.3 ps more slack than the flat timing.
+the top's registers. Each partition port has 565 ps outside the partition
+in ``func`` at 941 ps, 457 ps at 833 ps, and 4.0 ns in ``shift``, with a
+minimum of 0, which the partition's views carry.
+
+The table gives the worst slack of each level alone and of both levels
+timed flat. The flat timing is the own check of each grade
+(``scripts/flat_timing.py``), which reads K2 and P1 as sign-off extracted
+them in runs N3 and N4. The top's sign-off times the partitions by their
+Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - at 833 ps
+     - at 941 ps
+     - runs
+   * - partition, setup at SS
+     - +102.9 ps
+     - +102.9 ps
+     - Z1, Z2
+   * - partition, register to register setup at SS
+     - +105.3 ps
+     - +120.6 ps
+     - Z1, Z2
+   * - partition, hold at FF
+     - +10.1 ps
+     - +10.1 ps
+     - Z1, Z2
+   * - top, setup at SS
+     - +30.0 ps
+     - +138.0 ps
+     - N3, N4
+   * - top, hold at FF
+     - +11.0 ps
+     - +11.0 ps
+     - N3, N4
+   * - flat across both levels, setup at SS
+     - +30.8 ps
+     - +138.8 ps
+     - own checks at 833 ps and 941 ps
+   * - flat across both levels, hold at FF
+     - +10.1 ps
+     - +10.1 ps
+     - own checks at 833 ps and 941 ps
+
+The partition's worst setup is an output path, from ``p5_payload[22]`` to
+``maint_rdata[22]``. Its budget is the same absolute share in both grades,
+so its slack is the same in both. The top's worst setup at 833 ps is the
+reset's path from ``rst_core_n`` to ``lookup_ready[7]`` (section Resets),
+and the next are ``event_valid`` into the data gate at +34.4 ps and
+``lookup_tag`` at +35.3 ps (E2). The top's worst hold lies inside the
+walker, from ``command_pattern[62]`` to ``maint_flip[62]``, in both grades.
 
 Supply and bumps
 ----------------
@@ -376,9 +417,10 @@ the drop is judged, and 0.70 V nominal.
 The requirement allows a static drop of 3% on each rail at 1.2 times the
 power-virus power. The sign-off runs analyse each level at the virus power
 itself, the partition from its M6 pins and the top from the bumps, with each
-partition drawing the 20.2 mW of its own run (W5). ``scripts/block_ir.py``
-adds each partition's own drop to the top's drop at that partition's supply
-pins, and scales the sum by 1.2, since static drop is linear in the current.
+partition drawing the power of its own grade's partition run.
+``scripts/block_ir.py`` adds each partition's own drop to the top's drop at
+that partition's supply pins, and scales the sum by 1.2, since static drop
+is linear in the current.
 
 .. list-table::
    :header-rows: 1
@@ -387,37 +429,44 @@ pins, and scales the sum by 1.2, since static drop is linear in the current.
      - VDD
      - VSS
      - run
-   * - partition's own drop, share 1.0%
-     - 0.44% (2.76 mV) at ``e2_mask[86]``
-     - 0.62% (3.89 mV) at ``clkbuf_3_0__f_clk_core``
-     - W5
-   * - top's own drop, share 1.5%
-     - 1.18% (7.44 mV) at the supply pins of ``u_pipe6``
-     - 0.90% (5.67 mV) at ``clkbuf_9_0__f_clk_core``, (190.73, 386.64) um
-     - T4
-   * - top's drop at the partitions' supply pins
-     - 6.52 to 7.44 mV
-     - 2.86 to 4.65 mV
-     - T4
-   * - block, worst cell, at 1.2 times, limit 3%
-     - 1.94% (12.23 mV) at ``u_pipe6/e2_mask[86]``, (134.87, 325.12) um
-     - 1.63% (10.25 mV) at ``u_pipe7/FILLER_153_367``, beside the
-       partition's ``clkbuf_3_0__f_clk_core``, (264.49, 327.01) um
-     - T4 and W5
-   * - block, with the top's worst cell within 5 um of each partition's
-       outline in place of its pins' drop, not judged
-     - 1.94%
-     - 1.80%
-     - T4 and W5
+   * - partition's own drop at 833 ps, share 1.0%
+     - 0.35%
+     - 0.32%
+     - Z1
+   * - partition's own drop at 941 ps, share 1.0%
+     - 0.31%
+     - 0.29%
+     - Z2
 
-The power is 20.2 mW a partition (W5) and 167.1 mW for the block (T4) on the
-virus workload at SS, 161.5 mW of it in the eight partitions. Of each
-partition's power, 17.97 mW is in its four SRAMs, each with 2.99 mW from the
-SRAM model and 1.5 mW added as the requirement's estimate. These currents,
-143.8 mW over the block, are estimates, and so are all the power and drop
-figures that rest on them. A chip-level IR analysis must load each
-``failover_pipe`` instance with its 20.2 mW, because its abstract carries no
-current.
+The power on the virus workload at SS is given below. The block's figure
+is the sum of eight partitions and the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - at 833 ps
+     - at 941 ps
+     - runs
+   * - each partition
+     - 22.72 mW
+     - 20.20 mW
+     - Z1, Z2
+   * - the top's own cells
+     - 6.03 mW
+     - 5.51 mW
+     - N3, N4
+   * - block
+     - 187.8 mW
+     - 167.1 mW
+     - Z1 with N3, Z2 with N4
+
+Each partition's power counts its four SRAMs at the SRAM model's own power
+plus an added estimate for each macro, the requirement's 1.5 mW at 941 ps,
+scaled with the clock to 1.7 mW at 833 ps. These currents are estimates, and
+so are all the power and drop figures that rest on them. A chip-level IR
+analysis must load each ``failover_pipe`` instance with its grade's
+partition power, because its abstract carries no current.
 
 Scan
 ----
@@ -454,10 +503,10 @@ gives the polarity at ``scan_out``.
      - ``apb_clk``
      - 97
 
-These lengths are those of the scan flush of the T4 netlist with the
-partition of W5, 39,783 flip-flops in all, which passes on every chain. The
-flush takes out the 108 spare ``SDFHx1`` of the top and the 30 of each
-partition by the spare lists. The longest chain loads in about 17 us.
+These lengths are those of the scan flush of K2's netlist with P1's
+partition in place, an own check that passes on every chain. The flush
+takes out the spare flip-flops by the spare lists. The longest chain loads
+in about 17 us.
 
 Resets
 ------
@@ -473,10 +522,36 @@ counts and what each reset leaves behind. In shift mode ``scan_mode`` holds
 both resets inactive.
 
 ``lookup_ready`` and ``event_ready`` fall on an asserted ``rst_core_n``
-through a combinational path from the port, within one ``clk_core`` period
-less their output budget in each grade (*Failover engine specification*,
-section Timing budgets). Release 1.1's top misses this bound at 941 ps
-(section Known weaknesses and open items).
+through a plain combinational path from the port, the gate of
+``reset_port_n`` in each strip. The constraints bound the path to one
+``clk_core`` period less the output budget, and sign-off times it in each
+grade like any other path (*Failover engine specification*, section Timing
+budgets). The own check of each grade (``make reset-assertion-top-941`` and
+``reset-assertion-top-1200``) times the same paths on the routed top with
+the flow's extraction, and fails when an output misses its bound or has no
+timed path. Its self-test fails on damaged copies of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - fall, own checks on K2
+     - bound at 941 ps
+     - bound at 833 ps
+   * - ``lookup_ready``, eight bits
+     - 243.2 to 311.6 ps
+     - 471 ps
+     - 363 ps
+   * - ``event_ready``
+     - 256.0 ps
+     - 431 ps
+     - 323 ps
+
+All nine outputs meet their bounds in both grades. Sign-off reads the
+slowest, ``lookup_ready[7]``, at 333.0 ps against 363 ps at 833 ps, a slack
+of +30.0 ps at SS, which is the top's worst setup in that grade (E2, N3).
+The ready outputs of release 1.2's top miss this bound at 941 ps (section
+Known weaknesses and open items).
 
 
 Spare cells
@@ -485,10 +560,10 @@ Spare cells
 Both levels carry clusters of spare cells, so that a functional fix after
 the masks are made can be made in metal only. Every register of a level lies
 within 20 um of a spare of every type, measured centre to centre on the
-routed layouts of release 1.1. In the ECO'd top of release 1.2 this holds
-for the unused spares of every type but ``nand2`` (section Metal-only ECO,
-Spares left after the ECO). The next layout, built from the sources of
-release 1.3, carries every spare unused. Each cluster holds the cells below,
+routed layouts of release 1.3 (P1 and K2), which carry every spare unused.
+In the ECO'd top of release 1.2 this holds for the unused spares of every
+type but ``nand2`` (section Metal-only ECO, Spares left after the ECO).
+Each cluster holds the cells below,
 all LVT at the smallest drive of the kit, and its own tie cells.
 
 .. list-table::
@@ -555,39 +630,31 @@ cell, type, cluster, final centre and orientation, from
 ``scripts/spare_report.py`` on the final DEF, and ``L.spare_report.txt``
 holds the report of the check that wrote it.
 
-The routed layouts of W5 and T4 hold the spares below, as their spare
-reports give them. Both reports pass.
+The routed layouts of release 1.3 hold the spares below, as the spare
+report of the own checks gives them. The top's clusters also hold 183 tie
+cells.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``failover_pipe`` (W5)
-     - ``failover_top`` (T4)
+     - ``failover_pipe`` (P1)
+     - ``failover_top`` (K2)
    * - clusters
-     - 15
-     - 54
+     - 12
+     - 61
    * - spare cells
-     - 225, 15 a cluster
-     - 918, 17 a cluster
+     - 180, 15 a cluster
+     - 1,037, 17 a cluster
    * - share of the level's synthesized cells
-     - 1.60% of 14,089, the four SRAMs included
-     - 2.94% of 31,258, the partitions not counted
-   * - spare flip-flops
-     - 30 ``SDFHx1``
-     - 108 ``SDFHx1``, 108 ``DFFASRHQNx1``
-   * - tie cells
-     - 30
-     - 162
-   * - rows of ``L.spares.csv``
-     - 255
-     - 1,080
+     - 1.27% of 14,205
+     - 3.30% of 31,433, the partitions not counted
    * - largest distance from a register to the nearest spare of a type,
        limit 20 um
-     - 17.80 um (``buf``)
-     - 17.61 um (``aoi22``)
+     - 17.4 um
+     - 17.87 um
 
-The block holds 8 x 225 + 918 = 2,718 spare cells. The top's share lies
+The block holds 8 x 180 + 1,037 = 2,477 spare cells. The top's share lies
 above the 2.5% that was planned, because its registers stand in the spine,
 the north block and the strips, where each cluster reaches only a narrow
 band, so the 20 um rule sets the count.
@@ -611,9 +678,9 @@ A spare flip-flop joins the design as follows:
    it. The chain grows by one, and since ``SDFHx1`` inverts, the chain's
    polarity at ``scan_out`` flips. The scan order and chain files are then
    written again with ``scripts/scan_chains.py``, and the scan flush is run.
-   The scan hops are short in hold at FF (+8.9 ps in the partition, W5,
-   and +6.1 ps in the top's west strip, T4), so a new hop that misses hold
-   takes an ``HB4xp67`` of the cluster.
+   Hold at FF has little room at either level (+10.1 ps at worst in the
+   partition, Z1 and Z2, and +11.0 ps in the top, N3 and N4), so a new
+   hop that misses hold takes an ``HB4xp67`` of the cluster.
 #. The flip-flop leaves the spare list, so that the floorplan and scan
    check, the scan flush, the clock report and flat timing count it as a
    register again.
@@ -1162,11 +1229,10 @@ the register ``uncorrectable_sticky`` with its set, its clear and its place
 in the ``STATUS`` read value exactly as the ECO's ``rtl.patch`` gave them,
 and the testbench, the reference model and the cases in ``tests/cases`` hold
 the bit as the ECO's other patches gave it. The bench run
-``uncorrectable_status`` is one of the testbench's runs. The next layout is
-built from these sources by the ordinary flow, with the bit as an ordinary
-register, so the ECO's stages, configuration and views do not apply to it,
-and its spare cells are all unused, as in release 1.1. These sources are not
-yet laid out or signed off.
+``uncorrectable_status`` is one of the testbench's runs. Release 1.3's
+layouts (P1 and K2) are built from these sources by the ordinary flow, with
+the bit as an ordinary register, so the ECO's stages, configuration and
+views do not apply to them, and their spare cells are all unused.
 
 The unit test of the status registers is ``tb/status_unit_tb.sv``, run by
 ``make status-unit`` and in CI. The ECO's two deliberate bugs are now faults
@@ -1180,48 +1246,58 @@ which the bench run ``uncorrectable_status`` must catch.
 Known weaknesses and open items
 ===============================
 
-* Power and IR drop rest on the SRAM model and the 1.5 mW estimate of each
-  SRAM, 17.97 mW of each partition's 20.2 mW (W5) and 143.8 mW of the
-  block's 167.1 mW (T4). The activity comes from a simulation without cell
-  delays, so glitch power is not counted.
+* Power and IR drop rest on the SRAM model and the estimate added for each
+  SRAM (section Supply and bumps). The activity comes from a simulation
+  without cell delays, so glitch power is not counted.
 * The SRAM has a typical timing view only, so paths through it are timed
   with a 10% derate and are estimates.
 * The top's IR analysis joins each partition's supply pins in one terminal,
   so it gives a mean drop at the pins, and the partition's own analysis
-  holds its pins ideal. The block figure adds the two. With the top's worst
-  cell within 5 um of each partition's outline in place of that mean, the
-  block reaches 1.94% on VDD and 1.80% on VSS at 1.2 times (T4 and W5), and
-  this figure is not judged. On VDD the mean at the pins of ``u_pipe6``
-  (7.44 mV) lies above the worst cell along its outline (5.40 mV), so the
-  outline does not bound the drop at a single pin, and the spread of drop
-  over one partition's pins is not measured.
-* Hold at the fast corner is thin. Flat across both levels it is +5.8 ps
-  (T4 with W5), on the path from ``u_pipe7`` to the walker's capture
-  register. It is +6.1 ps in the top's own sign-off (T4), on a scan hop in
-  the west strip, and +8.9 ps in the partition alone (W5), on a scan hop in
-  the liveness shadow. The clock offset at the partitions' edges takes up to
-  27.7 ps of the 30 ps that their port budgets leave (``u_pipe4`` at FF).
+  holds its pins ideal. The block figure adds the two, and the spread of
+  drop over one partition's pins is not measured. In release 1.1's top (T4)
+  the mean on VDD at the pins of ``u_pipe6`` (7.44 mV) lay above the worst
+  cell along its outline (5.40 mV), so the outline does not bound the drop
+  at a single pin either.
+* The flow reads the top's port paths better than sign-off, by up to
+  21.4 ps. On K2 it reads the reset's path to ``lookup_ready[7]`` at
+  +51.4 ps (K3) where sign-off reads +30.0 ps (E2), and the event inputs at
+  +45.8 ps where sign-off reads +34.4 ps. The cause is the flow's own
+  extraction and its choice of the mean-arrival reference (*Release 1.3*,
+  section Closure at 833 ps). The flow's final report of the top (+40.1 ps
+  at 833 ps, K2) is therefore no measure of the ports' margin, and a change
+  to the top must be judged by sign-off's timing.
+* The walker's wiring leaves the north block little routing margin. K2's
+  global routing, which is K1's, ended with no overflow and one gcell edge
+  short of free tracks, while P2, which differs from it only in the ready
+  outputs' RTL, four cells and their wires, overflowed around the walker with
+  5% of the die over capacity. None of three other placements of the walker's
+  vote (V1 to V3) routed better. A later change to the logic or wiring of the
+  north block can overflow there.
+* Hold at the fast corner has about 10 ps at its worst. It is +10.1 ps flat
+  across both levels in both grades (own checks), +10.1 ps in the partition
+  alone (Z1, Z2) and +11.0 ps in the top, inside the walker (N3, N4).
 * The north block is 30.2 um tall against the plan's 25 um, because at 25 um
   the wires from the walker and the master copy to the spine overflowed the
   block's horizontal tracks (run P3). This departure awaits the plan's
   review, as *Failover engine specification*, section Top, records.
-* The DRC deck ran on a sample of windows, 36 of the partition's 104 in W5
-  and 240 of the top's 1,200 in T4. ASAP7 has no LVS deck, so LVS traced
-  metal and vias to the cells' pins only, and did not look inside the
-  partitions at the top.
+* Sign-off's DRC deck checks a sample of each die's windows. In release 1.1
+  it ran on 36 of the partition's 104 in W5 and 240 of the top's 1,200 in
+  T4. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins
+  only, and does not look inside the partitions at the top.
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, and the
   scan outputs were not compared. The scan flush of every chain covers
   shift. The top's own equivalence run with the partition as a black box
   ended undecided, and sign-off's equivalence checks prove the top.
-* Mutants left alive, each with its reason, are listed in the run record
-  *RTL freeze*. The survivors of W5 and T4 are among them.
+* Mutants left alive at the freeze, each with its reason, are listed in the
+  run record *RTL freeze*. In release 1.3 the partition's runs kill all 30
+  of the mutants drawn and 19 of 20 of the control mutants (Z1, Z2).
 * The partition's spare cells have never been used, so the way of using a
   spare given in section Spare cells has been tried only on the top, by the
   ECO of release 1.2 (section Metal-only ECO).
 * In release 1.2's ECO'd top, 179 registers in the west end of the north
   block lie beyond 20 um of an unused ``nand2``, the farthest 26.95 um
   (section Metal-only ECO, Spares left after the ECO). This holds for that
-  top alone, since the next layout carries every spare unused.
+  top alone, since release 1.3's layouts carry every spare unused.
 * The ready outputs of release 1.1's top, whose cells release 1.2's ECO'd
   top keeps, fall on an asserted ``rst_core_n`` only through the clear pins
   of the gate synchronizers, which neither the flow nor sign-off times.
@@ -1229,10 +1305,13 @@ Known weaknesses and open items
   to 567.5 ps against the 471 ps that the one-period bound leaves at
   941 ps (run A2 of *Placed timing at 833 ps*). A lookup that a receiver
   takes as accepted at the edge where the reset takes hold is then lost.
-  From release 1.3 a plain path from the reset port sets the fall.
-* The block holds 143,938 cells (W5 and T4) against the plan's 192,000, with
-  ``PATHS`` at the end of its range, as the run record *First synthesis and
-  the choice of PATHS* explains.
+  This stays a weakness of release 1.2. Release 1.3's ready outputs fall
+  through a plain path from the reset port that meets its bound in both
+  grades (section Resets).
+* The block holds 145,073 cells at synthesis (eight partitions of P1 and
+  the top of K2) against the plan's 192,000, with ``PATHS`` at the end of
+  its range, as the run record *First synthesis and the choice of PATHS*
+  explains.
 
 
 Rebuilding and sign-off

@@ -5,22 +5,21 @@ Failover engine integration notes
 The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
-297.4 x 393.4 um under its own bump array, the outline of the routed top in
-the whole sign-off run T4 (commit e7f599f). The partition's views are
-delivered as well, for flat timing and for the IR analysis. Ports, protocols
-and registers are given in *Failover engine interface*, the design in
-*Failover engine specification*, and every delivered file in *Failover
-engine hand-off*.
+297.432 x 393.39 um under its own bump array, the die of the routed top of
+run K2. The partition's views are delivered as well, for flat timing and for
+the IR analysis. Ports, protocols and registers are given in *Failover
+engine interface*, the design in *Failover engine specification*, and every
+delivered file in *Failover engine hand-off*.
 
-Both levels are signed off. The whole sign-off runs W5 of the partition and
-T4 of the top, both at commit e7f599f, end in SIGNOFF PASS, and the
-project's own checks (flat timing across both levels, scan flush, block IR
-drop, spare report, floorplan checks) pass on the same layouts. The figures
-below come from those runs. They are those of release 1.1, in which both
-levels carry spare cells for fixes made in metal only (section Spare
-cells). Release 1.2 added ``STATUS.uncorrectable_seen`` to the top of
-release 1.1 by a metal-only ECO, and from release 1.3 the bit is in the
-RTL, whose layout is still to come.
+Release 1.3 comes in two speed grades from one layout of each level, laid
+out against the 833 ps constraints and signed off at 941 ps and at 833 ps by
+the release runs Z1 to Z4 on commit 3e7cb32 (*Failover engine hand-off*).
+The partition is the layout of run P1 and the top that of run K2, and the
+figures below are those of these layouts. Both levels carry spare cells for
+fixes made in metal only (section Spare cells). Release 1.2, which added
+``STATUS.uncorrectable_seen`` to release 1.1's top by a metal-only ECO,
+remains handed off from its commit a3803bf, and from release 1.3 the bit is
+in the RTL.
 
 
 Clocks and resets
@@ -183,11 +182,11 @@ as the specification derives. Drop in the package and the bumps is outside
 this budget.
 
 The top's IR analysis draws each of the eight partitions at the partition's
-own virus power, with 1.5 mW added to the SRAM model's own power for each of
-its four SRAMs. An abstract of a hardened partition carries no current of its
-own. A chip-level IR analysis must therefore load each ``failover_pipe``
-instance with the power of the partition's virus run as well, or it measures
-the top's logic alone.
+own virus power, with 1.5 mW (1.7 mW at 833 ps) added to the SRAM model's
+own power for each of its four SRAMs. An abstract of a hardened partition
+carries no current of its own. A chip-level IR analysis must therefore load
+each ``failover_pipe`` instance with the power of the partition's virus run
+as well, or it measures the top's logic alone.
 
 
 Power
@@ -202,27 +201,33 @@ flip-flops and the SRAMs of each partition.
    :header-rows: 1
 
    * - figure
-     - ``failover_pipe`` (W5)
-     - ``failover_top`` (T4)
-   * - power on the virus workload at SS
-     - 20.2 mW, of which 17.97 mW in the four SRAMs
-     - 167.1 mW, of which 161.5 mW in the eight partitions
-   * - own static drop on VDD at that power
-     - 0.44% (2.76 mV) against the partition's 1.0% share
-     - 1.18% (7.44 mV) against the top's 1.5% share
-   * - own static drop on VSS at that power
-     - 0.62% (3.89 mV) against the partition's 1.0% share
-     - 0.90% (5.67 mV) against the top's 1.5% share
-   * - drop of the whole block at 1.2 times that power, against 3%
-     -
-     - 1.94% on VDD and 1.63% on VSS, with each partition's own drop added
-       (W5 and T4)
+     - at 833 ps
+     - at 941 ps
+     - runs
+   * - power of each ``failover_pipe`` on the virus workload at SS
+     - 22.72 mW
+     - 20.20 mW
+     - Z1, Z2
+   * - power of the top's own cells
+     - 6.03 mW
+     - 5.51 mW
+     - N3, N4
+   * - power of the block, eight partitions and the top
+     - 187.8 mW
+     - 167.1 mW
+     - Z1 with N3, Z2 with N4
+   * - partition's own static drop on VDD, against its 1.0% share
+     - 0.35%
+     - 0.31%
+     - Z1, Z2
+   * - partition's own static drop on VSS, against its 1.0% share
+     - 0.32%
+     - 0.29%
+     - Z1, Z2
 
-The figures come from the whole sign-off runs W5 and T4 at the slow corner
-(SS, 0.63 V, 100 C), and the whole block's drop from ``make block-ir`` on
-both runs. All of them are estimates, because the SRAM power, most of the
-total, rests on the SRAM model and the 1.5 mW estimate for each macro. The
-top's own logic draws the remaining 5.6 mW.
+The figures come from sign-off at the slow corner (SS, 0.63 V, 100 C). All
+of them are estimates, because the SRAM power rests on the SRAM model and
+an added estimate for each macro.
 
 
 Views
@@ -314,16 +319,16 @@ domain, so no lockup latch is needed.
      - top chain in ``apb_clk``
      - 97 flip-flops
 
-The lengths are those of the scan flush of the routed top of run T4 with the
-partition of run W5, 39,783 flip-flops in all, and every chain passes the
-flush. Both clocks shift at 10 ns (100 MHz) with ``scan_mode`` and
-``scan_en`` at 1. The longest chain then loads in about 17 us. Chains are
-stitched in the layout and exist only in the routed netlist. The scan
-flip-flop has an inverting output only, so the shifted data inverts at each
-flip-flop, and the pattern generator must read the stitched netlist. Clock
-gates pass the clock in shift through their test enable (``scan_en``), and
-``scan_mode`` holds the internal resets inactive. The flip-flops of the
-asynchronous reset synchronizers and the spare flip-flops are on no chain.
+The lengths are those of the scan flush of the routed top of run K2 with the
+partition of run P1, and every chain passes the flush. Both clocks shift at
+10 ns (100 MHz) with ``scan_mode`` and ``scan_en`` at 1. The longest chain
+then loads in about 17 us. Chains are stitched in the layout and exist only
+in the routed netlist. The scan flip-flop has an inverting output only, so
+the shifted data inverts at each flip-flop, and the pattern generator must
+read the stitched netlist. Clock gates pass the clock in shift through their
+test enable (``scan_en``), and ``scan_mode`` holds the internal resets
+inactive. The flip-flops of the asynchronous reset synchronizers and the
+spare flip-flops are on no chain.
 
 In release 1.2 a spare flip-flop of the top holds
 ``STATUS.uncorrectable_seen`` and stands on one of the top's chains in
@@ -331,22 +336,22 @@ In release 1.2 a spare flip-flop of the top holds
 release 1.1, and its data arrive at ``scan_out`` with the opposite polarity.
 The chain files of release 1.2's hand-off give its length and polarity.
 From release 1.3 the bit is an ordinary register of the RTL, stitched like
-every other, and the chain lengths are those that the scan flush of the next
-layout gives.
+every other, and the chain lengths are those of the table above.
 
 
 Spare cells
 ===========
 
 Both levels carry clusters of spare cells, so that a fix found after the
-masks are made can be made in metal only. Each partition holds 225 spare
-cells in 15 clusters (W5), and the top holds 918 in 54 clusters (T4), each
+masks are made can be made in metal only. Each partition holds 180 spare
+cells in 12 clusters (P1), and the top holds 1,037 in 61 clusters (K2), each
 cluster with its own tie cells. Every register lies within 20 um of a spare
-of each type. Every spare input is tied within its cluster and every output
-is open, and the clock pins of the spare flip-flops are tied, so the spares
-are outside both clock trees. The spare map of each level in the hand-off
-gives the cell, cluster and place of every spare, and *Failover engine
-hand-off*, section Spare cells, gives the types and how a spare is used.
+of each type, at most 17.4 um in the partition and 17.87 um in the top.
+Every spare input is tied within its cluster and every output is open, and
+the clock pins of the spare flip-flops are tied, so the spares are outside
+both clock trees. The spare map of each level in the hand-off gives the
+cell, cluster and place of every spare, and *Failover engine hand-off*,
+section Spare cells, gives the types and how a spare is used.
 
 Release 1.2 used some of the top's spares for the metal-only ECO that adds
 ``STATUS.uncorrectable_seen``. The used gates take their inputs from the
@@ -355,8 +360,8 @@ joins a leaf of the ``clk_core`` tree and a scan chain. The top's outline,
 pins and cells do not change. The coverage that the unused spares leave is
 given in *Release 1.2*, and the procedure in *Failover engine hand-off*,
 section Metal-only ECO. These used spares belong to release 1.2's top
-alone. From release 1.3 the bit is in the RTL, and the next layout carries
-every spare of both levels unused.
+alone. From release 1.3 the bit is in the RTL, and release 1.3's layouts
+carry every spare of both levels unused.
 
 
 Known limitations
@@ -385,9 +390,10 @@ Known limitations
 * Power and IR drop figures are estimates, because they rest on the SRAM
   model and the 1.5 mW estimate for each SRAM. The SRAM has a typical timing
   view only, so paths through it are timed with a 10% derate.
-* Hold at the fast corner has +5.8 ps flat across both levels (T4 with W5),
-  and the clock offset at the partitions' edges takes up to 27.7 ps of the
-  30 ps that their port budgets leave (*Failover engine hand-off*,
+* Hold at the fast corner has +10.1 ps flat across both levels in both
+  grades (own checks). The clock offset at the partitions' edges takes up
+  to 15.7 ps of the 30 ps that their port budgets leave at 833 ps and
+  16.5 ps at 941 ps (own checks of each grade, *Failover engine hand-off*,
   section Clocks).
 * The open points of the implementation are listed in *Failover engine
   hand-off*, section Known weaknesses and open items.
