@@ -682,9 +682,9 @@ release 1.2's ``STATUS.uncorrectable_seen`` into the RTL. Its plan was
 reviewed before it was issued, against the released constraints, floorplan
 scripts, configurations, testbench and run records, and against the
 sign-off command's notes. Its faults G1 to G4 were fixed in the plan, and
-the fixes of G1 to G3 are applied in the sources. No whole sign-off run of
-release 1.3 has been made yet, so the last column names the run or check
-that will show each case.
+the fixes of G1 to G3 are applied in the sources. The last column names
+the run or check that shows each case, from the release runs Z1 to Z4 and
+the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
 
 .. list-table::
    :header-rows: 1
@@ -714,10 +714,12 @@ that will show each case.
        ``failover_top_1200``). Flat timing, block IR and the edge offset of
        each grade read that grade's two runs (``make own-checks-941`` and
        ``own-checks-1200``).
-     - the ``levels`` item and the partition power of the whole run of each
-       top configuration, each naming its own grade's partition run, and
-       the block IR of each grade, which refuses a run that timed
-       ``clk_core`` at another period (its self-test plants one), to come
+     - the ``levels`` item and the partition power of the release runs of
+       both top configurations, ``failover_top_1200`` (Z3) on the 833 ps
+       partition run Z1 (22.72 mW a partition) and ``failover_top`` (Z4) on
+       the 941 ps run Z2 (20.20 mW), and the block IR of each grade, which
+       refuses a run that timed ``clk_core`` at another period (its
+       self-test plants one)
      - None, the configurations
    * - G2
      - The partition's floorplan derives its core from the synthesized cell
@@ -733,9 +735,9 @@ that will show each case.
        that results (56.5% and 72.1%, *Placed timing at 833 ps*). Applied
        in release 1.3's first part; the floorplan check fails a die one
        site column off.
-     - the die-area goals (partition at most 9,835 um2, top at most
-       117,010 um2) of the whole runs of both levels in both grades, to
-       come
+     - the die-area goals of the release runs of both levels in both
+       grades: 9,834.5 um2 for the partition (Z1, Z2) and 117,007 um2 for
+       the top (Z3, Z4)
      - None, the die-area goals
    * - G3
      - The 941 ps partition keeps 348 ps of each port path
@@ -753,9 +755,10 @@ that will show each case.
        paths, the walker and counter outputs included, are budgeted.
        Applied in release 1.3's first part, in the partition's functional
        constraints of both grades.
-     - both partition grades passing on one GDS (whole runs of
-       ``failover_pipe`` and ``failover_pipe_1200``), and the flat timing
-       of each grade, to come
+     - both partition grades passing on one GDS, with the same +102.9 ps
+       on the partition's output paths at SS (Z1 at 833 ps, Z2 at 941 ps),
+       and the flat timing of each grade across both levels (+30.8 ps at
+       833 ps and +138.8 ps at 941 ps, hold +10.1 ps)
      - None, the port budgets
    * - G4
      - The plan allowed an RTL change within the latencies, but the locked
@@ -771,9 +774,9 @@ that will show each case.
        1.3 adds on the ready outputs is not a retiming. It changes only the
        reset's assertion path, as the release asked (section Reset
        assertion of the ready outputs), and adds no register.
-     - the locked testbench's runs of all four configurations on the
-       retimed RTL, if any logic is retimed, and otherwise on the RTL of
-       the closure, to come
+     - the locked testbench's runs of all four configurations on the RTL
+       of the closure, in which no logic is retimed (``bench`` of Z1 to
+       Z4)
      - None, every testbench run checks the latencies
 
 The review also raised smaller points, which the plan took in. The scan
@@ -797,10 +800,13 @@ at 833 ps (*Placed timing at 833 ps*) measured the first two.
 * The reset path from ``rst_core_n`` to ``lookup_ready[7]``. It is the
   finding of section Reset assertion of the ready outputs.
 * The ``event_mask`` input path, with its hold delay kept, has +0.8 ps after
-  the tree at 833 ps.
+  the tree at 833 ps. On the routed top its hold cells held 33 ps at FF
+  against the 10 ps margin; the closure gives hold cells short of setup
+  their low-Vt twins, and the event inputs meet with +34.4 ps and above in
+  sign-off at 833 ps (*Release 1.3*, runs E1 and E2).
 * The time that CI takes with four configurations, against its aim of
   20 minutes (CI took 24 minutes with three on commit 82aff00, *Release
-  1.2*), is given in *Release 1.3*.
+  1.2*): 20 minutes on commit 3e7cb32 (*Release 1.3*, run D1).
 
 
 Reset assertion of the ready outputs
@@ -841,9 +847,11 @@ timing at 833 ps*.
        path stays but does not set the fall (*Failover engine
        specification*, section Timing budgets).
      - ``make reset-assertion-top-941`` and ``reset-assertion-top-1200`` on
-       the routed top, which fail on a missing or late plain path and
-       whose self-test disables the driver of ``event_ready`` and cuts the
-       bound of the latest output, and the timing of the whole runs of both
-       top configurations, to come
+       the routed top K2, which fail on a missing or late plain path (both
+       fail on release 1.1's routed top, which has none) and whose
+       self-test disables the driver of ``event_ready`` and cuts the bound
+       of the latest output; and sign-off's timing of both top
+       configurations, where ``rst_core_n`` to ``lookup_ready[7]`` takes
+       333.0 ps, +30.0 ps at 833 ps (Z3) and +138.0 ps at 941 ps (Z4)
      - None, a timing case. ``r5_registered_ready`` (top) removes both gates
        for the functional case R5.

@@ -31,8 +31,9 @@ Clocks and resets
    * - signal
      - to provide
    * - ``clk_core``
-     - 941 ps (1.0627 GHz) in use, 10 ns in scan shift, setup uncertainty
-       28 ps and hold uncertainty 8 ps
+     - 941 ps (1.0627 GHz) in use, or 833 ps in the 1,200 MHz grade,
+       10 ns in scan shift, setup uncertainty 28 ps and hold uncertainty
+       8 ps
    * - ``apb_clk``
      - 10 ns, asynchronous to ``clk_core``, also 10 ns in scan shift
    * - ``rst_core_n``
@@ -270,17 +271,19 @@ the partition's LEF and Liberty views, so the partition is built first.
      - ``build/top/final.spef``
      - ``final-pipe``, ``final-top``
    * - SDC
-     - ``constraints/failover_pipe.func.sdc``, ``.shift.sdc``
-     - ``constraints/failover_top.func.sdc``, ``.shift.sdc``
+     - ``constraints/failover_pipe.func.sdc`` (941 ps),
+       ``failover_pipe_1200.func.sdc`` (833 ps), ``.shift.sdc``
+     - ``constraints/failover_top.func.sdc`` (941 ps),
+       ``failover_top_1200.func.sdc`` (833 ps), ``.shift.sdc``
      - none, committed
 
 ``make handoff-views`` gathers these views of both levels under
 ``build/handoff/failover_pipe/`` and ``build/handoff/failover_top/``, named
 after the level, together with a netlist without fill, decap and tap cells,
 the scan chain files, the pin map, the spare map with its report and the
-top's bump map. ``make handoff`` adds the reports of both sign-off runs, the
-constraints of each mode and corner as sign-off resolved them, the whole
-block's IR analysis and a manifest of every file with its hash. The LEF
+top's bump map. ``make handoff`` adds the reports of the sign-off runs of both levels
+in both grades, the constraints of each mode and corner as each run
+resolved them, the whole block's IR analysis in each grade and a manifest of every file with its hash. The LEF
 views and the partition's Liberty views are also committed in ``views/``,
 and each level's sign-off compares them with a fresh build.
 

@@ -224,8 +224,9 @@ Runs of the closure:
      - 3d7c488
      - 8 of 8 pass in each; the figures in ``runs/signoff.csv``
 
-K1 differs from P2 only in the RTL of the ready outputs, four cells and
-their wires, and its global routes had room where P2's overflowed: the
+K1's netlist differs from P2's only in the ready outputs' gates (31,433
+cells at synthesis against 31,435), and its global routes had room where
+P2's overflowed: the
 walker's placement is that close to the limit of the north block's
 horizontal tracks. Three placements of the walker's vote were tried to win
 its wires back, each judged at global route. The vote (the capture
@@ -323,7 +324,7 @@ extraction):
      - ``u_south.beat_count[1]`` to ``u_status.framing_seen``
 
 The flow's extraction and its choice of the mean-arrival reference read the
-port classes up to 12 ps better than sign-off: E2 reads the reset path at
+port classes up to 21 ps better than sign-off: E2 reads the reset path at
 +30.0 ps where K3 reads +51.4 ps (the own check, on the flow's extraction,
 311.6 ps of 363 ps), and the event inputs at +34.4 ps where K3 reads
 +45.8 ps. The lookup inputs lost 67 ps from P2 because their hold cells,

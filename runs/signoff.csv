@@ -43,7 +43,7 @@ failover_top,exceptions,20
 failover_top,hold_slack_ns,0.010991
 failover_top,max_delays_ns,10.941
 failover_top,period_ns,0.941
-failover_top,power_mw,5.51442
+failover_top,power_mw,167.091
 failover_top,setup_slack_ns,0.138035
 failover_top,synth_cells,31433
 failover_top,timed_endpoints,40572
@@ -60,7 +60,7 @@ failover_top_1200,exceptions,20
 failover_top_1200,hold_slack_ns,0.010991
 failover_top_1200,max_delays_ns,10.833
 failover_top_1200,period_ns,0.833
-failover_top_1200,power_mw,6.02624
+failover_top_1200,power_mw,187.76
 failover_top_1200,setup_slack_ns,0.030035
 failover_top_1200,synth_cells,31433
 failover_top_1200,timed_endpoints,40572
