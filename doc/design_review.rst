@@ -683,8 +683,9 @@ reviewed before it was issued, against the released constraints, floorplan
 scripts, configurations, testbench and run records, and against the
 sign-off command's notes. Its faults G1 to G4 were fixed in the plan, and
 the fixes of G1 to G3 are applied in the sources. The last column names
-the run or check that shows each case, from the release runs Z1 to Z4 and
-the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
+the run or check that shows each case, from the release runs Z7 to Z10
+and the own checks of run B1 on commit d2ae0ed (*Release 1.3*, section
+Sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -715,9 +716,9 @@ the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
        each grade read that grade's two runs (``make own-checks-941`` and
        ``own-checks-1200``).
      - the ``levels`` item and the partition power of the release runs of
-       both top configurations, ``failover_top_1200`` (Z3) on the 833 ps
-       partition run Z1 (22.72 mW a partition) and ``failover_top`` (Z4) on
-       the 941 ps run Z2 (20.20 mW), and the block IR of each grade, which
+       both top configurations, ``failover_top_1200`` (Z10) on the 833 ps
+       partition run Z8 (22.72 mW a partition) and ``failover_top`` (Z9) on
+       the 941 ps run Z7 (20.20 mW), and the block IR of each grade, which
        refuses a run that timed ``clk_core`` at another period (its
        self-test plants one)
      - None, the configurations
@@ -736,8 +737,8 @@ the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
        in release 1.3's first part; the floorplan check fails a die one
        site column off.
      - the die-area goals of the release runs of both levels in both
-       grades: 9,834.5 um2 for the partition (Z1, Z2) and 117,007 um2 for
-       the top (Z3, Z4)
+       grades: 9,834.5 um2 for the partition (Z7, Z8) and 117,007 um2 for
+       the top (Z9, Z10)
      - None, the die-area goals
    * - G3
      - The 941 ps partition keeps 348 ps of each port path
@@ -756,7 +757,7 @@ the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
        Applied in release 1.3's first part, in the partition's functional
        constraints of both grades.
      - both partition grades passing on one GDS, with the same +102.9 ps
-       on the partition's output paths at SS (Z1 at 833 ps, Z2 at 941 ps),
+       on the partition's output paths at SS (Z8 at 833 ps, Z7 at 941 ps),
        and the flat timing of each grade across both levels (+30.8 ps at
        833 ps and +138.8 ps at 941 ps, hold +10.1 ps)
      - None, the port budgets
@@ -775,8 +776,8 @@ the own checks of *Release 1.3*, section Sign-off (commit 3e7cb32).
        reset's assertion path, as the release asked (section Reset
        assertion of the ready outputs), and adds no register.
      - the locked testbench's runs of all four configurations on the RTL
-       of the closure, in which no logic is retimed (``bench`` of Z1 to
-       Z4)
+       of the closure, in which no logic is retimed (``bench`` of Z7 to
+       Z10)
      - None, every testbench run checks the latencies
 
 The review also raised smaller points, which the plan took in. The scan
@@ -852,6 +853,6 @@ timing at 833 ps*.
        self-test disables the driver of ``event_ready`` and cuts the bound
        of the latest output; and sign-off's timing of both top
        configurations, where ``rst_core_n`` to ``lookup_ready[7]`` takes
-       333.0 ps, +30.0 ps at 833 ps (Z3) and +138.0 ps at 941 ps (Z4)
+       333.0 ps, +30.0 ps at 833 ps (Z10) and +138.0 ps at 941 ps (Z9)
      - None, a timing case. ``r5_registered_ready`` (top) removes both gates
        for the functional case R5.

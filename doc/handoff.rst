@@ -18,7 +18,10 @@ partition is the layout of run P1 and the top that of run K2, and the
 figures below are those of these two layouts. ``make handoff`` writes every
 view under ``build/handoff/``, one folder for each level, from the routed
 layouts and from the whole sign-off runs of each level in both grades. The
-release runs are these, all on commit 3e7cb32:
+release runs are these, all on commit d2ae0ed, which carries the record:
+``make signoff`` ran them in one piece from a clean clone of that commit,
+after building both layouts from the sources, and went on to the own checks
+and the hand-off (run B1 of *Release 1.3*):
 
 .. list-table::
    :header-rows: 1
@@ -30,27 +33,29 @@ release runs are these, all on commit 3e7cb32:
    * - 1,200 MHz (833 ps)
      - partition
      - ``failover_pipe_1200``
-     - Z1
+     - Z8
    * - 941 ps
      - partition
      - ``failover_pipe``
-     - Z2
+     - Z7
    * - 1,200 MHz (833 ps)
      - top
      - ``failover_top_1200``
-     - Z3
+     - Z10
    * - 941 ps
      - top
      - ``failover_top``
-     - Z4
+     - Z9
 
-Z1 and Z2 end in SIGNOFF PASS, with 29 and 31 checks passed. The checks
-``frozen``, ``antenna`` and ``levels`` do not apply to either partition
-configuration, and ``rebuilt`` and ``faults`` do not apply to
-``failover_pipe_1200``. The project's own checks of each grade (flat
-timing, the clock offset at the partitions' edges, the reset assertion of
-the ready outputs, the scan flush and the SLVT share) pass on the same
-layouts, with the figures given in the sections below. The SLVT share is
+All four end in SIGNOFF PASS with the release bars: Z8 and Z7 with 29 and
+31 checks passed, Z10 and Z9 with 30 and 32. The checks ``frozen``,
+``antenna`` and ``levels`` do not apply to either partition configuration,
+``rebuilt`` and ``faults`` do not apply to ``failover_pipe_1200`` nor to
+``failover_top_1200``, and ``frozen`` and ``antenna`` to neither top. The
+project's own checks of each grade (flat timing, the clock offset at the
+partitions' edges, the reset assertion of the ready outputs, the block IR,
+the scan flush, the spare report and the SLVT share) pass in the same run on
+the same layouts, with the figures given in the sections below. The SLVT share is
 0.3% in the partition and 6.0% in the top, against at most 28%.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
@@ -295,7 +300,7 @@ Both clocks enter the top on its south edge under the spine. The top's tree
 balances the partitions' registers to its own. The figures below come from
 the flat timing of the own check of the 833 ps grade
 (``make clock-report-top-1200``), which reads the layouts of K2 and P1 as
-sign-off extracted them in run N3. The spare flip-flops have no clock and
+sign-off extracted them in runs Z10 and Z8. The spare flip-flops have no clock and
 are left out.
 
 .. list-table::
@@ -310,8 +315,8 @@ are left out.
      - 292.8 ps
      - own check at 833 ps, flat
    * - ``clk_core`` insertion, mean at each partition's registers
-     - 445.7 to 458.5 ps
-     - 278.7 to 290.6 ps
+     - 445.0 to 457.7 ps
+     - 278.6 to 290.5 ps
      - own check at 833 ps, flat
 
 A partition's port budgets leave 30 ps for the offset between its tree and
@@ -331,8 +336,8 @@ largest offset and its margin to the 30 ps, in
      - margin
      - run
    * - 833 ps
-     - 15.7 ps (``u_pipe0``, SS)
-     - 14.3 ps
+     - 16.5 ps (``u_pipe0``, SS)
+     - 13.5 ps
      - own check at 833 ps
    * - 941 ps
      - 16.5 ps (``u_pipe0``, SS)
@@ -355,7 +360,7 @@ minimum of 0, which the partition's views carry.
 The table gives the worst slack of each level alone and of both levels
 timed flat. The flat timing is the own check of each grade
 (``scripts/flat_timing.py``), which reads K2 and P1 as sign-off extracted
-them in runs N3 and N4. The top's sign-off times the partitions by their
+them in the release runs of each grade. The top's sign-off times the partitions by their
 Liberty views.
 
 .. list-table::
@@ -368,23 +373,23 @@ Liberty views.
    * - partition, setup at SS
      - +102.9 ps
      - +102.9 ps
-     - Z1, Z2
+     - Z8, Z7
    * - partition, register to register setup at SS
      - +105.3 ps
      - +120.6 ps
-     - Z1, Z2
+     - Z8, Z7
    * - partition, hold at FF
      - +10.1 ps
      - +10.1 ps
-     - Z1, Z2
+     - Z8, Z7
    * - top, setup at SS
      - +30.0 ps
      - +138.0 ps
-     - N3, N4
+     - Z10, Z9
    * - top, hold at FF
      - +11.0 ps
      - +11.0 ps
-     - N3, N4
+     - Z10, Z9
    * - flat across both levels, setup at SS
      - +30.8 ps
      - +138.8 ps
@@ -432,11 +437,27 @@ is linear in the current.
    * - partition's own drop at 833 ps, share 1.0%
      - 0.35%
      - 0.32%
-     - Z1
+     - Z8
    * - partition's own drop at 941 ps, share 1.0%
      - 0.31%
      - 0.29%
-     - Z2
+     - Z7
+   * - top's own drop at 833 ps, share 1.5%
+     - 1.46%
+     - 1.21%
+     - Z10
+   * - top's own drop at 941 ps, share 1.5%
+     - 1.30%
+     - 1.07%
+     - Z9
+   * - whole block at 1.2 times the 833 ps virus power, limit 3%
+     - 2.02%
+     - 1.45%
+     - ``make block-ir-1200`` in B1
+   * - whole block at 1.2 times the 941 ps virus power, limit 3%
+     - 1.79%
+     - 1.29%
+     - ``make block-ir-941`` in B1
 
 The power on the virus workload at SS is given below. The block's figure
 is the sum of eight partitions and the top's own cells.
@@ -451,7 +472,7 @@ is the sum of eight partitions and the top's own cells.
    * - each partition
      - 22.72 mW
      - 20.20 mW
-     - Z1, Z2
+     - Z8, Z7
    * - the top's own cells
      - 6.03 mW
      - 5.51 mW
@@ -459,7 +480,7 @@ is the sum of eight partitions and the top's own cells.
    * - block
      - 187.8 mW
      - 167.1 mW
-     - Z1 with N3, Z2 with N4
+     - Z10, Z9
 
 Each partition's power counts its four SRAMs at the SRAM model's own power
 plus an added estimate for each macro, the requirement's 1.5 mW at 941 ps,
@@ -549,7 +570,7 @@ timed path. Its self-test fails on damaged copies of the top.
 
 All nine outputs meet their bounds in both grades. Sign-off reads the
 slowest, ``lookup_ready[7]``, at 333.0 ps against 363 ps at 833 ps, a slack
-of +30.0 ps at SS, which is the top's worst setup in that grade (E2, N3).
+of +30.0 ps at SS, which is the top's worst setup in that grade (E2, Z10).
 The ready outputs of release 1.2's top miss this bound at 941 ps (section
 Known weaknesses and open items).
 
@@ -679,7 +700,7 @@ A spare flip-flop joins the design as follows:
    polarity at ``scan_out`` flips. The scan order and chain files are then
    written again with ``scripts/scan_chains.py``, and the scan flush is run.
    Hold at FF has little room at either level (+10.1 ps at worst in the
-   partition, Z1 and Z2, and +11.0 ps in the top, N3 and N4), so a new
+   partition, Z7 and Z8, and +11.0 ps in the top, Z9 and Z10), so a new
    hop that misses hold takes an ``HB4xp67`` of the cluster.
 #. The flip-flop leaves the spare list, so that the floorplan and scan
    check, the scan flush, the clock report and flat timing count it as a
@@ -1275,7 +1296,7 @@ Known weaknesses and open items
   north block can overflow there.
 * Hold at the fast corner has about 10 ps at its worst. It is +10.1 ps flat
   across both levels in both grades (own checks), +10.1 ps in the partition
-  alone (Z1, Z2) and +11.0 ps in the top, inside the walker (N3, N4).
+  alone (Z7, Z8) and +11.0 ps in the top, inside the walker (Z9, Z10).
 * The north block is 30.2 um tall against the plan's 25 um, because at 25 um
   the wires from the walker and the master copy to the spine overflowed the
   block's horizontal tracks (run P3). This departure awaits the plan's
@@ -1290,7 +1311,7 @@ Known weaknesses and open items
   ended undecided, and sign-off's equivalence checks prove the top.
 * Mutants left alive at the freeze, each with its reason, are listed in the
   run record *RTL freeze*. In release 1.3 the partition's runs kill all 30
-  of the mutants drawn and 19 of 20 of the control mutants (Z1, Z2).
+  of the mutants drawn and 19 of 20 of the control mutants (Z7, Z8).
 * The partition's spare cells have never been used, so the way of using a
   spare given in section Spare cells has been tried only on the top, by the
   ECO of release 1.2 (section Metal-only ECO).

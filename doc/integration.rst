@@ -13,7 +13,7 @@ delivered file in *Failover engine hand-off*.
 
 Release 1.3 comes in two speed grades from one layout of each level, laid
 out against the 833 ps constraints and signed off at 941 ps and at 833 ps by
-the release runs Z1 to Z4 on commit 3e7cb32 (*Failover engine hand-off*).
+the release runs Z7 to Z10 on commit d2ae0ed (*Failover engine hand-off*).
 The partition is the layout of run P1 and the top that of run K2, and the
 figures below are those of these layouts. Both levels carry spare cells for
 fixes made in metal only (section Spare cells). Release 1.2, which added
@@ -208,7 +208,7 @@ flip-flops and the SRAMs of each partition.
    * - power of each ``failover_pipe`` on the virus workload at SS
      - 22.72 mW
      - 20.20 mW
-     - Z1, Z2
+     - Z8, Z7
    * - power of the top's own cells
      - 6.03 mW
      - 5.51 mW
@@ -216,15 +216,15 @@ flip-flops and the SRAMs of each partition.
    * - power of the block, eight partitions and the top
      - 187.8 mW
      - 167.1 mW
-     - Z1 with N3, Z2 with N4
+     - Z10, Z9
    * - partition's own static drop on VDD, against its 1.0% share
      - 0.35%
      - 0.31%
-     - Z1, Z2
+     - Z8, Z7
    * - partition's own static drop on VSS, against its 1.0% share
      - 0.32%
      - 0.29%
-     - Z1, Z2
+     - Z8, Z7
 
 The figures come from sign-off at the slow corner (SS, 0.63 V, 100 C). All
 of them are estimates, because the SRAM power rests on the SRAM model and
@@ -395,8 +395,8 @@ Known limitations
   view only, so paths through it are timed with a 10% derate.
 * Hold at the fast corner has +10.1 ps flat across both levels in both
   grades (own checks). The clock offset at the partitions' edges takes up
-  to 15.7 ps of the 30 ps that their port budgets leave at 833 ps and
-  16.5 ps at 941 ps (own checks of each grade, *Failover engine hand-off*,
+  to 16.5 ps of the 30 ps that their port budgets leave, in both grades
+  (own checks of each grade, *Failover engine hand-off*,
   section Clocks).
 * The open points of the implementation are listed in *Failover engine
   hand-off*, section Known weaknesses and open items.

@@ -332,3 +332,330 @@ sized on the placement's estimate after the tree, now hold at FF with the
 routes, and ``lookup_tag`` has +35.3 ps in E2. The reset's assertion is now
 a timed path with +30.0 ps at SS in sign-off, where release 1.2 misses its
 bound.
+
+Sign-off
+--------
+
+The record
+~~~~~~~~~~
+
+The figures of all four configurations were recorded on K2 and P1 by runs
+of the checks whose figures the record holds (N1 to N4, above), not by
+whole runs. The first release run of the 1,200 MHz top (Z3) then failed
+only its ``record`` item: a top's whole run counts its power with the
+partitions' (the ``levels`` check gives each ``failover_pipe`` the power of
+its own grade's run), so it read 187.76 mW where N3, run without the
+partitions' runs, had recorded the top's own 6.03 mW. N5 and N6 recorded
+both tops' power again with ``levels`` in the same run, and commit d2ae0ed
+carries that record. The partitions' rows did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+   * - N5
+     - ``signoff run signoff/failover_top_1200.toml --only power,levels --record``
+     - 110a3b0
+     - 2 of 2 pass; ``power_mw`` 187.76 recorded
+   * - N6
+     - ``signoff run signoff/failover_top.toml --only power,levels --record``
+     - 110a3b0
+     - 2 of 2 pass; ``power_mw`` 167.091 recorded
+   * - Z1
+     - ``failover_pipe_1200`` whole run with ``--release``
+     - 3e7cb32
+     - SIGNOFF PASS, 29 passed, 1,115 s
+   * - Z2
+     - ``failover_pipe`` whole run with ``--release``
+     - 3e7cb32
+     - SIGNOFF PASS, 31 passed, 1,635 s
+   * - Z3
+     - ``failover_top_1200`` whole run with ``--release``
+     - 3e7cb32
+     - SIGNOFF FAIL on ``record`` alone (``power_mw`` 187.76 against
+       6.0262 recorded), every other check passed, 2,886 s
+   * - Z4
+     - ``failover_top`` whole run with ``--release``
+     - 3e7cb32
+     - stopped after Z3's verdict, since its record had the same fault
+   * - Z5
+     - ``failover_top_1200`` whole run with ``--release``
+     - d2ae0ed
+     - SIGNOFF PASS, 30 passed, 2,904 s
+   * - Z6
+     - ``failover_top`` whole run with ``--release``
+     - d2ae0ed
+     - no verdict: the machine that ran it was replaced during the run,
+       and its result and logs were lost with its build folder
+   * - D1
+     - ``.ci/run`` in a clean clone with an empty ``HOME``
+     - 3e7cb32
+     - exit 0 in 1,209 s
+
+The runs up to Z6 and D1 ran on the first machine. The landing check of
+commit d2ae0ed (``.ci/run`` on a clean checkout) then passed in 1,147 s.
+
+The release from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the second machine, whose build folders started empty, ``make signoff``
+ran once from a clean clone of commit d2ae0ed (run B1)::
+
+   make -k signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=12
+
+It synthesized and laid out both levels from the sources, wrote the
+partition's views one corner a session, ran the release runs of the four
+configurations one after another, partitions first, then the own checks
+of both grades and the hand-off. The flow's final reports read +82.0 ps of
+setup and +10.7 ps of hold for the partition and +40.1 ps and +13.5 ps for
+the top, as P1 and K2 did on the first machine. The top's DEF and GDS were
+byte for byte those of a second build from the same commit in the
+project's checkout, made side by side with ``make final-top THREADS=8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - Z7
+     - ``failover_pipe`` with ``--release`` in B1
+     - SIGNOFF PASS, 31 passed; ``frozen``, ``antenna`` and ``levels``
+       not applicable; 805 s
+   * - Z8
+     - ``failover_pipe_1200`` with ``--release`` in B1
+     - SIGNOFF PASS, 29 passed; ``frozen``, ``antenna``, ``rebuilt``,
+       ``levels`` and ``faults`` not applicable; 576 s
+   * - Z9
+     - ``failover_top`` with ``--release`` in B1, on Z7's partition run
+     - SIGNOFF PASS, 32 passed; ``frozen`` and ``antenna`` not
+       applicable; 1,780 s
+   * - Z10
+     - ``failover_top_1200`` with ``--release`` in B1, on Z8's partition
+       run
+     - SIGNOFF PASS, 30 passed; ``frozen``, ``antenna``, ``rebuilt`` and
+       ``faults`` not applicable; 1,481 s
+   * - B1
+     - the whole of ``make -k signoff`` above
+     - exit 0 in 5,159 s (86 minutes): layouts, four release runs, own
+       checks of both grades and the hand-off, every step passed
+
+Z9 and Z10 read the partitions' verdicts and power from Z7 and Z8 (the
+``levels`` item names each run), so each top is judged with its own
+grade's partition, and every figure of the four runs equalled the record
+within the release bars (``record``, 18 and 19 items). Z1, Z2 and Z5 had
+given the same verdicts and figures on the first machine.
+
+Figures of the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS, hold at FF, both in ``func``; the top's power counts the eight
+partitions at their own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``failover_pipe`` (Z7)
+     - ``failover_pipe_1200`` (Z8)
+     - ``failover_top`` (Z9)
+     - ``failover_top_1200`` (Z10)
+   * - setup, worst
+     - +102.9 ps, ``p5_payload[22]`` to ``maint_rdata[22]``
+     - +102.9 ps, the same path
+     - +138.0 ps, ``rst_core_n`` to ``lookup_ready[7]``
+     - +30.0 ps, ``rst_core_n`` to ``lookup_ready[7]``
+   * - setup, register and input paths
+     - +120.6 ps
+     - +105.3 ps
+     - +142.4 ps, ``event_valid`` into the data gate
+     - +34.4 ps, the same path
+   * - hold at FF
+     - +10.1 ps
+     - +10.1 ps
+     - +11.0 ps, inside the walker
+     - +11.0 ps, the same path
+   * - power at virus activity, SS
+     - 20.20 mW
+     - 22.72 mW
+     - 167.1 mW
+     - 187.8 mW
+   * - static IR drop, VDD / VSS
+     - 0.31% / 0.29% (share 1%)
+     - 0.35% / 0.32% (share 1%)
+     - 1.30% / 1.07% (share 1.5%)
+     - 1.46% / 1.21% (share 1.5%)
+   * - mutants, all / control
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 99.6%
+     - 100% / 99.6%
+   * - faults
+     - 5 of 5
+     - not applicable
+     - 14 of 14
+     - not applicable
+   * - cells at synthesis
+     - 14,205
+     - 14,205
+     - 31,433
+     - 31,433
+   * - die area
+     - 9,834.5 um2
+     - 9,834.5 um2
+     - 117,007 um2
+     - 117,007 um2
+
+The top's three surviving control mutants are
+``u_pipe3.e2_valid`` stuck at 1 in ``failover_pipe.sv`` line 146,
+``u_spine_row2.reset_n`` stuck at 1 and ``u_apb.u_handshake.cleared``
+stuck at 1; the partition's is ``u_maint_buffer.accept`` stuck at 1. The
+uncovered branch is the ``else`` of ``apb_slave.sv`` line 129.
+
+Release run Z10 of the 1,200 MHz top (notes left out)::
+
+   signoff 1.6d: failover_top_1200 (block, asap7)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  crossings    6 of 6 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 262 s
+   PASS  bench        12 of 12 items passed, 474 s
+   PASS  slack        42 of 42 items passed, 538 s
+   PASS  gatesim      16 of 16 items passed, 667 s
+   PASS  power        4 of 4 items passed, 747 s
+   PASS  ir           2 of 2 items passed, 1109 s
+   PASS  mutants      2 of 2 items passed, 1222 s
+   PASS  routing      6 of 6 items passed, 1327 s
+   PASS  drc          3 of 3 items passed, 1481 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS failover_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release run Z9 of the 941 ps top::
+
+   signoff 1.6d: failover_top (block, asap7)
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 510 s
+   PASS  ir           2 of 2 items passed, 1005 s
+   PASS  mutants      2 of 2 items passed, 1288 s
+   PASS  drc          3 of 3 items passed, 1532 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 248 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS failover_top: 32 passed; not applicable: frozen, antenna
+
+Release runs Z8 and Z7 of the partition::
+
+   PASS  slack        36 of 36 items passed, 46 s
+   PASS  gatesim      16 of 16 items passed, 626 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS failover_pipe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  faults       5 of 5 items passed, 178 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS failover_pipe: 31 passed; not applicable: frozen, antenna, levels
+
+The deck of ``drc`` ran on a sample of the die's windows (36 of 104 in the
+partition, as its note says), and the rules that stock blocks break too are
+not judged; the kit has no LVS deck, so ``lvs`` traced the GDS's metal and
+vias to the cells' pins and extracted no device. These are the command's
+notes, given here as its limits.
+
+Own checks
+~~~~~~~~~~
+
+B1 ran the own checks of both grades on the release runs Z7 to Z10
+(``make own-checks``); every check and every self-test passed, and each
+self-test's damaged input failed as it should. The checks that judge the
+netlist or layout alone ran once for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 941 ps
+     - 833 ps
+   * - flat timing of the partition, setup at SS / hold at FF
+     - +81.3 / +10.1 ps
+     - +81.3 / +10.1 ps
+   * - flat timing across both levels, setup at SS / hold at FF
+     - +138.8 / +10.1 ps
+     - +30.8 / +10.1 ps
+   * - worst path across a partition's edge, setup at SS / hold at FF
+     - +176.9 / +30.1 ps
+     - +78.4 / +30.1 ps (``u_pipe1`` into the walker's capture)
+   * - largest clock offset at the partitions' edges, margin to 30 ps
+     - 16.5 ps (``u_pipe0``, SS), 13.5 ps
+     - 16.5 ps (``u_pipe0``, SS), 13.5 ps
+   * - reset assertion at SS, plain path: ``lookup_ready[7]`` / ``event_ready``
+     - 311.6 of 471 ps / 256.0 of 431 ps
+     - 311.6 of 363 ps / 256.0 of 323 ps
+   * - static IR drop of the whole block at 1.2 times the virus power,
+       VDD / VSS, limit 3%
+     - 1.79% / 1.29%
+     - 2.02% / 1.45%
+   * - four-state reset check at the grade's period
+     - pass
+     - pass
+   * - scan flush, both levels
+     - pass, 38 chains at the top and 4 in the partition
+     - (once)
+   * - floorplan and scan check, both levels
+     - pass
+     - (once)
+   * - spare report, 20 um rule
+     - pass: partition 180 spares in 12 clusters (1.27%), farthest
+       17.39 um; top 1,037 in 61 clusters (3.30%), farthest 17.87 um
+     - (once)
+   * - SLVT share, limit 28%
+     - partition 0.3%, top 6.0%
+     - (once)
+   * - equivalence of the placed partition with its spares
+     - EQUIVALENT, exit 0
+     - (once)
+
+The partition's flat timing reads its output path at +81.3 ps against
+sign-off's +102.9 ps: the router's timer, which the flat script uses,
+clocks the reference pin of a port delay by its early arrival, and reads
+port paths up to 25 ps worse than sign-off. Both flat timings read each
+level on sign-off's own extraction, found by the layouts' digests. The reset assertion check
+times on the flow's extraction, which reads ``lookup_ready[7]`` 21.4 ps
+earlier than sign-off (333.0 ps, Z9 and Z10); sign-off's figure decides.
+It also prints the clear-pin paths for information: at 833 ps they would
+take 408.4 ps to ``lookup_ready[7]`` against 363 ps, which is why the
+reset port gates the ready outputs directly.
+
+The first machine's own checks (O1 to O4, on the same layouts) read the
+same figures but the clock offset at 833 ps, 15.7 ps with 14.3 ps of
+margin, where B1 reads 16.5 ps in both grades. Which extraction that run
+read is not known, as its logs were lost with the machine. The block IR
+at 941 ps had not run there when the machine was replaced.
+
+The hand-off
+~~~~~~~~~~~~
+
+``make handoff`` in B1 wrote both levels' views with both grades'
+constraints and reports and ended with ``hand-off PASS``:
+``build/handoff/MANIFEST.txt`` lists 139 files, and the manifest's
+self-tests refuse a run of another layout, another period, another record
+or missing constraints.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Release 1.3 was signed off once, by B1 on commit d2ae0ed. The later
+  commits change documents, pictures and this record only; their release
+  runs were not repeated.
+- Releases 1.0 to 1.2 were not rebuilt in this release; they are built
+  from their commits, where every configuration now fails ``lock``.
+- The 1,200 MHz configurations have no faults and no rebuilt views of their
+  own, so ``faults`` and ``rebuilt`` do not apply to them.

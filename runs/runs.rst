@@ -395,3 +395,69 @@ the standard-cell area without fill, the SRAMs and the partitions.
      -
      -
      - *Placed timing at 833 ps*
+   * - K1
+     - top at 833 ps, the reset port gating the ready outputs
+     - c0ef639
+     - routed, final stage
+     - +18.0 (flow)
+     - 0
+     - +13.5 (flow)
+     - none, 1 gcell edge short on the global routes
+     - 0
+     -
+     - *Release 1.3*
+   * - V1
+     - top at 833 ps, the walker's vote in the top of the spine (not landed)
+     - c0ef639 and a scratch change
+     - detailed routing, stopped with 182 violations
+     - +4.8 on the global routes
+     -
+     - +14.9
+     - none
+     - 182
+     -
+     - *Release 1.3*
+   * - V2
+     - top at 833 ps, the vote on the spine's mouth (not landed)
+     - c0ef639 and a scratch change
+     - global routing, stopped with overflow
+     -
+     -
+     -
+     - 5% of the die over capacity
+     -
+     -
+     - *Release 1.3*
+   * - V3
+     - top at 833 ps, the vote in row 3's spine band (not landed)
+     - 720fde7 and a scratch change
+     - global routing, stopped on setup
+     - -107.9 on the global routes
+     -
+     - +13.5
+     - none
+     -
+     -
+     - *Release 1.3*
+   * - K2
+     - top at 833 ps, hold cells short of setup on low-Vt twins
+     - 4a57e43
+     - routed, signed off in both grades (Z9, Z10)
+     - +30.0 at 833 ps, +138.0 at 941 ps (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none
+     - 0
+     - 6,700.7 of standard cells (sign-off)
+     - *Release 1.3*
+   * - B1
+     - both levels, ``make signoff`` from a clean clone, the release runs Z7 to Z10
+     - d2ae0ed
+     - routed, signed off in both grades; the same layouts as P1 and K2
+     - +30.0 at 833 ps, +138.0 at 941 ps at the top; +102.9 in the partition (sign-off)
+     - 0
+     - +11.0 top, +10.1 partition (sign-off)
+     - none
+     - 0
+     - 6,700.7 top, 2,704.0 partition (sign-off)
+     - *Release 1.3*

@@ -6,116 +6,112 @@ back. Each pipe answers a lookup in seven cycles of every eight from its own
 replica and its own copy of the path liveness vector. Link-down events from
 the fault monitor are broadcast to all pipes and committed in the same cycle
 everywhere, and a walker then promotes live backups in every replica. The
-design is built in ASAP7 at 941 ps (1.0627 GHz) at the slow corner, as eight
-placed copies of the partition `failover_pipe` under the top `failover_top`.
+design is built in ASAP7 as eight placed copies of the partition
+`failover_pipe` under the top `failover_top`, and one layout of each level
+is signed off in two speed grades.
 
-![The routed top of run T4, eight partitions along the spine](doc/images/failover_top.png)
+![The routed top of run K2, eight partitions along the spine, the walker in red, the master liveness in blue, the rest of the north block in orange, the spine in green, the south strip in violet and the west and east strips in teal](doc/images/failover_top.png)
 
-Release 1.2 is the block that is signed off. It adds `STATUS[5]`
-`uncorrectable_seen` to release 1.1's routed top as a metal-only ECO, and
-its whole sign-off runs W6 of `failover_pipe` and T5 of the ECO'd top end
-in SIGNOFF PASS. Its record and release runs R5 and R6 are on commit
-a3803bf, from which it is built (*Failover engine hand-off*, section
-Metal-only ECO). Releases 1.1 (c0a5c18) and 1.0 (1376f15) are built from
-their commits. At those commits and at a3803bf every configuration now
-fails `lock`, because the locked limits of the 1,200 MHz grade were added
-later.
-
-The main line holds the first part of release 1.3, a 1,200 MHz grade of the
-same block. One layout of each level is to be signed off in two grades:
+Release 1.3 is the block on the main line. It lays out both levels against
+the 833 ps constraints, on release 1.1's fixed dies, with release 1.2's
+function in the sources and a plain path from the reset port to the ready
+outputs. The same GDS of each level is signed off at 941 ps and at 833 ps:
 
 | grade | `clk_core` | configurations | locked limits |
 |---|---|---|---|
 | 1,063 MHz, the requirements' | 941 ps | `failover_pipe`, `failover_top` | `signoff/failover_pipe.limits.toml`, `signoff/failover_top.limits.toml` |
 | 1,200 MHz | 833 ps | `failover_pipe_1200`, `failover_top_1200` | `signoff/failover_pipe_1200.limits.toml`, `signoff/failover_top_1200.limits.toml` |
 
-Release 1.2's patches are folded into the sources, so `STATUS[5]` is now
-part of the RTL, the bench, the reference model and its cases. The flow
-synthesizes and lays out both levels against the 833 ps constraints, with
-the dies fixed at release 1.1's size, and the partition keeps one absolute
-share of 348 ps of each port path in both grades (*Failover engine
-specification*, section Timing budgets). The main line is not yet laid out
-and signed off: the first placed timing at 833 ps is in
-`runs/release_1_3_placed.rst`, and the top's global routing still
-overflows in the north block (see [Status](#status)).
+Release 1.3 is built from commit d2ae0ed, which carries the record of all
+four configurations (`runs/signoff.csv`). On that commit `make signoff`
+ran once from a clean clone with empty build folders (run B1, 86 minutes):
+it built both layouts from the sources, ran the release runs Z7
+(`failover_pipe`), Z8 (`failover_pipe_1200`), Z9 (`failover_top`) and Z10
+(`failover_top_1200`), which apply the release bars and compare every
+figure with the record, then the own checks of both grades and the
+hand-off. All four release runs end in SIGNOFF PASS, every own check and
+the hand-off pass, and the project's pending list is empty
+(`runs/release_1_3.rst`, section Sign-off).
+Release 1.2 (commit a3803bf) stays signed off, and releases 1.1 (c0a5c18)
+and 1.0 (1376f15) are built from their commits, where every configuration
+now fails `lock` against the newer locked limits.
 
 ## Targets and results
 
-The table gives release 1.2, the signed-off block, at 941 ps. Figures come
-from the run named in the last column; runs are recorded in
-`runs/runs.rst`. W6 and T5 are the whole sign-off runs of release 1.2
-(commit a834e3b), W5 and T4 those of release 1.1 (commit e7f599f), and the
-own checks ran on the same layouts, with the make targets of commit
-a3803bf. The partition's layout and figures are the same in both releases.
+The table gives release 1.3 in both grades. Figures come from the run named
+in the last column, among the release runs and the own checks of run B1 on commit d2ae0ed
+(`runs/release_1_3.rst`, section Sign-off). The partition is run
+P1's layout and the top run K2's.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock `clk_core` at SS, 0.63 V, 100 C | 941 ps, uncertainty 28 ps setup and 8 ps hold, 5% derates | met at both levels | W6, T5 |
-| partition setup / hold slack | at least 0 at every corner and mode | +129.2 ps (SS) / +8.9 ps (FF) | W6 (equal to W5) |
-| top setup / hold slack | at least 0 at every corner and mode | ECO'd top +74.0 ps (SS) / +6.1 ps (FF), as release 1.1's; flat across both levels +87.6 / +5.8 ps on the extractions of R5 and T5 | T5, `scripts/flat_timing.py` |
-| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | up to 27.7 ps (`u_pipe4`, FF), 2.3 ps of margin | `scripts/clock_report.py` on R5 and T5 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks; release bars 31 checks | W6, R5 |
-| top sign-off | SIGNOFF PASS | ECO'd top PASS, 32 checks; release bars 33 checks (release 1.1's top: 31 and 32, T4 and R4) | T5, R6 |
-| lookups per cycle, all pipes | at least 7.0 | 7.000 | bench `virus_workload` |
-| cycles per event beat | at most 1.0 | 1.000 | bench `virus_workload` |
-| lookup latency | at most 10 cycles | 7 | bench `virus_workload` |
-| event latency | at most 5 cycles | 4 | bench `virus_workload` |
-| static IR drop at virus power, partition | 1.0% share of the 2.5% | 0.44% VDD, 0.62% VSS (estimate) | W6 |
-| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 0.90% VSS (estimate); the layout tool's estimate on the ECO'd routed top 1.23% and 0.92% | T5, `make ir-estimate-eco` at a3803bf |
-| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.94% VDD, 1.63% VSS (estimate) | `make block-ir-eco` on R5 and T5, at a3803bf |
-| SLVT share | at most 28% per level | 0.0% partition, 4.1% top | `scripts/vt_share.py`, W6 and T5 layouts |
-| partition outline | about 1.6:1 at 56% starting utilization; die at most 9,835 um2 | 124.74 x 78.84 um die (9,834.5 um2), core 1.599:1, 56.4% at floorplan, 59.2% routed | W5 |
-| top outline | about 1.3:1, plain channels at most 12 um; die at most 117,010 um2 | 297.4 x 393.4 um (117,007 um2, 1.323:1), strips and channels 11.90 to 11.99 um | T4 |
-| cells | partition about 22,000, block about 192,000 (plan) | partition 14,085 and top 31,258 at synthesis, 143,938 in all; the layout's cells are unchanged by the ECO, whose resynthesized reference has 31,961 | W5, T4, T5 |
-| spare cells | about 1 to 2.5% of each level's synthesized cells, every register within 20 um of each spare type | partition 225 in 15 clusters (1.60%), top 918 in 54 clusters (2.94%), release 1.1; the ECO uses 18 of the top's, and every register stays within 17.71 um of an unused spare of each type but NAND2 (26.95 um, 179 registers beyond 20 um) | `scripts/spare_report.py` on W5, T4 and T5 layouts |
-| scan | full scan, chains of at most about 2,000 | 38 chains: 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 (chain 34 one longer with the ECO's register), 1 of 97; all flush, and of the spare flip-flops only the ECO's register is on a chain | `scripts/scan_flush.py` on T5 |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30 and 19 of 20 partition, 30 of 30 and 17 of 20 ECO'd top | W6, T5 |
-| coverage | 90% of lines and branches | 100% and 100% partition, 100% and 99.6% ECO'd top | W6, T5 |
-| ready outputs' fall on an asserted `rst_core_n` | within one period less the output budget, 471 ps for `lookup_ready` | missed, 518.7 to 567.5 ps through the gate synchronizers' clear pins, which neither the flow nor sign-off times (see [Open and weak points](#open-and-weak-points)) | A2 on T4's layout |
-| metal-only ECO | cells added, removed, moved, resized 0; M7 to M9 and V6 to V8 unchanged | all 0; 45 nets rewired and the same 45 rerouted, on M1 to M6 and V1 to V5 | `frozen` of T5, `make handoff-eco` at a3803bf |
+| target | specification | 941 ps | 833 ps | run |
+|---|---|---|---|---|
+| partition setup / hold slack | at least 0 at every corner and mode | +102.9 ps (SS) / +10.1 ps (FF) | +102.9 ps (SS) / +10.1 ps (FF) | Z7, Z8 |
+| top setup / hold slack | at least 0 at every corner and mode | +138.0 ps (SS) / +11.0 ps (FF) | +30.0 ps (SS, `rst_core_n` to `lookup_ready[7]`; registers +34.4 ps) / +11.0 ps (FF) | Z9, Z10 |
+| flat timing across both levels, setup / hold | at least 0 | +138.8 / +10.1 ps | +30.8 / +10.1 ps | `scripts/flat_timing.py` (B1) |
+| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | 16.5 ps (`u_pipe0`, SS), 13.5 ps of margin | 16.5 ps (`u_pipe0`, SS), 13.5 ps of margin | `scripts/clock_report.py` (B1) |
+| ready outputs' fall on an asserted `rst_core_n` | one period less the output budget: 471 / 431 ps at 941 ps, 363 / 323 ps at 833 ps | met, `lookup_ready[7]` 333.0 ps in sign-off | met, +30.0 ps in sign-off | Z9, Z10, `make reset-assertion-top-941`, `-1200` (B1) |
+| sign-off | SIGNOFF PASS with the release bars | PASS partition (31 checks), PASS top (32) | PASS partition (29), PASS top (30) | Z7, Z9; Z8, Z10 |
+| lookups per cycle, all pipes | at least 7.0 | 7.000 | 7.000 | bench `virus_workload` |
+| cycles per event beat | at most 1.0 | 1.000 | 1.000 | bench `virus_workload` |
+| lookup / event latency | at most 10 / 5 cycles | 7 / 4 | 7 / 4 | bench `virus_workload` |
+| power at virus activity | | partition 20.20 mW, top 5.51 mW, block 167.1 mW | partition 22.72 mW, top 6.03 mW, block 187.8 mW | Z7, Z8, Z9, Z10 |
+| static IR drop at virus power, partition | 1.0% share | 0.31% VDD, 0.29% VSS (estimate) | 0.35% VDD, 0.32% VSS (estimate) | Z7, Z8 |
+| static IR drop at virus power, top | 1.5% share | 1.30% VDD, 1.07% VSS (estimate) | 1.46% VDD, 1.21% VSS (estimate) | Z9, Z10 |
+| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.79% VDD, 1.29% VSS (estimate) | 2.02% VDD, 1.45% VSS (estimate) | `make block-ir-941`, `-1200` (B1) |
+| SLVT share | at most 28% per level | 0.3% partition, 6.0% top | same layout | `scripts/vt_share.py` (B1) |
+| outlines | partition die at most 9,835 um2, top at most 117,010 um2 | 124.74 x 78.84 um (9,834.5 um2), 297.432 x 393.39 um (117,007 um2) | same layout | `goals` of Z7 to Z10 |
+| cells at synthesis | partition about 22,000, block about 192,000 (plan) | partition 14,205, top 31,433, block 145,073 | same netlists | Z7, Z9 |
+| spare cells | every register within 20 um of each spare type | partition 180 in 12 clusters (1.27%), top 1,037 in 61 clusters (3.30%); farthest 17.87 um at the top | same layout | `scripts/spare_report.py` (B1) |
+| scan | full scan, chains of at most about 2,000 | 38 chains, 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 and 1 of 97; all flush | same layout | `scripts/scan_flush.py` (B1) |
+| mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | Z7 to Z10 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | partition 100% and 100%, top 100% and 99.6% | Z7 to Z10 |
 
-The power and IR figures rest on the SRAMs' estimated 1.5 mW each and are
-estimates.
+The power and IR figures rest on the SRAMs' estimated power and are
+estimates. Release 1.2's figures are in `runs/release_1_2.rst`.
 
 ## Status
 
-### Release 1.3 on the main line
+### Release 1.3
 
-The main line is not signed off. It holds release 1.2's function in the
-sources, the 1,200 MHz grade's configurations, constraints and design
-descriptions, and a flow that synthesizes and lays out both levels against
-the 833 ps constraints on release 1.1's floorplans, with the dies fixed at
-release 1.1's size (124.74 x 78.84 um and 297.432 x 393.39 um). All four
-configurations pass `lock` and `design`, and `bench` passes with every
-run at each configuration's own clock. The walker run's failure at 833 ps
-was the bench's: its restore aiming waited for APB edges that, at 12.005
-core cycles an APB cycle, reached only two of the eight frame edges, so it
-now places the APB edge that starts each restore and checks that all eight
-frame edges are met (`runs/release_1_3_bench.rst`). The crossing's jitter
-bench and the four-state reset check pass at 941 ps and at 833 ps. The
-testbench stays as it is through the closure. `signoff/pending` is empty.
+Release 1.3 closes one layout of each level at 833 ps and signs it off in
+both grades (`runs/release_1_3.rst`, section Closure at 833 ps). The
+partition is run P1's layout, which met 833 ps on release 1.1's floorplan
+and flow. The top changed in two places, and five other changes were
+tried:
 
-The first placed timing at 833 ps (`runs/release_1_3_placed.rst`, runs P1
-to P3 and U1, commit 32c1516) finds the partition already meeting the
-1,200 MHz grade: sign-off's timing of its routed layout reads +102.9 ps of
-setup at SS and +10.1 ps of hold at FF, 22.72 mW and 0.35% of IR drop
-(U1). The top has no failing endpoint at SS after placement (+55.7 ps) or
-after the tree (+0.8 ps, `event_mask` into `u_south.held_mask` behind a
-hold delay), but its global routing overflows in the north block at the
-walker, where release 1.1's netlist routed. The block's power estimate at
-833 ps is 185.7 mW (P3). The starting utilizations at the fixed dies are
-56.5% (partition) and 72.1% (top, partitions included), within 0.1 point
-of release 1.1's.
+- The reset port gates `lookup_ready` and `event_ready` directly, so their
+  fall on an asserted `rst_core_n` is a plain path that the constraints
+  bound to one period less the output budget and that sign-off times
+  (*Failover engine specification*, section Timing budgets). With that
+  netlist the top's global routes had room at the walker (K1), where P2's
+  overflowed.
+- The final stage gives each hold cell whose load is short of setup the
+  low-Vt twin of its cell, which keeps its footprint and wires, where hold
+  at FF still meets 12 ps (292 cells, K2). The event inputs went from
+  +6.9 ps (E1) to +34.4 ps and above at 833 ps in sign-off.
+- Three placements of the walker's vote (V1 to V3) and two ways of taking
+  hold buffers out (H1, H2) were tried and not landed; the record gives
+  their results and causes.
+
+The classes of the routed top at 833 ps, before and after, are in the
+record. No endpoint of either level fails in either grade, and the flat
+timing across both levels holds setup and hold in both grades with the
+partitions' edge registers clocked at most 16.5 ps from the top's.
+Release 1.3 is signed off in both grades: the release runs Z7 to Z10 of run
+B1 on commit d2ae0ed end in SIGNOFF PASS, and the own checks of both
+grades and the hand-off pass in the same run. The project's pending list
+is empty.
 
 CI (`.ci/run`, the command `make ci`) passed in a clean clone with an empty
-`HOME` in 18 minutes on commit 674c71b and in 20 minutes on 4d48aab (runs
-C1 and C2 of `runs/release_1_3.rst`), against 24 minutes at release 1.2, with the function checks of all four
-configurations beside the layout checks.
+`HOME` in 20 minutes on commit 3e7cb32 (run D1), with `lock` and `design`
+of all four configurations among the function checks.
 
-`make signoff` builds both levels of the main line and runs the whole
-sign-off of all four configurations, the own checks of both grades and the
-hand-off of both grades. It stops at the top's global routing until the
-closure.
+`make signoff` builds both levels from the sources and runs the whole
+sign-off of all four configurations, partitions first, the own checks of
+both grades and the hand-off of both grades. Run B1 ran it in one piece
+from a clean clone of d2ae0ed, with `SIGNOFF_FLAGS=--release`, in 86
+minutes, and rebuilt the top byte for byte as a second build of the same
+commit did.
 
 ### Release 1.2, signed off
 
@@ -137,7 +133,10 @@ ready outputs' fall on an asserted reset, which sign-off does not judge on
 this layout, is missed (see [Open and weak points](#open-and-weak-points)).
 
 Release 1.1 is commit c0a5c18 (runs W5, T4, R3 and R4,
-`runs/release_1_1.rst`), and release 1.0 is commit 1376f15.
+`runs/release_1_1.rst`), and release 1.0 is commit 1376f15. Release 1.1's
+block has 143,938 cells at synthesis, eight partitions of 14,085 and the
+top's 31,258 (W5, T4); the total of 143,858 in its record's table is 80
+short of that sum.
 
 Each level keeps spare clusters from release 1.1 on, placed by the layout
 stage `spares` after scan stitching and before the clock tree. Each cluster
@@ -152,36 +151,39 @@ damaged input in the same run.
 
 ### Open and weak points
 
-Of release 1.3's first part:
+Of release 1.3:
 
-- The top's global routing at 833 ps overflows around the walker where the
-  spine opens into the north block (5% of the die over capacity, up to
-  134% near (175.6, 361.4) um, P2). With the walker's padding at three
-  sites (experiment X1, not landed) it routes globally without overflow,
-  but the walker's own paths then read -77.3 ps of setup on the global
-  routes.
-- The ready outputs fell on an asserted `rst_core_n` only through the
-  clear pins of the gate synchronizers, which neither the flow nor the
-  sign-off command times. With the clear arc enabled, `lookup_ready[7]`
-  took 606.8 ps on P2 after the tree against the 363 ps that the
-  one-period bound leaves after the output budget at 833 ps (run A1,
-  `runs/release_1_3_placed.rst`, section The reset's assertion path). The
-  reset port now gates both ready outputs directly, so that their fall is
-  a plain path that the constraints bound and sign-off times (*Failover
-  engine specification*, section Timing budgets), and
-  `make reset-assertion-top-941` and `-1200` judge it on the routed top.
-  No routed top of release 1.3 has been judged by them yet.
-- `event_mask` into `u_south.held_mask` has +0.8 ps after the tree at
-  833 ps, with a 169 ps hold delay in the path.
+- The top's global routes at the walker have little room. K1 routed with one
+  gcell edge short of free tracks on its global routes and detailed routing
+  was clean in one call, while P2, whose netlist differs only in the ready
+  outputs' gates, overflowed there. The vote's placement in the top of the
+  spine (V1) routed globally with room to spare, but crowded row 3's spine
+  cells away from the pipes' pins, and detailed routing did not close; a
+  placement that keeps both is open.
+- The flow's timer reads the port classes up to 21 ps better than
+  sign-off, through its extraction and its choice of the mean-arrival
+  reference. The reset assertion check, which times on the flow's
+  extraction, reads 311.6 ps for `lookup_ready[7]` where sign-off reads
+  333.0 ps; sign-off's figure decides.
+- Hold at FF is +10.1 ps in the partition, +11.0 ps at the top and +10.1 ps
+  flat across both levels, all after the 8 ps uncertainty.
+- The top's spare share is 3.30% (61 clusters), above the 2.5% that was
+  expected, as the 20 um rule sets the count in the narrow strips.
+- The figures were recorded by runs of the checks that make them (N1 to N4,
+  and N5 and N6 for the tops' power), not by whole runs; the whole runs are
+  the release runs, which compared their figures with that record. The
+  first release run of the 1,200 MHz top (Z3) failed its record on the
+  power that N3 had recorded without the partitions. The release runs Z1,
+  Z2 and Z5 passed on an earlier machine; that machine was replaced while
+  Z6 ran, so Z6 has no verdict, and B1 ran all four release runs again.
+- The top's own IR drop at 833 ps is 1.46% against its 1.5% share (Z10),
+  the least margin of the release.
 - The 1,200 MHz configurations carry no faults and no rebuilt views of
   their own; the faults and views of the 941 ps configurations serve the
   same RTL and layout.
-- The top's power at 833 ps is a placement estimate of its own cells
-  without the clock tree.
-- The project's own checks that need a routed top (flat timing, clock
-  report, scan flush, spare report, block IR, reset assertion) have not run
-  on the main line, which has no routed top yet; the partition's placed
-  checks run in CI.
+- The layouts repeat byte for byte at 8 threads (B1 and a second build
+  of d2ae0ed). Builds at other thread counts were not tried and are not
+  signed off.
 
 Of release 1.2 and earlier:
 
@@ -256,12 +258,16 @@ Of release 1.2 and earlier:
   equals.
 - The partition's spares are still unused.
 
-The routed partition is in `doc/images/failover_pipe.png`. The static IR
-maps of both rails at both levels are in `doc/images/*_ir_*.png` (runs W5
-and T4; blue 0, red at the level's share, magenta beyond), those of the
-whole block at 1.2 times the virus power in `doc/images/block_ir_*.png`
-(red at 3%, the worst cell crossed), and the placement estimate of the top
-with the spare sites marked in `doc/images/failover_top_ir_estimate_*.png`.
+The routed partition of release 1.3 (P1's layout) is in
+`doc/images/failover_pipe.png`, and the routed top (K2) heads this file;
+`make pictures` draws both from the final DEFs with `scripts/cell_map.py`.
+The static IR maps of both rails at both levels are those of the 833 ps
+grade, drawn by `make own-checks-1200` in run B1 from Z8 and Z10, in
+`doc/images/*_ir_*.png` (blue 0, red at the level's share, magenta
+beyond), and those of the whole block at 1.2 times that grade's virus
+power in `doc/images/block_ir_*.png` (red at 3%, the worst cell crossed).
+The placement estimate of the top with the spare sites marked, in
+`doc/images/failover_top_ir_estimate_*.png`, is release 1.1's.
 The picture of the ECO's part of the top is at commit a3803bf
 (`doc/images/failover_top_eco_north.png`).
 
@@ -280,9 +286,10 @@ the installed flow's platform folder and is never copied here.
 | `make signoff-pipe`, `signoff-top`, `signoff-pipe-1200`, `signoff-top-1200` | the whole sign-off of one configuration |
 | `make own-checks-941`, `make own-checks-1200` | the own checks of both levels in one grade, on that grade's sign-off runs and constraints (flat timing, clock report, IR maps, block IR, the reset assertion, and the four-state reset check at the grade's period). The scan flush, the floorplan and scan check, the spare report, the SLVT share and the partition's equivalence judge the layout or netlist alone and run once for both grades. |
 | `make own-checks` | the own checks of both grades |
-| `make placed-timing-pipe`, `make placed-timing-top` | every setup endpoint within 400 ps at SS by class, on the placed database or, with `TIMED_STAGE=cts`, after the tree |
+| `make placed-timing-pipe`, `make placed-timing-top` | every setup endpoint within 400 ps at SS by class, on the placed database or, with `TIMED_STAGE=cts` or `final`, after the tree or on the routed layout with the flow's extraction |
 | `make reset-assertion-top-941`, `make reset-assertion-top-1200` | `rst_core_n` to the nine ready outputs on the routed top with the grade's constraints and clear arcs off, failing on a missing path or one over its bound (471 and 431 ps at 941 ps, 363 and 323 ps at 833 ps), with the clear-pin paths printed for information. `TIMED_STAGE=cts` or `place` times an earlier database. |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with both grades' constraints in `sdc/`, each grade's sign-off reports in `reports/<grade>/` and its block IR in `block_ir/<grade>/` |
+| `make pictures` | the pictures of the routed partition and top in `doc/images/`, cells coloured by unit |
 | `make model` | the two protocol models (outside CI) |
 | `make -f tools/sim.mk bench` | every bench run at `PERIOD_NS` (0.941 by default) |
 | `make status-unit` | the unit test of the status registers |
