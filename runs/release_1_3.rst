@@ -442,6 +442,16 @@ project's checkout, made side by side with ``make final-top THREADS=8``.
      - the whole of ``make -k signoff`` above
      - exit 0 in 5,159 s (86 minutes): layouts, four release runs, own
        checks of both grades and the hand-off, every step passed
+   * - D2
+     - ``.ci/run`` in a clean clone with an empty ``HOME``, on the commit
+       that records B1 (df95f77)
+     - exit 0 in 658 s (11 minutes), with ``lock`` and ``design`` of all
+       four configurations
+
+A first try of D2 on the same commit failed: an earlier ``.ci/run`` that had
+been stopped in the same folder left processes running, which wrote into
+the new clone's sign-off folders. D2 ran in a new folder with nothing else
+running.
 
 Z9 and Z10 read the partitions' verdicts and power from Z7 and Z8 (the
 ``levels`` item names each run), so each top is judged with its own
@@ -649,13 +659,53 @@ constraints and reports and ended with ``hand-off PASS``:
 self-tests refuse a run of another layout, another period, another record
 or missing constraints.
 
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 are built from their commits. Each was built once more
+on the second machine, in a clean clone with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+   * - B2
+     - ``make eco-top THREADS=8``: release 1.1's layouts, then release
+       1.2's metal-only ECO on the routed top
+     - a3803bf
+     - exit 0 in 567 s. The stage ``eco-base`` found the routed top's DEF
+       with run T4's SHA-256 (9299dc57...), so release 1.1's top was
+       rebuilt byte for byte; the ECO's routing left the 8 router faults
+       that release 1.2's record explains, and its final stage read
+       +81.9 ps of setup and +11.0 ps of hold in the flow's report
+   * - B3
+     - ``make views-pipe THREADS=8`` then ``make final-top THREADS=8``,
+       release 1.0
+     - 1376f15
+     - exit 0 in 181 s, the top routed with +75.8 ps of setup and
+       +13.3 ps of hold in the flow's report. ``make final-top`` alone
+       from an empty build folder stops at the top's floorplan
+       (``STA-1112`` at the fast corner): that commit's make finds the
+       partition's timing views by wildcard, so from an empty build folder
+       it builds only the slow view, which the top's synthesis needs, and
+       lays out the top without the fast one
+
+Release 1.0's record gives no digest of its layouts, so B3 shows that it
+builds, not that it builds the same bytes. Releases 1.1 and 1.2 were not
+signed off again, nor was release 1.0.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - Release 1.3 was signed off once, by B1 on commit d2ae0ed. The later
   commits change documents, pictures and this record only; their release
   runs were not repeated.
-- Releases 1.0 to 1.2 were not rebuilt in this release; they are built
-  from their commits, where every configuration now fails ``lock``.
+- Releases 1.0 to 1.2 were rebuilt from their commits (runs B2 and B3
+  below) up to their routed layouts, but not signed off again; at those
+  commits every configuration now fails ``lock`` against the newer locked
+  limits.
 - The 1,200 MHz configurations have no faults and no rebuilt views of their
   own, so ``faults`` and ``rebuilt`` do not apply to them.

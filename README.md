@@ -34,7 +34,11 @@ the hand-off pass, and the project's pending list is empty
 (`runs/release_1_3.rst`, section Sign-off).
 Release 1.2 (commit a3803bf) stays signed off, and releases 1.1 (c0a5c18)
 and 1.0 (1376f15) are built from their commits, where every configuration
-now fails `lock` against the newer locked limits.
+now fails `lock` against the newer locked limits. On the current machine
+`make eco-top` at a3803bf rebuilt release 1.1's routed top with the digest
+that its sign-off read and applied release 1.2's ECO (run B2), and release
+1.0 routed at 1376f15 once its partition views were made first (run B3,
+`runs/release_1_3.rst`, section Earlier releases).
 
 ## Targets and results
 
@@ -103,8 +107,9 @@ grades and the hand-off pass in the same run. The project's pending list
 is empty.
 
 CI (`.ci/run`, the command `make ci`) passed in a clean clone with an empty
-`HOME` in 20 minutes on commit 3e7cb32 (run D1), with `lock` and `design`
-of all four configurations among the function checks.
+`HOME` in 11 minutes on commit df95f77 (run D2; 20 minutes on 3e7cb32 on
+the earlier machine, run D1), with `lock` and `design` of all four
+configurations among the function checks.
 
 `make signoff` builds both levels from the sources and runs the whole
 sign-off of all four configurations, partitions first, the own checks of
