@@ -807,7 +807,8 @@ at 833 ps (*Placed timing at 833 ps*) measured the first two.
   sign-off at 833 ps (*Release 1.3*, runs E1 and E2).
 * The time that CI takes with four configurations, against its aim of
   20 minutes (CI took 24 minutes with three on commit 82aff00, *Release
-  1.2*): 20 minutes on commit 3e7cb32 (*Release 1.3*, run D1).
+  1.2*): 20 minutes on commit 3e7cb32 (*Release 1.3*, run D1) and
+  11 minutes on df95f77 on another machine (run D2).
 
 
 Reset assertion of the ready outputs
