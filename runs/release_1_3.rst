@@ -359,11 +359,11 @@ carries that record. The partitions' rows did not change.
    * - N5
      - ``signoff run signoff/failover_top_1200.toml --only power,levels --record``
      - 110a3b0
-     - 2 of 2 pass; ``power_mw`` 187.76 recorded
+     - ``power_mw`` 187.76 recorded, the partitions included
    * - N6
      - ``signoff run signoff/failover_top.toml --only power,levels --record``
      - 110a3b0
-     - 2 of 2 pass; ``power_mw`` 167.091 recorded
+     - ``power_mw`` 167.091 recorded, the partitions included
    * - Z1
      - ``failover_pipe_1200`` whole run with ``--release``
      - 3e7cb32
