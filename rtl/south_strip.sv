@@ -74,15 +74,16 @@ module south_strip
   // outputs' values are those of the gate alone; scan mode bypasses both.
   assign reset_port_n = reset_async_n | scan_mode;
 
-  // E0 port register
+  // E0 port register. The gate also holds acceptance off, as the port
+  // shows, after a reset pulse that no edge sampled.
   assign event_ready = ready & core_gate_n & reset_port_n;
-  assign accept = event_valid & reset_n;
+  assign accept = event_valid & reset_n & core_gate_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= event_valid;
+      held_valid <= event_valid & core_gate_n;
     end
   end
 

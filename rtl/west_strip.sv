@@ -79,8 +79,10 @@ module west_strip
       ready <= next_ready;
     end
 
+    // The gate also holds acceptance off, as the port shows, after a reset
+    // pulse that no edge sampled.
     assign lookup_ready[p] = ready & core_gate_n & reset_port_n;
-    assign accept = lookup_valid[p] & ready;
+    assign accept = lookup_valid[p] & ready & core_gate_n;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
