@@ -123,8 +123,8 @@ synchronizers and ready gates, with no hold check. ``lookup_ready`` and
 within that period less their output budget.
 
 Results cannot be held back. The receiver takes one result for each pipe in
-any cycle. ``event_ready`` is high whenever the core is out of reset, so the
-fault monitor gets no back-pressure in use.
+any cycle. ``event_ready`` is high except around a core reset, so the fault
+monitor gets no back-pressure in use.
 
 
 Pins and layers

@@ -171,7 +171,8 @@ which falls in the same cycle for all eight pipes. After reset it is high for
 seven cycles and low in the eighth, and the pattern then repeats. The cycles
 of a frame are numbered by the slot count, 0 to 7, with count 7 the
 maintenance slot. ``lookup_ready`` is also low from the moment ``rst_core_n``
-is asserted until the core has left reset.
+is asserted until the core has left reset, and after a pulse that left the
+core running (see Resets).
 
 A lookup accepted at edge *n* gives exactly one result. ``result_valid`` of
 its pipe is high in the cycle after edge *n* + 7, and the result is taken at
@@ -216,9 +217,10 @@ Events
 ======
 
 A beat is accepted at an edge where ``event_valid`` and ``event_ready`` are
-both high. ``event_ready`` is 1 whenever the core is out of reset, so the
-port takes one beat at every such edge. It is low from the moment
-``rst_core_n`` is asserted until the core has left reset.
+both high. ``event_ready`` is 1 except around a core reset, so the port
+takes one beat at every edge in use. It is low from the moment
+``rst_core_n`` is asserted until the core has left reset, and after a pulse
+that left the core running (see Resets).
 
 An event is exactly ``PATHS``/256 beats (six), and ``event_last`` is 1 with
 the last beat only. The beats of an event need not be in consecutive cycles.
@@ -395,8 +397,8 @@ by the core reset and keep their values through an APB reset.
      - ``MISMATCHES``
      - RC
      - 0
-     - [15:0] sweep entries with a readable replica that needed repair,
-       promoted ones included
+     - [15:0] sweep entries with a readable replica and a replica that was
+       not clean or differed from the good copy, promoted ones included
    * - 0x144
      - ``FRAMING_ERRORS``
      - RC
@@ -419,10 +421,12 @@ by the core reset and keep their values through an APB reset.
      - master liveness bits [32\ *w* + 31:32\ *w*], 1 for a live path
 
 ``CONTROL.sweep_enable`` lets each commit start a sweep of the table, and
-clearing it ends the sweep in progress. ``CONTROL.scrub`` makes the sweep run
-without end while ``sweep_enable`` is 1. ``STATUS.sweep_active`` is 1 while
-the sweep has decisions left to make, a sweep entry is in hand or its decided
-write waits to be sent. ``STATUS.restore_trimmed`` is set when a pending
+clearing it ends the sweep in progress. Each commit sets the sweep count to
+1,024, and each decision on a sweep entry counts it down by one. ``CONTROL.scrub`` makes the sweep run
+without end while ``sweep_enable`` is 1, and starts it at once, without a
+commit. ``STATUS.sweep_active`` is 1 while the sweep count is not 0, a sweep
+entry is in hand or its decided write waits to be sent. Under scrub it reads
+0 between an entry's decision without a write and the next entry's read. ``STATUS.restore_trimmed`` is set when a pending
 restore loses a mask bit to a newer link-down beat, and is cleared by writing
 1 to bit 4 of ``STATUS``. ``STATUS.uncorrectable_seen`` is set by an
 uncorrectable result of any pipe, at the edge at which the result counts in
@@ -431,9 +435,9 @@ stand at 0xFFFF. A corrected result does not set it. It is cleared by
 writing 1 to bit 5 of ``STATUS``. The two sticky bits are cleared
 separately, so a write of 1 to bit 4 leaves bit 5, and a write of 1 to bit 5
 leaves bit 4. Each status in ``TABLE_RSTATUS`` is 0 for clean, 1
-for corrected and 2 for uncorrectable. An entry counts in ``MISMATCHES`` when
-one of its replicas was not clean or differed from the good copy, whether the
-walker then repaired or promoted it. ``PROMOTIONS_DROPPED`` counts each
+for corrected and 2 for uncorrectable. An entry with a readable replica and a
+replica that was not clean or differed from the good copy counts in
+``MISMATCHES``, whether the walker then repaired or promoted it. ``PROMOTIONS_DROPPED`` counts each
 dropped promotion once, although all eight pipes drop it.
 
 ``STATUS.uncorrectable_seen`` exists from release 1.2, in which a metal-only
@@ -475,7 +479,7 @@ Commands
 
 A command is posted. Its APB write ends once the core has taken it, and its
 progress shows in ``STATUS``. A write of 0 to a command register does
-nothing. When table_busy or fill_busy falls, the write has left the walker,
+nothing and is never refused. When table_busy or fill_busy falls, the write has left the walker,
 and every lookup accepted after that uses the new entry (see Where requests
 meet).
 
@@ -530,7 +534,10 @@ Each reset is asserted asynchronously and may be released at any time. It
 must stay low for at least two cycles of its own clock, with that clock
 running, to take effect. A shorter pulse either resets its domain as
 described below or leaves it running, and never part of it. No port of that
-domain takes a transfer while the pulse lasts in either case.
+domain takes a transfer while the pulse lasts in either case. After a core
+pulse that leaves the core running, ``lookup_ready`` and ``event_ready`` stay
+low until after the fifth ``clk_core`` edge after the release, and no lookup
+or beat is accepted while they are low.
 
 Core reset alone
 ----------------
@@ -571,8 +578,8 @@ has slot count 0, so the first maintenance slot is the eighth cycle.
    * - part
      - after a core reset
    * - table contents
-     - kept, except that a write buffered in the pipes when the reset takes
-       hold is lost in all pipes, and one already stored stays in all pipes
+     - kept. A maintenance write whose slot edge is edge 6 or earlier is
+       stored in all pipes, and a later one is lost in all pipes.
    * - liveness
      - all paths live in every pipe and in ``MASTER_LIVE``, epoch 0
    * - event in progress
@@ -698,8 +705,8 @@ Two commands of a kind
 ----------------------
 
 A command written while the previous one of the same kind is pending is
-refused with ``apb_pslverr`` = 1 and ignored. Commands of different kinds
-can be pending together.
+refused with ``apb_pslverr`` = 1 and ignored. A table write and a table read
+are one kind. Commands of different kinds can be pending together.
 
 Operand registers
 -----------------
@@ -727,8 +734,9 @@ pending, and the next command uses the values written last.
 restore is a copy of the mask as written, and the copy is trimmed by newer
 beats and read back in ``RESTORE_MASK``. A mask word written while no restore
 is pending reads back at once. A word written while a restore is pending is
-kept for the next post and reads back from then on. ``RESTORE_SEGMENT`` reads
-back the value written.
+kept for the next post and reads back from that post on. Until then
+``RESTORE_MASK`` reads the posted copy, also after the restore has been
+applied. ``RESTORE_SEGMENT`` reads back the value written.
 
 Counters and clears
 -------------------

@@ -129,13 +129,15 @@ its own.
 
 * Two reset synchronizers, one in the west strip beside the lookup ports and
   one in the south strip beside the event port, assert their output
-  ``core_gate_n`` asynchronously and release it two ``clk_core`` edges after
-  the reset is released. In each strip the ready outputs are the AND of the
-  ready register, ``core_gate_n`` and the reset port itself
+  ``core_gate_n`` asynchronously and release it five ``clk_core`` edges
+  after the reset is released. In each strip the ready outputs are the AND
+  of the ready register, ``core_gate_n`` and the reset port itself
   (``reset_port_n``, which is ``rst_core_n`` held high by ``scan_mode``).
-  These gates drive the ready outputs and nothing else. The ready outputs
-  therefore fall as soon as the reset is asserted, through the reset port's
-  gate, and no transfer completes at the edge where the reset takes hold
+  A lookup or beat is taken only where the ready register and
+  ``core_gate_n`` are both high, so no transfer is taken while the outputs
+  are low, also after a pulse that no edge sampled. The ready outputs
+  fall as soon as the reset is asserted, through the reset port's gate,
+  and no transfer completes at the edge where the reset takes hold
   (see `Timing budgets`_). On release the port's gate opens at once, and
   ``core_gate_n`` and the ready registers hold the outputs low.
 * A two-stage synchronizer (``sync_2ff``) samples ``rst_core_n`` for assertion
@@ -185,7 +187,9 @@ Modes
 ``scan_mode`` bypasses the reset synchronizers, holds both synchronized resets
 inactive and opens every reset gate of the ready outputs, in shift and in
 capture. Scan is full.
-No chain mixes clock domains, so no lockup latch is needed.
+No chain mixes clock domains, so no lockup latch is needed. After
+``scan_mode`` returns to 0, both resets are asserted before the block is
+used.
 
 
 Lookup pipeline
@@ -329,8 +333,8 @@ pipe and in the master counts commits and is 0 after reset.
 
 An event is ``BEATS`` beats of 256 bits, each beat clearing the paths of one
 segment of the vector. The port protocol is given in *Failover engine
-interface*, section Events. ``event_ready`` is 1 whenever the core is out of
-reset, so the event path takes one beat a cycle.
+interface*, section Events. ``event_ready`` is 1 except around a core reset,
+so the event path takes one beat a cycle.
 
 The stages are numbered by the edge at which they capture, with edge 0 the
 edge that accepts the last beat of the event.
@@ -518,19 +522,20 @@ An entry without a write therefore takes 16 cycles and an entry with a write
    buffers six edges later and is written eight edges after the sample.
 4. Otherwise, if any replica is not clean or differs from the good copy, the
    walker writes the good copy to all pipes as a repair write.
-5. An entry with a readable replica that needed repair counts once in
-   ``MISMATCHES``, whether it was repaired or promoted, and whether or not a
+5. An entry with a readable replica and a replica that was not clean or
+   differed from the good copy counts once in ``MISMATCHES``, whether it was repaired or promoted, and whether or not a
    commit later drops its write. Each promotion sent counts in
    ``PROMOTIONS``.
 
 Each commit of the master copy sets the sweep count to 1,024 while
 ``CONTROL.sweep_enable`` is 1. Every decision on a sweep entry counts one,
 and the sweep runs from its current position until the count is 0. The
-position advances with each decision, so the 1,024 decisions after the last
-commit cover every entry once. A decision whose liveness was sampled at the
+position advances with each decision, including a decision that does not
+count, so the 1,024 decisions after the last commit cover every entry once.
+A core reset sets the position to entry 0. A decision whose liveness was sampled at the
 commit's own update edge used the old liveness, so the commit wins and that
 decision does not count. With ``CONTROL.scrub`` at 1 the sweep runs without
-end. Clearing ``sweep_enable`` clears the count at once and stops further
+end and starts at once, without a commit. Clearing ``sweep_enable`` clears the count at once and stops further
 sweep reads, and scrub acts only while ``sweep_enable`` is 1. An entry in hand
 still gets its decision and its write. ``STATUS.sweep_active`` is 1 while the
 count is not 0, a sweep entry is in hand or its decided write waits.
@@ -892,6 +897,79 @@ Reset assertion of the ready outputs).
 Partition ports
 ---------------
 
+``failover_pipe`` has the ports below. Edges are those of the stage tables
+under `Lookup pipeline`_, `Event path and liveness`_ and `Maintenance and
+walker`_. A pulse is high for one cycle, after the edge named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+   * - ``clk_core``
+     - in
+     - 1
+     - the partition's clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - sampled by the pipe's reset register, the last of the five reset
+       stages (*Failover engine interface*, section Resets)
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the scan flip-flops and clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - the partition's four chains
+   * - ``lookup_valid``, ``lookup_index``, ``lookup_tag``
+     - in
+     - 1, 10, 16
+     - sampled by P1 at edge 1 of the lookup
+   * - ``lookup_slot``
+     - in
+     - 1
+     - sampled by P1, one edge after L0 took the slot mark; the next edge
+       is the slot edge
+   * - ``result_valid``, ``result_adjacency``, ``result_tag``,
+       ``result_no_live``
+     - out
+     - 1, 16, 16, 1
+     - driven by P6 after edge 6 of the lookup, taken by R0 at edge 7
+   * - ``ecc_corrected``, ``ecc_uncorrectable``
+     - out
+     - 1 each
+     - pulse driven by P6 after edge 6, with the result of the lookup whose
+       entry had the error
+   * - ``event_valid``, ``event_beat``, ``event_set``, ``event_commit``,
+       ``event_mask``
+     - in
+     - 1, 3, 1, 1, 256
+     - sampled by E2 at edge 2 of the beat
+   * - ``event_abort``
+     - in
+     - 1
+     - sampled by E2 at edge 2 of the offending beat, with ``event_valid``
+       low, because a beat that fails the framing check is discarded
+   * - ``maint_valid``, ``maint_write``, ``maint_promote``, ``maint_epoch``,
+       ``maint_index``, ``maint_data``
+     - in
+     - 1, 1, 1, 4, 10, 64
+     - sampled by M2 at the edge that ends slot count 6, one edge after M1
+   * - ``maint_rvalid``, ``maint_rdata``, ``maint_rstatus``
+     - out
+     - 1, 56, 2
+     - driven by P5 after the third edge after the slot edge of the read
+   * - ``maint_dropped``
+     - out
+     - 1
+     - pulse after the edge of the drop, either the edge at which the
+       promotion would enter the buffer or the update edge (edge 3) of the
+       commit that drops it
+
 Each pipe input is captured by a register at the spine edge, and each pipe
 output comes straight from a register there. The partition's budget on a port
 is the top's part of the path. For an input it is the clock-to-output of the
@@ -958,9 +1036,10 @@ In ``shift`` mode all partition ports have the top's scan budget of 4.0 ns in
 both grades,
 in and out. The top's own wiring and the ``scan_en`` buffer tree add up to
 about 0.5 ns (estimate), which the 6 ns left of the 10 ns period covers, and
-the flat timing checks the sum. In ``func`` mode the top's scan ports get no
-outside budget and their paths are held to one cycle, because scan data do
-not move in that mode.
+the flat timing checks the sum. In ``func`` mode the top's scan ports get a
+tenth of their clock's period outside (94 ps at 941 ps and 83 ps at 833 ps
+for the ``clk_core`` chains, 1.0 ns for the ``apb_clk`` chain), because scan
+data do not move in that mode.
 
 The sign-off command times each level against its own budgets and does not
 check that the levels' budgets match. The project's flat timing script
