@@ -72,7 +72,9 @@
       "+test=apb_reset",
       "+test=walker",
       "+test=liveness_reads",
-      "+test=uncorrectable_status"
+      "+test=uncorrectable_status",
+      "+test=ready_gate",
+      "+test=one_edge_reset"
     ]
   },
   "spec": "doc/spec.rst",

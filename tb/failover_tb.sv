@@ -159,6 +159,7 @@ module failover_tb;
   localparam int LOOKUP_SCAN = 4;
   localparam int LOOKUP_TARGET = 5;
   localparam int LOOKUP_COVER = 6;
+  localparam int LOOKUP_SAME = 7;
 
   // event patterns
   localparam int EVENTS_OFF = 0;
@@ -167,6 +168,7 @@ module failover_tb;
   localparam int EVENTS_PROBE = 3;
   localparam int EVENTS_FRAMING = 4;
   localparam int EVENTS_SCHEDULED = 5;
+  localparam int EVENTS_QUEUE = 6;
 
   int lookup_mode = LOOKUP_OFF;
   int lookup_list [$];
@@ -193,6 +195,30 @@ module failover_tb;
     bit last;
   } scheduled_beat_t;
   scheduled_beat_t scheduled_beats [$];
+
+  // beats offered in order, each held until it is taken
+  scheduled_beat_t beat_queue [$];
+
+  // a refused lookup stays on offer with its own index and tag
+  bit hold_refused = 0;
+
+  // edges that the ready gate holds closed
+  longint gate_low_first = -1;
+  longint gate_low_last = -1;
+
+  // expected results by entry
+  logic [16:0] expected_entry [int];
+  longint expected_since [int];
+  string expected_reason [int];
+
+  // results compared between pipes
+  longint agree_from = NEVER;
+
+  // first lookup that sees a write
+  int watch_index = -1;
+  logic [16:0] watch_result;
+  longint watch_first = -1;
+  longint watch_last_other = -1;
 
   function automatic logic [31:0] random_next();
     random_state = random_state ^ (random_state << 13);
@@ -225,6 +251,9 @@ module failover_tb;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       int index;
       bit valid;
+      if (hold_refused && lookup_valid[pipe] && !lookup_ready[pipe]) begin
+        continue;
+      end
       valid = lookup_mode != LOOKUP_OFF && lookup_list.size() > 0;
       index = 0;
       if (valid) begin
@@ -253,6 +282,9 @@ module failover_tb;
           end
           LOOKUP_COVER: begin
             index = lookup_list[(cover_position + pipe * lookup_list.size() / PIPES) % lookup_list.size()];
+          end
+          LOOKUP_SAME: begin
+            index = lookup_list[cycle % lookup_list.size()];
           end
           default: index = 0;
         endcase
@@ -299,6 +331,7 @@ module failover_tb;
       end
       EVENTS_FRAMING: beat_now = framing_left > 0 && cycle % 4 == 0;
       EVENTS_SCHEDULED: beat_now = scheduled_beats.size() > 0 && scheduled_beats[0].accept_edge == cycle + 1;
+      EVENTS_QUEUE: beat_now = beat_queue.size() > 0;
       default: beat_now = 0;
     endcase
     if (generator_beat != 0 && event_mode == EVENTS_OFF) begin
@@ -313,6 +346,10 @@ module failover_tb;
       event_mask <= scheduled_beats[0].mask;
       event_last <= scheduled_beats[0].last;
       void'(scheduled_beats.pop_front());
+    end else if (beat_now && event_mode == EVENTS_QUEUE) begin
+      event_valid <= 1'b1;
+      event_mask <= beat_queue[0].mask;
+      event_last <= beat_queue[0].last;
     end else if (beat_now) begin
       event_valid <= 1'b1;
       event_mask <= traffic_mask(generator_beat);
@@ -329,6 +366,12 @@ module failover_tb;
       return;
     end
     if (event_mode == EVENTS_SCHEDULED) begin
+      return;
+    end
+    if (event_mode == EVENTS_QUEUE) begin
+      if (beat_queue.size() > 0) begin
+        void'(beat_queue.pop_front());
+      end
       return;
     end
     if (generator_beat == BEATS - 1) begin
@@ -392,6 +435,9 @@ module failover_tb;
     bit beat_accepted;
     logic [639:0] line;
     bit line_driven;
+    int agree_pipe;
+    int agree_index;
+    logic [16:0] agree_result;
     cycle = cycle + 1;
     core_period_ns = $realtime - core_edge_ns;
     core_edge_ns = $realtime;
@@ -429,8 +475,20 @@ module failover_tb;
       end
     end
 
-    // slot: one cycle in eight, the same in every pipe
-    if (core_out_of_reset && rst_core_n) begin
+    // gate closed after an unsampled reset pulse
+    if (cycle >= gate_low_first && cycle <= gate_low_last) begin
+      if (lookup_ready != '0 || event_ready) begin
+        fail($sformatf("edge %0d after a reset pulse that no edge sampled: lookup_ready %b event_ready %b",
+                       cycle - gate_low_first + 1, lookup_ready, event_ready));
+      end
+      if (hold_refused && lookup_valid != '1) begin
+        bench_error($sformatf("lookup_valid %b while the ready gate is closed", lookup_valid));
+      end
+      if (core_out_of_reset) begin
+        frame_position = (frame_position + 1) % 8;
+      end
+    end else if (core_out_of_reset && rst_core_n) begin
+      // slot: one cycle in eight, the same in every pipe
       if (lookup_ready != '0 && lookup_ready != '1) begin
         fail($sformatf("pipes differ in lookup_ready: %b", lookup_ready));
       end
@@ -497,6 +555,7 @@ module failover_tb;
 
     // results: exactly seven cycles after acceptance
     cycle_versions = '1;
+    agree_pipe = -1;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       while (in_flight[pipe].size() > 0 && in_flight[pipe][0].accepted + 8 < cycle) begin
         if (!in_flight[pipe][0].optional) begin
@@ -531,6 +590,33 @@ module failover_tb;
           end
           if (!lookup.optional) begin
             model.check_lookup(pipe, lookup.accepted, lookup.index, got, cycle_versions);
+          end
+          if (expected_entry.exists(lookup.index) && lookup.accepted >= expected_since[lookup.index]
+              && got !== expected_entry[lookup.index]) begin
+            fail($sformatf("pipe %0d lookup of entry %0d accepted at %0d: got %s, expected %s (%s)", pipe,
+                           lookup.index, lookup.accepted, model.show_result(got),
+                           model.show_result(expected_entry[lookup.index]), expected_reason[lookup.index]));
+          end
+
+          // pipes agree
+          if (lookup.accepted >= agree_from) begin
+            if (agree_pipe < 0) begin
+              agree_pipe = pipe;
+              agree_index = lookup.index;
+              agree_result = got;
+            end else if (lookup.index == agree_index && got !== agree_result) begin
+              fail($sformatf("entry %0d accepted at %0d: pipe %0d gives %s, pipe %0d gives %s", lookup.index,
+                             lookup.accepted, agree_pipe, model.show_result(agree_result), pipe,
+                             model.show_result(got)));
+            end
+          end
+
+          if (lookup.index == watch_index && watch_first < 0) begin
+            if (got === watch_result) begin
+              watch_first = lookup.accepted;
+            end else begin
+              watch_last_other = lookup.accepted;
+            end
           end
           if (lookup.index == clock_entry) begin
             if (got[16] == 1'b0 && clock_dead) begin
@@ -2072,6 +2158,389 @@ module failover_tb;
     apb_poll(STATUS, 32'h4, 32'h0);
   endtask
 
+  // one event, each path in its segment's beat
+  task automatic queue_event(input int paths [$]);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      scheduled_beat_t offer;
+      offer.accept_edge = 0;
+      offer.mask = '0;
+      offer.last = beat == BEATS - 1;
+      foreach (paths[index]) begin
+        if (paths[index] / BEAT_BITS == beat) begin
+          offer.mask[paths[index] % BEAT_BITS] = 1'b1;
+        end
+      end
+      beat_queue.push_back(offer);
+    end
+  endtask
+
+  // queued beats drain
+  task automatic wait_beats_taken();
+    for (int count = 0; count < 400 && beat_queue.size() > 0; count++) begin
+      @(posedge clk_core);
+    end
+    if (beat_queue.size() > 0) begin
+      fail($sformatf("%0d beats never taken", beat_queue.size()));
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic expect_entry(input int index, input logic [16:0] result, input longint since, input string reason);
+    expected_entry[index] = result;
+    expected_since[index] = since;
+    expected_reason[index] = reason;
+  endtask
+
+  // Called 0.1 ns after an edge. rst_core_n is low for 100 ps before the next edge, so no edge
+  // samples it.
+  task automatic unsampled_pulse();
+    gate_low_first = cycle + 1;
+    gate_low_last = cycle + 5;
+    #(0.3 * period_ns);
+    rst_core_n = 1'b0;
+    #(0.1);
+    rst_core_n = 1'b1;
+  endtask
+
+  // transfers held through an unsampled reset pulse
+  task automatic run_ready_gate();
+    logic [31:0] value;
+    payload_t first_entry;
+    payload_t second_entry;
+    longint start;
+    longint commit_edge;
+    max_cycles = 20000;
+    apb_write(CONTROL, 0);
+    first_entry = make_entry(16'h4040, 16'h4141, 40, 41, 1, 1);
+    second_entry = make_entry(16'h3030, 16'h3131, 300, 301, 1, 1);
+    table_fill(0, 63, first_entry);
+    table_fill(64, 127, second_entry);
+    for (int index = 0; index < 128; index++) begin
+      lookup_list.push_back(index);
+    end
+    agree_from = cycle;
+    hold_refused = 1;
+    start_traffic(LOOKUP_SPREAD, EVENTS_QUEUE);
+
+    // a pulse at each edge of the frame, with beats of empty events held in mid event
+    $display("phase: pulses at each frame position at cycle %0d", cycle);
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int count = 0; count < 3; count++) begin
+        queue_event('{});
+      end
+      do begin
+        @(posedge clk_core);
+        #(0.1);
+      end while (frame_position != slot || beat_queue.size() > 12);
+      $display("pulse at cycle %0d, frame position %0d, beat %0d of an event on offer", cycle, slot,
+               model.beat_count);
+      unsampled_pulse();
+      wait_beats_taken();
+      wait_cycles(8);
+    end
+
+    // the last beat of an event held: beats 0 to 4 taken before the pulse, beat 5 with event_last after it
+    $display("phase: last beat held at cycle %0d", cycle);
+    @(posedge clk_core);
+    #(0.1);
+    start = cycle;
+    queue_event('{300});
+    wait (cycle == start + 6);
+    #(0.1);
+    unsampled_pulse();
+    wait_beats_taken();
+    commit_edge = start + 12;
+    if (model.version_commit[model.slot_of(model.newest)] != commit_edge) begin
+      fail($sformatf("held last beat taken at %0d, expected %0d", model.version_commit[model.slot_of(model.newest)],
+                     commit_edge));
+    end
+    for (int index = 64; index < 128; index++) begin
+      expect_entry(index, {1'b0, 16'h3131}, commit_edge - 1, "path 300 down");
+    end
+    wait_cycles(40);
+
+    // a link-down of path 40 whose first beat waits behind the gate
+    $display("phase: first beat held at cycle %0d", cycle);
+    @(posedge clk_core);
+    #(0.1);
+    start = cycle;
+    queue_event('{40});
+    wait (cycle == start + 1);
+    #(0.1);
+    unsampled_pulse();
+    wait_beats_taken();
+    commit_edge = start + 12;
+    if (model.version_commit[model.slot_of(model.newest)] != commit_edge) begin
+      fail($sformatf("event with the held first beat committed at %0d, expected %0d",
+                     model.version_commit[model.slot_of(model.newest)], commit_edge));
+    end
+    for (int index = 0; index < 64; index++) begin
+      expect_entry(index, {1'b0, 16'h4141}, commit_edge - 1, "path 40 down");
+    end
+    wait_cycles(80);
+    apb_read_expect(MASTER_LIVE + 4 * (40 / 32), ~(32'h1 << (40 % 32)));
+    apb_read_expect(MASTER_LIVE + 4 * (300 / 32), ~(32'h1 << (300 % 32)));
+    apb_read_expect(FRAMING_ERRORS, 0);
+    apb_read(STATUS, value);
+    wait_cycles(40);
+    lookup_mode = LOOKUP_OFF;
+    event_mode = EVENTS_OFF;
+    wait_cycles(12);
+  endtask
+
+  // Only edge sample_edge sees rst_core_n low, so every register takes exactly one cycle of reset,
+  // at sample_edge + 5.
+  task automatic one_edge_pulse(input longint sample_edge);
+    while (cycle < sample_edge - 1) begin
+      @(posedge clk_core);
+      #(0.01);
+    end
+    if (cycle != sample_edge - 1) begin
+      bench_error($sformatf("one-edge pulse for edge %0d placed at %0d", sample_edge, cycle));
+    end
+    #(0.55 * period_ns - 0.01);
+    rst_core_n = 1'b0;
+    mark_in_flight_optional();
+    core_reset_active = 1;
+    core_out_of_reset = 0;
+    first_ready_edge = -1;
+    generator_beat = 0;
+    beat_queue.delete();
+    event_valid = 1'b0;
+    model.model_core_reset();
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    rst_core_n = 1'b1;
+    core_release_edge = cycle;
+    crossing_settle_edge = cycle + 400;
+    wait_core_ready();
+    if (first_ready_edge != sample_edge + 6) begin
+      fail($sformatf("one-edge reset sampled at %0d: ready first at %0d, expected %0d", sample_edge,
+                     first_ready_edge, sample_edge + 6));
+    end
+  endtask
+
+  task automatic restart_after_reset();
+    logic [31:0] value;
+    apb_read_retry(ID, value);
+    apb_write(CONTROL, 0);
+  endtask
+
+  localparam int ROUND_ENTRIES = 15;
+
+  // one-edge reset during a fill, offset edges after the walker issues an entry
+  task automatic reset_against_fill(input int round, input int offset, input payload_t old_entry);
+    payload_t fresh_entry;
+    int base;
+    int aimed;
+    longint first_slot_edge;
+    longint reset_edge;
+    int stored;
+    base = 16 * (round + 1);
+    fresh_entry = make_entry(16'h1000 + round, 16'h2000 + round, 7, 8, 1, 1);
+    watch_index = base;
+    watch_result = {1'b0, 16'h1000 + round[15:0]};
+    watch_first = -1;
+    watch_last_other = -1;
+    lookup_list = '{base};
+    lookup_mode = LOOKUP_SAME;
+    table_fill(base, base + ROUND_ENTRIES - 1, fresh_entry, 0);
+    for (int count = 0; count < 800 && watch_first < 0; count++) begin
+      @(posedge clk_core);
+    end
+    watch_index = -1;
+    if (watch_first < 0) begin
+      fail($sformatf("fill round %0d: entry %0d never written", round, base));
+      return;
+    end
+    if (watch_last_other != watch_first - 1) begin
+      bench_error($sformatf("fill round %0d: entry %0d new at %0d, old last at %0d", round, base, watch_first,
+                            watch_last_other));
+    end
+
+    // a write is seen from four edges before its slot edge and leaves the walker five edges before it
+    first_slot_edge = watch_first + 4;
+    aimed = 1;
+    while (first_slot_edge + 8 * aimed - 5 + offset - 5 < cycle + 4) begin
+      aimed++;
+    end
+    if (aimed > ROUND_ENTRIES - 3) begin
+      bench_error($sformatf("fill round %0d: the fill is too far on at %0d", round, cycle));
+    end
+    reset_edge = first_slot_edge + 8 * aimed - 5 + offset;
+    lookup_list.delete();
+    for (int index = 0; index < ROUND_ENTRIES; index++) begin
+      lookup_list.push_back(base + index);
+    end
+    one_edge_pulse(reset_edge - 5);
+    stored = 0;
+    for (int index = 0; index < ROUND_ENTRIES; index++) begin
+      bit kept;
+      kept = first_slot_edge + 8 * index <= reset_edge;
+      stored += kept;
+      expect_entry(base + index, {1'b0, kept ? fresh_entry[55:40] : old_entry[55:40]}, first_ready_edge,
+                   $sformatf("fill write with slot edge %0d, core reset at edge %0d", first_slot_edge + 8 * index,
+                             reset_edge));
+    end
+    $display("fill round %0d: reset at edge %0d, %0d edges after the walker issued entry %0d; %0d entries kept",
+             round, reset_edge, offset, base + aimed, stored);
+    wait_cycles(4 * ROUND_ENTRIES);
+    restart_after_reset();
+    wait_cycles(2 * ROUND_ENTRIES);
+  endtask
+
+  // one-edge reset during a link-down
+  task automatic reset_against_event(input int offset, input int first_entry);
+    longint start;
+    int paths [$];
+    for (int beat = 0; beat < BEATS; beat++) begin
+      paths.push_back(beat * BEAT_BITS + 50);
+    end
+    lookup_list.delete();
+    for (int beat = 0; beat < BEATS; beat++) begin
+      lookup_list.push_back(first_entry + beat);
+      expected_entry.delete(first_entry + beat);
+    end
+    lookup_mode = LOOKUP_SAME;
+    event_mode = EVENTS_QUEUE;
+    @(posedge clk_core);
+    #(0.1);
+    start = cycle;
+    queue_event(paths);
+    one_edge_pulse(start + 2 + offset);
+    $display("event round: one-edge reset sampled %0d edges after the first beat", offset);
+
+    // every path live after the reset
+    for (int beat = 0; beat < BEATS; beat++) begin
+      expect_entry(first_entry + beat, {1'b0, 16'h5000 + beat[15:0]}, first_ready_edge,
+                   "every path live after a core reset");
+    end
+    queue_event('{});
+    wait_beats_taken();
+    wait_cycles(40);
+    event_mode = EVENTS_OFF;
+    restart_after_reset();
+  endtask
+
+  // edges from a placed APB edge to the restore's insertion
+  longint restore_delay = -1;
+
+  task automatic kill_and_wait(input int path);
+    event_mode = EVENTS_QUEUE;
+    queue_event('{path});
+    wait_beats_taken();
+    wait_cycles(6);
+    event_mode = EVENTS_OFF;
+  endtask
+
+  task automatic load_restore(input int path);
+    apb_write(RESTORE_SEGMENT, path / BEAT_BITS);
+    for (int word = 0; word < 8; word++) begin
+      apb_write(RESTORE_MASK + 4 * word, word == (path % BEAT_BITS) / 32 ? 32'h1 << (path % 32) : 32'h0);
+    end
+  endtask
+
+  // One-edge reset taking hold offset + 1 edges after a restore goes in. Promotions of entries 0 to 3
+  // after it show whether every pipe kept the master's epoch.
+  task automatic reset_against_restore(input int offset);
+    longint start;
+    longint insert_edge;
+    logic [31:0] value;
+    kill_and_wait(600);
+    load_restore(600);
+    lookup_list = '{0, 1, 2, 3};
+    lookup_mode = LOOKUP_SAME;
+    place_apb_edge(0, -1);
+    start = cycle;
+    insert_edge = start + restore_delay;
+    fork
+      apb_write(RESTORE_COMMAND, 1, -1);
+      one_edge_pulse(insert_edge + 1 + offset - 5);
+    join
+    $display("restore round: one-edge reset takes hold %0d edges after the restore goes in", offset + 1);
+    restart_after_reset();
+
+    // promotions after the reset
+    apb_write(CONTROL, 1);
+    load_restore(600);
+    kill_and_wait(600);
+    wait_cycles(8 * 24 + 40);
+    apb_write(CONTROL, 0);
+    wait_cycles(60);
+    apb_write(RESTORE_COMMAND, 1);
+    apb_poll(STATUS, 32'h4, 32'h0);
+    wait_cycles(8);
+    for (int index = 0; index < 4; index++) begin
+      expect_entry(index, {1'b0, 16'h7070}, cycle, "promoted in every pipe after the reset");
+    end
+    wait_cycles(60);
+    for (int index = 0; index < 4; index++) begin
+      expected_entry.delete(index);
+    end
+    table_fill(0, 3, make_entry(16'h6060, 16'h7070, 600, 700, 1, 1));
+  endtask
+
+  task automatic run_one_edge_reset();
+    payload_t old_entry;
+    int event_offsets [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    max_cycles = 60000;
+    apb_write(CONTROL, 0);
+    old_entry = make_entry(16'h0A0A, 16'h0B0B, 7, 8, 1, 1);
+    table_fill(16, 16 * 17 + ROUND_ENTRIES - 1, old_entry);
+    agree_from = cycle;
+
+    // fill writes, with the reset at each edge of the frame
+    $display("phase: one-edge resets against fill writes at cycle %0d", cycle);
+    for (int round = 0; round < 16; round++) begin
+      reset_against_fill(round, round % 8, old_entry);
+    end
+
+    // event beats
+    $display("phase: one-edge resets against event beats at cycle %0d", cycle);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      table_write(900 + beat, make_entry(16'h5000 + beat, 16'h5100 + beat, beat * BEAT_BITS + 50,
+                                         beat * BEAT_BITS + 51, 1, 1));
+    end
+    foreach (event_offsets[index]) begin
+      reset_against_event(event_offsets[index], 900);
+    end
+
+    // restores, after measuring the delay from a placed APB edge to the restore's insertion
+    $display("phase: one-edge resets against restores at cycle %0d", cycle);
+    table_fill(0, 3, make_entry(16'h6060, 16'h7070, 600, 700, 1, 1));
+    for (int attempt = 0; attempt < 4 && restore_delay < 0; attempt++) begin
+      longint start;
+      kill_and_wait(600);
+      load_restore(600);
+      lookup_list = '{0};
+      lookup_mode = LOOKUP_SAME;
+      watch_index = 0;
+      watch_result = {1'b0, 16'h6060};
+      watch_first = -1;
+      watch_last_other = -1;
+      place_apb_edge(0, -1);
+      start = cycle;
+      apb_write(RESTORE_COMMAND, 1);
+      apb_poll(STATUS, 32'h4, 32'h0);
+      wait_cycles(12);
+      watch_index = -1;
+      // lookups accepted from one edge before the insertion see it
+      if (watch_first >= 0 && watch_last_other == watch_first - 1) begin
+        restore_delay = watch_first + 1 - start;
+      end
+    end
+    if (restore_delay < 0) begin
+      fail("the restore's insertion edge was never measured");
+    end else begin
+      $display("restore goes in %0d edges after a placed APB edge", restore_delay);
+      for (int offset = -2; offset <= 2; offset++) begin
+        reset_against_restore(offset);
+      end
+    end
+    lookup_mode = LOOKUP_OFF;
+    wait_cycles(12);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "virus_workload";
@@ -2086,6 +2555,8 @@ module failover_tb;
       "walker": run_walker();
       "liveness_reads": run_liveness_reads();
       "uncorrectable_status": run_uncorrectable_status();
+      "ready_gate": run_ready_gate();
+      "one_edge_reset": run_one_edge_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
