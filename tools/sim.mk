@@ -8,7 +8,7 @@ PERIOD_NS ?= 0.941
 
 RTL_FILES := rtl/failover_pkg.sv $(filter-out rtl/failover_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
 BENCH_FILES := tb/failover_tb_pkg.sv tb/failover_tb.sv
-BENCH_RUNS := virus_workload model_table model_events core_reset apb_reset walker liveness_reads uncorrectable_status
+BENCH_RUNS := virus_workload model_table model_events core_reset apb_reset walker liveness_reads uncorrectable_status ready_gate one_edge_reset
 CASE_FILES := $(foreach name,model_table model_events,tests/cases/$(name)_program.hex tests/cases/$(name)_stream.hex)
 
 VERILATOR_BENCH := $(SIM_BUILD)/verilator/failover_tb
