@@ -175,9 +175,14 @@ These survivors are left, each for the reason given.
      - a commit is only ever sent with a valid beat through the same
        registers, so no port shows it
    * - top
-     - a spine row's event registers without reset
-     - it shows only with a one-cycle internal reset, which the two-stage
-       reset synchronizer never gives
+     - a spine row's E1 valid register without reset
+       (``u_spine_row2.reset_n`` stuck at 1 in the E1 bank)
+     - at the internal reset edge E0 can hold no beat from the port, since
+       the ready gate closes on the reset's assertion, and a restore
+       inserted there reaches pipes 4 and 5 as a set beat without commit,
+       on a shadow that the reset has just set to all ones. Row 2 without
+       reset in both banks, or in either bank whole, is caught by the bench
+       run ``one_edge_reset``
    * - top
      - the crossing handshake's ``cleared`` stuck at 1
      - the acknowledge takes at least three ``apb_clk`` edges, and

@@ -35,36 +35,36 @@ failover_top,bench_cycles_per_beat,1
 failover_top,bench_event_latency_cycles,4
 failover_top,bench_lookup_latency_cycles,7
 failover_top,bench_lookups_per_cycle,7
-failover_top,cell_area_um2,6700.71
+failover_top,cell_area_um2,6779.79
 failover_top,core_area_um2,117007
 failover_top,die_area_um2,117007
 failover_top,excepted_endpoints,416
 failover_top,exceptions,20
-failover_top,hold_slack_ns,0.010991
+failover_top,hold_slack_ns,0.010796
 failover_top,max_delays_ns,10.941
 failover_top,period_ns,0.941
-failover_top,power_mw,167.091
-failover_top,setup_slack_ns,0.138035
-failover_top,synth_cells,31433
+failover_top,power_mw,167.385
+failover_top,setup_slack_ns,0.132045
+failover_top,synth_cells,31380
 failover_top,timed_endpoints,40572
-failover_top,wire_length_um,1.02576e+06
+failover_top,wire_length_um,1.00165e+06
 failover_top_1200,bench_cycles_per_beat,1
 failover_top_1200,bench_event_latency_cycles,4
 failover_top_1200,bench_lookup_latency_cycles,7
 failover_top_1200,bench_lookups_per_cycle,7
-failover_top_1200,cell_area_um2,6700.71
+failover_top_1200,cell_area_um2,6779.79
 failover_top_1200,core_area_um2,117007
 failover_top_1200,die_area_um2,117007
 failover_top_1200,excepted_endpoints,416
 failover_top_1200,exceptions,20
-failover_top_1200,hold_slack_ns,0.010991
+failover_top_1200,hold_slack_ns,0.010796
 failover_top_1200,max_delays_ns,10.833
 failover_top_1200,period_ns,0.833
-failover_top_1200,power_mw,187.76
-failover_top_1200,setup_slack_ns,0.030035
-failover_top_1200,synth_cells,31433
+failover_top_1200,power_mw,188.096
+failover_top_1200,setup_slack_ns,0.024046
+failover_top_1200,synth_cells,31380
 failover_top_1200,timed_endpoints,40572
-failover_top_1200,wire_length_um,1.02576e+06
+failover_top_1200,wire_length_um,1.00165e+06
 failover_top_eco,bench_cycles_per_beat,1
 failover_top_eco,bench_event_latency_cycles,4
 failover_top_eco,bench_lookup_latency_cycles,7
