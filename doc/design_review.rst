@@ -17,8 +17,9 @@ Each case is covered by a testbench run (``+test=NAME``, run by
 ``make bench``), a check script, the models (``make model``) or a layout or
 sign-off run. The testbench has the runs ``virus_workload``, ``model_table``,
 ``model_events``, ``core_reset``, ``apb_reset``, ``walker``,
-``liveness_reads`` and, from release 1.3, ``uncorrectable_status``, and every
-run checks each result of every pipe. A case that nothing covers yet says
+``liveness_reads``, from release 1.3 ``uncorrectable_status``, and from
+release 1.4 ``ready_gate`` and ``one_edge_reset``, and every run checks each
+result of every pipe. A case that nothing covers yet says
 so.
 
 A case that a testbench run can show also has a deliberate bug, the patch

@@ -10,18 +10,20 @@ and registers are given in *Failover engine interface*, and the chip-level
 requirements on clocks, resets and pins in *Failover engine integration
 notes*.
 
-Release 1.3 is handed off. It has release 1.2's function, with
-``STATUS.uncorrectable_seen`` in the RTL, and comes in two speed grades
-(section Speed grades). Each level is laid out once against the 833 ps
-constraints, and its one GDS is signed off at 941 ps and at 833 ps. The
-partition is the layout of run P1 and the top that of run K2, and the
-figures below are those of these two layouts. ``make handoff`` writes every
-view under ``build/handoff/``, one folder for each level, from the routed
-layouts and from the whole sign-off runs of each level in both grades. The
-release runs are these, all on commit d2ae0ed, which carries the record:
-``make signoff`` ran them in one piece from a clean clone of that commit,
-after building both layouts from the sources, and went on to the own checks
-and the hand-off (run B1 of *Release 1.3*):
+Release 1.4 is handed off. It has release 1.3's function, with lookup and
+event ports that take a transfer only where their ready output shows it,
+and comes in two speed grades (section Speed grades). Each level is laid
+out once against the 833 ps constraints, and its one GDS is signed off at
+941 ps and at 833 ps. The partition is the layout of run P1, unchanged from
+release 1.3, and the top that of run K4, and the figures below are those of
+these two layouts. ``make handoff`` writes every view under
+``build/handoff/``, one folder for each level, from the routed layouts and
+from the whole sign-off runs of each level in both grades. The release runs
+are these. ``make signoff`` built both layouts from the sources in a clean
+clone of commit e54112c, which carries the record, and ran the partitions'
+release runs there (run B4 of *Release 1.4*). The tops' release runs, the
+own checks and the hand-off ran in the same clone on commit 37591b4, which
+adds the top's rebuilt LEF in ``views/`` and nothing else (run B5):
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +35,22 @@ and the hand-off (run B1 of *Release 1.3*):
    * - 1,200 MHz (833 ps)
      - partition
      - ``failover_pipe_1200``
-     - Z8
+     - Z12
    * - 941 ps
      - partition
      - ``failover_pipe``
-     - Z7
+     - Z11
    * - 1,200 MHz (833 ps)
      - top
      - ``failover_top_1200``
-     - Z10
+     - Z15
    * - 941 ps
      - top
      - ``failover_top``
-     - Z9
+     - Z14
 
-All four end in SIGNOFF PASS with the release bars: Z8 and Z7 with 29 and
-31 checks passed, Z10 and Z9 with 30 and 32. The checks ``frozen``,
+All four end in SIGNOFF PASS with the release bars: Z12 and Z11 with 29 and
+31 checks passed, Z15 and Z14 with 30 and 32. The checks ``frozen``,
 ``antenna`` and ``levels`` do not apply to either partition configuration,
 ``rebuilt`` and ``faults`` do not apply to ``failover_pipe_1200`` nor to
 ``failover_top_1200``, and ``frozen`` and ``antenna`` to neither top. The
@@ -56,7 +58,7 @@ project's own checks of each grade (flat timing, the clock offset at the
 partitions' edges, the reset assertion of the ready outputs, the block IR,
 the scan flush, the spare report and the SLVT share) pass in the same run on
 the same layouts, with the figures given in the sections below. The SLVT share is
-0.3% in the partition and 6.0% in the top, against at most 28%.
+0.3% in the partition and 5.0% in the top, against at most 28%.
 
 ``build/handoff/MANIFEST.txt`` names the commit, the verdict of each run and
 the size and SHA-256 of every other file in the hand-off. The hand-off fails
@@ -67,8 +69,8 @@ Release 1.2 changed the top alone, by the metal-only ECO ``status_sticky``
 that adds ``STATUS.uncorrectable_seen`` to release 1.1's top. It remains
 built and handed off from its commit a3803bf, as section Metal-only ECO
 describes, and *Release 1.2* gives its sign-off runs and their figures.
-Release 1.3 folds the bit into the RTL, so the ECO does not apply to its
-layouts.
+From release 1.3 the bit is in the RTL, so the ECO does not apply to the
+layouts of releases 1.3 and 1.4.
 
 
 Speed grades
@@ -299,8 +301,8 @@ Clocks
 Both clocks enter the top on its south edge under the spine. The top's tree
 balances the partitions' registers to its own. The figures below come from
 the flat timing of the own check of the 833 ps grade
-(``make clock-report-top-1200``), which reads the layouts of K2 and P1 as
-sign-off extracted them in runs Z10 and Z8. The spare flip-flops have no clock and
+(``make clock-report-top-1200``), which reads the layouts of K4 and P1 as
+sign-off extracted them in runs Z15 and Z12. The spare flip-flops have no clock and
 are left out.
 
 .. list-table::
@@ -311,12 +313,12 @@ are left out.
      - FF
      - run
    * - ``clk_core`` insertion, mean at the top's registers
-     - 465.6 ps
-     - 292.8 ps
+     - 408.3 ps
+     - 257.2 ps
      - own check at 833 ps, flat
    * - ``clk_core`` insertion, mean at each partition's registers
-     - 445.0 to 457.7 ps
-     - 278.6 to 290.5 ps
+     - 401.6 to 405.8 ps
+     - 247.0 to 253.4 ps
      - own check at 833 ps, flat
 
 A partition's port budgets leave 30 ps for the offset between its tree and
@@ -336,12 +338,12 @@ largest offset and its margin to the 30 ps, in
      - margin
      - run
    * - 833 ps
-     - 16.5 ps (``u_pipe0``, SS)
-     - 13.5 ps
+     - 9.4 ps (``u_pipe1``, SS)
+     - 20.6 ps
      - own check at 833 ps
    * - 941 ps
-     - 16.5 ps (``u_pipe0``, SS)
-     - 13.5 ps
+     - 9.4 ps (``u_pipe1``, SS)
+     - 20.6 ps
      - own check at 941 ps
 
 Release 1.1's top took up to 27.7 ps of the 30 ps, a margin of 2.3 ps (T4
@@ -359,7 +361,7 @@ minimum of 0, which the partition's views carry.
 
 The table gives the worst slack of each level alone and of both levels
 timed flat. The flat timing is the own check of each grade
-(``scripts/flat_timing.py``), which reads K2 and P1 as sign-off extracted
+(``scripts/flat_timing.py``), which reads K4 and P1 as sign-off extracted
 them in the release runs of each grade. The top's sign-off times the partitions by their
 Liberty views.
 
@@ -373,26 +375,26 @@ Liberty views.
    * - partition, setup at SS
      - +102.9 ps
      - +102.9 ps
-     - Z8, Z7
+     - Z12, Z11
    * - partition, register to register setup at SS
      - +105.3 ps
      - +120.6 ps
-     - Z8, Z7
+     - Z12, Z11
    * - partition, hold at FF
      - +10.1 ps
      - +10.1 ps
-     - Z8, Z7
+     - Z12, Z11
    * - top, setup at SS
-     - +30.0 ps
-     - +138.0 ps
-     - Z10, Z9
+     - +24.0 ps
+     - +132.0 ps
+     - Z15, Z14
    * - top, hold at FF
-     - +11.0 ps
-     - +11.0 ps
-     - Z10, Z9
+     - +10.8 ps
+     - +10.8 ps
+     - Z15, Z14
    * - flat across both levels, setup at SS
-     - +30.8 ps
-     - +138.8 ps
+     - +24.1 ps
+     - +132.1 ps
      - own checks at 833 ps and 941 ps
    * - flat across both levels, hold at FF
      - +10.1 ps
@@ -402,10 +404,9 @@ Liberty views.
 The partition's worst setup is an output path, from ``p5_payload[22]`` to
 ``maint_rdata[22]``. Its budget is the same absolute share in both grades,
 so its slack is the same in both. The top's worst setup at 833 ps is the
-reset's path from ``rst_core_n`` to ``lookup_ready[7]`` (section Resets),
-and the next are ``event_valid`` into the data gate at +34.4 ps and
-``lookup_tag`` at +35.3 ps (E2). The top's worst hold lies inside the
-walker, from ``command_pattern[62]`` to ``maint_flip[62]``, in both grades.
+reset's path from ``rst_core_n`` to ``lookup_ready[6]`` (section Resets),
+and the next are ``event_valid`` into the data gate at +24.9 ps and ``event_mask`` at +34.8 ps (Z15). The top's worst hold is a scan hop in the west strip, from ``u_west.g_pipe[4].index[2]`` to ``u_west.g_pipe[5].tag[3]``, in
+both grades.
 
 Supply and bumps
 ----------------
@@ -437,27 +438,27 @@ is linear in the current.
    * - partition's own drop at 833 ps, share 1.0%
      - 0.35%
      - 0.32%
-     - Z8
+     - Z12
    * - partition's own drop at 941 ps, share 1.0%
      - 0.31%
      - 0.29%
-     - Z7
+     - Z11
    * - top's own drop at 833 ps, share 1.5%
-     - 1.46%
-     - 1.21%
-     - Z10
+     - 1.33%
+     - 1.18%
+     - Z15
    * - top's own drop at 941 ps, share 1.5%
-     - 1.30%
-     - 1.07%
-     - Z9
+     - 1.18%
+     - 1.05%
+     - Z14
    * - whole block at 1.2 times the 833 ps virus power, limit 3%
      - 2.02%
-     - 1.45%
-     - ``make block-ir-1200`` in B1
+     - 1.42%
+     - ``make block-ir-1200`` in B5
    * - whole block at 1.2 times the 941 ps virus power, limit 3%
-     - 1.79%
-     - 1.29%
-     - ``make block-ir-941`` in B1
+     - 1.80%
+     - 1.26%
+     - ``make block-ir-941`` in B5
 
 The power on the virus workload at SS is given below. The block's figure
 is the sum of eight partitions and the top's own cells.
@@ -472,15 +473,15 @@ is the sum of eight partitions and the top's own cells.
    * - each partition
      - 22.72 mW
      - 20.20 mW
-     - Z8, Z7
+     - Z12, Z11
    * - the top's own cells
-     - 6.03 mW
-     - 5.51 mW
-     - N3, N4
+     - 6.36 mW
+     - 5.81 mW
+     - Z15, Z14
    * - block
-     - 187.8 mW
-     - 167.1 mW
-     - Z10, Z9
+     - 188.1 mW
+     - 167.4 mW
+     - Z15, Z14
 
 Each partition's power counts its four SRAMs at the SRAM model's own power
 plus an added estimate for each macro, the requirement's 1.5 mW at 941 ps,
@@ -524,7 +525,7 @@ gives the polarity at ``scan_out``.
      - ``apb_clk``
      - 97
 
-These lengths are those of the scan flush of K2's netlist with P1's
+These lengths are those of the scan flush of K4's netlist with P1's
 partition in place, an own check that passes on every chain. The flush
 takes out the spare flip-flops by the spare lists. The longest chain loads
 in about 17 us.
@@ -556,21 +557,21 @@ timed path. Its self-test fails on damaged copies of the top.
    :header-rows: 1
 
    * - output
-     - fall, own checks on K2
+     - fall, own checks on K4
      - bound at 941 ps
      - bound at 833 ps
    * - ``lookup_ready``, eight bits
-     - 243.2 to 311.6 ps
+     - 304.5 to 336.8 ps
      - 471 ps
      - 363 ps
    * - ``event_ready``
-     - 256.0 ps
+     - 205.6 ps
      - 431 ps
      - 323 ps
 
 All nine outputs meet their bounds in both grades. Sign-off reads the
-slowest, ``lookup_ready[7]``, at 333.0 ps against 363 ps at 833 ps, a slack
-of +30.0 ps at SS, which is the top's worst setup in that grade (E2, Z10).
+slowest, ``lookup_ready[6]``, at 339.0 ps against 363 ps at 833 ps, a slack
+of +24.0 ps at SS, which is the top's worst setup in that grade (Z15).
 The ready outputs of release 1.2's top miss this bound at 941 ps (section
 Known weaknesses and open items).
 
@@ -581,7 +582,7 @@ Spare cells
 Both levels carry clusters of spare cells, so that a functional fix after
 the masks are made can be made in metal only. Every register of a level lies
 within 20 um of a spare of every type, measured centre to centre on the
-routed layouts of release 1.3 (P1 and K2), which carry every spare unused.
+routed layouts of release 1.4 (P1 and K4), which carry every spare unused.
 In the ECO'd top of release 1.2 this holds for the unused spares of every
 type but ``nand2`` (section Metal-only ECO, Spares left after the ECO).
 Each cluster holds the cells below,
@@ -651,8 +652,8 @@ cell, type, cluster, final centre and orientation, from
 ``scripts/spare_report.py`` on the final DEF, and ``L.spare_report.txt``
 holds the report of the check that wrote it.
 
-The routed layouts of release 1.3 hold the spares below, as the spare
-report of the own checks gives them. The top's clusters also hold 183 tie
+The routed layouts of release 1.4 hold the spares below, as the spare
+report of the own checks gives them. The top's clusters also hold 174 tie
 cells.
 
 .. list-table::
@@ -660,22 +661,22 @@ cells.
 
    * - figure
      - ``failover_pipe`` (P1)
-     - ``failover_top`` (K2)
+     - ``failover_top`` (K4)
    * - clusters
      - 12
-     - 61
+     - 58
    * - spare cells
      - 180, 15 a cluster
-     - 1,037, 17 a cluster
+     - 986, 17 a cluster
    * - share of the level's synthesized cells
      - 1.27% of 14,205
-     - 3.30% of 31,433, the partitions not counted
+     - 3.14% of 31,380, the partitions not counted
    * - largest distance from a register to the nearest spare of a type,
        limit 20 um
      - 17.4 um
-     - 17.87 um
+     - 18.81 um
 
-The block holds 8 x 180 + 1,037 = 2,477 spare cells. The top's share lies
+The block holds 8 x 180 + 986 = 2,426 spare cells. The top's share lies
 above the 2.5% that was planned, because its registers stand in the spine,
 the north block and the strips, where each cluster reaches only a narrow
 band, so the 20 um rule sets the count.
@@ -700,7 +701,7 @@ A spare flip-flop joins the design as follows:
    polarity at ``scan_out`` flips. The scan order and chain files are then
    written again with ``scripts/scan_chains.py``, and the scan flush is run.
    Hold at FF has little room at either level (+10.1 ps at worst in the
-   partition, Z7 and Z8, and +11.0 ps in the top, Z9 and Z10), so a new
+   partition, Z11 and Z12, and +10.8 ps in the top, Z14 and Z15), so a new
    hop that misses hold takes an ``HB4xp67`` of the cluster.
 #. The flip-flop leaves the spare list, so that the floorplan and scan
    check, the scan flush, the clock report and flat timing count it as a
@@ -1250,8 +1251,8 @@ the register ``uncorrectable_sticky`` with its set, its clear and its place
 in the ``STATUS`` read value exactly as the ECO's ``rtl.patch`` gave them,
 and the testbench, the reference model and the cases in ``tests/cases`` hold
 the bit as the ECO's other patches gave it. The bench run
-``uncorrectable_status`` is one of the testbench's runs. Release 1.3's
-layouts (P1 and K2) are built from these sources by the ordinary flow, with
+``uncorrectable_status`` is one of the testbench's runs. Release 1.4's
+layouts (P1 and K4) are built from these sources by the ordinary flow, with
 the bit as an ordinary register, so the ECO's stages, configuration and
 views do not apply to them, and their spare cells are all unused.
 
@@ -1280,23 +1281,24 @@ Known weaknesses and open items
   cell along its outline (5.40 mV), so the outline does not bound the drop
   at a single pin either.
 * The flow reads the top's port paths better than sign-off, by up to
-  21.4 ps. On K2 it reads the reset's path to ``lookup_ready[7]`` at
-  +51.4 ps (K3) where sign-off reads +30.0 ps (E2), and the event inputs at
-  +45.8 ps where sign-off reads +34.4 ps. The cause is the flow's own
-  extraction and its choice of the mean-arrival reference (*Release 1.3*,
-  section Closure at 833 ps). The flow's final report of the top (+40.1 ps
-  at 833 ps, K2) is therefore no measure of the ports' margin, and a change
-  to the top must be judged by sign-off's timing.
-* The walker's wiring leaves the north block little routing margin. K2's
-  global routing, which is K1's, ended with no overflow and one gcell edge
-  short of free tracks, while P2, which differs from it only in the ready
+  21.4 ps on release 1.3's top, where it read the reset's path to
+  ``lookup_ready[7]`` at +51.4 ps (K3) against sign-off's +30.0 ps (E2).
+  The cause is the flow's own extraction and its choice of the
+  mean-arrival reference (*Release 1.3*, section Closure at 833 ps). On K4
+  the flow's final report reads the reset's path at +26.2 ps and sign-off
+  at +24.0 ps (Z15). The flow's final report is therefore no measure of the
+  ports' margin, and a change to the top must be judged by sign-off's
+  timing.
+* The walker's wiring leaves the north block little routing margin. K4's
+  global routing, as K1's and K2's, ended with no overflow and one gcell
+  edge short of free tracks, while P2, which differs from it only in the ready
   outputs' RTL, four cells and their wires, overflowed around the walker with
   5% of the die over capacity. None of three other placements of the walker's
   vote (V1 to V3) routed better. A later change to the logic or wiring of the
   north block can overflow there.
 * Hold at the fast corner has about 10 ps at its worst. It is +10.1 ps flat
   across both levels in both grades (own checks), +10.1 ps in the partition
-  alone (Z7, Z8) and +11.0 ps in the top, inside the walker (Z9, Z10).
+  alone (Z11, Z12) and +10.8 ps in the top (Z14, Z15).
 * The north block is 30.2 um tall against the plan's 25 um, because at 25 um
   the wires from the walker and the master copy to the spine overflowed the
   block's horizontal tracks (run P3). This departure awaits the plan's
@@ -1310,15 +1312,19 @@ Known weaknesses and open items
   shift. The top's own equivalence run with the partition as a black box
   ended undecided, and sign-off's equivalence checks prove the top.
 * Mutants left alive at the freeze, each with its reason, are listed in the
-  run record *RTL freeze*. In release 1.3 the partition's runs kill all 30
-  of the mutants drawn and 19 of 20 of the control mutants (Z7, Z8).
+  run record *RTL freeze*. In release 1.4 the partition's runs kill all 30
+  of the mutants drawn and 19 of 20 of the control mutants (Z11, Z12), and
+  the top's runs 30 of 30 and 17 of 20 (Z14, Z15). The top's survivor in
+  spine row 2 is the E1 valid register without reset, which no port can
+  show, while the row without reset in either bank is caught by the bench
+  run ``one_edge_reset``.
 * The partition's spare cells have never been used, so the way of using a
   spare given in section Spare cells has been tried only on the top, by the
   ECO of release 1.2 (section Metal-only ECO).
 * In release 1.2's ECO'd top, 179 registers in the west end of the north
   block lie beyond 20 um of an unused ``nand2``, the farthest 26.95 um
   (section Metal-only ECO, Spares left after the ECO). This holds for that
-  top alone, since release 1.3's layouts carry every spare unused.
+  top alone, since release 1.4's layouts carry every spare unused.
 * The ready outputs of release 1.1's top, whose cells release 1.2's ECO'd
   top keeps, fall on an asserted ``rst_core_n`` only through the clear pins
   of the gate synchronizers, which neither the flow nor sign-off times.
@@ -1326,11 +1332,17 @@ Known weaknesses and open items
   to 567.5 ps against the 471 ps that the one-period bound leaves at
   941 ps (run A2 of *Placed timing at 833 ps*). A lookup that a receiver
   takes as accepted at the edge where the reset takes hold is then lost.
-  This stays a weakness of release 1.2. Release 1.3's ready outputs fall
-  through a plain path from the reset port that meets its bound in both
-  grades (section Resets).
-* The block holds 145,073 cells at synthesis (eight partitions of P1 and
-  the top of K2) against the plan's 192,000, with ``PATHS`` at the end of
+  This stays a weakness of release 1.2. From release 1.3 the ready outputs
+  fall through a plain path from the reset port that meets its bound in
+  both grades (section Resets).
+* Release 1.3 takes lookups and beats that its ready outputs do not show,
+  in the five edges after a core reset pulse that no edge samples, and
+  answers a held lookup once for each edge at which it was offered (bench
+  run ``ready_gate`` on its strips). The strips of releases 1.0 to 1.2 have
+  the same acceptance logic, read in their RTL and not simulated. Release
+  1.4 takes a transfer only where the ready output is high.
+* The block holds 144,895 cells at synthesis (eight partitions of P1 and
+  the top of K4) against the plan's 192,000, with ``PATHS`` at the end of
   its range, as the run record *First synthesis and the choice of PATHS*
   explains.
 

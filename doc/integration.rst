@@ -6,16 +6,20 @@ The failover engine is delivered as the hardened top ``failover_top``, which
 contains eight placed copies of the hardened pipe partition ``failover_pipe``
 (``u_pipe0`` to ``u_pipe7``). Chip integration places the top as one block of
 297.432 x 393.39 um under its own bump array, the die of the routed top of
-run K2. The partition's views are delivered as well, for flat timing and for
+run K4. The partition's views are delivered as well, for flat timing and for
 the IR analysis. Ports, protocols and registers are given in *Failover
 engine interface*, the design in *Failover engine specification*, and every
 delivered file in *Failover engine hand-off*.
 
-Release 1.3 comes in two speed grades from one layout of each level, laid
+Release 1.4 comes in two speed grades from one layout of each level, laid
 out against the 833 ps constraints and signed off at 941 ps and at 833 ps by
-the release runs Z7 to Z10 on commit d2ae0ed (*Failover engine hand-off*).
-The partition is the layout of run P1 and the top that of run K2, and the
-figures below are those of these layouts. Both levels carry spare cells for
+the release runs Z11 and Z12 on commit e54112c and Z14 and Z15 on commit
+37591b4 (*Failover engine hand-off*). The partition is the layout of run P1
+and the top that of run K4, and the figures below are those of these
+layouts. Against release 1.3 the top's 440 lookup and result pins on the
+west and east edges lie up to 1.68 um along their edges from their former
+places, in the same order and on the same layers, and the partition is
+unchanged. Both levels carry spare cells for
 fixes made in metal only (section Spare cells). Release 1.2, which added
 ``STATUS.uncorrectable_seen`` to release 1.1's top by a metal-only ECO,
 remains handed off from its commit a3803bf, and from release 1.3 the bit is
@@ -208,23 +212,23 @@ flip-flops and the SRAMs of each partition.
    * - power of each ``failover_pipe`` on the virus workload at SS
      - 22.72 mW
      - 20.20 mW
-     - Z8, Z7
+     - Z12, Z11
    * - power of the top's own cells
-     - 6.03 mW
-     - 5.51 mW
-     - N3, N4
+     - 6.36 mW
+     - 5.81 mW
+     - Z15, Z14
    * - power of the block, eight partitions and the top
-     - 187.8 mW
-     - 167.1 mW
-     - Z10, Z9
+     - 188.1 mW
+     - 167.4 mW
+     - Z15, Z14
    * - partition's own static drop on VDD, against its 1.0% share
      - 0.35%
      - 0.31%
-     - Z8, Z7
+     - Z12, Z11
    * - partition's own static drop on VSS, against its 1.0% share
      - 0.32%
      - 0.29%
-     - Z8, Z7
+     - Z12, Z11
 
 The figures come from sign-off at the slow corner (SS, 0.63 V, 100 C). All
 of them are estimates, because the SRAM power rests on the SRAM model and
@@ -322,7 +326,7 @@ domain, so no lockup latch is needed.
      - top chain in ``apb_clk``
      - 97 flip-flops
 
-The lengths are those of the scan flush of the routed top of run K2 with the
+The lengths are those of the scan flush of the routed top of run K4 with the
 partition of run P1, and every chain passes the flush. Both clocks shift at
 10 ns (100 MHz) with ``scan_mode`` and ``scan_en`` at 1. The longest chain
 then loads in about 17 us. Chains are stitched in the layout and exist only
@@ -347,9 +351,9 @@ Spare cells
 
 Both levels carry clusters of spare cells, so that a fix found after the
 masks are made can be made in metal only. Each partition holds 180 spare
-cells in 12 clusters (P1), and the top holds 1,037 in 61 clusters (K2), each
+cells in 12 clusters (P1), and the top holds 986 in 58 clusters (K4), each
 cluster with its own tie cells. Every register lies within 20 um of a spare
-of each type, at most 17.4 um in the partition and 17.87 um in the top.
+of each type, at most 17.4 um in the partition and 18.81 um in the top.
 Every spare input is tied within its cluster and every output is open, and
 the clock pins of the spare flip-flops are tied, so the spares are outside
 both clock trees. The spare map of each level in the hand-off gives the
@@ -363,7 +367,7 @@ joins a leaf of the ``clk_core`` tree and a scan chain. The top's outline,
 pins and cells do not change. The coverage that the unused spares leave is
 given in *Release 1.2*, and the procedure in *Failover engine hand-off*,
 section Metal-only ECO. These used spares belong to release 1.2's top
-alone. From release 1.3 the bit is in the RTL, and release 1.3's layouts
+alone. From release 1.3 the bit is in the RTL, and release 1.4's layouts
 carry every spare of both levels unused.
 
 
@@ -395,7 +399,7 @@ Known limitations
   view only, so paths through it are timed with a 10% derate.
 * Hold at the fast corner has +10.1 ps flat across both levels in both
   grades (own checks). The clock offset at the partitions' edges takes up
-  to 16.5 ps of the 30 ps that their port budgets leave, in both grades
+  to 9.4 ps of the 30 ps that their port budgets leave, in both grades
   (own checks of each grade, *Failover engine hand-off*,
   section Clocks).
 * The open points of the implementation are listed in *Failover engine

@@ -461,3 +461,36 @@ the standard-cell area without fill, the SRAMs and the partitions.
      - 0
      - 6,700.7 top, 2,704.0 partition (sign-off)
      - *Release 1.3*
+   * - K4
+     - top at 833 ps from the strips that take a transfer only where the ready output shows it
+     - c94dd2d
+     - routed, signed off in both grades (Z14, Z15)
+     - +24.0 at 833 ps, +132.0 at 941 ps (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - none, 1 gcell edge short
+     - 0
+     - 6,779.8 of standard cells (sign-off)
+     - *Release 1.4*
+   * - B4
+     - both levels, ``make -k signoff`` from a clean clone, the release runs Z11 to Z13
+     - e54112c
+     - routed; partition signed off in both grades, Z13 failed ``rebuilt`` on the top's committed LEF
+     - +102.9 in the partition (sign-off)
+     - 0
+     - +10.1 partition (sign-off)
+     - none
+     - 0
+     - 2,704.0 partition (sign-off)
+     - *Release 1.4*
+   * - B5
+     - the tops' release runs Z14 and Z15, own checks and hand-off in B4's clone
+     - 37591b4
+     - routed, signed off in both grades; the same layouts as P1 and K4
+     - +24.0 at 833 ps, +132.0 at 941 ps at the top (sign-off)
+     - 0
+     - +10.8 top (sign-off)
+     - none
+     - 0
+     - 6,779.8 top (sign-off)
+     - *Release 1.4*

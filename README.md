@@ -10,113 +10,125 @@ design is built in ASAP7 as eight placed copies of the partition
 `failover_pipe` under the top `failover_top`, and one layout of each level
 is signed off in two speed grades.
 
-![The routed top of run K2, eight partitions along the spine, the walker in red, the master liveness in blue, the rest of the north block in orange, the spine in green, the south strip in violet and the west and east strips in teal](doc/images/failover_top.png)
+![The routed top of run K4, eight partitions along the spine, the walker in red, the master liveness in blue, the rest of the north block in orange, the spine in green, the south strip in violet and the west and east strips in teal](doc/images/failover_top.png)
 
-Release 1.3 is the block on the main line. It lays out both levels against
-the 833 ps constraints, on release 1.1's fixed dies, with release 1.2's
-function in the sources and a plain path from the reset port to the ready
-outputs. The same GDS of each level is signed off at 941 ps and at 833 ps:
+Release 1.4 is the block on the main line. It has release 1.3's function
+and floorplan, with lookup and event ports that take a transfer only where
+their ready output shows it, also after a core reset pulse that no edge
+samples. The top is laid out again from these sources (run K4), and the
+partition, whose sources did not change, is release 1.3's layout (run P1).
+The same GDS of each level is signed off at 941 ps and at 833 ps:
 
 | grade | `clk_core` | configurations | locked limits |
 |---|---|---|---|
 | 1,063 MHz, the requirements' | 941 ps | `failover_pipe`, `failover_top` | `signoff/failover_pipe.limits.toml`, `signoff/failover_top.limits.toml` |
 | 1,200 MHz | 833 ps | `failover_pipe_1200`, `failover_top_1200` | `signoff/failover_pipe_1200.limits.toml`, `signoff/failover_top_1200.limits.toml` |
 
-Release 1.3 is built from commit d2ae0ed, which carries the record of all
-four configurations (`runs/signoff.csv`). On that commit `make signoff`
-ran once from a clean clone with empty build folders (run B1, 86 minutes):
-it built both layouts from the sources, ran the release runs Z7
-(`failover_pipe`), Z8 (`failover_pipe_1200`), Z9 (`failover_top`) and Z10
-(`failover_top_1200`), which apply the release bars and compare every
-figure with the record, then the own checks of both grades and the
-hand-off. All four release runs end in SIGNOFF PASS, every own check and
-the hand-off pass, and the project's pending list is empty
-(`runs/release_1_3.rst`, section Sign-off).
-Release 1.2 (commit a3803bf) stays signed off, and releases 1.1 (c0a5c18)
-and 1.0 (1376f15) are built from their commits, where every configuration
-now fails `lock` against the newer locked limits. On the current machine
-`make eco-top` at a3803bf rebuilt release 1.1's routed top with the digest
-that its sign-off read and applied release 1.2's ECO (run B2), and release
-1.0 routed at 1376f15 once its partition views were made first (run B3,
-`runs/release_1_3.rst`, section Earlier releases).
+Release 1.4 is built from commit 37591b4. Its record of all four
+configurations (`runs/signoff.csv`) came in with e54112c, and 37591b4 adds
+the top's rebuilt LEF in `views/`. `make -k signoff` ran from a clean clone
+of e54112c with an empty build folder (run B4): it built both layouts from
+the sources and ran the release runs Z11 (`failover_pipe`) and Z12
+(`failover_pipe_1200`), which passed, and Z13 (`failover_top`), which
+failed only its `rebuilt` check on the committed top LEF of release 1.3. On
+37591b4, in the same clone and build folder, the release runs Z14
+(`failover_top`) and Z15 (`failover_top_1200`), the own checks of both
+grades and the hand-off ran next (run B5). Z11, Z12, Z14 and Z15 end in
+SIGNOFF PASS with the release bars, every own check and the hand-off pass,
+and the project's pending list is empty (`runs/release_1_4.rst`). The two
+commits differ only in `views/failover_top.lef`, which the partition's
+configurations do not read.
+Release 1.3 (commit d2ae0ed) was signed off in both grades and takes
+lookups and beats that its ready outputs do not show after an unsampled
+core reset pulse. Release 1.2 (commit a3803bf) stays signed off, and
+releases 1.1 (c0a5c18) and 1.0 (1376f15) are built from their commits,
+where every configuration now fails `lock` against the newer locked
+limits (`runs/release_1_3.rst`, section Earlier releases).
 
 ## Targets and results
 
-The table gives release 1.3 in both grades. Figures come from the run named
-in the last column, among the release runs and the own checks of run B1 on commit d2ae0ed
-(`runs/release_1_3.rst`, section Sign-off). The partition is run
-P1's layout and the top run K2's.
+The table gives release 1.4 in both grades. Figures come from the run named
+in the last column, among the release runs Z11, Z12, Z14 and Z15 and the
+own checks of run B5 (`runs/release_1_4.rst`). The partition is run P1's
+layout and the top run K4's.
 
 | target | specification | 941 ps | 833 ps | run |
 |---|---|---|---|---|
-| partition setup / hold slack | at least 0 at every corner and mode | +102.9 ps (SS) / +10.1 ps (FF) | +102.9 ps (SS) / +10.1 ps (FF) | Z7, Z8 |
-| top setup / hold slack | at least 0 at every corner and mode | +138.0 ps (SS) / +11.0 ps (FF) | +30.0 ps (SS, `rst_core_n` to `lookup_ready[7]`; registers +34.4 ps) / +11.0 ps (FF) | Z9, Z10 |
-| flat timing across both levels, setup / hold | at least 0 | +138.8 / +10.1 ps | +30.8 / +10.1 ps | `scripts/flat_timing.py` (B1) |
-| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | 16.5 ps (`u_pipe0`, SS), 13.5 ps of margin | 16.5 ps (`u_pipe0`, SS), 13.5 ps of margin | `scripts/clock_report.py` (B1) |
-| ready outputs' fall on an asserted `rst_core_n` | one period less the output budget: 471 / 431 ps at 941 ps, 363 / 323 ps at 833 ps | met, `lookup_ready[7]` 333.0 ps in sign-off | met, +30.0 ps in sign-off | Z9, Z10, `make reset-assertion-top-941`, `-1200` (B1) |
-| sign-off | SIGNOFF PASS with the release bars | PASS partition (31 checks), PASS top (32) | PASS partition (29), PASS top (30) | Z7, Z9; Z8, Z10 |
+| partition setup / hold slack | at least 0 at every corner and mode | +102.9 ps (SS) / +10.1 ps (FF) | +102.9 ps (SS) / +10.1 ps (FF) | Z11, Z12 |
+| top setup / hold slack | at least 0 at every corner and mode | +132.0 ps (SS) / +10.8 ps (FF) | +24.0 ps (SS, `rst_core_n` to `lookup_ready[6]`) / +10.8 ps (FF) | Z14, Z15 |
+| flat timing across both levels, setup / hold | at least 0 | +132.1 / +10.1 ps | +24.1 / +10.1 ps | `scripts/flat_timing.py` (B5) |
+| clock offset at the partitions' edges | within the 30 ps that the port budgets leave | 9.4 ps (`u_pipe1`, SS), 20.6 ps of margin | 9.4 ps (`u_pipe1`, SS), 20.6 ps of margin | `scripts/clock_report.py` (B5) |
+| ready outputs' fall on an asserted `rst_core_n` | one period less the output budget: 471 / 431 ps at 941 ps, 363 / 323 ps at 833 ps | met, `lookup_ready[6]` 339.0 ps in sign-off | met, +24.0 ps in sign-off | Z14, Z15, `make reset-assertion-top-941`, `-1200` (B5) |
+| no lookup or beat taken while its ready output is low, also after an unsampled core reset pulse | the interface's Lookups, Events and Resets | met | met | bench `ready_gate` |
+| sign-off | SIGNOFF PASS with the release bars | PASS partition (31 checks), PASS top (32) | PASS partition (29), PASS top (30) | Z11, Z14; Z12, Z15 |
 | lookups per cycle, all pipes | at least 7.0 | 7.000 | 7.000 | bench `virus_workload` |
 | cycles per event beat | at most 1.0 | 1.000 | 1.000 | bench `virus_workload` |
 | lookup / event latency | at most 10 / 5 cycles | 7 / 4 | 7 / 4 | bench `virus_workload` |
-| power at virus activity | | partition 20.20 mW, top 5.51 mW, block 167.1 mW | partition 22.72 mW, top 6.03 mW, block 187.8 mW | Z7, Z8, Z9, Z10 |
-| static IR drop at virus power, partition | 1.0% share | 0.31% VDD, 0.29% VSS (estimate) | 0.35% VDD, 0.32% VSS (estimate) | Z7, Z8 |
-| static IR drop at virus power, top | 1.5% share | 1.30% VDD, 1.07% VSS (estimate) | 1.46% VDD, 1.21% VSS (estimate) | Z9, Z10 |
-| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.79% VDD, 1.29% VSS (estimate) | 2.02% VDD, 1.45% VSS (estimate) | `make block-ir-941`, `-1200` (B1) |
-| SLVT share | at most 28% per level | 0.3% partition, 6.0% top | same layout | `scripts/vt_share.py` (B1) |
-| outlines | partition die at most 9,835 um2, top at most 117,010 um2 | 124.74 x 78.84 um (9,834.5 um2), 297.432 x 393.39 um (117,007 um2) | same layout | `goals` of Z7 to Z10 |
-| cells at synthesis | partition about 22,000, block about 192,000 (plan) | partition 14,205, top 31,433, block 145,073 | same netlists | Z7, Z9 |
-| spare cells | every register within 20 um of each spare type | partition 180 in 12 clusters (1.27%), top 1,037 in 61 clusters (3.30%); farthest 17.87 um at the top | same layout | `scripts/spare_report.py` (B1) |
-| scan | full scan, chains of at most about 2,000 | 38 chains, 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 and 1 of 97; all flush | same layout | `scripts/scan_flush.py` (B1) |
-| mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | Z7 to Z10 |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | partition 100% and 100%, top 100% and 99.6% | Z7 to Z10 |
+| power at virus activity | | partition 20.20 mW, top 5.81 mW, block 167.4 mW | partition 22.72 mW, top 6.36 mW, block 188.1 mW | Z11, Z12, Z14, Z15 |
+| static IR drop at virus power, partition | 1.0% share | 0.31% VDD, 0.29% VSS (estimate) | 0.35% VDD, 0.32% VSS (estimate) | Z11, Z12 |
+| static IR drop at virus power, top | 1.5% share | 1.18% VDD, 1.05% VSS (estimate) | 1.33% VDD, 1.18% VSS (estimate) | Z14, Z15 |
+| static IR drop at 1.2x virus power, whole block, per rail | at most 3% | 1.80% VDD, 1.26% VSS (estimate) | 2.02% VDD, 1.42% VSS (estimate) | `make block-ir-941`, `-1200` (B5) |
+| SLVT share | at most 28% per level | 0.3% partition, 5.0% top | same layout | `scripts/vt_share.py` (B5) |
+| outlines | partition die at most 9,835 um2, top at most 117,010 um2 | 124.74 x 78.84 um (9,834.5 um2), 297.432 x 393.39 um (117,007 um2) | same layout | `goals` of Z11, Z12, Z14, Z15 |
+| cells at synthesis | partition about 22,000, block about 192,000 (plan) | partition 14,205, top 31,380, block 144,895 | same netlists | Z11, Z14 |
+| spare cells | every register within 20 um of each spare type | partition 180 in 12 clusters (1.27%), top 986 in 58 clusters (3.14%); farthest 18.81 um at the top | same layout | `scripts/spare_report.py` (B5) |
+| scan | full scan, chains of at most about 2,000 | 38 chains, 32 of 980 or 981 through the partitions, 5 of 1,663 or 1,664 and 1 of 97; all flush | same layout | `scripts/scan_flush.py` (B5) |
+| mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | partition 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | Z11, Z12, Z14, Z15 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | partition 100% and 100%, top 100% and 99.6% | Z11, Z12, Z14, Z15 |
 
 The power and IR figures rest on the SRAMs' estimated power and are
 estimates. Release 1.2's figures are in `runs/release_1_2.rst`.
 
 ## Status
 
-### Release 1.3
+### Release 1.4
 
-Release 1.3 closes one layout of each level at 833 ps and signs it off in
-both grades (`runs/release_1_3.rst`, section Closure at 833 ps). The
-partition is run P1's layout, which met 833 ps on release 1.1's floorplan
-and flow. The top changed in two places, and five other changes were
-tried:
+After a `rst_core_n` pulse that no `clk_core` edge samples, the core runs
+on while the gate synchronizers hold `lookup_ready` and `event_ready` low
+for five edges. Release 1.3's strips took lookups and beats on their own
+registers in those edges, so a held lookup was answered once for each edge
+at which it was offered, and a held beat was taken several times. Release
+1.4's strips take a transfer only where the gate is open, as the ready
+outputs show (*Failover engine specification*, section Resets). The bench
+runs `ready_gate` (held transfers through an unsampled pulse) and
+`one_edge_reset` (pulses that exactly one edge samples, on a fill's
+writes, on event beats and on restores, comparing all eight pipes) came
+with the repair. `ready_gate` fails on release 1.3's strips, and the fault
+`u1_ungated_accept` holds it to that.
 
-- The reset port gates `lookup_ready` and `event_ready` directly, so their
-  fall on an asserted `rst_core_n` is a plain path that the constraints
-  bound to one period less the output budget and that sign-off times
-  (*Failover engine specification*, section Timing budgets). With that
-  netlist the top's global routes had room at the walker (K1), where P2's
-  overflowed.
-- The final stage gives each hold cell whose load is short of setup the
-  low-Vt twin of its cell, which keeps its footprint and wires, where hold
-  at FF still meets 12 ps (292 cells, K2). The event inputs went from
-  +6.9 ps (E1) to +34.4 ps and above at 833 ps in sign-off.
-- Three placements of the walker's vote (V1 to V3) and two ways of taking
-  hold buffers out (H1, H2) were tried and not landed; the record gives
-  their results and causes.
+The top was laid out again from these sources on release 1.3's floorplan
+and flow (K4). Its global routes again had one gcell edge short of free
+tracks and no overflow, detailed routing was clean in its first call, and
+its worst path is again the reset's plain path to the ready outputs, now
++24.0 ps at 833 ps in sign-off (+30.0 ps on release 1.3's K2). The flow
+placed the 440 lookup and result pins of the west and east edges up to
+1.68 um along their edges from release 1.3's places, in the same order, so
+the top's LEF in `views/` changed with them. The partition's layout is
+release 1.3's, byte for byte.
 
-The classes of the routed top at 833 ps, before and after, are in the
-record. No endpoint of either level fails in either grade, and the flat
-timing across both levels holds setup and hold in both grades with the
-partitions' edge registers clocked at most 16.5 ps from the top's.
-Release 1.3 is signed off in both grades: the release runs Z7 to Z10 of run
-B1 on commit d2ae0ed end in SIGNOFF PASS, and the own checks of both
-grades and the hand-off pass in the same run. The project's pending list
-is empty.
+Release 1.4 is signed off in both grades: the release runs Z11, Z12, Z14
+and Z15 end in SIGNOFF PASS, and the own checks of both grades and the
+hand-off pass (runs B4 and B5). The project's pending list is empty.
 
-CI (`.ci/run`, the command `make ci`) passed in a clean clone with an empty
-`HOME` in 11 minutes on commit df95f77 (run D2; 20 minutes on 3e7cb32 on
-the earlier machine, run D1), with `lock` and `design` of all four
-configurations among the function checks.
+CI (`.ci/run`, the command `make ci`) passed in a clean clone with `HOME`
+set to an empty folder in 32 minutes on commit 37591b4, at low priority
+beside run B5 (run D3; 11 minutes alone on df95f77, run D2), with `lock`
+and `design` of all four configurations among the function checks.
 
 `make signoff` builds both levels from the sources and runs the whole
 sign-off of all four configurations, partitions first, the own checks of
-both grades and the hand-off of both grades. Run B1 ran it in one piece
-from a clean clone of d2ae0ed, with `SIGNOFF_FLAGS=--release`, in 86
-minutes, and rebuilt the top byte for byte as a second build of the same
-commit did.
+both grades and the hand-off of both grades. Both layouts are rebuilt byte
+for byte at 8 threads: the top's DEF and GDS of B4's clean clone equal
+those of K4's build in the project's checkout.
+
+### Release 1.3
+
+Release 1.3 closed one layout of each level at 833 ps and was signed off in
+both grades by the release runs Z7 to Z10 of run B1 on commit d2ae0ed
+(`runs/release_1_3.rst`). It brought the plain path from the reset port to
+the ready outputs and the low-Vt twins of the final stage's hold cells,
+which release 1.4 keeps. Its ports take transfers that the ready outputs
+do not show after an unsampled core reset pulse.
 
 ### Release 1.2, signed off
 
@@ -156,39 +168,51 @@ damaged input in the same run.
 
 ### Open and weak points
 
-Of release 1.3:
+Of release 1.4:
 
-- The top's global routes at the walker have little room. K1 routed with one
-  gcell edge short of free tracks on its global routes and detailed routing
-  was clean in one call, while P2, whose netlist differs only in the ready
-  outputs' gates, overflowed there. The vote's placement in the top of the
-  spine (V1) routed globally with room to spare, but crowded row 3's spine
-  cells away from the pipes' pins, and detailed routing did not close; a
-  placement that keeps both is open.
-- The flow's timer reads the port classes up to 21 ps better than
+- The sign-off's control mutant `u_spine_row2.reset_n` stuck at 1 takes
+  the reset off spine row 2's E1 valid register alone and survives. At the
+  internal reset edge E0 holds no beat from the port, as the ready gate
+  closes on the reset's assertion, and a restore inserted there reaches
+  pipes 4 and 5 as a set beat without a commit, on a shadow that the reset
+  has just set to all ones. The row without reset in either bank is caught
+  by `one_edge_reset`. The top's other two control survivors, a pipe's
+  `e2_valid` stuck at 1 and the crossing's `cleared` stuck at 1, and the
+  partition's one are listed with their causes in `runs/rtl_freeze.rst`.
+- The partition's configurations run the eight earlier bench runs, not
+  `ready_gate` and `one_edge_reset`, whose ports are the top's.
+- `one_edge_reset` places its restores by a measured delay to their
+  insertion, with offsets that cover about one edge of error, and no beat
+  from the port can be in flight at its internal reset edge. The bench
+  prints the first 40 errors only.
+- The reset's plain path to `lookup_ready[6]` has +24.0 ps at 833 ps in
+  sign-off (Z15), the top's least setup margin. The flow's final report
+  reads it at +26.2 ps and the reset assertion check at 336.8 ps of 363 ps (`lookup_ready[7]`).
+- The top's global routes at the walker have little room. K4, as K1 and
+  K2, routed with one gcell edge short of free tracks and detailed routing
+  clean in one call, while P2, whose netlist differs only in the ready
+  outputs' gates, overflowed there. A placement of the walker's vote that
+  wins room and keeps row 3's spine cells by the pipes' pins is open
+  (V1 to V3 of `runs/release_1_3.rst`).
+- The flow's timer reads the port classes up to about 21 ps better than
   sign-off, through its extraction and its choice of the mean-arrival
-  reference. The reset assertion check, which times on the flow's
-  extraction, reads 311.6 ps for `lookup_ready[7]` where sign-off reads
-  333.0 ps; sign-off's figure decides.
-- Hold at FF is +10.1 ps in the partition, +11.0 ps at the top and +10.1 ps
-  flat across both levels, all after the 8 ps uncertainty.
-- The top's spare share is 3.30% (61 clusters), above the 2.5% that was
-  expected, as the 20 um rule sets the count in the narrow strips.
-- The figures were recorded by runs of the checks that make them (N1 to N4,
-  and N5 and N6 for the tops' power), not by whole runs; the whole runs are
-  the release runs, which compared their figures with that record. The
-  first release run of the 1,200 MHz top (Z3) failed its record on the
-  power that N3 had recorded without the partitions. The release runs Z1,
-  Z2 and Z5 passed on an earlier machine; that machine was replaced while
-  Z6 ran, so Z6 has no verdict, and B1 ran all four release runs again.
-- The top's own IR drop at 833 ps is 1.46% against its 1.5% share (Z10),
-  the least margin of the release.
+  reference; sign-off's figures decide.
+- Hold at FF is +10.1 ps in the partition, +10.8 ps at the top and
+  +10.1 ps flat across both levels, all after the 8 ps uncertainty.
+- The top's spare share is 3.14% (58 clusters), above the 2.5% that was expected,
+  as the 20 um rule sets the count in the narrow strips.
+- The tops' figures were recorded by runs of the checks that make them
+  (N7, N8), the partitions' by whole runs (N9, N10); the release runs
+  compared their figures with that record. The partitions' release runs
+  Z11 and Z12 ran on e54112c and the tops' Z14 and Z15 on 37591b4, which
+  differs only in the top's LEF; the first release run of the top, Z13 on
+  e54112c, failed its `rebuilt` check on release 1.3's LEF.
+- The top's own IR drop at 833 ps is 1.33% VDD, 1.18% VSS against its 1.5% share (Z15).
 - The 1,200 MHz configurations carry no faults and no rebuilt views of
   their own; the faults and views of the 941 ps configurations serve the
   same RTL and layout.
-- The layouts repeat byte for byte at 8 threads (B1 and a second build
-  of d2ae0ed). Builds at other thread counts were not tried and are not
-  signed off.
+- The layouts repeat byte for byte at 8 threads. Builds at other thread
+  counts were not tried and are not signed off.
 
 Of release 1.2 and earlier:
 
@@ -225,8 +249,7 @@ Of release 1.2 and earlier:
   its routing; the outline is now a locked goal.
 - The top's own equivalence run with the partition as a black box ended
   undecided and is not used; sign-off's equiv and rtl checks prove the top.
-- Four mutants stay alive, each argued unobservable at the ports
-  (`runs/rtl_freeze.rst`).
+- Four mutants stay alive, each with its cause in `runs/rtl_freeze.rst`.
 - The jitter bench leaves metastability past the second stage, the held
   buses and scan mode unmodelled, and its window holds only while the
   crossing paths meet their one-period bound, which timing sign-off checks.
@@ -263,11 +286,11 @@ Of release 1.2 and earlier:
   equals.
 - The partition's spares are still unused.
 
-The routed partition of release 1.3 (P1's layout) is in
-`doc/images/failover_pipe.png`, and the routed top (K2) heads this file;
+The routed partition of release 1.4 (P1's layout) is in
+`doc/images/failover_pipe.png`, and the routed top (K4) heads this file;
 `make pictures` draws both from the final DEFs with `scripts/cell_map.py`.
 The static IR maps of both rails at both levels are those of the 833 ps
-grade, drawn by `make own-checks-1200` in run B1 from Z8 and Z10, in
+grade, drawn by `make own-checks-1200` in run B5 from Z12 and Z15, in
 `doc/images/*_ir_*.png` (blue 0, red at the level's share, magenta
 beyond), and those of the whole block at 1.2 times that grade's virus
 power in `doc/images/block_ir_*.png` (red at 3%, the worst cell crossed).
