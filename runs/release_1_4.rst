@@ -405,5 +405,8 @@ What was not run
   own.
 - Releases 1.0 to 1.2 have the same acceptance logic in their strips (read
   in their RTL, not simulated) and were not changed.
-- CI ran once on 37591b4 beside B5 (D3, 32 minutes); its time alone on this
-  commit was not measured before the documents' commit.
+- CI ran on 37591b4 beside B5 (D3, 32 minutes) and alone on 4b5e680, the
+  documents' commit (D4, exit 0 in 27 minutes, with ``HOME`` set to an
+  empty folder). That is above the 20 minutes aimed at and above D2's 11
+  minutes on df95f77; the partition's coverage check alone took 1,505 s in
+  D4. The cause was not analysed.

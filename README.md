@@ -112,8 +112,9 @@ hand-off pass (runs B4 and B5). The project's pending list is empty.
 
 CI (`.ci/run`, the command `make ci`) passed in a clean clone with `HOME`
 set to an empty folder in 32 minutes on commit 37591b4, at low priority
-beside run B5 (run D3; 11 minutes alone on df95f77, run D2), with `lock`
-and `design` of all four configurations among the function checks.
+beside run B5 (run D3), and alone in 27 minutes on 4b5e680 (run D4),
+above the 20 minutes aimed at (11 minutes on df95f77, run D2). `lock` and
+`design` of all four configurations are among its function checks.
 
 `make signoff` builds both levels from the sources and runs the whole
 sign-off of all four configurations, partitions first, the own checks of
